@@ -5,8 +5,7 @@ Arklow-TRA reassembles the traffic of one HBM3 stack (16 channels, 32
 pseudo-channels) into one time-ordered record stream and 16 data lanes. This
 document gives what you see at the ports and registers of both hardened
 levels, ``tra_top`` and ``tra_part``, fully enough to write a testbench or a
-trace writer from it. The plan (doc/plan.rst) explains how the pipeline is
-built and why.
+trace writer from it. The plan explains how the pipeline is built and why.
 
 Conventions
 -----------
@@ -53,8 +52,8 @@ Top-level ports
    * - ``ctrl_rst_n``
      - 1
      - in
-     - Control reset, active low, asynchronous. At least 16 core cycles wide
-       at power-on, when it must overlap ``core_rst_n``.
+     - Control reset, active low, asynchronous. At least 4 core cycles wide,
+       and at least 16 at power-on, when it must overlap ``core_rst_n``.
    * - ``ctrl_clk_out``
      - 1
      - out
@@ -278,8 +277,9 @@ capture is enabled.
   bus clocks after the disable gives no record and is counted in
   ``START_LOSS``. After the 2 x D slots nothing is captured.
 
-Latency registers are loaded into the core when capture is enabled. A value
-written while capture is enabled takes effect at the next enable.
+``RD_LATENCY``, ``WR_LATENCY`` and ``TRCD`` are loaded into the core when
+capture is enabled. A value written while capture is enabled takes effect at
+the next enable.
 
 Loss
 ~~~~
@@ -354,7 +354,9 @@ The records of channel c that carry a burst (kinds 0, 1 and 4) match, in
 order, the bursts on data lane c.
 
 Without backpressure, a record leaves at most 16 core cycles after its burst
-was at the tap pins, at every clock ratio.
+was at the tap pins, at every clock ratio. A record of a command without burst
+leaves at most 16 core cycles after the first core cycle in which ``tap_time``
+equals its time.
 
 A time marker (kind 7) is sent in a cycle in which no record is ready to
 leave, when the bus-clock time has crossed a multiple of 2^20 since the last
@@ -411,8 +413,11 @@ is the one at the second rising edge after the edge that first samples
      - Clears the CSRs, which disables capture. The core finishes what is in
        flight with its copy of the configuration, as for a capture disable.
        ``ctrl_clk_out`` keeps running until the control flip-flops have been
-       reset, then stops low and restarts before the control domain leaves
-       reset. AXI ready outputs are low while it is asserted.
+       reset. If the reset lasts 12 core cycles or more after it is
+       synchronized, the clock then stops low, and it restarts 8 core cycles
+       before the control domain leaves reset. A shorter control reset leaves
+       it running. AXI ready outputs are low while the control domain is in
+       reset.
 
 Registers
 ---------
@@ -610,6 +615,9 @@ Where requests meet
      - The counter takes the written value plus that cycle's increment.
    * - Row and column command on one bank in one cycle
      - The row command acts first.
+   * - Both PCs of a channel creating records in two consecutive cycles
+     - All four records leave in (time, PC) order, one a cycle, none lost or
+       reordered.
    * - A core reset during an AXI access
      - The access completes normally.
    * - A control reset during traffic
