@@ -1,0 +1,91 @@
+// Record build of one PC
+module rec_build #(
+  parameter logic [1:0] CHANNEL = 2'd0,
+  parameter logic       PC = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        born,
+  input  logic [2:0]  kind,
+  input  logic [5:0]  bank,
+  input  logic [14:0] row,
+  input  logic [5:0]  column,
+  input  logic [3:0]  flags,
+  input  logic [21:0] time_now,
+  input  logic [3:0]  cycle_count,
+  input  logic [1:0]  check_flags,
+  output logic        rec_valid,
+  output logic [63:0] rec_data,
+  output logic [3:0]  rec_stamp,
+  output logic        rec_has_burst
+);
+
+  localparam int WIDTH = 60;
+
+  logic [WIDTH-1:0] birth;
+  logic             first_valid;
+  logic [WIDTH-1:0] first;
+  logic [WIDTH-1:0] second;
+  logic             first_clk;
+  logic             second_clk;
+  logic [2:0]       second_kind;
+  logic [1:0]       data_flags;
+
+  assign birth = {time_now, kind, bank, row, column, flags, cycle_count};
+
+  // Wait two cycles for the check flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_valid <= 1'b0;
+      rec_valid <= 1'b0;
+    end else begin
+      first_valid <= born;
+      rec_valid <= first_valid;
+    end
+  end
+
+  clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (born),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first <= birth;
+  end
+
+  clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (first_valid),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second <= first;
+  end
+
+  // Join the flags and format the record
+  assign second_kind = second[37:35];
+  assign rec_has_burst = ~second_kind[1];
+  assign data_flags = rec_has_burst ? check_flags : 2'b00;
+  assign rec_stamp = second[3:0];
+
+  assign rec_data = {
+    second[59:38],
+    1'b0,
+    2'b00,
+    CHANNEL,
+    PC,
+    second_kind,
+    second[34:29],
+    second[28:14],
+    second[13:8],
+    second[7],
+    data_flags,
+    second[6:4]
+  };
+
+endmodule
