@@ -1,0 +1,82 @@
+# Top constraints, functional mode
+
+# Define the core clock
+create_clock -name core_clk -period 740 [get_ports core_clk]
+
+# The control clock is core_clk / 2. It is defined on the kit cell of the clock mux after the divider
+# register, because the tree builder fails on a clock defined at a register output.
+set ctrl_root [get_pins *u_ctrl_clock?u_mux/Y]
+create_generated_clock -name ctrl_clk -source [get_ports core_clk] -divide_by 2 $ctrl_root
+
+# The AXI4-Lite master receives the control clock on ctrl_clk_out, so its ports count from that pin.
+create_generated_clock -name ctrl_clk_out -source $ctrl_root -master_clock ctrl_clk -divide_by 1 [get_ports ctrl_clk_out]
+
+# Add the uncertainty to every clock
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan shift is off in functional operation. The shift mode times the scan paths.
+set_case_analysis 0 [get_ports scan_en]
+# The clock mux selects the divider outside test mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The staging SRAM views are typical only, so they get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drive the clock from a leaf of the chip's tree
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_load 1 [get_ports core_clk]
+
+# Drive the taps from the abutting front end
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports tap_*]
+set_load 2 [get_ports tap_*]
+
+# Load the trace lanes with the wire across the die
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {trace_data_ready trace_rec_ready}]
+set_load 24 [get_ports trace_*]
+
+# Load the west pins with the AXI4-Lite master and test logic
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" s_axil_*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ctrl_rst_n scan_in scan_en test_mode}]
+set_load 12 [get_ports {s_axil_* ctrl_clk_out core_rst_n ctrl_rst_n scan_in scan_out scan_en test_mode}]
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Time the taps
+set_input_delay {*}$core -max 300 [get_ports tap_*]
+set_input_delay {*}$core -min 0 [get_ports tap_*]
+
+# Time the trace lanes
+set_input_delay {*}$core -max 400 [get_ports {trace_data_ready trace_rec_ready}]
+set_input_delay {*}$core -min 0 [get_ports {trace_data_ready trace_rec_ready}]
+set_output_delay {*}$core -max 400 [get_ports {trace_data_valid trace_data trace_data_epoch trace_rec_valid trace_rec}]
+set_output_delay {*}$core -min 0 [get_ports {trace_data_valid trace_data trace_data_epoch trace_rec_valid trace_rec}]
+
+# Time AXI4-Lite against the forwarded clock
+set_input_delay -clock ctrl_clk_out -max 740 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay -clock ctrl_clk_out -min 0 [get_ports -filter "direction == input" s_axil_*]
+set_output_delay -clock ctrl_clk_out -max 740 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay -clock ctrl_clk_out -min 0 [get_ports -filter "direction == output" s_axil_*]
+
+# Leave the chain ends what remains after the partition and the wire to partition 3
+set_input_delay {*}$core -max 150 [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max 150 [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# Both resets are asynchronous and enter two-flop synchronizers. The wire to each first stage gets
+# the top's 468 ps share of a boundary path.
+set_max_delay -ignore_clock_latency 468 -from [get_ports {core_rst_n ctrl_rst_n}]
+# Each partition synchronizes its own core reset, so the wire to its pin is bounded alike.
+set_max_delay -ignore_clock_latency 468 -to [get_pins *u_part*/core_rst_n]
+# The synchronizers resolve the release, so the raw resets have no hold requirement.
+set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]

@@ -1,0 +1,63 @@
+# Top constraints, scan shift mode
+
+# Define the shift clock on the core clock port
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+
+# In test mode the clock mux passes the shift clock, which leaves on ctrl_clk_out.
+set ctrl_root [get_pins *u_ctrl_clock?u_mux/Y]
+create_generated_clock -name ctrl_clk_out -source $ctrl_root -master_clock scan_clk -divide_by 1 [get_ports ctrl_clk_out]
+
+# Add the uncertainty to every clock
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Every chain shifts in this mode.
+set_case_analysis 1 [get_ports scan_en]
+# The clock mux feeds the control domain from the port clock in test mode.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The staging SRAM views are typical only, so they get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drive and load the ports as in functional mode
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+set_load 1 [get_ports core_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports tap_*]
+set_load 2 [get_ports tap_*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {trace_data_ready trace_rec_ready}]
+set_load 24 [get_ports trace_*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" s_axil_*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ctrl_rst_n scan_in scan_en test_mode}]
+set_load 12 [get_ports {s_axil_* ctrl_clk_out core_rst_n ctrl_rst_n scan_in scan_out scan_en test_mode}]
+
+# Give the chains the tester's 3 ns each way
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 3000 [get_ports scan_in]
+set_input_delay {*}$scan -min 0 [get_ports scan_in]
+set_output_delay {*}$scan -max 3000 [get_ports scan_out]
+set_output_delay {*}$scan -min 0 [get_ports scan_out]
+
+# Time the functional ports too, as they still reach flops and clock gates
+set_input_delay {*}$scan -max 3000 [get_ports {tap_* trace_data_ready trace_rec_ready}]
+set_input_delay {*}$scan -min 0 [get_ports {tap_* trace_data_ready trace_rec_ready}]
+set_input_delay {*}$scan -max 3000 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay {*}$scan -min 0 [get_ports -filter "direction == input" s_axil_*]
+set_output_delay {*}$scan -max 3000 [get_ports {trace_data_valid trace_data trace_data_epoch trace_rec_valid trace_rec}]
+set_output_delay {*}$scan -min 0 [get_ports {trace_data_valid trace_data trace_data_epoch trace_rec_valid trace_rec}]
+set_output_delay {*}$scan -max 3000 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay {*}$scan -min 0 [get_ports -filter "direction == output" s_axil_*]
+
+# Both resets are asynchronous and enter two-flop synchronizers.
+set_max_delay -ignore_clock_latency 468 -from [get_ports {core_rst_n ctrl_rst_n}]
+# Each partition synchronizes its own core reset, so the wire to its pin is bounded alike.
+set_max_delay -ignore_clock_latency 468 -to [get_pins *u_part*/core_rst_n]
+# The synchronizers resolve the release, so the raw resets have no hold requirement.
+set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]

@@ -1,0 +1,122 @@
+# Arklow-TRA partition sign-off
+include = "signoff/tra_part.limits.toml"
+design = "designs/tra_part.json"
+
+[files]
+synth = "build/tra_part/synth.v"
+def = "build/tra_part/final.def"
+gds = "build/tra_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tra_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tra_part_shift.sdc"]
+
+# Partition port budgets, split from the top floorplan
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "rec_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "lane_ready*"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads outside the partition
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "tap_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 24
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized on assertion and release by two flops of core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in shift every synchronizer flop takes its scan input, so the reset reaches no register"
+
+# Supplies are fed over the M6 block pins, so the partition needs no power.sources.
