@@ -144,10 +144,10 @@ Top-level ports
      - both
      - AXI4-Lite slave, 16-bit address, 32-bit data, no ``*prot``.
    * - ``scan_in``, ``scan_out``
-     - 72, 72
+     - 84, 84
      - in, out
-     - Scan chains: 16 per partition (``scan_in[16p+15:16p]``) and 8 in the
-       top (``scan_in[71:64]``).
+     - Scan chains: 16 per partition (``scan_in[16p+15:16p]``) and 20 in the
+       top (``scan_in[83:64]``), each at most 2,000 flip-flops long.
    * - ``scan_en``
      - 1
      - in
@@ -547,11 +547,6 @@ every output comes straight from one.
      - out
      - 64 bits per channel, in the record format with the channel field
        holding the local channel (0 to 3) and the epoch bit 0
-   * - ``rec_stamp``
-     - 16
-     - out
-     - 4 bits per channel: core cycle count, modulo 16, when the record was
-       created at pairing
    * - ``rec_credit``
      - 8
      - in
@@ -578,9 +573,16 @@ The partition holds 16 record credits per channel after reset and emits at
 most one record per channel per cycle, in (time, PC) order within the
 channel. The top holds room for 16 records per channel and returns one credit
 for each record that the merge releases, up to two per channel per cycle.
-``rec_stamp`` uses a 4-bit core cycle counter that a core reset clears, so the
-top's own counter, cleared by the same reset through synchronizers of the
-same depth, runs in step with it. Every other rule in this document holds at
+
+Without backpressure a record leaves on ``rec_valid`` 4 core cycles after its
+burst was at the tap pins, or after the first core cycle of its time for a
+record without a burst. It can leave up to 2 cycles later when earlier
+records of its channel are waiting.
+
+``lane_ready`` is the one input that does not go straight to a flip-flop. It
+enables the lane's output register in the cycle of the transfer, as the
+valid/ready rule needs, and the top drives it from ``trace_data_ready`` and its
+own output register. Every other rule in this document holds at
 the partition's ports as well: pairing, loss, start-up and stop, data checks
 and the order of bursts on each data lane.
 

@@ -1,0 +1,20 @@
+// 256x128 single-port RAM
+module sram_sp256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_en,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_en),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

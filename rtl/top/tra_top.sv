@@ -1,0 +1,313 @@
+// Arklow-TRA top level
+module tra_top (
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+  input  logic          ctrl_rst_n,
+  output logic          ctrl_clk_out,
+  input  logic [31:0]   tap_dq_valid,
+  input  logic [8191:0] tap_dq_data,
+  input  logic [255:0]  tap_dq_par,
+  input  logic [1023:0] tap_dq_ecc,
+  input  logic [15:0]   tap_row_valid,
+  input  logic [639:0]  tap_row_cmd,
+  input  logic [15:0]   tap_row_par,
+  input  logic [511:0]  tap_row_time,
+  input  logic [15:0]   tap_col_valid,
+  input  logic [255:0]  tap_col_cmd,
+  input  logic [15:0]   tap_col_par,
+  input  logic [511:0]  tap_col_time,
+  input  logic [127:0]  tap_time,
+  output logic [15:0]   trace_data_valid,
+  output logic [4095:0] trace_data,
+  output logic [15:0]   trace_data_epoch,
+  input  logic [15:0]   trace_data_ready,
+  output logic [15:0]   trace_rec_valid,
+  output logic [1023:0] trace_rec,
+  input  logic [15:0]   trace_rec_ready,
+  input  logic [15:0]   s_axil_awaddr,
+  input  logic          s_axil_awvalid,
+  output logic          s_axil_awready,
+  input  logic [31:0]   s_axil_wdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]    s_axil_wstrb,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic          s_axil_wvalid,
+  output logic          s_axil_wready,
+  output logic [1:0]    s_axil_bresp,
+  output logic          s_axil_bvalid,
+  input  logic          s_axil_bready,
+  input  logic [15:0]   s_axil_araddr,
+  input  logic          s_axil_arvalid,
+  output logic          s_axil_arready,
+  output logic [31:0]   s_axil_rdata,
+  output logic [1:0]    s_axil_rresp,
+  output logic          s_axil_rvalid,
+  input  logic          s_axil_rready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [71:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [71:0]   scan_out,
+  input  logic          scan_en,
+  input  logic          test_mode
+);
+
+  // Partition depth, reported in the ID register
+  localparam int PENDING_DEPTH = 24;
+
+  // Tap pins to the compare of the latest record of one time: partition 4, channel order 2, queue 1
+  localparam int HORIZON_DELAY = 7;
+
+  logic                  core_rst;
+  logic                  ctrl_rst_req;
+  logic                  div_stop;
+  logic                  epoch;
+  logic                  ctrl_clk_half;
+  logic                  ctrl_clk;
+  logic                  ctrl_rst;
+  logic                  capture;
+  logic [5:0]            rd_latency;
+  logic [5:0]            wr_latency;
+  logic [5:0]            trcd;
+  logic                  counter_write;
+  logic [5:0]            counter_index;
+  logic [31:0]           counter_data;
+  logic [63:0][31:0]     counter;
+  logic [63:0][1:0]      increment;
+  logic                  cfg_capture;
+  logic [5:0]            cfg_rd_latency;
+  logic [5:0]            cfg_wr_latency;
+  logic [5:0]            cfg_trcd;
+  logic [15:0]           rec_valid;
+  logic [15:0][63:0]     rec_data;
+  logic [15:0]           rec_credit;
+  logic [15:0]           lane_valid;
+  logic [15:0][255:0]    lane_data;
+  logic [15:0]           lane_ready;
+  logic [15:0]           merge_valid;
+  logic [15:0][63:0]     merge_data;
+  logic [15:0]           stage_room;
+  logic [15:0]           stage_valid;
+  logic [15:0][63:0]     stage_data;
+  logic [15:0]           stage_ready;
+  logic [21:0]           merge_time;
+
+  // Resets, epoch and control clock
+  reset_control u_reset (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ctrl_rst_n   (ctrl_rst_n),
+    .core_rst     (core_rst),
+    .ctrl_rst_req (ctrl_rst_req),
+    .div_stop     (div_stop),
+    .epoch        (epoch)
+  );
+
+  clock_divider u_divider (
+    .clk      (core_clk),
+    .stop     (div_stop),
+    .clk_half (ctrl_clk_half)
+  );
+
+  clock_mux u_ctrl_clock (
+    .clk_func  (ctrl_clk_half),
+    .clk_test  (core_clk),
+    .test_mode (test_mode),
+    .clk_out   (ctrl_clk)
+  );
+
+  assign ctrl_clk_out = ctrl_clk;
+
+  reset_sync u_ctrl_sync (
+    .clk      (ctrl_clk),
+    .rst_n_in (!ctrl_rst_req),
+    .rst      (ctrl_rst)
+  );
+
+  // Registers on the control clock
+  csr #(
+    .PENDING_DEPTH (PENDING_DEPTH)
+  ) u_csr (
+    .clk            (ctrl_clk),
+    .rst            (ctrl_rst),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .counter        (counter),
+    .capture        (capture),
+    .rd_latency     (rd_latency),
+    .wr_latency     (wr_latency),
+    .trcd           (trcd),
+    .counter_write  (counter_write),
+    .counter_index  (counter_index),
+    .counter_data   (counter_data)
+  );
+
+  // Core copies of configuration and counters
+  cfg_shadow u_shadow (
+    .clk            (core_clk),
+    .ctrl_rst_req   (ctrl_rst_req),
+    .capture        (capture),
+    .rd_latency     (rd_latency),
+    .wr_latency     (wr_latency),
+    .trcd           (trcd),
+    .cfg_capture    (cfg_capture),
+    .cfg_rd_latency (cfg_rd_latency),
+    .cfg_wr_latency (cfg_wr_latency),
+    .cfg_trcd       (cfg_trcd)
+  );
+
+  stat_counters u_counters (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .ctrl_rst_req  (ctrl_rst_req),
+    .increment     (increment),
+    .counter_write (counter_write),
+    .counter_index (counter_index),
+    .counter_data  (counter_data),
+    .counter       (counter)
+  );
+
+  // Partitions, four channels each
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    logic [7:0] stat_loss;
+    logic [7:0] stat_start_loss;
+    logic [7:0] stat_drop;
+    logic [7:0] stat_row_parity;
+    logic [7:0] credit;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [15:0] stamp;
+    // verilator lint_on UNUSEDSIGNAL
+
+    for (genvar l = 0; l < 4; l++) begin : g_channel
+      assign credit[2*l +: 2] = {1'b0, rec_credit[4*p + l]};
+      assign increment[4*(4*p + l) + 0] = stat_loss[2*l +: 2];
+      assign increment[4*(4*p + l) + 1] = stat_start_loss[2*l +: 2];
+      assign increment[4*(4*p + l) + 2] = stat_drop[2*l +: 2];
+      assign increment[4*(4*p + l) + 3] = stat_row_parity[2*l +: 2];
+    end
+
+    tra_part u_part (
+      .core_clk        (core_clk),
+      .core_rst_n      (core_rst_n),
+      .tap_dq_valid    (tap_dq_valid[8*p +: 8]),
+      .tap_dq_data     (tap_dq_data[2048*p +: 2048]),
+      .tap_dq_par      (tap_dq_par[64*p +: 64]),
+      .tap_dq_ecc      (tap_dq_ecc[256*p +: 256]),
+      .tap_row_valid   (tap_row_valid[4*p +: 4]),
+      .tap_row_cmd     (tap_row_cmd[160*p +: 160]),
+      .tap_row_par     (tap_row_par[4*p +: 4]),
+      .tap_row_time    (tap_row_time[128*p +: 128]),
+      .tap_col_valid   (tap_col_valid[4*p +: 4]),
+      .tap_col_cmd     (tap_col_cmd[64*p +: 64]),
+      .tap_col_par     (tap_col_par[4*p +: 4]),
+      .tap_col_time    (tap_col_time[128*p +: 128]),
+      .tap_time        (tap_time[32*p +: 32]),
+      .cfg_capture     (cfg_capture),
+      .cfg_rd_latency  (cfg_rd_latency),
+      .cfg_wr_latency  (cfg_wr_latency),
+      .cfg_trcd        (cfg_trcd),
+      .rec_valid       (rec_valid[4*p +: 4]),
+      .rec_data        (rec_data[4*p +: 4]),
+      .rec_stamp       (stamp),
+      .rec_credit      (credit),
+      .lane_valid      (lane_valid[4*p +: 4]),
+      .lane_data       (lane_data[4*p +: 4]),
+      .lane_ready      (lane_ready[4*p +: 4]),
+      .stat_loss       (stat_loss),
+      .stat_start_loss (stat_start_loss),
+      .stat_drop       (stat_drop),
+      .stat_row_parity (stat_row_parity),
+      .scan_in         (scan_in[16*p +: 16]),
+      .scan_out        (scan_out[16*p +: 16]),
+      .scan_en         (scan_en),
+      .test_mode       (test_mode)
+    );
+  end
+
+  // Scan chains of the top are stitched by the flow
+  assign scan_out[71:64] = '0;
+
+  // Merge the channels into the record lanes
+  assign merge_time = tap_time[21:0];
+
+  ts_merge #(
+    .HORIZON_DELAY (HORIZON_DELAY)
+  ) u_merge (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .scan_en    (scan_en),
+    .epoch      (epoch),
+    .tap_time   (merge_time),
+    .rec_valid  (rec_valid),
+    .rec_data   (rec_data),
+    .rec_credit (rec_credit),
+    .lane_room  (stage_room),
+    .lane_valid (merge_valid),
+    .lane_data  (merge_data)
+  );
+
+  // Record lanes: staging, then the output register
+  for (genvar k = 0; k < 16; k++) begin : g_record_lane
+    rec_stage u_stage (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .scan_en   (scan_en),
+      .in_valid  (merge_valid[k]),
+      .in_data   (merge_data[k]),
+      .room      (stage_room[k]),
+      .out_valid (stage_valid[k]),
+      .out_data  (stage_data[k]),
+      .out_ready (stage_ready[k])
+    );
+
+    trace_out #(
+      .WIDTH (64)
+    ) u_out (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .scan_en   (scan_en),
+      .in_valid  (stage_valid[k]),
+      .in_data   (stage_data[k]),
+      .in_ready  (stage_ready[k]),
+      .pin_valid (trace_rec_valid[k]),
+      .pin_data  (trace_rec[64*k +: 64]),
+      .pin_ready (trace_rec_ready[k])
+    );
+  end
+
+  // Data lanes: the partition's lane register is the skid, so the ready passes through
+  for (genvar c = 0; c < 16; c++) begin : g_data_lane
+    trace_out #(
+      .WIDTH (256),
+      .SKID  (1'b0)
+    ) u_out (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .scan_en   (scan_en),
+      .in_valid  (lane_valid[c]),
+      .in_data   (lane_data[c]),
+      .in_ready  (lane_ready[c]),
+      .pin_valid (trace_data_valid[c]),
+      .pin_data  (trace_data[256*c +: 256]),
+      .pin_ready (trace_data_ready[c])
+    );
+
+    always_ff @(posedge core_clk) begin
+      trace_data_epoch[c] <= epoch;
+    end
+  end
+
+endmodule

@@ -1,0 +1,163 @@
+// Timestamp merge
+module ts_merge #(
+  parameter int CHANNELS = 16,
+  parameter int KEY_BITS = 6,
+  parameter int HORIZON_DELAY = 10
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
+  input  logic                      epoch,
+  input  logic [21:0]               tap_time,
+  input  logic [CHANNELS-1:0]       rec_valid,
+  input  logic [CHANNELS-1:0][63:0] rec_data,
+  output logic [CHANNELS-1:0]       rec_credit,
+  input  logic [CHANNELS-1:0]       lane_room,
+  output logic [CHANNELS-1:0]       lane_valid,
+  output logic [CHANNELS-1:0][63:0] lane_data
+);
+
+  logic [21:0]                             base_next;
+  logic [21:0]                             horizon;
+  logic [KEY_BITS-1:0]                     horizon_distance;
+  logic [CHANNELS-1:0][58:0]               head_record;
+  logic [CHANNELS-1:0][21:0]               head_time;
+  logic [CHANNELS-1:0]                     head_valid;
+  logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance;
+  logic [CHANNELS-1:0][2:0]                key_pc;
+  logic [CHANNELS*(CHANNELS-1)/2-1:0][7:0] order;
+  logic [CHANNELS-1:0][1:0]                mature;
+  logic [21:0]                             horizon_time;
+  logic                                    stall;
+  logic [CHANNELS-1:0]                     release_now;
+  logic [CHANNELS-1:0]                     released;
+  logic [CHANNELS-1:0][3:0]                rank;
+  logic                                    marker;
+  logic [21:0]                             marker_time;
+  logic                                    last_update;
+  logic [1:0]                              last_top;
+
+  // Queue each channel's records
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
+    merge_queue #(
+      .KEY_BITS (KEY_BITS)
+    ) u_queue (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .push         (rec_valid[c]),
+      .push_record  ({rec_data[c][63:42], rec_data[c][36:0]}),
+      .pop          (release_now[c]),
+      .base_next    (base_next),
+      .head_record  (head_record[c]),
+      .head_valid   (head_valid[c]),
+      .key_distance (key_distance[c]),
+      .key_pc       (key_pc[c])
+    );
+
+    assign head_time[c] = head_record[c][58:37];
+  end
+
+  // Every record must reach its queue before the horizon passes its time
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_check
+    logic [21:0] lead;
+
+    assign lead = rec_data[c][63:42] - horizon;
+
+    always_ff @(posedge clk) begin
+      if (!rst && rec_valid[c]) begin
+        assert (lead != 22'd0 && !lead[21]);
+      end
+    end
+  end
+
+  // Track the horizon and the oldest live time
+  merge_base #(
+    .CHANNELS      (CHANNELS),
+    .KEY_BITS      (KEY_BITS),
+    .HORIZON_DELAY (HORIZON_DELAY)
+  ) u_base (
+    .clk              (clk),
+    .rst              (rst),
+    .tap_time         (tap_time),
+    .head_time        (head_time),
+    .head_valid       (head_valid),
+    .base_next        (base_next),
+    .horizon          (horizon),
+    .horizon_distance (horizon_distance)
+  );
+
+  // Compare the front entries
+  merge_compare #(
+    .CHANNELS (CHANNELS),
+    .KEY_BITS (KEY_BITS)
+  ) u_compare (
+    .clk              (clk),
+    .rst              (rst),
+    .key_distance     (key_distance),
+    .key_pc           (key_pc),
+    .horizon_distance (horizon_distance),
+    .horizon          (horizon),
+    .order            (order),
+    .mature           (mature),
+    .horizon_time     (horizon_time)
+  );
+
+  // Stall while any lane lacks room
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b1;
+    end else begin
+      stall <= !(&lane_room);
+    end
+  end
+
+  // Rank and release
+  merge_rank #(
+    .CHANNELS (CHANNELS)
+  ) u_rank (
+    .clk          (clk),
+    .rst          (rst),
+    .order        (order),
+    .mature       (mature),
+    .horizon_time (horizon_time),
+    .stall        (stall),
+    .last_update  (last_update),
+    .last_top     (last_top),
+    .release_now  (release_now),
+    .released     (released),
+    .rank         (rank),
+    .marker       (marker),
+    .marker_time  (marker_time)
+  );
+
+  // Return one credit per release
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_credit <= '0;
+    end else begin
+      rec_credit <= release_now;
+    end
+  end
+
+  // Steer releases to the record lanes
+  merge_crossbar #(
+    .CHANNELS (CHANNELS)
+  ) u_crossbar (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .epoch       (epoch),
+    .head_record (head_record),
+    .release_now (release_now),
+    .released    (released),
+    .rank        (rank),
+    .marker      (marker),
+    .marker_time (marker_time),
+    .lane_valid  (lane_valid),
+    .lane_data   (lane_data),
+    .last_update (last_update),
+    .last_top    (last_top)
+  );
+
+endmodule
