@@ -10,16 +10,13 @@ module chan_order #(
   input  logic [63:0] in_data_0,
   input  logic [63:0] in_data_1,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [3:0]  in_stamp_0,
-  input  logic [3:0]  in_stamp_1,
   input  logic [1:0]  in_has_burst,
   output logic [1:0]  order_push,
   output logic        rec_valid,
-  output logic [63:0] rec_data,
-  output logic [3:0]  rec_stamp
+  output logic [63:0] rec_data
 );
 
-  localparam int WIDTH = 63;
+  localparam int WIDTH = 59;
 
   logic [WIDTH-1:0] incoming [2];
   logic [WIDTH-1:0] first_in;
@@ -38,8 +35,8 @@ module chan_order #(
   assign order_push = in_valid & in_has_burst;
 
   // Keep all but the constant epoch and channel bits
-  assign incoming[0] = {in_stamp_0, in_data_0[63:42], in_data_0[36:0]};
-  assign incoming[1] = {in_stamp_1, in_data_1[63:42], in_data_1[36:0]};
+  assign incoming[0] = {in_data_0[63:42], in_data_0[36:0]};
+  assign incoming[1] = {in_data_1[63:42], in_data_1[36:0]};
   assign first_in = in_valid[0] ? incoming[0] : incoming[1];
 
   // Emit the oldest record, PC 0 before PC 1
@@ -112,7 +109,6 @@ module chan_order #(
   );
 
   always_ff @(posedge out_clk) begin
-    rec_stamp <= out_entry[62:59];
     out_time <= out_entry[58:37];
     out_fields <= out_entry[36:0];
   end

@@ -13,15 +13,13 @@ module rec_build #(
   input  logic [5:0]  column,
   input  logic [3:0]  flags,
   input  logic [21:0] time_now,
-  input  logic [3:0]  cycle_count,
   input  logic [1:0]  check_flags,
   output logic        rec_valid,
   output logic [63:0] rec_data,
-  output logic [3:0]  rec_stamp,
   output logic        rec_has_burst
 );
 
-  localparam int WIDTH = 60;
+  localparam int WIDTH = 56;
 
   logic [WIDTH-1:0] birth;
   logic             first_valid;
@@ -32,7 +30,7 @@ module rec_build #(
   logic [2:0]       second_kind;
   logic [1:0]       data_flags;
 
-  assign birth = {time_now, kind, bank, row, column, flags, cycle_count};
+  assign birth = {time_now, kind, bank, row, column, flags};
 
   // Wait two cycles for the check flags
   always_ff @(posedge clk) begin
@@ -68,24 +66,23 @@ module rec_build #(
   end
 
   // Join the flags and format the record
-  assign second_kind = second[37:35];
+  assign second_kind = second[33:31];
   assign rec_has_burst = ~second_kind[1];
   assign data_flags = rec_has_burst ? check_flags : 2'b00;
-  assign rec_stamp = second[3:0];
 
   assign rec_data = {
-    second[59:38],
+    second[55:34],
     1'b0,
     2'b00,
     CHANNEL,
     PC,
     second_kind,
-    second[34:29],
-    second[28:14],
-    second[13:8],
-    second[7],
+    second[30:25],
+    second[24:10],
+    second[9:4],
+    second[3],
     data_flags,
-    second[6:4]
+    second[2:0]
   };
 
 endmodule

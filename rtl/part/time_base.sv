@@ -13,8 +13,7 @@ module time_base #(
   output logic                       slot_advance,
   output logic                       slot_check,
   output logic [DEPTH-1:0]           slot_last,
-  output logic [$clog2(DEPTH)-1:0]   slot_last_index,
-  output logic [3:0]                 cycle_count
+  output logic [$clog2(DEPTH)-1:0]   slot_last_index
 );
 
   localparam int SLOT_BITS = $clog2(DEPTH);
@@ -43,15 +42,6 @@ module time_base #(
       end else begin
         slot_last_index <= slot_last_index + 1'b1;
       end
-    end
-  end
-
-  // Count core cycles for record stamps
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cycle_count <= '0;
-    end else begin
-      cycle_count <= cycle_count + 1'b1;
     end
   end
 

@@ -23,7 +23,6 @@ module tra_part #(
   input  logic [5:0]    cfg_trcd,
   output logic [3:0]    rec_valid,
   output logic [255:0]  rec_data,
-  output logic [15:0]   rec_stamp,
   input  logic [7:0]    rec_credit,
   output logic [3:0]    lane_valid,
   output logic [1023:0] lane_data,
@@ -51,7 +50,6 @@ module tra_part #(
   logic                 slot_check;
   logic [DEPTH-1:0]     slot_last;
   logic [SLOT_BITS-1:0] slot_last_index;
-  logic [3:0]           cycle_count;
   logic                 capture;
   logic [5:0]           rd_latency;
   logic [5:0]           wr_latency;
@@ -103,7 +101,6 @@ module tra_part #(
   logic [7:0]   start_lost;
   logic [7:0]   built_valid;
   logic [63:0]  built_data [8];
-  logic [3:0]   built_stamp [8];
   logic [7:0]   built_has_burst;
   logic [7:0]   head_valid;
   logic [255:0] head_data [8];
@@ -126,8 +123,7 @@ module tra_part #(
     .slot_advance    (slot_advance),
     .slot_check      (slot_check),
     .slot_last       (slot_last),
-    .slot_last_index (slot_last_index),
-    .cycle_count     (cycle_count)
+    .slot_last_index (slot_last_index)
   );
 
   capture_ctrl #(
@@ -297,11 +293,9 @@ module tra_part #(
       .column        (column[pc]),
       .flags         (flags[pc]),
       .time_now      (time_now),
-      .cycle_count   (cycle_count),
       .check_flags   (check_flags[pc]),
       .rec_valid     (built_valid[pc]),
       .rec_data      (built_data[pc]),
-      .rec_stamp     (built_stamp[pc]),
       .rec_has_burst (built_has_burst[pc])
     );
   end
@@ -328,13 +322,10 @@ module tra_part #(
       .in_valid     (built_valid[2*channel +: 2]),
       .in_data_0    (built_data[2*channel]),
       .in_data_1    (built_data[2*channel+1]),
-      .in_stamp_0   (built_stamp[2*channel]),
-      .in_stamp_1   (built_stamp[2*channel+1]),
       .in_has_burst (built_has_burst[2*channel +: 2]),
       .order_push   (order_push[channel]),
       .rec_valid    (rec_valid[channel]),
-      .rec_data     (rec_data[64*channel +: 64]),
-      .rec_stamp    (rec_stamp[4*channel +: 4])
+      .rec_data     (rec_data[64*channel +: 64])
     );
 
     lane_out u_lane (

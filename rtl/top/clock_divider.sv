@@ -5,17 +5,16 @@ module clock_divider (
   output logic clk_half
 );
 
-  logic phase;
+  logic phase_n;
 
-  // Toggle, parking low while stopped
-  always_ff @(posedge clk) begin
-    if (stop) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= !phase;
-    end
-  end
+  // Toggle, parking the output low while stopped. The kit flop stores the
+  // inverse of the clock, so its QN drives the clock mux without a gate.
+  assign phase_n = stop || clk_half;
 
-  assign clk_half = phase;
+  DFFHQNx1_ASAP7_75t_R u_flop (
+    .CLK (clk),
+    .D   (phase_n),
+    .QN  (clk_half)
+  );
 
 endmodule

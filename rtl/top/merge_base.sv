@@ -10,6 +10,7 @@ module merge_base #(
   input  logic [CHANNELS-1:0][21:0]  head_time,
   input  logic [CHANNELS-1:0]        head_valid,
   output logic [21:0]                base_next,
+  output logic [21:KEY_BITS]         base_step,
   output logic [21:0]                horizon,
   output logic [KEY_BITS-1:0]        horizon_distance
 );
@@ -21,6 +22,7 @@ module merge_base #(
   logic [21:0] horizon_next;
   logic [21:0] horizon_line [LEVELS];
   logic [21:0] base;
+  logic [21:0] base_new;
   logic [21:0] horizon_gap;
 
   // Earlier of two modular times
@@ -87,12 +89,18 @@ module merge_base #(
 
   // Bound the base by the horizon of the same snapshot. The result is a few
   // cycles old, which only lowers it: later arrivals lie past that horizon.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (g_level[LEVELS - 1].node_valid[0]) begin
-      base <= earlier(g_level[LEVELS - 1].node_time[0], horizon_line[LEVELS - 1]);
+      base_new = earlier(g_level[LEVELS - 1].node_time[0], horizon_line[LEVELS - 1]);
     end else begin
-      base <= horizon_line[LEVELS - 1];
+      base_new = horizon_line[LEVELS - 1];
     end
+  end
+
+  // Keep the upper base bits plus one for the queues' distance check
+  always_ff @(posedge clk) begin
+    base <= base_new;
+    base_step <= base_new[21:KEY_BITS] + 1'b1;
   end
 
   assign base_next = base;

@@ -8,9 +8,11 @@ module merge_queue #(
   input  logic                     scan_en,
   input  logic                     push,
   input  logic [58:0]              push_record,
-  input  logic                     pop,
-  input  logic [21:0]              base_next,
-  output logic [58:0]              head_record,
+  input  logic [1:0]               pop,
+  input  logic [21:0]              base,
+  input  logic [21:KEY_BITS]       base_step,
+  output logic [1:0][58:0]         front_record,
+  output logic [21:0]              head_time,
   output logic                     head_valid,
   output logic [2:0][KEY_BITS-1:0] key_distance,
   output logic [2:0]               key_pc
@@ -19,52 +21,83 @@ module merge_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [KEY_BITS-1:0] FAR = '1;
 
-  logic [58:0]           entry [DEPTH];
-  logic [COUNT_BITS-1:0] count;
-  logic [DEPTH-1:0]      write_plain;
-  logic [DEPTH-1:0]      write_popped;
-  logic [DEPTH-1:0]      write_here;
-  logic [DEPTH-1:0]      shift_here;
-  logic [DEPTH-1:0]      entry_enable;
-  logic [DEPTH-1:0]      entry_clk;
-  logic [58:0]           entry_next [DEPTH];
-  logic [3:0][KEY_BITS-1:0] entry_distance;
-  logic [KEY_BITS-1:0]   push_distance;
-  logic [2:0][KEY_BITS-1:0] key_kept;
-  logic [2:0][KEY_BITS-1:0] key_shifted;
+  logic [58:0]                 entry [DEPTH];
+  logic [COUNT_BITS-1:0]       count;
+  logic [2:0][COUNT_BITS-1:0]  count_after;
+  // The last entry is loaded only by a push, so its write flag goes unread
+  // verilator lint_off UNUSEDSIGNAL
+  logic [DEPTH-1:0]            write_here;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [DEPTH-1:0]            entry_enable;
+  logic [DEPTH-1:0]            entry_clk;
+  logic [58:0]                 entry_next [DEPTH];
+  logic [4:0][KEY_BITS-1:0]    entry_distance;
+  logic [KEY_BITS-1:0]         push_distance;
+  logic [2:0][2:0][KEY_BITS-1:0] key_after;
 
   // Keys are distances above a bound on every live time. A distance that
-  // saturates reads as FAR and waits until the bound catches up.
-  function automatic logic [KEY_BITS-1:0] distance(input logic [21:0] time_value, input logic [21:0] base);
-    logic [21:0] difference;
-    difference = time_value - base;
-    if (|difference[21:KEY_BITS]) begin
-      return FAR;
-    end
-    return difference[KEY_BITS-1:0];
+  // saturates reads as FAR and waits until the bound catches up. The upper
+  // bits are only checked for equality, against the base or the base plus one
+  // after a borrow, which keeps the carry chain out of the path.
+  function automatic logic [KEY_BITS-1:0] distance(input logic [21:0] time_value);
+    logic [KEY_BITS:0] low;
+    logic              near;
+    low = {1'b0, time_value[KEY_BITS-1:0]} - {1'b0, base[KEY_BITS-1:0]};
+    near = low[KEY_BITS] ? (time_value[21:KEY_BITS] == base_step) : (time_value[21:KEY_BITS] == base[21:KEY_BITS]);
+    return near ? low[KEY_BITS-1:0] : FAR;
   endfunction
 
-  // Count entries
+  // Count entries; pop[1] releases the second entry with the head
+  // Every load is prepared for the three pop outcomes, so that the late pop
+  // only picks one.
+  for (genvar shift = 0; shift < 3; shift++) begin : g_outcome
+    assign count_after[shift] = count + COUNT_BITS'(push) - COUNT_BITS'(shift);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+    end else if (pop[1]) begin
+      count <= count_after[2];
+    end else if (pop[0]) begin
+      count <= count_after[1];
     end else begin
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_after[0];
     end
   end
 
   // Decide each entry's load
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    assign write_plain[e] = push && (COUNT_BITS'(e) == count);
-    assign write_popped[e] = push && (COUNT_BITS'(e + 1) == count);
-    assign write_here[e] = pop ? write_popped[e] : write_plain[e];
-    assign shift_here[e] = pop && (COUNT_BITS'(e + 1) < count);
-    assign entry_enable[e] = write_here[e] || shift_here[e];
+    logic [58:0] stored;
+    logic [2:0]  write_after;
+    logic [2:0]  enable_after;
+
+    for (genvar shift = 0; shift < 3; shift++) begin : g_outcome
+      assign write_after[shift] = push && (COUNT_BITS'(e + shift) == count);
+      if (shift == 0) begin : g_still
+        assign enable_after[shift] = write_after[shift];
+      end else begin : g_moved
+        assign enable_after[shift] = write_after[shift] || (COUNT_BITS'(e + shift) < count);
+      end
+    end
+
+    assign write_here[e] = pop[1] ? write_after[2] : (pop[0] ? write_after[1] : write_after[0]);
+    assign entry_enable[e] = pop[1] ? enable_after[2] : (pop[0] ? enable_after[1] : enable_after[0]);
 
     if (e == DEPTH - 1) begin : g_last
       assign entry_next[e] = push_record;
-    end else begin : g_inner
+    end else if (e == DEPTH - 2) begin : g_next_last
       assign entry_next[e] = write_here[e] ? push_record : entry[e + 1];
+    end else begin : g_inner
+      always_comb begin
+        if (write_here[e]) begin
+          entry_next[e] = push_record;
+        end else if (pop[1]) begin
+          entry_next[e] = entry[e + 2];
+        end else begin
+          entry_next[e] = entry[e + 1];
+        end
+      end
     end
 
     clock_gate u_gate (
@@ -74,8 +107,6 @@ module merge_queue #(
       .gclk    (entry_clk[e])
     );
 
-    logic [58:0] stored;
-
     always_ff @(posedge entry_clk[e]) begin
       stored <= entry_next[e];
     end
@@ -83,45 +114,47 @@ module merge_queue #(
     assign entry[e] = stored;
   end
 
-  // Measure the front entries
-  for (genvar j = 0; j < 4; j++) begin : g_front
-    assign entry_distance[j] = (COUNT_BITS'(j) < count) ? distance(entry[j][58:37], base_next) : FAR;
+  // Measure the front entries and the incoming record
+  for (genvar j = 0; j < 5; j++) begin : g_front
+    assign entry_distance[j] = (COUNT_BITS'(j) < count) ? distance(entry[j][58:37]) : FAR;
   end
 
-  assign push_distance = distance(push_record[58:37], base_next);
+  assign push_distance = distance(push_record[58:37]);
 
-  // Prepare keys for both pop outcomes
-  for (genvar e = 0; e < 3; e++) begin : g_key
-    always_comb begin
-      if (COUNT_BITS'(e) < count) begin
-        key_kept[e] = entry_distance[e];
-      end else if (push && COUNT_BITS'(e) == count) begin
-        key_kept[e] = push_distance;
-      end else begin
-        key_kept[e] = FAR;
-      end
-
-      if (COUNT_BITS'(e + 1) < count) begin
-        key_shifted[e] = entry_distance[e + 1];
-      end else if (push && COUNT_BITS'(e + 1) == count) begin
-        key_shifted[e] = push_distance;
-      end else begin
-        key_shifted[e] = FAR;
+  // Prepare the keys for each pop outcome, then pick one
+  for (genvar shift = 0; shift < 3; shift++) begin : g_shift
+    for (genvar j = 0; j < 3; j++) begin : g_key
+      always_comb begin
+        if (COUNT_BITS'(j + shift) < count) begin
+          key_after[shift][j] = entry_distance[j + shift];
+        end else if (push && COUNT_BITS'(j + shift) == count) begin
+          key_after[shift][j] = push_distance;
+        end else begin
+          key_after[shift][j] = FAR;
+        end
       end
     end
+  end
 
+  for (genvar j = 0; j < 3; j++) begin : g_key
     always_ff @(posedge clk) begin
       if (rst) begin
-        key_distance[e] <= FAR;
+        key_distance[j] <= FAR;
+      end else if (pop[1]) begin
+        key_distance[j] <= key_after[2][j];
+      end else if (pop[0]) begin
+        key_distance[j] <= key_after[1][j];
       end else begin
-        key_distance[e] <= pop ? key_shifted[e] : key_kept[e];
+        key_distance[j] <= key_after[0][j];
       end
     end
 
-    assign key_pc[e] = (key_distance[e] != FAR) && entry[e][36];
+    assign key_pc[j] = (key_distance[j] != FAR) && entry[j][36];
   end
 
-  assign head_record = entry[0];
+  assign front_record[0] = entry[0];
+  assign front_record[1] = entry[1];
+  assign head_time = entry[0][58:37];
   assign head_valid = (count != '0);
 
 endmodule

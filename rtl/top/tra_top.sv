@@ -44,9 +44,9 @@ module tra_top (
   output logic          s_axil_rvalid,
   input  logic          s_axil_rready,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [71:0]   scan_in,
+  input  logic [83:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [71:0]   scan_out,
+  output logic [83:0]   scan_out,
   input  logic          scan_en,
   input  logic          test_mode
 );
@@ -79,7 +79,7 @@ module tra_top (
   logic [5:0]            cfg_trcd;
   logic [15:0]           rec_valid;
   logic [15:0][63:0]     rec_data;
-  logic [15:0]           rec_credit;
+  logic [15:0][1:0]      rec_credit;
   logic [15:0]           lane_valid;
   logic [15:0][255:0]    lane_data;
   logic [15:0]           lane_ready;
@@ -180,65 +180,166 @@ module tra_top (
     .counter       (counter)
   );
 
-  // Partitions, four channels each
-  for (genvar p = 0; p < 4; p++) begin : g_part
-    logic [7:0] stat_loss;
-    logic [7:0] stat_start_loss;
-    logic [7:0] stat_drop;
-    logic [7:0] stat_row_parity;
-    logic [7:0] credit;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [15:0] stamp;
-    // verilator lint_on UNUSEDSIGNAL
+  // Counter increments, four per channel
+  logic [31:0] stat_loss;
+  logic [31:0] stat_start_loss;
+  logic [31:0] stat_drop;
+  logic [31:0] stat_row_parity;
 
-    for (genvar l = 0; l < 4; l++) begin : g_channel
-      assign credit[2*l +: 2] = {1'b0, rec_credit[4*p + l]};
-      assign increment[4*(4*p + l) + 0] = stat_loss[2*l +: 2];
-      assign increment[4*(4*p + l) + 1] = stat_start_loss[2*l +: 2];
-      assign increment[4*(4*p + l) + 2] = stat_drop[2*l +: 2];
-      assign increment[4*(4*p + l) + 3] = stat_row_parity[2*l +: 2];
-    end
-
-    tra_part u_part (
-      .core_clk        (core_clk),
-      .core_rst_n      (core_rst_n),
-      .tap_dq_valid    (tap_dq_valid[8*p +: 8]),
-      .tap_dq_data     (tap_dq_data[2048*p +: 2048]),
-      .tap_dq_par      (tap_dq_par[64*p +: 64]),
-      .tap_dq_ecc      (tap_dq_ecc[256*p +: 256]),
-      .tap_row_valid   (tap_row_valid[4*p +: 4]),
-      .tap_row_cmd     (tap_row_cmd[160*p +: 160]),
-      .tap_row_par     (tap_row_par[4*p +: 4]),
-      .tap_row_time    (tap_row_time[128*p +: 128]),
-      .tap_col_valid   (tap_col_valid[4*p +: 4]),
-      .tap_col_cmd     (tap_col_cmd[64*p +: 64]),
-      .tap_col_par     (tap_col_par[4*p +: 4]),
-      .tap_col_time    (tap_col_time[128*p +: 128]),
-      .tap_time        (tap_time[32*p +: 32]),
-      .cfg_capture     (cfg_capture),
-      .cfg_rd_latency  (cfg_rd_latency),
-      .cfg_wr_latency  (cfg_wr_latency),
-      .cfg_trcd        (cfg_trcd),
-      .rec_valid       (rec_valid[4*p +: 4]),
-      .rec_data        (rec_data[4*p +: 4]),
-      .rec_stamp       (stamp),
-      .rec_credit      (credit),
-      .lane_valid      (lane_valid[4*p +: 4]),
-      .lane_data       (lane_data[4*p +: 4]),
-      .lane_ready      (lane_ready[4*p +: 4]),
-      .stat_loss       (stat_loss),
-      .stat_start_loss (stat_start_loss),
-      .stat_drop       (stat_drop),
-      .stat_row_parity (stat_row_parity),
-      .scan_in         (scan_in[16*p +: 16]),
-      .scan_out        (scan_out[16*p +: 16]),
-      .scan_en         (scan_en),
-      .test_mode       (test_mode)
-    );
+  for (genvar c = 0; c < 16; c++) begin : g_increment
+    assign increment[4*c + 0] = stat_loss[2*c +: 2];
+    assign increment[4*c + 1] = stat_start_loss[2*c +: 2];
+    assign increment[4*c + 2] = stat_drop[2*c +: 2];
+    assign increment[4*c + 3] = stat_row_parity[2*c +: 2];
   end
 
+  // Partitions, four channels each
+  tra_part u_part0 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tap_dq_valid    (tap_dq_valid[7:0]),
+    .tap_dq_data     (tap_dq_data[2047:0]),
+    .tap_dq_par      (tap_dq_par[63:0]),
+    .tap_dq_ecc      (tap_dq_ecc[255:0]),
+    .tap_row_valid   (tap_row_valid[3:0]),
+    .tap_row_cmd     (tap_row_cmd[159:0]),
+    .tap_row_par     (tap_row_par[3:0]),
+    .tap_row_time    (tap_row_time[127:0]),
+    .tap_col_valid   (tap_col_valid[3:0]),
+    .tap_col_cmd     (tap_col_cmd[63:0]),
+    .tap_col_par     (tap_col_par[3:0]),
+    .tap_col_time    (tap_col_time[127:0]),
+    .tap_time        (tap_time[31:0]),
+    .cfg_capture     (cfg_capture),
+    .cfg_rd_latency  (cfg_rd_latency),
+    .cfg_wr_latency  (cfg_wr_latency),
+    .cfg_trcd        (cfg_trcd),
+    .rec_valid       (rec_valid[3:0]),
+    .rec_data        (rec_data[3:0]),
+    .rec_credit      (rec_credit[3:0]),
+    .lane_valid      (lane_valid[3:0]),
+    .lane_data       (lane_data[3:0]),
+    .lane_ready      (lane_ready[3:0]),
+    .stat_loss       (stat_loss[7:0]),
+    .stat_start_loss (stat_start_loss[7:0]),
+    .stat_drop       (stat_drop[7:0]),
+    .stat_row_parity (stat_row_parity[7:0]),
+    .scan_in         (scan_in[15:0]),
+    .scan_out        (scan_out[15:0]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  tra_part u_part1 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tap_dq_valid    (tap_dq_valid[15:8]),
+    .tap_dq_data     (tap_dq_data[4095:2048]),
+    .tap_dq_par      (tap_dq_par[127:64]),
+    .tap_dq_ecc      (tap_dq_ecc[511:256]),
+    .tap_row_valid   (tap_row_valid[7:4]),
+    .tap_row_cmd     (tap_row_cmd[319:160]),
+    .tap_row_par     (tap_row_par[7:4]),
+    .tap_row_time    (tap_row_time[255:128]),
+    .tap_col_valid   (tap_col_valid[7:4]),
+    .tap_col_cmd     (tap_col_cmd[127:64]),
+    .tap_col_par     (tap_col_par[7:4]),
+    .tap_col_time    (tap_col_time[255:128]),
+    .tap_time        (tap_time[63:32]),
+    .cfg_capture     (cfg_capture),
+    .cfg_rd_latency  (cfg_rd_latency),
+    .cfg_wr_latency  (cfg_wr_latency),
+    .cfg_trcd        (cfg_trcd),
+    .rec_valid       (rec_valid[7:4]),
+    .rec_data        (rec_data[7:4]),
+    .rec_credit      (rec_credit[7:4]),
+    .lane_valid      (lane_valid[7:4]),
+    .lane_data       (lane_data[7:4]),
+    .lane_ready      (lane_ready[7:4]),
+    .stat_loss       (stat_loss[15:8]),
+    .stat_start_loss (stat_start_loss[15:8]),
+    .stat_drop       (stat_drop[15:8]),
+    .stat_row_parity (stat_row_parity[15:8]),
+    .scan_in         (scan_in[31:16]),
+    .scan_out        (scan_out[31:16]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  tra_part u_part2 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tap_dq_valid    (tap_dq_valid[23:16]),
+    .tap_dq_data     (tap_dq_data[6143:4096]),
+    .tap_dq_par      (tap_dq_par[191:128]),
+    .tap_dq_ecc      (tap_dq_ecc[767:512]),
+    .tap_row_valid   (tap_row_valid[11:8]),
+    .tap_row_cmd     (tap_row_cmd[479:320]),
+    .tap_row_par     (tap_row_par[11:8]),
+    .tap_row_time    (tap_row_time[383:256]),
+    .tap_col_valid   (tap_col_valid[11:8]),
+    .tap_col_cmd     (tap_col_cmd[191:128]),
+    .tap_col_par     (tap_col_par[11:8]),
+    .tap_col_time    (tap_col_time[383:256]),
+    .tap_time        (tap_time[95:64]),
+    .cfg_capture     (cfg_capture),
+    .cfg_rd_latency  (cfg_rd_latency),
+    .cfg_wr_latency  (cfg_wr_latency),
+    .cfg_trcd        (cfg_trcd),
+    .rec_valid       (rec_valid[11:8]),
+    .rec_data        (rec_data[11:8]),
+    .rec_credit      (rec_credit[11:8]),
+    .lane_valid      (lane_valid[11:8]),
+    .lane_data       (lane_data[11:8]),
+    .lane_ready      (lane_ready[11:8]),
+    .stat_loss       (stat_loss[23:16]),
+    .stat_start_loss (stat_start_loss[23:16]),
+    .stat_drop       (stat_drop[23:16]),
+    .stat_row_parity (stat_row_parity[23:16]),
+    .scan_in         (scan_in[47:32]),
+    .scan_out        (scan_out[47:32]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  tra_part u_part3 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .tap_dq_valid    (tap_dq_valid[31:24]),
+    .tap_dq_data     (tap_dq_data[8191:6144]),
+    .tap_dq_par      (tap_dq_par[255:192]),
+    .tap_dq_ecc      (tap_dq_ecc[1023:768]),
+    .tap_row_valid   (tap_row_valid[15:12]),
+    .tap_row_cmd     (tap_row_cmd[639:480]),
+    .tap_row_par     (tap_row_par[15:12]),
+    .tap_row_time    (tap_row_time[511:384]),
+    .tap_col_valid   (tap_col_valid[15:12]),
+    .tap_col_cmd     (tap_col_cmd[255:192]),
+    .tap_col_par     (tap_col_par[15:12]),
+    .tap_col_time    (tap_col_time[511:384]),
+    .tap_time        (tap_time[127:96]),
+    .cfg_capture     (cfg_capture),
+    .cfg_rd_latency  (cfg_rd_latency),
+    .cfg_wr_latency  (cfg_wr_latency),
+    .cfg_trcd        (cfg_trcd),
+    .rec_valid       (rec_valid[15:12]),
+    .rec_data        (rec_data[15:12]),
+    .rec_credit      (rec_credit[15:12]),
+    .lane_valid      (lane_valid[15:12]),
+    .lane_data       (lane_data[15:12]),
+    .lane_ready      (lane_ready[15:12]),
+    .stat_loss       (stat_loss[31:24]),
+    .stat_start_loss (stat_start_loss[31:24]),
+    .stat_drop       (stat_drop[31:24]),
+    .stat_row_parity (stat_row_parity[31:24]),
+    .scan_in         (scan_in[63:48]),
+    .scan_out        (scan_out[63:48]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
   // Scan chains of the top are stitched by the flow
-  assign scan_out[71:64] = '0;
+  assign scan_out[83:64] = '0;
 
   // Merge the channels into the record lanes
   assign merge_time = tap_time[21:0];

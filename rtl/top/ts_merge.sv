@@ -11,27 +11,33 @@ module ts_merge #(
   input  logic [21:0]               tap_time,
   input  logic [CHANNELS-1:0]       rec_valid,
   input  logic [CHANNELS-1:0][63:0] rec_data,
-  output logic [CHANNELS-1:0]       rec_credit,
+  output logic [CHANNELS-1:0][1:0]  rec_credit,
   input  logic [CHANNELS-1:0]       lane_room,
   output logic [CHANNELS-1:0]       lane_valid,
   output logic [CHANNELS-1:0][63:0] lane_data
 );
 
-  logic [21:0]                             base_next;
+  logic [21:0]                             base;
+  logic [21:KEY_BITS]                      base_step;
   logic [21:0]                             horizon;
   logic [KEY_BITS-1:0]                     horizon_distance;
-  logic [CHANNELS-1:0][58:0]               head_record;
+  logic [CHANNELS-1:0][1:0][58:0]          front_record;
+  logic [CHANNELS-1:0][1:0][36:0]          front_fields;
+  logic [CHANNELS-1:0][1:0][KEY_BITS-1:0]  front_distance;
+  logic [21:0]                             key_base;
   logic [CHANNELS-1:0][21:0]               head_time;
   logic [CHANNELS-1:0]                     head_valid;
   logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance;
   logic [CHANNELS-1:0][2:0]                key_pc;
-  logic [CHANNELS*(CHANNELS-1)/2-1:0][7:0] order;
   logic [CHANNELS-1:0][1:0]                mature;
-  logic [21:0]                             horizon_time;
+  logic [CHANNELS-1:0][1:0]                releasable;
+  logic [CHANNELS*(CHANNELS-1)/2-1:0][3:0] order;
   logic                                    stall;
-  logic [CHANNELS-1:0]                     release_now;
-  logic [CHANNELS-1:0]                     released;
-  logic [CHANNELS-1:0][3:0]                rank;
+  logic [CHANNELS-1:0][1:0]                release_now;
+  logic [CHANNELS-1:0][1:0]                released;
+  logic [CHANNELS-1:0][1:0][4:0]           rank;
+  logic                                    hold;
+  logic                                    second_half;
   logic                                    marker;
   logic [21:0]                             marker_time;
   logic                                    last_update;
@@ -48,14 +54,24 @@ module ts_merge #(
       .push         (rec_valid[c]),
       .push_record  ({rec_data[c][63:42], rec_data[c][36:0]}),
       .pop          (release_now[c]),
-      .base_next    (base_next),
-      .head_record  (head_record[c]),
+      .base         (base),
+      .base_step    (base_step),
+      .front_record (front_record[c]),
+      .head_time    (head_time[c]),
       .head_valid   (head_valid[c]),
       .key_distance (key_distance[c]),
       .key_pc       (key_pc[c])
     );
 
-    assign head_time[c] = head_record[c][58:37];
+    for (genvar i = 0; i < 2; i++) begin : g_front
+      assign front_fields[c][i] = front_record[c][i][36:0];
+      assign front_distance[c][i] = key_distance[c][i];
+    end
+  end
+
+  // Keep the base that this cycle's keys were measured from
+  always_ff @(posedge clk) begin
+    key_base <= base;
   end
 
   // Every record must reach its queue before the horizon passes its time
@@ -82,7 +98,8 @@ module ts_merge #(
     .tap_time         (tap_time),
     .head_time        (head_time),
     .head_valid       (head_valid),
-    .base_next        (base_next),
+    .base_next        (base),
+    .base_step        (base_step),
     .horizon          (horizon),
     .horizon_distance (horizon_distance)
   );
@@ -92,15 +109,12 @@ module ts_merge #(
     .CHANNELS (CHANNELS),
     .KEY_BITS (KEY_BITS)
   ) u_compare (
-    .clk              (clk),
-    .rst              (rst),
     .key_distance     (key_distance),
     .key_pc           (key_pc),
     .horizon_distance (horizon_distance),
-    .horizon          (horizon),
-    .order            (order),
     .mature           (mature),
-    .horizon_time     (horizon_time)
+    .releasable       (releasable),
+    .order            (order)
   );
 
   // Stall while any lane lacks room
@@ -112,31 +126,36 @@ module ts_merge #(
     end
   end
 
-  // Rank and release
+  // Release and rank
   merge_rank #(
     .CHANNELS (CHANNELS)
   ) u_rank (
-    .clk          (clk),
-    .rst          (rst),
-    .order        (order),
-    .mature       (mature),
-    .horizon_time (horizon_time),
-    .stall        (stall),
-    .last_update  (last_update),
-    .last_top     (last_top),
-    .release_now  (release_now),
-    .released     (released),
-    .rank         (rank),
-    .marker       (marker),
-    .marker_time  (marker_time)
+    .clk         (clk),
+    .rst         (rst),
+    .mature      (mature),
+    .releasable  (releasable),
+    .order       (order),
+    .horizon     (horizon),
+    .stall       (stall),
+    .last_update (last_update),
+    .last_top    (last_top),
+    .release_now (release_now),
+    .released    (released),
+    .rank        (rank),
+    .hold        (hold),
+    .second_half (second_half),
+    .marker      (marker),
+    .marker_time (marker_time)
   );
 
   // Return one credit per release
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rec_credit <= '0;
-    end else begin
-      rec_credit <= release_now;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rec_credit[c] <= '0;
+      end else begin
+        rec_credit[c] <= {release_now[c][1], release_now[c][0] && !release_now[c][1]};
+      end
     end
   end
 
@@ -144,20 +163,24 @@ module ts_merge #(
   merge_crossbar #(
     .CHANNELS (CHANNELS)
   ) u_crossbar (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .epoch       (epoch),
-    .head_record (head_record),
-    .release_now (release_now),
-    .released    (released),
-    .rank        (rank),
-    .marker      (marker),
-    .marker_time (marker_time),
-    .lane_valid  (lane_valid),
-    .lane_data   (lane_data),
-    .last_update (last_update),
-    .last_top    (last_top)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .epoch          (epoch),
+    .front_fields   (front_fields),
+    .front_distance (front_distance),
+    .key_base       (key_base),
+    .release_now    (release_now),
+    .released       (released),
+    .rank           (rank),
+    .hold           (hold),
+    .second_half    (second_half),
+    .marker         (marker),
+    .marker_time    (marker_time),
+    .lane_valid     (lane_valid),
+    .lane_data      (lane_data),
+    .last_update    (last_update),
+    .last_top       (last_top)
   );
 
 endmodule
