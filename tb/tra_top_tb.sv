@@ -1,0 +1,1830 @@
+// Arklow-TRA top-level testbench
+`timescale 1ns/1ps
+
+module tra_top_tb;
+
+  localparam int CHANNELS = 16;
+  localparam int PCS = 32;
+  localparam int LANES = 16;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int LANE_DEPTH = 512;
+
+  localparam bit [15:0] ADDR_ID = 16'h0000;
+  localparam bit [15:0] ADDR_CTRL = 16'h0004;
+  localparam bit [15:0] ADDR_RD_LATENCY = 16'h0008;
+  localparam bit [15:0] ADDR_WR_LATENCY = 16'h000C;
+  localparam bit [15:0] ADDR_TRCD = 16'h0010;
+
+  localparam int COUNT_LOSS = 0;
+  localparam int COUNT_START_LOSS = 1;
+  localparam int COUNT_DROP = 2;
+  localparam int COUNT_ROW_PARITY = 3;
+
+  localparam bit [1:0] CAP_NO = 2'd0;
+  localparam bit [1:0] CAP_YES = 2'd1;
+  localparam bit [1:0] CAP_MAYBE = 2'd2;
+
+  localparam bit [1:0] RESP_OKAY = 2'd0;
+  localparam bit [1:0] RESP_SLVERR = 2'd2;
+
+  localparam int MAX_WINDOWS = 8;
+
+  // Ports
+  logic          core_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          ctrl_rst_n = 1'b0;
+  wire           ctrl_clk_out;
+  logic [31:0]   tap_dq_valid = '0;
+  logic [8191:0] tap_dq_data = '0;
+  logic [255:0]  tap_dq_par = '0;
+  logic [1023:0] tap_dq_ecc = '0;
+  logic [15:0]   tap_row_valid = '0;
+  logic [639:0]  tap_row_cmd = '0;
+  logic [15:0]   tap_row_par = '0;
+  logic [511:0]  tap_row_time = '0;
+  logic [15:0]   tap_col_valid = '0;
+  logic [255:0]  tap_col_cmd = '0;
+  logic [15:0]   tap_col_par = '0;
+  logic [511:0]  tap_col_time = '0;
+  logic [127:0]  tap_time = '0;
+  wire  [15:0]   trace_data_valid;
+  wire  [4095:0] trace_data;
+  wire  [15:0]   trace_data_epoch;
+  logic [15:0]   trace_data_ready = '1;
+  wire  [15:0]   trace_rec_valid;
+  wire  [1023:0] trace_rec;
+  logic [15:0]   trace_rec_ready = '1;
+  logic [15:0]   s_axil_awaddr = '0;
+  logic          s_axil_awvalid = 1'b0;
+  wire           s_axil_awready;
+  logic [31:0]   s_axil_wdata = '0;
+  logic [3:0]    s_axil_wstrb = '0;
+  logic          s_axil_wvalid = 1'b0;
+  wire           s_axil_wready;
+  wire  [1:0]    s_axil_bresp;
+  wire           s_axil_bvalid;
+  logic          s_axil_bready = 1'b0;
+  logic [15:0]   s_axil_araddr = '0;
+  logic          s_axil_arvalid = 1'b0;
+  wire           s_axil_arready;
+  wire  [31:0]   s_axil_rdata;
+  wire  [1:0]    s_axil_rresp;
+  wire           s_axil_rvalid;
+  logic          s_axil_rready = 1'b0;
+  logic [71:0]   scan_in = '0;
+  wire  [71:0]   scan_out;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
+
+  tra_top dut (.*);
+
+  // Run state
+  string test_name = "workload";
+  int    cycle = 0;
+  int    watchdog_cycles = 40000;
+  int    errors = 0;
+  int    max_errors = 40;
+  int    depth = 24;
+
+  // Clock
+  real half_period_ns = 0.37035;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) half_period_ns = period_ns / 2.0;
+    forever #(half_period_ns) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog expired after %0d cycles", cycle));
+      finish_run();
+    end
+  end
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= max_errors) $display("[%0d] ERROR %s", cycle, message);
+    if (errors == max_errors) $display("[%0d] further errors not printed", cycle);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ECC masks of the (72,64) code
+  bit [63:0] ecc_mask [7];
+
+  initial begin
+    int position;
+    for (int j = 0; j < 7; j++) ecc_mask[j] = '0;
+    position = 3;
+    for (int i = 0; i < 64; i++) begin
+      while ((position & (position - 1)) == 0) position++;
+      for (int j = 0; j < 7; j++) if (position[j]) ecc_mask[j][i] = 1'b1;
+      position++;
+    end
+  end
+
+  function automatic bit [7:0] ecc_of(bit [63:0] word);
+    bit [7:0] check;
+    for (int j = 0; j < 7; j++) check[j] = ^(word & ecc_mask[j]);
+    check[7] = (^word) ^ (^check[6:0]);
+    return check;
+  endfunction
+
+  // Stimulus settings
+  bit [31:0] tap_now;
+  bit        new_clock;
+  int        ratio_m = 1;
+  int        ratio_n = 1;
+  int        ratio_phase = 0;
+  bit        traffic_on = 0;
+  int        issue_pct = 100;
+  bit        pc_write [PCS];
+  bit        pc_parity [PCS];
+  bit        pc_mixed = 0;
+  int        skew_pct = 0;
+  int        row_pct = 0;
+  int        bank_span = 8;
+  int        ap_pct = 0;
+  int        bad_col_parity_pct = 0;
+  int        bad_row_parity_pct = 0;
+  bit [15:0] bad_row_channels = '0;
+  int        bad_data_parity_pct = 0;
+  int        bad_ecc_pct = 0;
+  int        dup_command_pct = 0;
+  int        dup_burst_pct = 0;
+  int        orphan_pct = 0;
+  int        no_burst_pct = 0;
+  bit [15:0] rec_stall = '0;
+  bit [15:0] data_stall = '0;
+  int        rec_backpressure_pct = 0;
+  int        data_backpressure_pct = 0;
+  int        plan_rl = 20;
+  int        plan_wl = 16;
+  int        dropped_commands = 0;
+
+  // Reset requests, applied at the falling edge
+  bit        core_reset_request = 0;
+  bit        ctrl_reset_request = 0;
+  int        core_assert_cycle = -100;
+  int        core_release_cycle = -100;
+  int        ctrl_assert_cycle = -100;
+  int        ctrl_release_cycle = -100;
+  bit        live = 0;
+  bit        live_pending = 0;
+
+  // Capture state as the bench knows it
+  bit [1:0]  command_capture = CAP_NO;
+  bit [1:0]  burst_capture = CAP_NO;
+  int        window_id = 0;
+  bit        window_enable [MAX_WINDOWS];
+  bit [31:0] window_open_tap [MAX_WINDOWS];
+  bit [31:0] window_close_tap [MAX_WINDOWS];
+  int        window_close_cycle [MAX_WINDOWS];
+  int        window_min_latency [MAX_WINDOWS];
+  bit        startup_active = 0;
+  bit [31:0] startup_from = 0;
+  bit        stopping_active = 0;
+  int        stopping_window = 0;
+
+  // Configuration mirror and the core's copy
+  int        csr_rl = 20;
+  int        csr_wl = 16;
+  int        csr_trcd = 12;
+  bit        csr_capture = 0;
+  int        core_rl = 20;
+  int        core_wl = 16;
+  int        core_trcd = 12;
+
+  // Front end queues
+  typedef struct {
+    int        pc;
+    bit        write;
+    bit        auto_precharge;
+    bit [5:0]  bank;
+    bit [5:0]  column;
+    bit        bad_parity;
+    bit [31:0] stamp;
+  } command_t;
+
+  command_t  command_queue [CHANNELS][$];
+  bit [1:0]  burst_plan [bit [36:0]];
+  bit        slot_used [bit [35:0]];
+  int        clock_cycle [bit [31:0]];
+
+  // Open-row tracker model
+  bit        bank_open [PCS][64];
+  bit [14:0] bank_row [PCS][64];
+  bit [31:0] bank_act [PCS][64];
+
+  // Expected transactions, one entry per PC and slot
+  typedef struct {
+    bit         has_command;
+    bit         write;
+    bit [1:0]   command_capture;
+    int         command_window;
+    bit         duplicate;
+    bit [5:0]   bank;
+    bit [5:0]   column;
+    bit [14:0]  row;
+    bit [2:0]   command_flags;
+    bit [31:0]  command_tap;
+    int         command_cycle;
+    bit         has_burst;
+    bit [1:0]   burst_capture;
+    int         burst_window;
+    bit         burst_startup;
+    bit         burst_stopping;
+    int         burst_stop_window;
+    bit [31:0]  burst_time;
+    int         burst_cycle;
+    bit [255:0] burst_data;
+    bit [1:0]   burst_flags;
+    bit         received;
+    bit [2:0]   received_kind;
+  } entry_t;
+
+  entry_t    entries [bit [35:0]];
+  int        expected_drop [CHANNELS] = '{default: 0};
+  int        expected_row_parity [CHANNELS] = '{default: 0};
+
+  // Writer model
+  typedef struct {
+    bit [63:0] record;
+    int        first_cycle;
+    int        transfer_cycle;
+  } lane_record_t;
+
+  typedef struct {
+    bit [255:0] data;
+    bit [35:0]  key;
+  } burst_t;
+
+  lane_record_t lane_fifo [LANES][$];
+  burst_t    record_bursts [CHANNELS][$];
+  burst_t    lane_bursts [CHANNELS][$];
+  int        rotation = 0;
+  bit        epoch_seen = 0;
+  int        epoch_changes = 0;
+  int        epoch_changes_at_release = 0;
+  bit        have_previous = 0;
+  bit [31:0] previous_time;
+  bit        previous_pc;
+  bit [3:0]  previous_channel;
+  bit        previous_marker;
+  int        markers = 0;
+  bit [31:0] last_marker_time;
+  int        records_in_epoch = 0;
+
+  // Output monitors
+  bit        rec_valid_before [LANES] = '{default: 0};
+  bit        rec_ready_before [LANES] = '{default: 0};
+  bit [63:0] rec_before [LANES];
+  int        rec_first_cycle [LANES] = '{default: 0};
+  bit        data_valid_before [CHANNELS] = '{default: 0};
+  bit        data_ready_before [CHANNELS] = '{default: 0};
+  bit [255:0] data_before [CHANNELS];
+  int        lane_delivered [LANES] = '{default: 0};
+  int        last_transfer_cycle = 0;
+  bit        ctrl_clock_before = 0;
+  bit        ctrl_clock_stopped_in_reset = 0;
+  int        ctrl_clock_toggles = 0;
+
+  // Figures
+  bit        latency_check = 1;
+  int        max_latency = 0;
+  int        pairs_window_start = 32'h7fffffff;
+  int        pairs_window_end = 32'h7fffffff;
+  int        pairs_in_window = 0;
+  int        records_total = 0;
+
+  // Audit results
+  int        audit_lost [CHANNELS];
+  int        audit_start_loss_min [CHANNELS];
+  int        audit_start_loss_max [CHANNELS];
+
+  // AXI bookkeeping
+  int        last_read_accept_cycle = 0;
+  int        last_write_accept_cycle = 0;
+
+  // One generator for the whole bench, so that +seed reaches every process
+  int random_state = 1;
+
+  function automatic bit [31:0] random_word();
+    return $random(random_state);
+  endfunction
+
+  function automatic int random_range(int high, int low);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int pct);
+    return pct > 0 && (random_word() % 100) < pct;
+  endfunction
+
+  function automatic bit [35:0] entry_key(int pc, bit [31:0] time_value);
+    return {5'(pc), time_value[31:1]};
+  endfunction
+
+  function automatic bit earlier(bit [31:0] a, bit [31:0] b);
+    return $signed(b - a) > 0;
+  endfunction
+
+  function automatic int min_latency();
+    return core_rl < core_wl ? core_rl : core_wl;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Model updates
+  //--------------------------------------------------------------------------
+
+  function automatic void clear_model();
+    entries.delete();
+    for (int p = 0; p < PCS; p++)
+      for (int b = 0; b < 64; b++) begin
+        bank_open[p][b] = 0;
+        bank_row[p][b] = 0;
+        bank_act[p][b] = 0;
+      end
+    for (int c = 0; c < CHANNELS; c++) begin
+      expected_drop[c] = 0;
+      expected_row_parity[c] = 0;
+    end
+  endfunction
+
+  function automatic void apply_row(int channel, bit [39:0] command, bit [31:0] stamp);
+    int pc;
+    bit [5:0] bank;
+    pc = 2 * channel + command[35];
+    bank = command[34:29];
+    case (command[39:36])
+      4'd1: begin
+        bank_open[pc][bank] = 1;
+        bank_row[pc][bank] = command[28:14];
+        bank_act[pc][bank] = stamp;
+      end
+      4'd2: bank_open[pc][bank] = 0;
+      4'd3: for (int b = 0; b < 64; b++) bank_open[pc][b] = 0;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void model_command(command_t command);
+    bit [35:0] key;
+    entry_t    entry;
+    bit        open;
+    int        latency;
+    latency = command.write ? core_wl : core_rl;
+    key = entry_key(command.pc, command.stamp + 32'(latency));
+    open = bank_open[command.pc][command.bank];
+    if (entries.exists(key)) entry = entries[key];
+    else entry = '{default: '0};
+    if (entry.has_command) begin
+      entry.duplicate = 1;
+    end else begin
+      entry.has_command = 1;
+      entry.write = command.write;
+      entry.command_capture = command_capture;
+      entry.command_window = window_id;
+      entry.bank = command.bank;
+      entry.column = command.column;
+      entry.row = open ? bank_row[command.pc][command.bank] : 15'd0;
+      entry.command_flags[0] = command.bad_parity;
+      entry.command_flags[1] = !open;
+      entry.command_flags[2] = open && ($signed(command.stamp - bank_act[command.pc][command.bank]) < core_trcd);
+      entry.command_tap = tap_now;
+      entry.command_cycle = cycle;
+    end
+    entries[key] = entry;
+    if (command.auto_precharge && command_capture == CAP_YES) bank_open[command.pc][command.bank] = 0;
+  endfunction
+
+  function automatic void model_burst(int pc, bit [31:0] time_value, bit [255:0] data, bit [1:0] flags);
+    bit [35:0] key;
+    entry_t    entry;
+    key = entry_key(pc, time_value);
+    if (entries.exists(key)) entry = entries[key];
+    else entry = '{default: '0};
+    if (entry.has_burst) begin
+      fail($sformatf("bench planned two bursts in one slot on PC %0d", pc));
+      return;
+    end
+    entry.has_burst = 1;
+    entry.burst_capture = burst_capture;
+    entry.burst_window = window_id;
+    entry.burst_startup = startup_active && ($signed(time_value - startup_from) < 4 * depth);
+    entry.burst_stopping = stopping_active;
+    entry.burst_stop_window = stopping_window;
+    entry.burst_time = time_value;
+    entry.burst_cycle = cycle;
+    entry.burst_data = data;
+    entry.burst_flags = flags;
+    entries[key] = entry;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Tap driver, one core cycle per falling edge
+  //--------------------------------------------------------------------------
+
+  function automatic void generate_commands();
+    command_t  command;
+    int        latency;
+    bit [31:0] burst_time;
+    bit [35:0] slot_key;
+    for (int pc = 0; pc < PCS; pc++) begin
+      if (tap_now[0] != pc_parity[pc] || !chance(issue_pct)) continue;
+      command.pc = pc;
+      command.write = pc_mixed ? random_range(1, 0) : pc_write[pc];
+      command.auto_precharge = chance(ap_pct);
+      command.bank = 6'(random_range(bank_span - 1, 0));
+      command.column = 6'(random_word());
+      command.bad_parity = chance(bad_col_parity_pct);
+      command.stamp = tap_now;
+      latency = command.write ? plan_wl : plan_rl;
+      burst_time = tap_now + 32'(latency);
+      slot_key = entry_key(pc, burst_time);
+      if (slot_used.exists(slot_key)) continue;
+      slot_used[slot_key] = 1;
+      command_queue[pc / 2].push_back(command);
+      if (!chance(no_burst_pct)) begin
+        burst_plan[{5'(pc), burst_time}] = 2'd1;
+        if (!burst_time[0] && chance(dup_burst_pct)) burst_plan[{5'(pc), burst_time + 32'd1}] = 2'd2;
+      end
+      if (chance(dup_command_pct)) begin
+        command.bank = 6'(random_range(bank_span - 1, 0));
+        command.column = 6'(random_word());
+        command.auto_precharge = 0;
+        command_queue[pc / 2].push_back(command);
+      end
+    end
+  endfunction
+
+  function automatic void drive_rows();
+    bit [39:0] command;
+    bit [31:0] stamp;
+    bit        bad;
+    int        pick;
+    tap_row_valid = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bad = bad_row_channels[c];
+      if (!new_clock || !(bad || chance(row_pct))) continue;
+      pick = random_word() % 100;
+      command = {random_word(), random_word()};
+      command[39:36] = pick < 70 ? 4'd1 : pick < 88 ? 4'd2 : pick < 93 ? 4'd3 : 4'(random_range(15, 4));
+      command[34:29] = 6'(random_range(bank_span - 1, 0));
+      bad = bad || chance(bad_row_parity_pct);
+      stamp = tap_now - 32'(skew_pct > 0 ? random_range(2, 0) : 0);
+      tap_row_valid[c] = 1'b1;
+      tap_row_cmd[40*c +: 40] = command;
+      tap_row_par[c] = (^command) ^ bad;
+      tap_row_time[32*c +: 32] = stamp;
+      if (live) begin
+        if (bad) expected_row_parity[c]++;
+        else apply_row(c, command, stamp);
+      end
+    end
+  endfunction
+
+  function automatic void drive_columns();
+    command_t command;
+    int       age;
+    bit [15:0] word;
+    tap_col_valid = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (command_queue[c].size() > 0 && (tap_now - command_queue[c][0].stamp) > 2) begin
+        void'(command_queue[c].pop_front());
+        dropped_commands++;
+      end
+      if (command_queue[c].size() == 0) continue;
+      command = command_queue[c][0];
+      age = tap_now - command.stamp;
+      if (age < 2 && command_queue[c].size() == 1 && chance(skew_pct)) continue;
+      void'(command_queue[c].pop_front());
+      word = {command.write ? 2'd2 : 2'd1, command.auto_precharge, 1'(command.pc % 2), command.bank, command.column};
+      tap_col_valid[c] = 1'b1;
+      tap_col_cmd[16*c +: 16] = word;
+      tap_col_par[c] = (^word) ^ command.bad_parity;
+      tap_col_time[32*c +: 32] = command.stamp;
+      if (live && command_capture != CAP_NO) model_command(command);
+    end
+  endfunction
+
+  function automatic void drive_bursts();
+    bit [36:0]  plan_key;
+    bit [35:0]  slot_key;
+    bit [255:0] data;
+    bit [7:0]   parity;
+    bit [31:0]  ecc;
+    bit [1:0]   flags;
+    bit [1:0]   kind;
+    int         bit_index;
+    tap_dq_valid = '0;
+    if (!new_clock) return;
+    for (int pc = 0; pc < PCS; pc++) begin
+      plan_key = {5'(pc), tap_now};
+      kind = 0;
+      if (burst_plan.exists(plan_key)) begin
+        kind = burst_plan[plan_key];
+        burst_plan.delete(plan_key);
+      end else if (orphan_pct > 0 && traffic_on) begin
+        slot_key = entry_key(pc, tap_now);
+        if (!slot_used.exists(slot_key) && chance(orphan_pct)) begin
+          slot_used[slot_key] = 1;
+          kind = 1;
+        end
+      end
+      if (kind == 0) continue;
+      for (int w = 0; w < 8; w++) data[32*w +: 32] = random_word();
+      for (int i = 0; i < 8; i++) parity[i] = ^data[32*i +: 32];
+      for (int w = 0; w < 4; w++) ecc[8*w +: 8] = ecc_of(data[64*w +: 64]);
+      bit_index = random_range(7, 0);
+      if (chance(bad_data_parity_pct)) parity[bit_index] ^= 1'b1;
+      bit_index = random_range(31, 0);
+      if (chance(bad_ecc_pct)) ecc[bit_index] ^= 1'b1;
+      flags = '0;
+      for (int i = 0; i < 8; i++) if (parity[i] != ^data[32*i +: 32]) flags[0] = 1;
+      for (int w = 0; w < 4; w++) if (ecc[8*w +: 8] != ecc_of(data[64*w +: 64])) flags[1] = 1;
+      tap_dq_valid[pc] = 1'b1;
+      tap_dq_data[256*pc +: 256] = data;
+      tap_dq_par[8*pc +: 8] = parity;
+      tap_dq_ecc[32*pc +: 32] = ecc;
+      if (!live || burst_capture == CAP_NO) continue;
+      if (kind == 2) begin
+        if (burst_capture == CAP_YES) expected_drop[pc / 2]++;
+        else fail("bench placed a second burst inside a capture window");
+      end else begin
+        model_burst(pc, tap_now, data, flags);
+      end
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    // Apply reset requests
+    if (core_reset_request == core_rst_n) begin
+      core_rst_n = !core_reset_request;
+      if (core_reset_request) begin
+        live = 0;
+        live_pending = 0;
+        core_assert_cycle = cycle;
+      end else begin
+        live_pending = 1;
+        core_release_cycle = cycle;
+        epoch_changes_at_release = epoch_changes;
+      end
+    end
+    if (ctrl_reset_request == ctrl_rst_n) begin
+      ctrl_rst_n = !ctrl_reset_request;
+      if (ctrl_reset_request) ctrl_assert_cycle = cycle;
+      else ctrl_release_cycle = cycle;
+    end
+
+    // Advance the bus clock
+    ratio_phase = (ratio_phase + 1) % ratio_m;
+    new_clock = ratio_phase < ratio_n;
+    if (new_clock) begin
+      tap_now++;
+      clock_cycle[tap_now] = cycle;
+    end
+    tap_time = {4{tap_now}};
+
+    // Let taps in at the second edge after the release is sampled
+    if (live_pending && cycle == core_release_cycle + 2) begin
+      clear_model();
+      live = 1;
+      live_pending = 0;
+      startup_active = command_capture == CAP_YES;
+      startup_from = tap_now;
+    end
+
+    drive_rows();
+    if (new_clock && traffic_on) generate_commands();
+    drive_columns();
+    drive_bursts();
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Writer model and record checks
+  //--------------------------------------------------------------------------
+
+  function automatic void writer_new_epoch();
+    for (int k = 0; k < LANES; k++) lane_fifo[k].delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      record_bursts[c].delete();
+      lane_bursts[c].delete();
+    end
+    rotation = 0;
+    have_previous = 0;
+    records_in_epoch = 0;
+  endfunction
+
+  function automatic void check_record(lane_record_t item);
+    bit [63:0]  record;
+    bit [21:0]  stamp;
+    bit [3:0]   channel;
+    bit         pc_bit;
+    bit [2:0]   kind;
+    bit [31:0]  full_time;
+    bit [21:0]  delta;
+    bit [35:0]  key;
+    entry_t     entry;
+    bit [63:0]  expected;
+    bit         allowed;
+    int         pc;
+    int         source_cycle;
+    int         latency;
+    record = item.record;
+    stamp = record[63:42];
+    channel = record[40:37];
+    pc_bit = record[36];
+    kind = record[35:33];
+    pc = 2 * channel + pc_bit;
+    records_total++;
+    records_in_epoch++;
+
+    if (record[41] != epoch_seen)
+      fail($sformatf("record %h carries epoch %0d in epoch %0d", record, record[41], epoch_seen));
+
+    // Extend the time field
+    if (have_previous) begin
+      delta = stamp - previous_time[21:0];
+      full_time = previous_time + 32'(delta);
+      if (delta >= 22'h200000)
+        fail($sformatf("record %h is %0d bus clocks after the previous entry (time %h)", record, delta, previous_time));
+    end else begin
+      delta = tap_now[21:0] - stamp;
+      full_time = tap_now - 32'(delta);
+    end
+
+    if (kind == 3'd7) begin
+      if (record[40:36] != 5'd0 || record[32:0] != 33'd0)
+        fail($sformatf("time marker %h has fields other than time and epoch", record));
+      if (have_previous && (full_time[31:20] == previous_time[31:20]))
+        fail($sformatf("time marker at %h crosses no multiple of 2^20 since %h", full_time, previous_time));
+      markers++;
+      last_marker_time = full_time;
+      previous_time = full_time;
+      previous_marker = 1;
+      have_previous = 1;
+      return;
+    end
+
+    // Check the stream order
+    if (have_previous && !previous_marker && delta == 0) begin
+      if (pc_bit < previous_pc || (pc_bit == previous_pc && channel <= previous_channel))
+        fail($sformatf("record %h (time %h PC %0d channel %0d) out of order after PC %0d channel %0d",
+                       record, full_time, pc_bit, channel, previous_pc, previous_channel));
+    end
+    previous_time = full_time;
+    previous_pc = pc_bit;
+    previous_channel = channel;
+    previous_marker = 0;
+    have_previous = 1;
+
+    // Match the expected transaction
+    key = entry_key(pc, full_time);
+    if (!entries.exists(key)) begin
+      fail($sformatf("unexpected record %h: channel %0d PC %0d kind %0d time %h", record, channel, pc_bit, kind, full_time));
+      return;
+    end
+    entry = entries[key];
+    if (entry.received) begin
+      fail($sformatf("second record %h for channel %0d PC %0d slot of time %h", record, channel, pc_bit, full_time));
+      return;
+    end
+    entry.received = 1;
+    entry.received_kind = kind;
+    entries[key] = entry;
+
+    expected = '0;
+    expected[63:42] = stamp;
+    expected[41] = epoch_seen;
+    expected[40:37] = channel;
+    expected[36] = pc_bit;
+    expected[35:33] = kind;
+    allowed = 0;
+    case (kind)
+      3'd0, 3'd1: begin
+        allowed = entry.has_command && entry.has_burst && entry.write == kind[0]
+                  && entry.command_capture != CAP_NO && entry.burst_capture != CAP_NO;
+        expected[63:42] = entry.burst_time[21:0];
+        expected[32:27] = entry.bank;
+        expected[26:12] = entry.row;
+        expected[11:6] = entry.column;
+        expected[2:0] = entry.command_flags;
+        expected[4:3] = entry.burst_flags;
+        expected[5] = entry.duplicate;
+      end
+      3'd2, 3'd3: begin
+        allowed = entry.has_command && entry.write == kind[0] && entry.command_capture != CAP_NO
+                  && !(entry.has_burst && entry.burst_capture == CAP_YES && entry.command_capture == CAP_YES);
+        expected[63:42] = {full_time[21:1], 1'b1};
+        expected[32:27] = entry.bank;
+        expected[26:12] = entry.row;
+        expected[11:6] = entry.column;
+        expected[2:0] = entry.command_flags;
+        expected[5] = entry.duplicate;
+      end
+      3'd4: begin
+        allowed = entry.has_burst && entry.burst_capture != CAP_NO
+                  && !(entry.has_command && entry.command_capture == CAP_YES);
+        expected[63:42] = entry.burst_time[21:0];
+        expected[4:3] = entry.burst_flags;
+      end
+      default: allowed = 0;
+    endcase
+    if (!allowed) begin
+      fail($sformatf("record %h of kind %0d does not fit channel %0d PC %0d slot %h (command %0d burst %0d)",
+                     record, kind, channel, pc_bit, full_time, entry.has_command, entry.has_burst));
+      return;
+    end
+    if (record != expected)
+      fail($sformatf("record %h differs from expected %h (channel %0d PC %0d kind %0d)", record, expected, channel, pc_bit, kind));
+
+    // Latency from the tap pins
+    if (kind == 3'd2 || kind == 3'd3) begin
+      source_cycle = clock_cycle.exists({full_time[31:1], 1'b1}) ? clock_cycle[{full_time[31:1], 1'b1}] : item.first_cycle;
+    end else begin
+      source_cycle = entry.burst_cycle;
+    end
+    latency = item.first_cycle - source_cycle;
+    if (latency_check) begin
+      if (latency > max_latency) max_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("record %h left %0d cycles after its source (limit %0d)", record, latency, LATENCY_LIMIT));
+    end
+
+    if (kind <= 3'd1 && item.transfer_cycle >= pairs_window_start && item.transfer_cycle < pairs_window_end)
+      pairs_in_window++;
+
+    if (kind == 3'd0 || kind == 3'd1 || kind == 3'd4) record_bursts[channel].push_back('{entry.burst_data, key});
+  endfunction
+
+  function automatic void match_bursts();
+    burst_t from_record;
+    burst_t from_lane;
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (record_bursts[c].size() > 0 && lane_bursts[c].size() > 0) begin
+        from_record = record_bursts[c].pop_front();
+        from_lane = lane_bursts[c].pop_front();
+        if (from_record.data != from_lane.data)
+          fail($sformatf("data lane %0d burst does not match its record (PC %0d, slot of %h)",
+                         c, from_record.key[31], {from_record.key[30:0], 1'b0}));
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Output sampling, one core cycle per falling edge
+  //--------------------------------------------------------------------------
+
+  function automatic void sample_outputs();
+    bit        epoch_bit;
+    bit        reset_since;
+    bit [15:0] rec_ready_now;
+    bit [15:0] data_ready_now;
+    bit [63:0] record;
+    bit [255:0] data;
+    lane_record_t item;
+
+    // Epoch
+    epoch_bit = trace_data_epoch[0];
+    if (cycle >= 8 && trace_data_epoch != {16{epoch_bit}})
+      fail($sformatf("trace_data_epoch bits differ: %h", trace_data_epoch));
+    if (cycle == 8 && epoch_bit != 0) fail("epoch is not 0 while both resets are asserted");
+    if (cycle > 8 && epoch_bit != epoch_seen) begin
+      epoch_changes++;
+      if (!(cycle >= core_release_cycle + 1 && cycle <= core_release_cycle + 4))
+        fail($sformatf("epoch changed outside the end of a core reset (release at %0d)", core_release_cycle));
+      writer_new_epoch();
+    end
+    if (cycle > 8) epoch_seen = epoch_bit;
+    if (cycle == core_release_cycle + 4 && core_rst_n && epoch_changes == epoch_changes_at_release)
+      fail("epoch did not toggle when the core reset ended");
+
+    // Control clock
+    if (cycle > 40) begin
+      if (ctrl_clk_out == ctrl_clock_before) begin
+        if (ctrl_clk_out) fail("ctrl_clk_out held high for more than one core cycle");
+        if (!ctrl_rst_n && cycle - ctrl_assert_cycle > 2) ctrl_clock_stopped_in_reset = 1;
+        if (ctrl_rst_n && cycle - ctrl_release_cycle > 10) fail("ctrl_clk_out stopped outside a control reset");
+      end else begin
+        ctrl_clock_toggles++;
+      end
+    end
+    ctrl_clock_before = ctrl_clk_out;
+
+    // AXI readies under control reset
+    // The control clock is held at power-on, so only a later control reset is judged here
+    if (!ctrl_rst_n && ctrl_assert_cycle >= 0 && cycle - ctrl_assert_cycle >= 8
+        && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail("AXI ready high while the control reset is asserted");
+
+    // Trace valids under core reset
+    if (!core_rst_n && cycle - core_assert_cycle >= 6 && cycle >= 6 && (trace_rec_valid != 0 || trace_data_valid != 0))
+      fail("trace valid high while the core reset is asserted");
+
+    reset_since = cycle - core_assert_cycle <= 1 || !core_rst_n;
+
+    // Record lanes
+    for (int k = 0; k < LANES; k++) begin
+      rec_ready_now[k] = !rec_stall[k] && !chance(rec_backpressure_pct);
+      record = trace_rec[64*k +: 64];
+      if (rec_valid_before[k] && !rec_ready_before[k] && !reset_since && core_rst_n) begin
+        if (!trace_rec_valid[k]) fail($sformatf("record lane %0d dropped valid before the transfer", k));
+        else if (record != rec_before[k]) fail($sformatf("record lane %0d changed data before the transfer", k));
+      end
+      if (trace_rec_valid[k] && !(rec_valid_before[k] && !rec_ready_before[k])) rec_first_cycle[k] = cycle;
+      if (trace_rec_valid[k] && rec_ready_now[k] && core_rst_n) begin
+        item.record = record;
+        item.first_cycle = rec_first_cycle[k];
+        item.transfer_cycle = cycle;
+        lane_fifo[k].push_back(item);
+        lane_delivered[k]++;
+        last_transfer_cycle = cycle;
+      end
+      rec_valid_before[k] = trace_rec_valid[k];
+      rec_ready_before[k] = rec_ready_now[k];
+      rec_before[k] = record;
+    end
+    trace_rec_ready = rec_ready_now;
+
+    // Data lanes
+    for (int c = 0; c < CHANNELS; c++) begin
+      data_ready_now[c] = !data_stall[c] && !chance(data_backpressure_pct);
+      data = trace_data[256*c +: 256];
+      if (data_valid_before[c] && !data_ready_before[c] && !reset_since && core_rst_n) begin
+        if (!trace_data_valid[c]) fail($sformatf("data lane %0d dropped valid before the transfer", c));
+        else if (data != data_before[c]) fail($sformatf("data lane %0d changed data before the transfer", c));
+      end
+      if (trace_data_valid[c] && data_ready_now[c] && core_rst_n) begin
+        lane_bursts[c].push_back('{data, 36'd0});
+        last_transfer_cycle = cycle;
+      end
+      data_valid_before[c] = trace_data_valid[c];
+      data_ready_before[c] = data_ready_now[c];
+      data_before[c] = data;
+    end
+    trace_data_ready = data_ready_now;
+
+    // Read the record lanes in rotation
+    while (lane_fifo[rotation].size() > 0) begin
+      item = lane_fifo[rotation].pop_front();
+      check_record(item);
+      rotation = (rotation + 1) % LANES;
+    end
+    match_bursts();
+  endfunction
+
+  // Drive and sample at the falling edge, so that inputs are stable at the design's rising edge
+  // and outputs are read after they settle, with no race against generated clocks.
+  always @(negedge core_clk) begin
+    sample_outputs();
+    drive_inputs();
+  end
+
+  //--------------------------------------------------------------------------
+  // Audit of one epoch after the traffic has drained
+  //--------------------------------------------------------------------------
+
+  function automatic void audit(bit loss_allowed, bit check_pc0_priority);
+    int        first_taken [MAX_WINDOWS][CHANNELS];
+    int        last_taken [MAX_WINDOWS][CHANNELS];
+    int        first_refused [MAX_WINDOWS][CHANNELS];
+    int        last_refused [MAX_WINDOWS][CHANNELS];
+    bit [31:0] tap_last_taken [MAX_WINDOWS][CHANNELS];
+    bit [31:0] tap_first_refused [MAX_WINDOWS][CHANNELS];
+    int        boundary [MAX_WINDOWS][CHANNELS];
+    entry_t    entry;
+    entry_t    partner;
+    int        channel;
+    int        w;
+    bit        taken;
+    bit [1:0]  captured;
+    bit        expect_record;
+    bit [2:0]  expect_kind;
+    bit        may_start_loss;
+    bit        must_start_loss;
+    bit        may_kind4;
+    bit [31:0] tap_low;
+    bit [31:0] tap_high;
+    int        late_low;
+    int        late_high;
+    int        stranded;
+
+    for (int i = 0; i < MAX_WINDOWS; i++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        first_taken[i][c] = 32'h7fffffff;
+        last_taken[i][c] = -32'h7fffffff;
+        first_refused[i][c] = 32'h7fffffff;
+        last_refused[i][c] = -32'h7fffffff;
+      end
+    for (int c = 0; c < CHANNELS; c++) begin
+      audit_lost[c] = 0;
+      audit_start_loss_min[c] = 0;
+      audit_start_loss_max[c] = 0;
+    end
+
+    // Find where capture changed, per channel, from the records. The delay from a CTRL write to
+    // the core is not specified, so the change point is taken from the commands that gave records.
+    // Bursts within 4 cycles of it may fall either side, because the command and burst paths can
+    // sample capture at different pipeline stages.
+    foreach (entries[key]) begin
+      entry = entries[key];
+      if (!entry.has_command || entry.command_capture != CAP_MAYBE) continue;
+      channel = key[35:31] / 2;
+      w = entry.command_window;
+      if (entry.received && entry.received_kind <= 3) begin
+        if (entry.command_cycle < first_taken[w][channel]) first_taken[w][channel] = entry.command_cycle;
+        if (entry.command_cycle > last_taken[w][channel]) begin
+          last_taken[w][channel] = entry.command_cycle;
+          tap_last_taken[w][channel] = entry.command_tap;
+        end
+      end else if (entry.received && entry.received_kind == 4) begin
+        if (entry.command_cycle < first_refused[w][channel]) first_refused[w][channel] = entry.command_cycle;
+        if (entry.command_cycle > last_refused[w][channel]) last_refused[w][channel] = entry.command_cycle;
+      end
+    end
+    for (int i = 1; i <= window_id && i < MAX_WINDOWS; i++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (window_enable[i]) begin
+          if (last_refused[i][c] >= first_taken[i][c])
+            fail($sformatf("channel %0d took a command at %0d but refused one at %0d after capture enable",
+                           c, first_taken[i][c], last_refused[i][c]));
+          boundary[i][c] = first_taken[i][c] == 32'h7fffffff ? window_close_cycle[i] : first_taken[i][c];
+        end else begin
+          if (first_refused[i][c] <= last_taken[i][c])
+            fail($sformatf("channel %0d refused a command at %0d but took one at %0d after capture disable",
+                           c, first_refused[i][c], last_taken[i][c]));
+          boundary[i][c] = last_taken[i][c];
+          if (last_taken[i][c] < 0) tap_last_taken[i][c] = window_open_tap[i];
+          tap_first_refused[i][c] = window_close_tap[i];
+        end
+      end
+    foreach (entries[key]) begin
+      entry = entries[key];
+      channel = key[35:31] / 2;
+      w = entry.command_window;
+      if (entry.has_command && entry.command_capture == CAP_MAYBE && !window_enable[w]
+          && entry.command_cycle > boundary[w][channel]
+          && $signed(entry.command_tap - tap_first_refused[w][channel]) < 0)
+        tap_first_refused[w][channel] = entry.command_tap;
+    end
+
+    // Check every transaction against the deduced capture
+    foreach (entries[key]) begin
+      entry = entries[key];
+      channel = key[35:31] / 2;
+      taken = 0;
+      if (entry.has_command) begin
+        w = entry.command_window;
+        if (entry.command_capture == CAP_YES) taken = 1;
+        else if (entry.command_capture == CAP_MAYBE)
+          taken = window_enable[w] ? entry.command_cycle >= boundary[w][channel]
+                                   : entry.command_cycle <= boundary[w][channel];
+      end
+      captured = CAP_NO;
+      if (entry.has_burst) begin
+        w = entry.burst_window;
+        if (entry.burst_capture == CAP_YES) captured = CAP_YES;
+        else if (entry.burst_capture == CAP_MAYBE) begin
+          if (entry.burst_cycle >= boundary[w][channel] + 4) captured = CAP_YES;
+          else if (entry.burst_cycle >= boundary[w][channel] - 4) captured = CAP_MAYBE;
+        end
+      end
+
+      expect_record = 0;
+      expect_kind = 0;
+      may_start_loss = 0;
+      must_start_loss = 0;
+      may_kind4 = 0;
+      late_low = 0;
+      late_high = 0;
+      if (taken && entry.has_burst && captured != CAP_NO) begin
+        expect_record = 1;
+        expect_kind = entry.write ? 3'd1 : 3'd0;
+      end else if (taken) begin
+        expect_record = 1;
+        expect_kind = entry.write ? 3'd3 : 3'd2;
+      end else if (entry.has_burst && captured != CAP_NO) begin
+        if (entry.burst_startup) begin
+          must_start_loss = captured == CAP_YES;
+          may_start_loss = 1;
+        end else if (entry.burst_stopping) begin
+          w = entry.burst_stop_window;
+          tap_low = tap_last_taken[w][channel];
+          tap_high = tap_first_refused[w][channel];
+          late_low = $signed(entry.burst_time - tap_low);
+          late_high = $signed(entry.burst_time - tap_high);
+          if (late_high > window_min_latency[w]) begin
+            must_start_loss = captured == CAP_YES;
+            may_start_loss = 1;
+          end else if (late_low <= window_min_latency[w]) begin
+            may_kind4 = 1;
+          end else begin
+            may_start_loss = 1;
+            may_kind4 = 1;
+          end
+        end else begin
+          may_kind4 = 1;
+        end
+        if (may_kind4 && !may_start_loss) begin
+          expect_record = 1;
+          expect_kind = 3'd4;
+        end
+      end
+
+      if (entry.received) begin
+        if (!(expect_record && entry.received_kind == expect_kind) && !(may_kind4 && entry.received_kind == 4))
+          fail($sformatf("channel %0d PC %0d slot of %h gave kind %0d (command %0d at cycle %0d taken %0d, burst %0d at %h captured %0d, stop window %0d..%0d bus clocks before it)",
+                         channel, key[35:31] % 2, {key[30:0], 1'b0}, entry.received_kind,
+                         entry.has_command, entry.command_cycle, taken, entry.has_burst, entry.burst_time, captured,
+                         late_high, late_low));
+      end else if (expect_record && !(may_start_loss)) begin
+        if (loss_allowed) audit_lost[channel]++;
+        else fail($sformatf("channel %0d PC %0d slot of %h gave no record (expected kind %0d)",
+                            channel, key[35:31] % 2, {key[30:0], 1'b0}, expect_kind));
+      end else begin
+        if (must_start_loss || (may_start_loss && may_kind4)) audit_start_loss_min[channel]++;
+        if (may_start_loss) audit_start_loss_max[channel]++;
+      end
+    end
+
+    // Check PC 0 priority for the last record credit
+    if (check_pc0_priority) begin
+      foreach (entries[key]) begin
+        entry = entries[key];
+        if (key[35:31] % 2 != 0 || entry.received || !entry.has_burst || !entry.has_command) continue;
+        if (!entries.exists({key[35:31] + 5'd1, key[30:0]})) continue;
+        partner = entries[{key[35:31] + 5'd1, key[30:0]}];
+        if (partner.received && partner.has_burst && partner.burst_cycle == entry.burst_cycle)
+          fail($sformatf("channel %0d lost PC 0 at %h but kept PC 1 of the same cycle", key[35:31] / 2, entry.burst_time));
+      end
+    end
+
+    // Everything delivered must have been matched
+    stranded = 0;
+    for (int k = 0; k < LANES; k++) stranded += lane_fifo[k].size();
+    if (stranded > 0) fail($sformatf("%0d records wait on lanes out of rotation (next lane %0d)", stranded, rotation));
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (record_bursts[c].size() > 0)
+        fail($sformatf("channel %0d has %0d records whose bursts never came on its data lane", c, record_bursts[c].size()));
+      if (lane_bursts[c].size() > 0)
+        fail($sformatf("data lane %0d carried %0d bursts with no record", c, lane_bursts[c].size()));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // AXI4-Lite master on ctrl_clk_out
+  //--------------------------------------------------------------------------
+
+  task automatic ctrl_tick();
+    @(posedge ctrl_clk_out);
+    @(negedge core_clk);
+  endtask
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] value, output bit [1:0] response,
+                           input bit [3:0] strobe = 4'hF, input int data_lag = 0);
+    bit aw_done;
+    bit w_done;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    int tick;
+    ctrl_tick();
+    s_axil_awaddr = address;
+    s_axil_wdata = value;
+    s_axil_wstrb = strobe;
+    aw_done = 0;
+    w_done = 0;
+    tick = 0;
+    while (!(aw_done && w_done)) begin
+      if (!aw_done && tick >= -data_lag) s_axil_awvalid = 1;
+      if (!w_done && tick >= data_lag) s_axil_wvalid = 1;
+      #0.05;
+      aw_fire = s_axil_awvalid && s_axil_awready;
+      w_fire = s_axil_wvalid && s_axil_wready;
+      ctrl_tick();
+      tick++;
+      if (aw_fire) begin
+        aw_done = 1;
+        s_axil_awvalid = 0;
+      end
+      if (w_fire) begin
+        w_done = 1;
+        s_axil_wvalid = 0;
+      end
+    end
+    last_write_accept_cycle = cycle;
+    s_axil_bready = 1;
+    b_fire = 0;
+    while (!b_fire) begin
+      #0.05;
+      b_fire = s_axil_bvalid;
+      response = s_axil_bresp;
+      ctrl_tick();
+    end
+    s_axil_bready = 0;
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] value, output bit [1:0] response);
+    bit ar_fire;
+    bit r_fire;
+    ctrl_tick();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1;
+    ar_fire = 0;
+    while (!ar_fire) begin
+      #0.05;
+      ar_fire = s_axil_arready;
+      ctrl_tick();
+    end
+    s_axil_arvalid = 0;
+    last_read_accept_cycle = cycle;
+    s_axil_rready = 1;
+    r_fire = 0;
+    while (!r_fire) begin
+      #0.05;
+      r_fire = s_axil_rvalid;
+      value = s_axil_rdata;
+      response = s_axil_rresp;
+      ctrl_tick();
+    end
+    s_axil_rready = 0;
+  endtask
+
+  task automatic write_expect(input bit [15:0] address, input bit [31:0] value, input bit [1:0] expected);
+    bit [1:0] response;
+    axi_write(address, value, response);
+    if (response != expected)
+      fail($sformatf("write of %h to %h answered %0d, expected %0d", value, address, response, expected));
+  endtask
+
+  task automatic read_expect(input bit [15:0] address, input bit [31:0] expected, input bit [1:0] expected_response);
+    bit [31:0] value;
+    bit [1:0]  response;
+    axi_read(address, value, response);
+    if (response != expected_response)
+      fail($sformatf("read of %h answered %0d, expected %0d", address, response, expected_response));
+    if (value != expected)
+      fail($sformatf("read of %h returned %h, expected %h", address, value, expected));
+  endtask
+
+  function automatic bit [15:0] counter_address(int kind, int channel);
+    return 16'h0100 + 16'(16 * channel) + 16'(4 * kind);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Sequences
+  //--------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic power_on(bit [31:0] start_time);
+    bit [31:0] identity;
+    bit [1:0]  response;
+    tap_now = start_time - 1;
+    core_reset_request = 1;
+    ctrl_reset_request = 1;
+    wait_cycles(20);
+    ctrl_reset_request = 0;
+    wait_cycles(4);
+    core_reset_request = 0;
+    wait_cycles(8);
+    axi_read(ADDR_ID, identity, response);
+    if (response != RESP_OKAY || identity[31:16] != 16'h5452 || identity[15:0] < 12 || identity[15:0] > 32)
+      fail($sformatf("ID reads %h (response %0d)", identity, response));
+    else depth = identity[15:0];
+    note($sformatf("out of reset, ID %h, PENDING_DEPTH %0d, tap_time %h", identity, depth, tap_now));
+  endtask
+
+  task automatic configure(int rl, int wl, int trcd);
+    write_expect(ADDR_RD_LATENCY, rl, RESP_OKAY);
+    write_expect(ADDR_WR_LATENCY, wl, RESP_OKAY);
+    write_expect(ADDR_TRCD, trcd, RESP_OKAY);
+    csr_rl = rl;
+    csr_wl = wl;
+    csr_trcd = trcd;
+    plan_rl = rl;
+    plan_wl = wl;
+  endtask
+
+  task automatic open_window(bit enable);
+    window_id++;
+    window_enable[window_id] = enable;
+    window_open_tap[window_id] = tap_now;
+    command_capture = CAP_MAYBE;
+    if (enable) begin
+      burst_capture = CAP_MAYBE;
+      startup_active = 1;
+      startup_from = tap_now;
+    end else begin
+      window_min_latency[window_id] = min_latency();
+      stopping_active = 1;
+      stopping_window = window_id;
+    end
+  endtask
+
+  task automatic close_window(bit enable);
+    window_close_tap[window_id] = tap_now;
+    window_close_cycle[window_id] = cycle;
+    command_capture = enable ? CAP_YES : CAP_NO;
+    if (enable) burst_capture = CAP_YES;
+  endtask
+
+  task automatic enable_capture();
+    core_rl = csr_rl;
+    core_wl = csr_wl;
+    core_trcd = csr_trcd;
+    open_window(1);
+    write_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
+    csr_capture = 1;
+    wait_cycles(12);
+    close_window(1);
+    stopping_active = 0;
+    note($sformatf("capture enabled, RL %0d WL %0d TRCD %0d", core_rl, core_wl, core_trcd));
+  endtask
+
+  task automatic disable_capture();
+    open_window(0);
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    csr_capture = 0;
+    wait_cycles(12);
+    close_window(0);
+    note("capture disabled");
+  endtask
+
+  // Channel 0 reads on PC 0 and writes on PC 1 in alternate clocks, channel 2 the other way
+  // round, channel 1 reads on both PCs. With RL - WL odd, channels 0 and 2 finish both PCs
+  // in the same cycle and channel 1 alternates. +pattern=NAME gives every channel one of
+  // these phases instead, to find which mix a design cannot carry.
+  function automatic void set_channel_phase(int c, int style);
+    case (style)
+      1: begin
+        pc_write[2*c] = 0; pc_parity[2*c] = 1;
+        pc_write[2*c+1] = 0; pc_parity[2*c+1] = 0;
+      end
+      2: begin
+        pc_write[2*c] = 0; pc_parity[2*c] = 1;
+        pc_write[2*c+1] = 1; pc_parity[2*c+1] = 0;
+      end
+      default: begin
+        pc_write[2*c] = 0; pc_parity[2*c] = 0;
+        pc_write[2*c+1] = 1; pc_parity[2*c+1] = 1;
+      end
+    endcase
+  endfunction
+
+  function automatic void pattern_mixed_phase();
+    string pattern;
+    pattern = "mixed";
+    void'($value$plusargs("pattern=%s", pattern));
+    for (int c = 0; c < CHANNELS; c++) begin
+      case (pattern)
+        "aligned": set_channel_phase(c, 0);
+        "alternate": set_channel_phase(c, 1);
+        "odd": set_channel_phase(c, 2);
+        "halves": set_channel_phase(c, c < 8 ? 0 : 2);
+        "one_alternate": set_channel_phase(c, c == 1 ? 1 : 0);
+        "one_odd": set_channel_phase(c, c == 2 ? 2 : 0);
+        default: set_channel_phase(c, c == 1 || c == 2 ? c : 0);
+      endcase
+    end
+    pc_mixed = 0;
+  endfunction
+
+  function automatic void pattern_aligned();
+    for (int c = 0; c < CHANNELS; c++) begin
+      pc_write[2*c] = 0; pc_parity[2*c] = 0;
+      pc_write[2*c+1] = 1; pc_parity[2*c+1] = 1;
+    end
+    pc_mixed = 0;
+  endfunction
+
+  task automatic drain(int quiet_cycles = 64);
+    int waited;
+    traffic_on = 0;
+    row_pct = 0;
+    bad_row_channels = '0;
+    waited = 0;
+    while (burst_plan.size() > 0 && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int c = 0; c < CHANNELS; c++) while (command_queue[c].size() > 0 && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(quiet_cycles);
+    while (cycle - last_transfer_cycle < quiet_cycles && waited < 8000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    note($sformatf("traffic drained, %0d records so far", records_total));
+  endtask
+
+  task automatic check_counter(int kind, int channel, int low, int high, string name);
+    bit [31:0] value;
+    bit [1:0]  response;
+    axi_read(counter_address(kind, channel), value, response);
+    if (response != RESP_OKAY) fail($sformatf("%s[%0d] read answered %0d", name, channel, response));
+    if ($signed(value) < low || $signed(value) > high)
+      fail($sformatf("%s[%0d] reads %0d, expected %0d..%0d", name, channel, value, low, high));
+  endtask
+
+  task automatic finish_epoch(bit loss_allowed, bit check_pc0_priority = 0);
+    int lost_total;
+    audit(loss_allowed, check_pc0_priority);
+    lost_total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_counter(COUNT_LOSS, c, audit_lost[c], audit_lost[c], "LOSS");
+      check_counter(COUNT_START_LOSS, c, audit_start_loss_min[c], audit_start_loss_max[c], "START_LOSS");
+      check_counter(COUNT_DROP, c, expected_drop[c], expected_drop[c], "DROP");
+      check_counter(COUNT_ROW_PARITY, c, expected_row_parity[c], expected_row_parity[c], "ROW_PARITY");
+      lost_total += audit_lost[c];
+    end
+    note($sformatf("epoch audited: %0d records, %0d lost, %0d markers", records_in_epoch, lost_total, markers));
+  endtask
+
+  task automatic start_traffic(int full_pct = 100, int row = 30, int skew = 20);
+    issue_pct = full_pct;
+    row_pct = row;
+    skew_pct = skew;
+    traffic_on = 1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    power_on(32'h1234_0000);
+    configure(20, 17, 12);
+    enable_capture();
+    pattern_mixed_phase();
+    ap_pct = 5;
+    start_traffic();
+    note("full load, mixed phases, RL 20 WL 17");
+    wait_cycles(80);
+    pairs_window_start = cycle;
+    wait_cycles(1200);
+    pairs_window_end = cycle;
+    note("steady window closed");
+    wait_cycles(20);
+    drain();
+    finish_epoch(0);
+    if (dropped_commands != 0) fail($sformatf("stimulus dropped %0d commands", dropped_commands));
+    $display("FIGURE pairs_per_cycle %0.3f", real'(pairs_in_window) / real'(pairs_window_end - pairs_window_start));
+    $display("FIGURE max_latency %0d", max_latency);
+  endtask
+
+  task automatic test_wrap();
+    power_on(32'hFFFF_FDA8);
+    configure(2 * depth - 1, 2 * depth - 2, 12);
+    enable_capture();
+    pattern_aligned();
+    start_traffic();
+    note($sformatf("full load across the wrap, RL %0d WL %0d", 2 * depth - 1, 2 * depth - 2));
+    while (!(tap_now >= 32'h0000_0100 && tap_now < 32'h1000_0000)) wait_cycles(1);
+    note("tap_time wrapped");
+    wait_cycles(100);
+    drain();
+    finish_epoch(0);
+    if (dropped_commands != 0) fail($sformatf("stimulus dropped %0d commands", dropped_commands));
+  endtask
+
+  task automatic test_ratio(int m, int n, bit with_marker);
+    int markers_before;
+    ratio_m = m;
+    ratio_n = n;
+    power_on(with_marker ? 32'h8000_0000 - 32'd700 : 32'h4000_0000);
+    configure(2 * depth - 1, 2 * depth - 2, 12);
+    enable_capture();
+    pattern_mixed_phase();
+    start_traffic();
+    note($sformatf("ratio %0d:%0d, full load at RL %0d WL %0d", m, n, 2 * depth - 1, 2 * depth - 2));
+    if (with_marker) begin
+      while ($signed(tap_now - (32'h8000_0000 - 32'd240)) < 0) wait_cycles(1);
+      traffic_on = 0;
+      note("idle across 0x80000000");
+      markers_before = markers;
+      while ($signed(tap_now - (32'h8000_0000 + 32'd40)) < 0) wait_cycles(1);
+      traffic_on = 1;
+      wait_cycles(300);
+      if (markers == markers_before) fail("no time marker while idle across a multiple of 2^20");
+      else if (last_marker_time[31:20] != 12'h800)
+        fail($sformatf("time marker at %h, expected in the 2^20 block at 0x80000000", last_marker_time));
+    end
+    wait_cycles(400);
+    drain(96);
+    finish_epoch(0);
+    if (dropped_commands != 0) fail($sformatf("stimulus dropped %0d commands", dropped_commands));
+  endtask
+
+  task automatic test_loss();
+    bit [31:0] lost;
+    bit [1:0]  response;
+    int        stalled_lane;
+    int        delivered_before;
+    stalled_lane = 5;
+    power_on(32'h2000_0000);
+    configure(20, 17, 12);
+    enable_capture();
+    pattern_aligned();
+    latency_check = 0;
+    rec_stall[stalled_lane] = 1;
+    start_traffic();
+    note($sformatf("full load, PCs aligned, record lane %0d stalled", stalled_lane));
+    lost = 0;
+    while (lost == 0 && cycle < 6000) begin
+      wait_cycles(40);
+      axi_read(counter_address(COUNT_LOSS, 0), lost, response);
+    end
+    note($sformatf("loss started, LOSS[0] = %0d", lost));
+    wait_cycles(120);
+    delivered_before = lane_delivered[stalled_lane];
+    rec_stall[stalled_lane] = 0;
+    note("stall released");
+    wait_cycles(150);
+    drain();
+    if (lane_delivered[stalled_lane] - delivered_before < LANE_DEPTH)
+      fail($sformatf("stalled lane held only %0d records", lane_delivered[stalled_lane] - delivered_before));
+    finish_epoch(1, 1);
+  endtask
+
+  task automatic core_reset_pulse(int width);
+    core_reset_request = 1;
+    wait_cycles(width);
+    core_reset_request = 0;
+    wait_cycles(3);
+  endtask
+
+  task automatic test_reset_record_lane();
+    int changes_before;
+    power_on(32'h0300_0000);
+    configure(20, 17, 12);
+    enable_capture();
+    pattern_mixed_phase();
+    start_traffic();
+    rec_stall[9] = 1;
+    latency_check = 0;
+    note("full load, record lane 9 stalled");
+    wait_cycles(300);
+    note("core reset alone in mid-traffic");
+    changes_before = epoch_changes;
+    core_reset_pulse(6);
+    wait_cycles(60);
+    rec_stall[9] = 0;
+    note("stall released");
+    wait_cycles(400);
+    drain();
+    if (epoch_changes != changes_before + 1) fail($sformatf("%0d epoch changes at one core reset", epoch_changes - changes_before));
+    finish_epoch(0);
+
+    note("two core resets with no traffic between");
+    changes_before = epoch_changes;
+    core_reset_pulse(5);
+    wait_cycles(4);
+    core_reset_pulse(5);
+    wait_cycles(10);
+    if (epoch_changes != changes_before + 2) fail($sformatf("%0d epoch changes at two core resets", epoch_changes - changes_before));
+    latency_check = 1;
+    start_traffic();
+    wait_cycles(300);
+    drain();
+    finish_epoch(0);
+  endtask
+
+  task automatic test_reset_data_lane();
+    bit [31:0] value;
+    bit [1:0]  response;
+    int        changes_before;
+    power_on(32'h0500_0000);
+    configure(20, 17, 12);
+    enable_capture();
+    pattern_mixed_phase();
+    start_traffic();
+    data_stall[3] = 1;
+    latency_check = 0;
+    note("full load, data lane 3 stalled");
+    wait_cycles(400);
+    note("core reset alone with an AXI write in flight");
+    changes_before = epoch_changes;
+    fork
+      begin
+        axi_write(ADDR_TRCD, 32'd21, response);
+        if (response != RESP_OKAY) fail($sformatf("write across a core reset answered %0d", response));
+      end
+      begin
+        wait_cycles(1);
+        core_reset_pulse(8);
+      end
+    join
+    read_expect(ADDR_TRCD, 32'd21, RESP_OKAY);
+    csr_trcd = 21;
+    wait_cycles(60);
+    data_stall[3] = 0;
+    note("stall released");
+    wait_cycles(400);
+    drain();
+    if (epoch_changes != changes_before + 1) fail($sformatf("%0d epoch changes at one core reset", epoch_changes - changes_before));
+    finish_epoch(0);
+    axi_read(ADDR_CTRL, value, response);
+    if (value != 1) fail($sformatf("CTRL reads %h after a core reset", value));
+  endtask
+
+  task automatic test_capture();
+    power_on(32'h0700_0000);
+    configure(17, 20, 12);
+    core_rl = 17;
+    core_wl = 20;
+    pattern_mixed_phase();
+    start_traffic();
+    latency_check = 0;
+    note("traffic with capture disabled");
+    wait_cycles(200);
+    note("capture enable in mid-traffic");
+    enable_capture();
+    wait_cycles(400);
+    note("capture disable in mid-traffic");
+    disable_capture();
+    traffic_on = 0;
+    drain(96);
+    burst_capture = CAP_NO;
+    stopping_active = 0;
+    finish_epoch(0);
+  endtask
+
+  task automatic test_ctrl_reset();
+    bit [31:0] value;
+    bit [1:0]  response;
+    int        changes_before;
+    power_on(32'h0900_0000);
+    configure(22, 17, 10);
+    enable_capture();
+    pattern_mixed_phase();
+    start_traffic();
+    wait_cycles(300);
+    note("control reset alone in mid-traffic");
+    changes_before = epoch_changes;
+    latency_check = 0;
+    open_window(0);
+    ctrl_reset_request = 1;
+    wait_cycles(24);
+    ctrl_reset_request = 0;
+    csr_rl = 20;
+    csr_wl = 16;
+    csr_trcd = 12;
+    csr_capture = 0;
+    wait_cycles(1);
+    axi_read(ADDR_CTRL, value, response);
+    if (response != RESP_OKAY || value != 0) fail($sformatf("CTRL reads %h (response %0d) after control reset", value, response));
+    close_window(0);
+    if (!ctrl_clock_stopped_in_reset) fail("ctrl_clk_out did not stop during the control reset");
+    traffic_on = 0;
+    read_expect(ADDR_RD_LATENCY, 32'd20, RESP_OKAY);
+    read_expect(ADDR_WR_LATENCY, 32'd16, RESP_OKAY);
+    read_expect(ADDR_TRCD, 32'd12, RESP_OKAY);
+    drain(96);
+    burst_capture = CAP_NO;
+    stopping_active = 0;
+    if (epoch_changes != changes_before) fail("epoch changed at a control reset");
+    finish_epoch(0);
+
+    note("capture again after the control reset");
+    configure(20, 17, 12);
+    enable_capture();
+    latency_check = 1;
+    start_traffic();
+    wait_cycles(300);
+    drain();
+    finish_epoch(0);
+  endtask
+
+  task automatic test_errors();
+    power_on(32'h0B00_0000);
+    configure(20, 17, 12);
+    enable_capture();
+    pattern_mixed_phase();
+    pc_mixed = 1;
+    wait_cycles(4 * depth + 20);
+    bank_span = 4;
+    ap_pct = 10;
+    bad_col_parity_pct = 10;
+    bad_row_parity_pct = 10;
+    bad_data_parity_pct = 10;
+    bad_ecc_pct = 10;
+    dup_command_pct = 5;
+    dup_burst_pct = 8;
+    orphan_pct = 4;
+    no_burst_pct = 6;
+    rec_backpressure_pct = 10;
+    data_backpressure_pct = 10;
+    latency_check = 0;
+    start_traffic(60, 60, 30);
+    note("error storm with backpressure");
+    wait_cycles(1200);
+    drain();
+    finish_epoch(1);
+  endtask
+
+  task automatic test_csr();
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [1:0]  response;
+    bit [1:0]  read_response;
+    int        stop_cycle;
+    int        accept_cycle;
+    int        increments;
+    int        increment_start;
+    power_on(32'h0D00_0000);
+    note("register reset values and ranges");
+    read_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    read_expect(ADDR_RD_LATENCY, 32'd20, RESP_OKAY);
+    read_expect(ADDR_WR_LATENCY, 32'd16, RESP_OKAY);
+    read_expect(ADDR_TRCD, 32'd12, RESP_OKAY);
+    write_expect(ADDR_ID, 32'h1234_5678, RESP_SLVERR);
+    read_expect(ADDR_ID, 32'h5452_0000 + depth, RESP_OKAY);
+    write_expect(ADDR_RD_LATENCY, 32'd7, RESP_SLVERR);
+    write_expect(ADDR_RD_LATENCY, 2 * depth, RESP_SLVERR);
+    write_expect(ADDR_RD_LATENCY, 32'h8000_0008, RESP_SLVERR);
+    read_expect(ADDR_RD_LATENCY, 32'd20, RESP_OKAY);
+    write_expect(ADDR_RD_LATENCY, 8, RESP_OKAY);
+    read_expect(ADDR_RD_LATENCY, 32'd8, RESP_OKAY);
+    write_expect(ADDR_RD_LATENCY, 2 * depth - 1, RESP_OKAY);
+    read_expect(ADDR_RD_LATENCY, 2 * depth - 1, RESP_OKAY);
+    write_expect(ADDR_WR_LATENCY, 32'd7, RESP_SLVERR);
+    write_expect(ADDR_WR_LATENCY, 2 * depth, RESP_SLVERR);
+    read_expect(ADDR_WR_LATENCY, 32'd16, RESP_OKAY);
+    write_expect(ADDR_WR_LATENCY, 2 * depth - 1, RESP_OKAY);
+    read_expect(ADDR_WR_LATENCY, 2 * depth - 1, RESP_OKAY);
+    write_expect(ADDR_TRCD, 32'd64, RESP_SLVERR);
+    read_expect(ADDR_TRCD, 32'd12, RESP_OKAY);
+    write_expect(ADDR_TRCD, 32'd63, RESP_OKAY);
+    read_expect(ADDR_TRCD, 32'd63, RESP_OKAY);
+    write_expect(ADDR_TRCD, 32'd0, RESP_OKAY);
+    read_expect(ADDR_TRCD, 32'd0, RESP_OKAY);
+    axi_write(ADDR_TRCD, 32'd33, response, 4'h0);
+    if (response != RESP_OKAY) fail("write with no strobes refused");
+    read_expect(ADDR_TRCD, 32'd33, RESP_OKAY);
+    write_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
+    read_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    read_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+
+    note("address and data in either order");
+    axi_write(ADDR_RD_LATENCY, 32'd25, response, 4'hF, 3);
+    if (response != RESP_OKAY) fail("write with data after address refused");
+    read_expect(ADDR_RD_LATENCY, 32'd25, RESP_OKAY);
+    axi_write(ADDR_RD_LATENCY, 32'd26, response, 4'hF, -3);
+    if (response != RESP_OKAY) fail("write with address after data refused");
+    read_expect(ADDR_RD_LATENCY, 32'd26, RESP_OKAY);
+    axi_write(ADDR_TRCD, 32'd70, response, 4'hF, 2);
+    if (response != RESP_SLVERR) fail("out-of-range write with data after address not refused");
+    read_expect(ADDR_TRCD, 32'd33, RESP_OKAY);
+
+    note("unmapped addresses");
+    read_expect(16'h0014, 32'd0, RESP_SLVERR);
+    read_expect(16'h00FC, 32'd0, RESP_SLVERR);
+    read_expect(16'h0200, 32'd0, RESP_SLVERR);
+    read_expect(16'hFFFC, 32'd0, RESP_SLVERR);
+    write_expect(16'h0014, 32'd5, RESP_SLVERR);
+    write_expect(16'h0200, 32'd5, RESP_SLVERR);
+    read_expect(16'h0014, 32'd0, RESP_SLVERR);
+
+    note("counter write and read back");
+    for (int c = 0; c < CHANNELS; c += 5) begin
+      write_expect(counter_address(COUNT_LOSS, c), 32'hA5A5_0000 + c, RESP_OKAY);
+      read_expect(counter_address(COUNT_LOSS, c), 32'hA5A5_0000 + c, RESP_OKAY);
+      write_expect(counter_address(COUNT_DROP, c), 32'h0000_1111 * c, RESP_OKAY);
+      read_expect(counter_address(COUNT_DROP, c), 32'h0000_1111 * c, RESP_OKAY);
+      write_expect(counter_address(COUNT_DROP, c), 32'd0, RESP_OKAY);
+      write_expect(counter_address(COUNT_LOSS, c), 32'd0, RESP_OKAY);
+    end
+
+    note("read and write of one register in one cycle");
+    write_expect(ADDR_RD_LATENCY, 32'd30, RESP_OKAY);
+    fork
+      axi_write(ADDR_RD_LATENCY, 32'd31, response);
+      axi_read(ADDR_RD_LATENCY, value, read_response);
+    join
+    if (response != RESP_OKAY || read_response != RESP_OKAY) fail("simultaneous access refused");
+    if (last_read_accept_cycle == last_write_accept_cycle) begin
+      if (value != 30) fail($sformatf("read in the cycle of a write returned %0d, expected the old 30", value));
+    end else if (value != 30 && value != 31) begin
+      fail($sformatf("read beside a write returned %0d", value));
+    end else begin
+      note($sformatf("read accepted at %0d and write at %0d, not in one cycle", last_read_accept_cycle, last_write_accept_cycle));
+    end
+    read_expect(ADDR_RD_LATENCY, 32'd31, RESP_OKAY);
+
+    note("counter write against increments");
+    bad_row_channels[2] = 1;
+    increment_start = cycle;
+    wait_cycles(30);
+    axi_write(counter_address(COUNT_ROW_PARITY, 2), 32'hFFFF_FFF0, response);
+    accept_cycle = last_write_accept_cycle;
+    if (response != RESP_OKAY) fail("counter write refused");
+    wait_cycles(40);
+    bad_row_channels[2] = 0;
+    stop_cycle = cycle;
+    wait_cycles(20);
+    axi_read(counter_address(COUNT_ROW_PARITY, 2), value, response);
+    increments = value - 32'hFFFF_FFF0;
+    // One increment per core cycle, so the count fixes the cycle in which the write took effect
+    if (increments < stop_cycle - accept_cycle - 12 || increments > stop_cycle - accept_cycle + 6)
+      fail($sformatf("ROW_PARITY[2] reads %h after writing FFFFFFF0 %0d cycles before the increments stopped",
+                     value, stop_cycle - accept_cycle));
+    else note($sformatf("counter took the write %0d cycles after acceptance and wrapped to %h",
+                        stop_cycle - accept_cycle - increments, value));
+
+    note("counter read and write in one cycle");
+    write_expect(counter_address(COUNT_DROP, 6), 32'd100, RESP_OKAY);
+    fork
+      axi_write(counter_address(COUNT_DROP, 6), 32'd200, response);
+      axi_read(counter_address(COUNT_DROP, 6), value, read_response);
+    join
+    if (last_read_accept_cycle == last_write_accept_cycle) begin
+      if (value != 100) fail($sformatf("counter read in the cycle of a write returned %0d, expected the old 100", value));
+    end else begin
+      note($sformatf("counter read accepted at %0d and write at %0d, not in one cycle", last_read_accept_cycle, last_write_accept_cycle));
+    end
+    read_expect(counter_address(COUNT_DROP, 6), 32'd200, RESP_OKAY);
+
+    note("sparse increments against a write");
+    for (int trial = 0; trial < 6; trial++) begin
+      old_value = 32'd1000 * (trial + 1);
+      bad_row_channels[7] = 0;
+      row_pct = 0;
+      fork
+        begin
+          repeat (60) begin
+            bad_row_channels[7] = (random_word() % 3) == 0;
+            wait_cycles(1);
+          end
+          bad_row_channels[7] = 0;
+        end
+        begin
+          wait_cycles(10 + trial);
+          axi_write(counter_address(COUNT_ROW_PARITY, 7), old_value, response);
+        end
+      join
+      wait_cycles(20);
+      axi_read(counter_address(COUNT_ROW_PARITY, 7), value, response);
+      if (value < old_value || value > old_value + 60)
+        fail($sformatf("ROW_PARITY[7] reads %0d after writing %0d", value, old_value));
+    end
+
+    // The core domain counters must still be live after all this
+    for (int c = 0; c < CHANNELS; c++) expected_row_parity[c] = 0;
+    core_reset_pulse(5);
+    wait_cycles(10);
+    for (int c = 0; c < CHANNELS; c += 3) check_counter(COUNT_ROW_PARITY, c, 0, 0, "ROW_PARITY");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+  //--------------------------------------------------------------------------
+
+  function automatic void finish_run();
+    note($sformatf("%s: %0d records, %0d markers, %0d epoch changes, largest latency %0d",
+                   test_name, records_total, markers, epoch_changes, max_latency));
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) random_state = seed;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    note($sformatf("test %s", test_name));
+    case (test_name)
+      "workload": test_workload();
+      "wrap": test_wrap();
+      "ratio43": test_ratio(4, 3, 1);
+      "ratio54": test_ratio(5, 4, 0);
+      "ratio21": test_ratio(2, 1, 0);
+      "loss": test_loss();
+      "reset_record": test_reset_record_lane();
+      "reset_data": test_reset_data_lane();
+      "capture": test_capture();
+      "ctrl_reset": test_ctrl_reset();
+      "errors": test_errors();
+      "csr": test_csr();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
