@@ -31,7 +31,7 @@ set_load 2 [get_ports tap_*]
 # Load the boundary with the top's repeaters
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n cfg_* rec_credit lane_ready}]
 set_load 24 [get_ports {core_rst_n cfg_* rec_credit lane_ready}]
-set_load 24 [get_ports {rec_valid rec_data rec_stamp lane_valid lane_data stat_*}]
+set_load 24 [get_ports {rec_valid rec_data lane_valid lane_data stat_*}]
 
 # Load the scan and test pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_in scan_en test_mode}]
@@ -49,10 +49,17 @@ set_input_delay {*}$core -min 0 [get_ports tap_*]
 # The partition keeps 250 ps: a clock-to-output or setup, up to 150 um to its pin and a port buffer.
 # The top gets 468 ps: its own register and up to 350 um to the merge, or 550 um from the control
 # registers at the west end to partition 3, at about 0.6 ps/um of repeated wire.
-set_input_delay {*}$core -max 468 [get_ports {cfg_* rec_credit lane_ready}]
-set_input_delay {*}$core -min 0 [get_ports {cfg_* rec_credit lane_ready}]
-set_output_delay {*}$core -max 468 [get_ports {rec_valid rec_data rec_stamp lane_valid lane_data stat_*}]
-set_output_delay {*}$core -min 0 [get_ports {rec_valid rec_data rec_stamp lane_valid lane_data stat_*}]
+set_input_delay {*}$core -max 468 [get_ports {cfg_* rec_credit}]
+set_input_delay {*}$core -min 0 [get_ports {cfg_* rec_credit}]
+set_output_delay {*}$core -max 468 [get_ports {rec_valid rec_data stat_*}]
+set_output_delay {*}$core -min 0 [get_ports {rec_valid rec_data stat_*}]
+
+# The data lanes run straight to the top's trace pins, whose budget is 400 ps each way. The top's
+# wire from the partition's north edge to its pin adds about 80 ps, so the lanes take 480 ps.
+set_input_delay {*}$core -max 480 [get_ports lane_ready]
+set_input_delay {*}$core -min 0 [get_ports lane_ready]
+set_output_delay {*}$core -max 480 [get_ports {lane_valid lane_data}]
+set_output_delay {*}$core -min 0 [get_ports {lane_valid lane_data}]
 
 # Split the chain ends alike, as scan_out follows its last flop in this mode too
 set_input_delay {*}$core -max 468 [get_ports scan_in]

@@ -27,7 +27,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports tap_*]
 set_load 2 [get_ports tap_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n cfg_* rec_credit lane_ready}]
 set_load 24 [get_ports {core_rst_n cfg_* rec_credit lane_ready}]
-set_load 24 [get_ports {rec_valid rec_data rec_stamp lane_valid lane_data stat_*}]
+set_load 24 [get_ports {rec_valid rec_data lane_valid lane_data stat_*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_in scan_en test_mode}]
 set_load 12 [get_ports {scan_in scan_en test_mode scan_out}]
 
@@ -42,8 +42,8 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out]
 # Time the functional ports too, as they still reach flops and clock gates
 set_input_delay {*}$scan -max 4000 [get_ports {tap_* cfg_* rec_credit lane_ready}]
 set_input_delay {*}$scan -min 0 [get_ports {tap_* cfg_* rec_credit lane_ready}]
-set_output_delay {*}$scan -max 4000 [get_ports {rec_valid rec_data rec_stamp lane_valid lane_data stat_*}]
-set_output_delay {*}$scan -min 0 [get_ports {rec_valid rec_data rec_stamp lane_valid lane_data stat_*}]
+set_output_delay {*}$scan -max 4000 [get_ports {rec_valid rec_data lane_valid lane_data stat_*}]
+set_output_delay {*}$scan -min 0 [get_ports {rec_valid rec_data lane_valid lane_data stat_*}]
 
 # The core reset is asynchronous and enters a two-flop synchronizer.
 set_max_delay -ignore_clock_latency 250 -from [get_ports core_rst_n]

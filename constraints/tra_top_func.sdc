@@ -73,10 +73,12 @@ set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max 150 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
-# Both resets are asynchronous and enter two-flop synchronizers. The wire to each first stage gets
-# the top's 468 ps share of a boundary path.
-set_max_delay -ignore_clock_latency 468 -from [get_ports {core_rst_n ctrl_rst_n}]
+# Both resets are asynchronous and enter two-flop synchronizers. The wire from the west pins to
+# partition 3 is about 700 um, so each first stage is bounded at two core periods. The five core
+# synchronizers can then release one cycle apart, which the design tolerates: records and credits
+# cross between the levels only several cycles after either side leaves reset.
+set_max_delay -ignore_clock_latency 1480 -from [get_ports {core_rst_n ctrl_rst_n}]
 # Each partition synchronizes its own core reset, so the wire to its pin is bounded alike.
-set_max_delay -ignore_clock_latency 468 -to [get_pins *u_part*/core_rst_n]
+set_max_delay -ignore_clock_latency 1480 -to [get_pins *u_part*/core_rst_n]
 # The synchronizers resolve the release, so the raw resets have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]

@@ -1,0 +1,161 @@
+# Arklow-TRA build
+
+DESIGNS := tra_part tra_top
+BUILD := build
+PLATFORM := $(BUILD)/platform
+KIT := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR := /opt/signoff
+PENDING_DEPTH := 24
+PYTHON := python3
+
+# Threads: big jobs take 8, and at most two of them run at once
+BIG_THREADS := 8
+THREADS := 4
+
+# Run-time platform
+LEF_LIST := $(PLATFORM)/lef.txt
+LIB_LIST_SS := $(PLATFORM)/lib_SS.txt
+LIB_LIST_TT := $(PLATFORM)/lib_TT.txt
+LIB_LIST_FF := $(PLATFORM)/lib_FF.txt
+DONT_USE := $(PLATFORM)/dont_use.txt
+CLOCK_CELLS := $(PLATFORM)/clock_cells.txt
+RC_TCL := $(PLATFORM)/layer_rc.tcl
+TRACKS_TCL := $(KIT)/openRoad/make_tracks.tcl
+PLATFORM_FILES := $(LEF_LIST) $(LIB_LIST_SS) $(LIB_LIST_TT) $(LIB_LIST_FF) $(DONT_USE) $(RC_TCL)
+PLACE_SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# Partition sources and views
+RTL_tra_part = $(sort $(wildcard rtl/part/*.sv) $(wildcard rtl/common/*.sv))
+SDC_tra_part = constraints/tra_part_func.sdc
+MACRO_LEFS_tra_part = $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_64x256.lef
+PART_MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeram7_64x256.lib
+MACRO_LIBS_SS_tra_part = $(PART_MACRO_LIBS)
+MACRO_LIBS_TT_tra_part = $(PART_MACRO_LIBS)
+MACRO_LIBS_FF_tra_part = $(PART_MACRO_LIBS)
+SYNTH_LIBS_tra_part = $(PART_MACRO_LIBS)
+BLACKBOXES_tra_part =
+
+# Top sources and views, with the placed partition's abstract
+ABSTRACT := $(BUILD)/tra_part/abstract
+ABSTRACT_VIEWS := $(ABSTRACT)/tra_part.lef $(ABSTRACT)/tra_part_SS.lib $(ABSTRACT)/tra_part_TT.lib $(ABSTRACT)/tra_part_FF.lib
+RTL_tra_top = $(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv) rtl/part/tra_part.sv)
+SDC_tra_top = constraints/tra_top_func.sdc
+MACRO_LEFS_tra_top = $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT)/tra_part.lef
+MACRO_LIBS_SS_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part_SS.lib
+MACRO_LIBS_TT_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part_TT.lib
+MACRO_LIBS_FF_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part_FF.lib
+SYNTH_LIBS_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib
+BLACKBOXES_tra_top = tra_part
+
+# Layout scripts
+FLOW_LIB := flow/lib/setup.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/report.tcl
+PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST_TT=$(LIB_LIST_TT) \
+	LIB_LIST_FF=$(LIB_LIST_FF) DONT_USE=$(DONT_USE) CLOCK_CELLS=$(CLOCK_CELLS) RC_TCL=$(RC_TCL) TRACKS_TCL=$(TRACKS_TCL) \
+	PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts abstract picture check check-tests early signoff ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(addsuffix -synth,$(DESIGNS))
+floorplan: $(addsuffix -floorplan,$(DESIGNS))
+place: $(addsuffix -place,$(DESIGNS))
+picture: $(addsuffix -picture,$(DESIGNS))
+check: $(addsuffix -check,$(DESIGNS)) check-tests
+early: $(addsuffix -early,$(DESIGNS))
+abstract: $(ABSTRACT_VIEWS)
+
+# Platform from the installed kit
+ifneq ($(wildcard tech/make_platform.py),)
+$(PLATFORM)/stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ tech/make_platform.py
+$(PLATFORM_FILES) &: $(PLATFORM)/stamp
+	$(PYTHON) tech/make_platform.py --out $(PLATFORM)
+	touch $(PLATFORM_FILES)
+endif
+
+# Stages of one level
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-early
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-picture: doc/figures/$(1)_place.png
+
+$(BUILD)/$(1)/synth.stamp: FORCE $(PLATFORM_FILES)
+	@$(PYTHON) scripts/stamp.py $$@ --setting depth=$(PENDING_DEPTH) --setting effort=$(SYNTH_EFFORT) \
+		--setting "$(SYNTH_LIBS_$(1))" tools/synth.tcl $(RTL_$(1)) $(SDC_$(1)) $(PLATFORM_FILES)
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	printf '%s\n' $(RTL_$(1)) > $(BUILD)/$(1)/rtl.txt
+	$(call run_synth,$(1),$(BIG_THREADS))
+	awk '/ cells$$$$/ {print "synthesis: $(1) " $$$$1 " cells, " $$$$2 " um2"; exit}' $(BUILD)/$(1)/cells.rpt
+
+$(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(MACRO_LEFS_$(1))
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_LIB) flow/lib/floorplan.tcl \
+		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(PLATFORM_FILES) $(MACRO_LEFS_$(1))
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$(call run_pnr,$(1),$(THREADS),flow/lib/floorplan.tcl,floorplan)
+
+$(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/floorplan.odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_LIB) flow/lib/place.tcl \
+		flow/$(1)/setup.tcl $(PLATFORM_FILES)
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
+	$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/place.tcl,place)
+
+doc/figures/$(1)_place.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
+	mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen LEF_LIST=$(LEF_LIST) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+		DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/place.png \
+		openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	cp $(BUILD)/$(1)/place.png $$@
+
+$(1)-check: $(BUILD)/$(1)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --chains \
+		--settings flow/$(1)/setup.tcl --lef $(LEF_LIST) $(MACRO_LEFS_$(1))
+
+$(1)-early: $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def -j $(THREADS)
+endef
+$(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
+
+# Partition clock tree, timed at the slow and fast corners
+cts: tra_part-cts
+.PHONY: tra_part-cts
+tra_part-cts: $(BUILD)/tra_part/cts.odb
+$(BUILD)/tra_part/cts.stamp: FORCE $(BUILD)/tra_part/place.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/place.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/cts.tcl \
+		flow/tra_part/setup.tcl flow/tra_part/clock.tcl tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS)
+$(BUILD)/tra_part/cts.odb: $(BUILD)/tra_part/cts.stamp
+	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/cts.tcl,cts,SS FF)
+
+# Top floorplan needs the partition's placed views
+$(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)
+
+# Partition abstract: one session for each corner, from constraints without driving cells
+$(BUILD)/tra_part/abstract.stamp: FORCE $(BUILD)/tra_part/place.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/place.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/abstract.tcl \
+		flow/tra_part/setup.tcl
+$(ABSTRACT_VIEWS) &: $(BUILD)/tra_part/abstract.stamp
+	mkdir -p $(ABSTRACT)
+	grep -v set_driving_cell $(SDC_tra_part) > $(ABSTRACT)/views.sdc
+	$(foreach corner,SS TT FF,$(call run_view,tra_part,$(corner)))
+
+# Checks of the floorplan check itself
+check-tests:
+	$(PYTHON) scripts/check_floorplan_cases.py
+
+# Sign-off, each level in turn
+signoff:
+	for design in $(DESIGNS); do signoff run signoff/$$design.toml || exit 1; done
+
+ci: check-tests place check early
+
+clean:
+	rm -rf $(BUILD)/tra_part $(BUILD)/tra_top
+
+FORCE:

@@ -1,0 +1,61 @@
+# Design set-up
+
+proc read_list {file} {
+    set handle [open $file]
+    set words {}
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend words $line
+        }
+    }
+    close $handle
+    return $words
+}
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set block_dir $::env(FLOW_DIR)/$design
+set corners $::env(CORNERS)
+file mkdir $build/reports
+
+# Read the technology and cells
+if {$from eq "synth"} {
+    foreach lef [read_list $::env(LEF_LIST)] {
+        read_lef $lef
+    }
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+}
+
+# Read the timing libraries by corner
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [read_list $::env(LIB_LIST_$corner)] $::env(MACRO_LIBS_$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat [read_list $::env(LIB_LIST_$corners)] $::env(MACRO_LIBS_$corners)] {
+        read_liberty $lib
+    }
+}
+
+# Load the design
+if {$from eq "synth"} {
+    read_verilog $build/synth.v
+    link_design $design
+} else {
+    read_db $build/$from.odb
+}
+
+# Read the block's settings and constraints
+source $block_dir/setup.tcl
+read_sdc $::env(SDC)
+source $::env(RC_TCL)
+set_dont_use [read_list $::env(DONT_USE)]
+
+# Bar flops that have no scan twin
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}

@@ -1,0 +1,16 @@
+# Partition clock tree settings
+
+# Build the tree of x4-and-up buffers from the platform's clock cells, rooted on a strong one
+set clock_buffers {}
+foreach cell [read_list $::env(CLOCK_CELLS)] {
+    if {[string match "BUF*" $cell]} {
+        lappend clock_buffers $cell
+    }
+}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+
+# Keep port registers within 30 ps of the mean: the sign-off bound on ASAP7
+set clock_skew_limit 30
+
+# Leave 6 ps of hold in hand, which flat timing of the block inside the top takes away
+set hold_margin 6

@@ -1,0 +1,63 @@
+# Partition settings
+
+# Floorplan
+set target_utilization 0.66
+set macro_halo 1.0
+set tap_distance 25
+set core_margin_rows 2
+set core_margin_sites 10
+
+# Cells that repair and the clock tree add, as a share of the scan netlist: placement repair
+# measured 5.6 to 5.8%, and 1.3% more is kept for the tree and the hold buffers
+set repair_allowance 0.07
+
+# Share of the M3 and M5 tracks in a buffer channel that pin escapes may take
+set channel_track_share 0.5
+
+# Pins
+set tap_pin_layers {M3 M5}
+set lane_pin_layers {M5}
+set side_pin_layers {M4}
+set pin_track_step 2
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Power grid
+set pdn_pin_layers {M6}
+set pdn_rail_layers {M1 M2}
+set pdn_rail_width 0.018
+set pdn_straps {
+    {M5 0.12 0.072 5.4 0.300}
+    {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_grids {
+    {fakeram7_64x256|fakeregfile_64x64} {
+        straps {{M5 0.12 0.072 5.4 0.300}}
+        connects {{M4 M5} {M5 M6}}
+    }
+}
+
+# Scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 16
+set scan_first_chain 0
+set scan_chain_limit 2000
+set scan_pin_layers {M4 M6}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Find synchronizer first stages by name too, since the control domain's takes a register, not a port
+set sync_first_stages {*.meta_n*}
+set async_inputs {core_rst_n}
+
+# Placement
+set place_density 0.72
+
+# Setup margin of placement
+# None yet: no level has been routed, so how placement slack compares with signed-off slack is
+# not measured. The first routed run of each level sets this margin.
+set setup_margin 0

@@ -1,0 +1,72 @@
+# Top settings
+
+# Floorplan
+set partition_channel 12.0
+set aspect_ratio 0.5
+set macro_halo 1.0
+set tap_distance 25
+set core_margin_rows 4
+set core_margin_sites 20
+
+# Rows that the strip keeps beside its staging memories and trace band
+set strip_margin 6.0
+
+# Density of the trace registers in their band, which leaves room for their skid logic and buffers
+set trace_band_density 0.5
+
+# Pins
+set tap_pin_layers {M3 M5}
+set data_pin_layers {M5}
+set record_pin_layers {M7}
+set side_pin_layers {M4 M6}
+set pin_track_step 2
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid: rails and straps of the strip, M8 and M9 from the bumps, M7 landing on the partitions
+set pdn_pin_layers {M9}
+set pdn_rail_layers {M1 M2}
+set pdn_rail_width 0.018
+set pdn_straps {
+    {M5 0.12 0.072 5.4 0.300}
+    {M6 0.288 0.096 5.4 0.513}
+    {M7 0.544 1.0 21.6 2.0}
+    {M8 1.6 2.0 43.2 4.0}
+    {M9 1.6 2.0 43.2 4.0}
+}
+# Space the M6 to M7 and M8 to M9 via cuts wider than the grid builder would, as the kit's rules ask
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set pdn_macro_grids {
+    {fakeram_256x128} {
+        straps {{M5 0.12 0.072 5.4 0.300}}
+        connects {{M4 M5} {M5 M6} {M6 M7 0.078}}
+    }
+    {tra_part} {
+        straps {{M7 0.544 1.0 10.8 2.0}}
+        connects {{M6 M7 0.078} {M7 M8}}
+    }
+}
+
+# Scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 8
+set scan_first_chain 64
+set scan_chain_limit 2000
+set scan_pin_layers {M4 M6}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Find synchronizer first stages by name too, since the control domain's takes a register, not a port
+set sync_first_stages {*.meta_n*}
+set async_inputs {core_rst_n ctrl_rst_n}
+
+# Placement
+set place_density 0.60
+
+# Setup margin of placement
+# None yet: no level has been routed, so how placement slack compares with signed-off slack is
+# not measured. The first routed run of each level sets this margin.
+set setup_margin 0

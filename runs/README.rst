@@ -1,0 +1,241 @@
+Runs
+====
+
+Each row is one run of the flow at full size, from the RTL of the day. Setup
+figures are at the SS corner in the functional mode, with wires estimated
+from placement, against the constraints' 5% derates and 22 ps of
+uncertainty. Clocks are ideal up to placement and propagated after the
+clock tree. Hold is timed at FF once the tree exists. No run has reached
+detailed routing yet, so every DRC entry reads not run.
+Overflow is the global router's count of gcell edges short of tracks on a
+trial route of the placed design. Area is the standard-cell area (cells,
+buffers and taps, without macros). Runs that decided something have a
+record in this folder, named in the last column by its title.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - tra_part
+     - place
+     - -26.3
+     - -40.4
+     - not run
+     - not run
+     - not run
+     - 10,924
+     - Partition utilization allowance
+   * - P2
+     - tra_part
+     - place (check failed)
+     - -14.3
+     - -25.3
+     - not run
+     - 0
+     - not run
+     - 10,859
+     - Partition utilization allowance
+   * - P3
+     - tra_part
+     - place
+     - -43.3
+     - -461.5
+     - not run
+     - 0
+     - not run
+     - 10,864
+     - Partition chain stitching and placement order
+   * - P4
+     - tra_part
+     - place
+     - -14.7
+     - -14.7
+     - not run
+     - 0
+     - not run
+     - 10,857
+     - Partition chain stitching and placement order
+   * - P5
+     - tra_part
+     - place (trial)
+     - +17.2
+     - 0.0
+     - not run
+     - 5,045
+     - not run
+     - 11,015
+     - Partition buffer channel width
+   * - P6
+     - tra_part
+     - place
+     - -11.2
+     - -11.2
+     - not run
+     - 0
+     - not run
+     - 10,859
+     -
+   * - P7
+     - tra_part
+     - place
+     - -37.3
+     - -85.0
+     - not run
+     - not recorded
+     - not run
+     - 10,862
+     - Partition chain ends at their ports
+   * - P8
+     - tra_part
+     - place
+     - -22.4
+     - -122.4
+     - not run
+     - 0
+     - not run
+     - 10,859
+     - Partition chain ends at their ports
+   * - P9
+     - tra_part
+     - place
+     - -4.7
+     - -4.7
+     - not run
+     - 8
+     - not run
+     - 10,857
+     -
+   * - P10
+     - tra_part
+     - place
+     - -5.2
+     - -11.4
+     - not run
+     - 0
+     - not run
+     - 10,848
+     -
+   * - C1
+     - tra_part
+     - clock tree
+     - -106.6
+     - -1,494
+     - +2.1
+     - not run
+     - not run
+     - 12,054
+     - First partition clock tree
+   * - C2
+     - tra_part
+     - clock tree
+     - -124.1
+     - -661.4
+     - +6.1
+     - not run
+     - not run
+     - 12,075
+     - First partition clock tree
+   * - C3
+     - tra_part
+     - clock tree (trial)
+     - -122.7
+     - -1,569
+     - -142.2
+     - not run
+     - not run
+     - 12,356
+     - First partition clock tree
+   * - T1
+     - tra_top
+     - place (check failed)
+     - -266.7
+     - -51,935
+     - not run
+     - 8,752
+     - not run
+     - 26,069
+     - Top partitions on a common track grid
+   * - T2
+     - tra_top
+     - place (check failed)
+     - -264.4
+     - -50,589
+     - not run
+     - 30
+     - not run
+     - 25,923
+     - Top partitions on a common track grid
+   * - T3
+     - tra_top
+     - place (check failed)
+     - -261.4
+     - -56,255
+     - not run
+     - 11,613
+     - not run
+     - 23,639
+     - Top trace register band
+   * - T4
+     - tra_top
+     - place (check failed)
+     - -264.0
+     - -49,459
+     - not run
+     - 0
+     - not run
+     - 23,324
+     - Top trace register band
+   * - T5
+     - tra_top
+     - place (check failed)
+     - -488.2
+     - -73,167
+     - not run
+     - 0
+     - not run
+     - 23,301
+     - Partition chain ends at their ports
+   * - T6
+     - tra_top
+     - place (check failed)
+     - -498.5
+     - -115,722
+     - not run
+     - 0
+     - not run
+     - 26,790
+     - Top worst paths after placement
+   * - T7
+     - tra_top
+     - place (check failed)
+     - -555.1
+     - -549,575
+     - not run
+     - 0
+     - not run
+     - 21,531
+     - Top worst paths after placement
+
+P6 repeats P4 after the chain ordering code was rewritten to the same rule.
+Cells that tie in x now take another order within a band, and the chains
+differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
+expect between runs that should be alike.
+
+P9 and T6 ran the RTL of both levels as it stood when the committed
+constraints first matched it, and P10 and T7 the RTL of a few minutes later.
+C1 was built on P6, C2 and C3 on P8. The top runs T1 to T5 used the RTL of
+the top while it was still being written, and a copy of the top's functional
+constraints in which the control clock is defined on the driver of
+``ctrl_clk_out``, because the committed constraints named a clock-mux
+instance that this RTL did not have yet. Their figures show the floorplan at
+work, not the top's timing.
