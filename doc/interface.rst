@@ -285,7 +285,7 @@ Loss
 ~~~~
 
 Loss is decided once, at pairing, for a record and its burst together. Each
-channel holds 16 record credits and each PC 64 burst credits. A record takes
+channel holds 12 record credits and each PC 64 burst credits. A record takes
 one record credit, and a record with a burst (kinds 0, 1 and 4) also takes one
 burst credit of its PC. When either is missing, the whole transaction is lost
 and counted in ``LOSS``. When both PCs of a channel pair in one core cycle and
@@ -569,9 +569,9 @@ every output comes straight from one.
      - in
      - As at the top
 
-The partition holds 16 record credits per channel after reset and emits at
+The partition holds 12 record credits per channel after reset and emits at
 most one record per channel per cycle, in (time, PC) order within the
-channel. The top holds room for 16 records per channel and returns one credit
+channel. The top holds room for 12 records per channel and returns one credit
 for each record that the merge releases, up to two per channel per cycle.
 
 Without backpressure a record leaves on ``rec_valid`` 4 core cycles after its
@@ -581,8 +581,9 @@ records of its channel are waiting.
 
 ``lane_ready`` is the one input that does not go straight to a flip-flop. It
 enables the lane's output register in the cycle of the transfer, as the
-valid/ready rule needs, and the top drives it from ``trace_data_ready`` and its
-own output register. Every other rule in this document holds at
+valid/ready rule needs. The lane's output register drives ``trace_data`` and
+``trace_data_valid`` at the top's pins, and the top passes ``trace_data_ready``
+straight to ``lane_ready``. Every other rule in this document holds at
 the partition's ports as well: pairing, loss, start-up and stop, data checks
 and the order of bursts on each data lane.
 

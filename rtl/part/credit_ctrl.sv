@@ -10,6 +10,8 @@ module credit_ctrl (
   output logic [1:0] lost
 );
 
+  localparam logic [4:0] RECORD_CREDITS = 5'd12;
+
   logic [1:0] returned;
   logic [4:0] records;
   logic [6:0] bursts [2];
@@ -41,7 +43,7 @@ module credit_ctrl (
   // buffer reads it, so the lane's 128-entry order queue never overflows.
   always_ff @(posedge clk) begin
     if (rst) begin
-      records <= 5'd16;
+      records <= RECORD_CREDITS;
     end else begin
       records <= records + {3'd0, returned} - {4'd0, grant[0]} - {4'd0, grant[1]};
     end

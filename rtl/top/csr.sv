@@ -20,7 +20,8 @@ module csr #(
   output logic [1:0]          s_axil_rresp,
   output logic                s_axil_rvalid,
   input  logic                s_axil_rready,
-  input  logic [63:0][31:0]   counter,
+  output logic [5:0]          read_index,
+  input  logic [31:0]         counter_value,
   output logic                capture,
   output logic [5:0]          rd_latency,
   output logic [5:0]          wr_latency,
@@ -160,6 +161,8 @@ module csr #(
   end
 
   // Read the register, values as before any write of this cycle
+  assign read_index = ar_addr[7:2];
+
   always_comb begin
     read_hit = 1'b1;
     case (ar_addr)
@@ -170,7 +173,7 @@ module csr #(
       16'h0010: read_value = {26'd0, trcd};
       default: begin
         read_hit = (ar_addr[15:8] == 8'h01) && (ar_addr[1:0] == 2'd0);
-        read_value = read_hit ? counter[ar_addr[7:2]] : 32'd0;
+        read_value = read_hit ? counter_value : 32'd0;
       end
     endcase
   end

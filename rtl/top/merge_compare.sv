@@ -5,6 +5,7 @@ module merge_compare #(
 ) (
   input  logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance,
   input  logic [CHANNELS-1:0][2:0]                key_pc,
+  input  logic [CHANNELS-1:0][1:0][KEY_BITS:0]    order_key,
   input  logic [KEY_BITS-1:0]                     horizon_distance,
   output logic [CHANNELS-1:0][1:0]                mature,
   output logic [CHANNELS-1:0][1:0]                releasable,
@@ -59,7 +60,7 @@ module merge_compare #(
 
       for (genvar i = 0; i < 2; i++) begin : g_lower_entry
         for (genvar k = 0; k < 2; k++) begin : g_upper_entry
-          assign order[PAIR][2*i + k] = (key[lower][i] <= key[upper][k]);
+          assign order[PAIR][2*i + k] = (order_key[lower][i] <= order_key[upper][k]);
         end
       end
     end

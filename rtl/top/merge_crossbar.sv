@@ -5,7 +5,6 @@ module merge_crossbar #(
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                scan_en,
-  input  logic                                epoch,
   input  logic [CHANNELS-1:0][1:0][36:0]      front_fields,
   input  logic [CHANNELS-1:0][1:0][5:0]       front_distance,
   input  logic [21:0]                         key_base,
@@ -17,7 +16,7 @@ module merge_crossbar #(
   input  logic                                marker,
   input  logic [21:0]                         marker_time,
   output logic [CHANNELS-1:0]                 lane_valid,
-  output logic [CHANNELS-1:0][63:0]           lane_data,
+  output logic [CHANNELS-1:0][62:0]           lane_data,
   output logic                                last_update,
   output logic [1:0]                          last_top
 );
@@ -31,19 +30,21 @@ module merge_crossbar #(
   logic [SOURCES-1:0]                source_released;
   logic [21:0]                       decision_base;
   logic [21:0]                       lane_base;
+  logic [21:0]                       lane_base_next;
+  logic [21:6]                       lane_base_step;
   logic [46:0]                       marker_record;
-  logic [3:0]                        rotation;
-  logic [3:0]                        rotation_next;
+  logic [3:0]                        advance;
   logic [CHANNELS-1:0][3:0]          offset;
-  logic [5:0]                        release_count;
-  logic [4:0]                        last_rank;
-  logic [5:0]                        last_distance;
-  logic [21:0]                       last_time;
+  logic [3:0]                        release_count;
+  logic                              base_near_top;
+  logic [6:0]                        base_gap;
+  logic [SOURCES-1:0]                crosses;
   logic [CHANNELS-1:0][SOURCES-1:0]  select;
   logic [CHANNELS-1:0]               marker_select;
   logic [CHANNELS-1:0]               lane_valid_next;
   logic [CHANNELS-1:0][46:0]         lane_entry_next;
   logic [CHANNELS-1:0]               lane_clk;
+  logic                              place_any;
 
   // Hold the released front entries; the queues have moved on by the next cycle.
   // A released record is never FAR, so its time is the decision's base plus
@@ -81,40 +82,38 @@ module merge_crossbar #(
   always_ff @(posedge clk) begin
     if (!hold) begin
       decision_base <= key_base;
+      base_near_top <= &key_base[19:6];
+      base_gap <= 7'd64 - 7'(key_base[5:0]);
     end
   end
 
-  // Count the decision's releases
+  // Count the decision's releases, four bits are enough for the lanes
   always_comb begin
     release_count = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      release_count = release_count + 6'(source_released[s]);
+      release_count = release_count + 4'(source_released[s]);
     end
   end
 
-  // Advance the rotation once the whole decision is placed
-  assign rotation_next = hold ? rotation : rotation + release_count[3:0] + 4'(marker);
+  // Markers and releases never share a cycle
+  assign advance = marker ? 4'd1 : release_count;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rotation <= '0;
-    end else begin
-      rotation <= rotation_next;
-    end
-  end
-
-  // Keep each lane's offset from the rotation, so that placing needs only a compare
+  // Keep each lane's offset from the stream rotation, so that placing needs
+  // only a compare. Every offset moves back by the decision's releases once
+  // the whole decision is placed.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_offset
     always_ff @(posedge clk) begin
       if (rst) begin
         offset[k] <= 4'(k);
-      end else begin
-        offset[k] <= 4'(k) - rotation_next;
+      end else if (!hold) begin
+        offset[k] <= offset[k] - advance;
       end
     end
   end
 
   // Place release k on lane rotation + k, the first 16 in the first cycle
+  assign place_any = (|placed) || marker;
+
   for (genvar k = 0; k < CHANNELS; k++) begin : g_lane
     logic [46:0] entry;
 
@@ -132,9 +131,11 @@ module merge_crossbar #(
       end
     end
 
+    // Clock every lane register when anything is placed, so that the gate
+    // enable does not wait for the lane select. Lanes left empty load zero.
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (lane_valid_next[k]),
+      .enable  (place_any),
       .scan_en (scan_en),
       .gclk    (lane_clk[k])
     );
@@ -144,7 +145,10 @@ module merge_crossbar #(
     end
 
     // Rebuild the time from the base of the cycle that loaded the lane
-    assign lane_data[k] = {lane_base + 22'(entry[46:41]), epoch, entry[40:0]};
+    logic [6:0] time_low;
+
+    assign time_low = {1'b0, lane_base[5:0]} + {1'b0, entry[46:41]};
+    assign lane_data[k] = {time_low[6] ? lane_base_step : lane_base[21:6], time_low[5:0], entry[40:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -156,24 +160,23 @@ module merge_crossbar #(
   end
 
   // Markers and releases never share a cycle, so one base serves every lane
+  // The upper base bits plus one are kept ready for a carry out of the key
+  assign lane_base_next = marker ? marker_time : decision_base;
+
   always_ff @(posedge clk) begin
-    lane_base <= marker ? marker_time : decision_base;
+    lane_base <= lane_base_next;
+    lane_base_step <= lane_base_next[21:6] + 16'd1;
   end
 
   // Report the top time bits of the decision's last release
-  assign last_rank = release_count[4:0] - 5'd1;
+  // The last release has the largest key, so its time crosses into the next
+  // 2^20 block exactly when any released key does. That needs no rank.
   assign last_update = (|released) && !second_half;
 
-  always_comb begin
-    last_distance = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      if (source_released[s] && source_rank[s] == last_rank) begin
-        last_distance = last_distance | candidate_distance[s];
-      end
-    end
+  for (genvar source = 0; source < SOURCES; source++) begin : g_cross
+    assign crosses[source] = source_released[source] && ({1'b0, candidate_distance[source]} >= base_gap);
   end
 
-  assign last_time = decision_base + 22'(last_distance);
-  assign last_top = 2'(last_time >> 20);
+  assign last_top = decision_base[21:20] + 2'(base_near_top && (|crosses));
 
 endmodule

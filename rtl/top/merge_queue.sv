@@ -1,6 +1,6 @@
 // Merge queue of one channel
 module merge_queue #(
-  parameter int DEPTH = 16,
+  parameter int DEPTH = 12,
   parameter int KEY_BITS = 6
 ) (
   input  logic                     clk,
@@ -15,7 +15,8 @@ module merge_queue #(
   output logic [21:0]              head_time,
   output logic                     head_valid,
   output logic [2:0][KEY_BITS-1:0] key_distance,
-  output logic [2:0]               key_pc
+  output logic [2:0]               key_pc,
+  output logic [1:0][KEY_BITS:0]   order_key
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -32,7 +33,6 @@ module merge_queue #(
   logic [DEPTH-1:0]            entry_clk;
   logic [58:0]                 entry_next [DEPTH];
   logic [4:0][KEY_BITS-1:0]    entry_distance;
-  logic [KEY_BITS-1:0]         push_distance;
   logic [2:0][2:0][KEY_BITS-1:0] key_after;
 
   // Keys are distances above a bound on every live time. A distance that
@@ -63,6 +63,14 @@ module merge_queue #(
       count <= count_after[1];
     end else begin
       count <= count_after[0];
+    end
+  end
+
+  // A push into a full queue that pops nothing would be lost. The partition's
+  // record credits equal the depth, so this must never happen.
+  always_ff @(posedge clk) begin
+    if (!rst && push && pop == 2'b00) begin
+      assert (count != COUNT_BITS'(DEPTH));
     end
   end
 
@@ -114,25 +122,18 @@ module merge_queue #(
     assign entry[e] = stored;
   end
 
-  // Measure the front entries and the incoming record
+  // Measure the front entries
   for (genvar j = 0; j < 5; j++) begin : g_front
     assign entry_distance[j] = (COUNT_BITS'(j) < count) ? distance(entry[j][58:37]) : FAR;
   end
 
-  assign push_distance = distance(push_record[58:37]);
-
   // Prepare the keys for each pop outcome, then pick one
+  // A record pushed now reads as FAR in its first cycle in the queue, so the
+  // partition output does not reach the key registers. The horizon delay has
+  // one cycle for this, so such a record is never mature yet.
   for (genvar shift = 0; shift < 3; shift++) begin : g_shift
     for (genvar j = 0; j < 3; j++) begin : g_key
-      always_comb begin
-        if (COUNT_BITS'(j + shift) < count) begin
-          key_after[shift][j] = entry_distance[j + shift];
-        end else if (push && COUNT_BITS'(j + shift) == count) begin
-          key_after[shift][j] = push_distance;
-        end else begin
-          key_after[shift][j] = FAR;
-        end
-      end
+      assign key_after[shift][j] = (COUNT_BITS'(j + shift) < count) ? entry_distance[j + shift] : FAR;
     end
   end
 
@@ -150,6 +151,26 @@ module merge_queue #(
     end
 
     assign key_pc[j] = (key_distance[j] != FAR) && entry[j][36];
+  end
+
+  // Keep a copy of the candidate keys for the order compare, which splits the
+  // fan-out of the key registers between the release and the rank paths
+  for (genvar j = 0; j < 2; j++) begin : g_order
+    logic [KEY_BITS-1:0] order_distance;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        order_distance <= FAR;
+      end else if (pop[1]) begin
+        order_distance <= key_after[2][j];
+      end else if (pop[0]) begin
+        order_distance <= key_after[1][j];
+      end else begin
+        order_distance <= key_after[0][j];
+      end
+    end
+
+    assign order_key[j] = {order_distance, (order_distance != FAR) && entry[j][36]};
   end
 
   assign front_record[0] = entry[0];

@@ -21,7 +21,7 @@ module merge_rank #(
 );
 
   logic                              go;
-  logic [5:0]                        release_count;
+  logic [5:0]                        mature_count;
   logic                              over;
   logic [CHANNELS-1:0][1:0][4:0]     rank_now;
   logic                              marker_now;
@@ -42,15 +42,18 @@ module merge_rank #(
     assign head_mature[c] = mature[c][0];
   end
 
-  // Count the releases; more than 16 take two crossbar cycles
+  // Bound the releases by the mature candidates; more than 16 take two crossbar cycles
+  // The bound leaves the channel compare out of the count, which is too slow
+  // otherwise. A decision of at most 16 releases can then also skip the next
+  // one, which costs a cycle and nothing else.
   always_comb begin
-    release_count = '0;
+    mature_count = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      release_count = release_count + 6'(release_now[c][0]) + 6'(release_now[c][1]);
+      mature_count = mature_count + 6'(mature[c][0]) + 6'(mature[c][1]);
     end
   end
 
-  assign over = (release_count > 6'd16);
+  assign over = go && (mature_count > 6'd16);
 
   // Rank each candidate by the candidates before it
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rank

@@ -1,15 +1,16 @@
 // Record lane staging
 module rec_stage #(
+  parameter int WIDTH = 63,
   parameter int IN_FLIGHT = 4
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        in_valid,
-  input  logic [63:0] in_data,
+  input  logic [WIDTH-1:0] in_data,
   output logic        room,
   output logic        out_valid,
-  output logic [63:0] out_data,
+  output logic [WIDTH-1:0] out_data,
   input  logic        out_ready
 );
 
@@ -20,11 +21,14 @@ module rec_stage #(
   logic [7:0]   read_pointer;
   logic [8:0]   words;
   logic         pair_valid;
-  logic [63:0]  pair_data;
+  logic [WIDTH-1:0] pair_data;
   logic         pair_clk;
   logic [1:0]   read_count;
   logic         read_upper;
+  // The two top bits of each RAM word are spare
+  // verilator lint_off UNUSEDSIGNAL
   logic [127:0] read_word;
+  // verilator lint_on UNUSEDSIGNAL
   logic [9:0]   held;
   logic         from_read;
   logic         from_pair;
@@ -48,7 +52,7 @@ module rec_stage #(
 
   always_comb begin
     if (from_read) begin
-      out_data = read_upper ? read_word[127:64] : read_word[63:0];
+      out_data = read_upper ? read_word[2*WIDTH-1:WIDTH] : read_word[WIDTH-1:0];
     end else if (from_pair) begin
       out_data = pair_data;
     end else begin
@@ -124,7 +128,7 @@ module rec_stage #(
     .enable     (ram_enable),
     .write_en   (write_word),
     .addr       (ram_addr),
-    .write_data ({in_data, pair_data}),
+    .write_data ({(128 - 2 * WIDTH)'(0), in_data, pair_data}),
     .read_data  (read_word)
   );
 

@@ -54,13 +54,19 @@ module tra_top (
   // Partition depth, reported in the ID register
   localparam int PENDING_DEPTH = 24;
 
-  // Tap pins to the compare of the latest record of one time: partition 4, channel order 2, queue 1
-  localparam int HORIZON_DELAY = 7;
+  // Records the top can hold per channel, the partition's credits
+  localparam int QUEUE_DEPTH = 12;
+
+  // Tap pins to the compare of the latest record of one time: partition 4,
+  // channel order 2, queue push 1, first key 1
+  localparam int HORIZON_DELAY = 8;
 
   logic                  core_rst;
+  logic                  counter_rst;
   logic                  ctrl_rst_req;
   logic                  div_stop;
   logic                  epoch;
+  logic                  epoch_pin;
   logic                  ctrl_clk_half;
   logic                  ctrl_clk;
   logic                  ctrl_rst;
@@ -71,7 +77,8 @@ module tra_top (
   logic                  counter_write;
   logic [5:0]            counter_index;
   logic [31:0]           counter_data;
-  logic [63:0][31:0]     counter;
+  logic [5:0]            read_index;
+  logic [31:0]           counter_value;
   logic [63:0][1:0]      increment;
   logic                  cfg_capture;
   logic [5:0]            cfg_rd_latency;
@@ -80,14 +87,12 @@ module tra_top (
   logic [15:0]           rec_valid;
   logic [15:0][63:0]     rec_data;
   logic [15:0][1:0]      rec_credit;
-  logic [15:0]           lane_valid;
-  logic [15:0][255:0]    lane_data;
-  logic [15:0]           lane_ready;
   logic [15:0]           merge_valid;
-  logic [15:0][63:0]     merge_data;
+  logic [15:0][62:0]     merge_data;
   logic [15:0]           stage_room;
   logic [15:0]           stage_valid;
-  logic [15:0][63:0]     stage_data;
+  logic [15:0][62:0]     stage_data;
+  logic [15:0][62:0]     rec_pin;
   logic [15:0]           stage_ready;
   logic [21:0]           merge_time;
 
@@ -145,7 +150,8 @@ module tra_top (
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
-    .counter        (counter),
+    .read_index     (read_index),
+    .counter_value  (counter_value),
     .capture        (capture),
     .rd_latency     (rd_latency),
     .wr_latency     (wr_latency),
@@ -169,15 +175,25 @@ module tra_top (
     .cfg_trcd       (cfg_trcd)
   );
 
+  // Give the counters a core reset synchronizer of their own, which takes
+  // their two thousand reset loads off the merge's reset tree
+  reset_sync u_counter_sync (
+    .clk      (core_clk),
+    .rst_n_in (core_rst_n),
+    .rst      (counter_rst)
+  );
+
   stat_counters u_counters (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (counter_rst),
     .ctrl_rst_req  (ctrl_rst_req),
+    .scan_en       (scan_en),
     .increment     (increment),
     .counter_write (counter_write),
     .counter_index (counter_index),
     .counter_data  (counter_data),
-    .counter       (counter)
+    .read_index    (read_index),
+    .read_value    (counter_value)
   );
 
   // Counter increments, four per channel
@@ -217,9 +233,9 @@ module tra_top (
     .rec_valid       (rec_valid[3:0]),
     .rec_data        (rec_data[3:0]),
     .rec_credit      (rec_credit[3:0]),
-    .lane_valid      (lane_valid[3:0]),
-    .lane_data       (lane_data[3:0]),
-    .lane_ready      (lane_ready[3:0]),
+    .lane_valid      (trace_data_valid[3:0]),
+    .lane_data       (trace_data[1023:0]),
+    .lane_ready      (trace_data_ready[3:0]),
     .stat_loss       (stat_loss[7:0]),
     .stat_start_loss (stat_start_loss[7:0]),
     .stat_drop       (stat_drop[7:0]),
@@ -253,9 +269,9 @@ module tra_top (
     .rec_valid       (rec_valid[7:4]),
     .rec_data        (rec_data[7:4]),
     .rec_credit      (rec_credit[7:4]),
-    .lane_valid      (lane_valid[7:4]),
-    .lane_data       (lane_data[7:4]),
-    .lane_ready      (lane_ready[7:4]),
+    .lane_valid      (trace_data_valid[7:4]),
+    .lane_data       (trace_data[2047:1024]),
+    .lane_ready      (trace_data_ready[7:4]),
     .stat_loss       (stat_loss[15:8]),
     .stat_start_loss (stat_start_loss[15:8]),
     .stat_drop       (stat_drop[15:8]),
@@ -289,9 +305,9 @@ module tra_top (
     .rec_valid       (rec_valid[11:8]),
     .rec_data        (rec_data[11:8]),
     .rec_credit      (rec_credit[11:8]),
-    .lane_valid      (lane_valid[11:8]),
-    .lane_data       (lane_data[11:8]),
-    .lane_ready      (lane_ready[11:8]),
+    .lane_valid      (trace_data_valid[11:8]),
+    .lane_data       (trace_data[3071:2048]),
+    .lane_ready      (trace_data_ready[11:8]),
     .stat_loss       (stat_loss[23:16]),
     .stat_start_loss (stat_start_loss[23:16]),
     .stat_drop       (stat_drop[23:16]),
@@ -325,9 +341,9 @@ module tra_top (
     .rec_valid       (rec_valid[15:12]),
     .rec_data        (rec_data[15:12]),
     .rec_credit      (rec_credit[15:12]),
-    .lane_valid      (lane_valid[15:12]),
-    .lane_data       (lane_data[15:12]),
-    .lane_ready      (lane_ready[15:12]),
+    .lane_valid      (trace_data_valid[15:12]),
+    .lane_data       (trace_data[4095:3072]),
+    .lane_ready      (trace_data_ready[15:12]),
     .stat_loss       (stat_loss[31:24]),
     .stat_start_loss (stat_start_loss[31:24]),
     .stat_drop       (stat_drop[31:24]),
@@ -345,12 +361,12 @@ module tra_top (
   assign merge_time = tap_time[21:0];
 
   ts_merge #(
+    .QUEUE_DEPTH   (QUEUE_DEPTH),
     .HORIZON_DELAY (HORIZON_DELAY)
   ) u_merge (
     .clk        (core_clk),
     .rst        (core_rst),
     .scan_en    (scan_en),
-    .epoch      (epoch),
     .tap_time   (merge_time),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
@@ -375,7 +391,7 @@ module tra_top (
     );
 
     trace_out #(
-      .WIDTH (64)
+      .WIDTH (63)
     ) u_out (
       .clk       (core_clk),
       .rst       (core_rst),
@@ -384,31 +400,19 @@ module tra_top (
       .in_data   (stage_data[k]),
       .in_ready  (stage_ready[k]),
       .pin_valid (trace_rec_valid[k]),
-      .pin_data  (trace_rec[64*k +: 64]),
+      .pin_data  (rec_pin[k]),
       .pin_ready (trace_rec_ready[k])
     );
+
+    // Insert the epoch, the same for every record that can be at the pins
+    assign trace_rec[64*k +: 64] = {rec_pin[k][62:41], epoch_pin, rec_pin[k][40:0]};
   end
 
-  // Data lanes: the partition's lane register is the skid, so the ready passes through
-  for (genvar c = 0; c < 16; c++) begin : g_data_lane
-    trace_out #(
-      .WIDTH (256),
-      .SKID  (1'b0)
-    ) u_out (
-      .clk       (core_clk),
-      .rst       (core_rst),
-      .scan_en   (scan_en),
-      .in_valid  (lane_valid[c]),
-      .in_data   (lane_data[c]),
-      .in_ready  (lane_ready[c]),
-      .pin_valid (trace_data_valid[c]),
-      .pin_data  (trace_data[256*c +: 256]),
-      .pin_ready (trace_data_ready[c])
-    );
-
-    always_ff @(posedge core_clk) begin
-      trace_data_epoch[c] <= epoch;
-    end
+  // Drive the epoch pins from one flop
+  always_ff @(posedge core_clk) begin
+    epoch_pin <= epoch;
   end
+
+  assign trace_data_epoch = {16{epoch_pin}};
 
 endmodule

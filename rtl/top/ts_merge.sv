@@ -1,20 +1,20 @@
 // Timestamp merge
 module ts_merge #(
   parameter int CHANNELS = 16,
+  parameter int QUEUE_DEPTH = 12,
   parameter int KEY_BITS = 6,
   parameter int HORIZON_DELAY = 10
 ) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
-  input  logic                      epoch,
   input  logic [21:0]               tap_time,
   input  logic [CHANNELS-1:0]       rec_valid,
   input  logic [CHANNELS-1:0][63:0] rec_data,
   output logic [CHANNELS-1:0][1:0]  rec_credit,
   input  logic [CHANNELS-1:0]       lane_room,
   output logic [CHANNELS-1:0]       lane_valid,
-  output logic [CHANNELS-1:0][63:0] lane_data
+  output logic [CHANNELS-1:0][62:0] lane_data
 );
 
   logic [21:0]                             base;
@@ -29,6 +29,7 @@ module ts_merge #(
   logic [CHANNELS-1:0]                     head_valid;
   logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance;
   logic [CHANNELS-1:0][2:0]                key_pc;
+  logic [CHANNELS-1:0][1:0][KEY_BITS:0]    order_key;
   logic [CHANNELS-1:0][1:0]                mature;
   logic [CHANNELS-1:0][1:0]                releasable;
   logic [CHANNELS*(CHANNELS-1)/2-1:0][3:0] order;
@@ -46,6 +47,7 @@ module ts_merge #(
   // Queue each channel's records
   for (genvar c = 0; c < CHANNELS; c++) begin : g_queue
     merge_queue #(
+      .DEPTH    (QUEUE_DEPTH),
       .KEY_BITS (KEY_BITS)
     ) u_queue (
       .clk          (clk),
@@ -60,7 +62,8 @@ module ts_merge #(
       .head_time    (head_time[c]),
       .head_valid   (head_valid[c]),
       .key_distance (key_distance[c]),
-      .key_pc       (key_pc[c])
+      .key_pc       (key_pc[c]),
+      .order_key    (order_key[c])
     );
 
     for (genvar i = 0; i < 2; i++) begin : g_front
@@ -74,7 +77,8 @@ module ts_merge #(
     key_base <= base;
   end
 
-  // Every record must reach its queue before the horizon passes its time
+  // Every record must reach its queue two horizon steps before its time,
+  // because its key reads as FAR in the cycle after the push
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     logic [21:0] lead;
 
@@ -82,7 +86,7 @@ module ts_merge #(
 
     always_ff @(posedge clk) begin
       if (!rst && rec_valid[c]) begin
-        assert (lead != 22'd0 && !lead[21]);
+        assert (lead > 22'd1 && !lead[21]);
       end
     end
   end
@@ -111,6 +115,7 @@ module ts_merge #(
   ) u_compare (
     .key_distance     (key_distance),
     .key_pc           (key_pc),
+    .order_key        (order_key),
     .horizon_distance (horizon_distance),
     .mature           (mature),
     .releasable       (releasable),
@@ -166,7 +171,6 @@ module ts_merge #(
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .epoch          (epoch),
     .front_fields   (front_fields),
     .front_distance (front_distance),
     .key_base       (key_base),
