@@ -257,8 +257,10 @@ in one core cycle, whatever the clock ratio.
 
 Bank state is looked up for every column command when it is captured. The
 record gives the bank's open row, flag 1 when the bank was not open, and flag
-2 when the bank was opened less than ``TRCD`` bus clocks before the command's
-stamp.
+2 when the bank was open but activated less than ``TRCD`` bus clocks before
+the command's stamp. The comparison is the signed 32-bit difference, so an
+activate 2^31 bus clocks (1.6 s) or more before the command compares
+wrongly. Refresh closes every bank far sooner.
 
 Capture, start-up and stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,10 +274,16 @@ capture is enabled.
   and is counted in ``START_LOSS``. Commands are captured from the first
   cycle.
 * When capture is disabled, column commands stop at once. Pairing goes on for
-  2 x D slots, so commands already taken still give their records. A burst
-  that finds no command and arrives more than ``min(RD_LATENCY, WR_LATENCY)``
-  bus clocks after the disable gives no record and is counted in
-  ``START_LOSS``. After the 2 x D slots nothing is captured.
+  2 x D slots, so commands already taken still give their records. Let t be
+  ``tap_time`` in the first core cycle with capture disabled. A command
+  presented from then on can carry a stamp as early as t - 2, so its burst
+  can arrive from t + ``min(RD_LATENCY, WR_LATENCY)`` - 2. A burst that finds
+  no command and arrives at that time or later gives no record and is
+  counted in ``START_LOSS``. After the 2 x D slots nothing is captured.
+* A second burst in one slot of a PC is counted in ``DROP`` only. It gives no
+  record, also inside the start-up and stop windows.
+* The slot in which capture changes counts as the first of the 2 x D
+  slots.
 
 ``RD_LATENCY``, ``WR_LATENCY`` and ``TRCD`` are loaded into the core when
 capture is enabled. A value written while capture is enabled takes effect at
@@ -618,6 +626,10 @@ Where requests meet
      - The counter takes the written value plus that cycle's increment.
    * - Row and column command on one bank in one cycle
      - The row command acts first.
+   * - A column command with auto-precharge, then a row command on the same
+       bank in a later cycle
+     - The auto-precharge acts first, so an activate in the next cycle
+       leaves the bank open.
    * - Both PCs of a channel creating records in two consecutive cycles
      - All four records leave in (time, PC) order, one a cycle, none lost or
        reordered.
