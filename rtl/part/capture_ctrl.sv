@@ -36,6 +36,7 @@ module capture_ctrl #(
   logic [6:0] elapsed;
   logic [6:0] elapsed_now;
   logic [5:0] min_latency;
+  logic       stop_reached;
 
   // Register the configuration inputs
   always_ff @(posedge clk) begin
@@ -99,8 +100,11 @@ module capture_ctrl #(
   assign min_latency = (rd_latency < wr_latency) ? rd_latency : wr_latency;
 
   // Decide how a burst without command ends
+  // A command presented after the disable can be stamped two bus clocks earlier, so its burst
+  // may arrive from min_latency - 2 on.
   assign pair_active = running_now | (draining_now & window_open);
-  assign lone_burst_lost = (running_now & window_open) | (draining_now & (elapsed_now > {1'b0, min_latency}));
+  assign stop_reached = (elapsed_now + 7'd2) >= {1'b0, min_latency};
+  assign lone_burst_lost = (running_now & window_open) | (draining_now & stop_reached);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -16,6 +16,7 @@ module lane_out (
   logic [127:0] order_q;
   logic [6:0]   order_write;
   logic [6:0]   order_read;
+  logic [6:0]   order_after;
   logic [7:0]   order_count;
   logic [7:0]   order_left;
   logic [1:0]   push_count;
@@ -26,9 +27,15 @@ module lane_out (
   logic [255:0] up_data;
   logic         skid_valid;
   logic [255:0] skid_data;
-  logic         load_out;
+  logic         pending;
   logic         out_enable;
-  logic         skid_enable;
+  logic         valid_stay;
+  logic         out_empty;
+  logic [255:0] out_next;
+  logic [255:0] out_stay;
+  logic         ready_n;
+  logic [255:0] out_word_n;
+  logic [255:0] lane_data_n;
   logic         out_clk;
   logic         skid_clk;
 
@@ -48,16 +55,20 @@ module lane_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       order_write <= '0;
-      order_read <= '0;
+      order_read <= 7'd0;
+      order_after <= 7'd1;
       order_count <= '0;
     end else begin
       order_write <= order_write + {5'd0, push_count};
       order_read <= order_read + {6'd0, take};
+      order_after <= order_after + {6'd0, take};
       order_count <= order_count + {6'd0, push_count} - {7'd0, take};
     end
   end
 
   // Keep the next PC in a register
+  // order_after follows order_read one entry ahead, to keep an adder off the
+  // queue read.
   assign order_left = order_count - {7'd0, take};
 
   always_ff @(posedge clk) begin
@@ -67,7 +78,7 @@ module lane_out (
     end else begin
       next_valid <= (order_left != 8'd0) | (push_count != 2'd0);
       if (order_left != 8'd0) begin
-        next_pc <= take ? order_q[order_read + 7'd1] : order_q[order_read];
+        next_pc <= take ? order_q[order_after] : order_q[order_read];
       end else begin
         next_pc <= first_pc;
       end
@@ -81,19 +92,25 @@ module lane_out (
   assign up_data = next_pc ? head_data_1 : head_data_0;
 
   // Output register with skid
-  // lane_ready reaches only the output and skid enables. The valid/ready rule
-  // needs it at the edge of the transfer, and it leaves a register in the top.
-  assign load_out = ~lane_valid | lane_ready;
-  assign out_enable = load_out & (skid_valid | take);
-  assign skid_enable = ~load_out & take;
+  // lane_ready drives the last mux before each output flop rather than a clock
+  // gate enable. The gate is clocked ahead of the register, which would leave
+  // lane_ready no time after its input delay. The skid loads on every take,
+  // since its word matters only while skid_valid is set. out_empty is a copy
+  // of ~lane_valid for the hold muxes, so that the port's flop drives the port
+  // alone.
+  assign pending = skid_valid | take;
+  assign out_enable = pending;
+  assign valid_stay = ~out_empty | pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_valid <= 1'b0;
+      out_empty <= 1'b1;
       skid_valid <= 1'b0;
     end else begin
-      lane_valid <= ~load_out | skid_valid | take;
-      skid_valid <= ~load_out & (skid_valid | take);
+      lane_valid <= lane_ready ? pending : valid_stay;
+      out_empty <= lane_ready ? ~pending : ~valid_stay;
+      skid_valid <= ~lane_ready & ~out_empty & pending;
     end
   end
 
@@ -104,13 +121,34 @@ module lane_out (
     .gclk    (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    lane_data <= skid_valid ? skid_data : up_data;
+  // Hold the word while lane_valid is set and lane_ready is not
+  // The last mux is a kit cell, so that synthesis cannot fold lane_ready into
+  // the earlier selects: it reaches the register through one gate. The cell
+  // inverts, so the register holds the word inverted, and the flop's QN output
+  // then drives the port without a further inverter.
+  assign out_next = skid_valid ? skid_data : up_data;
+  assign out_stay = out_empty ? out_next : lane_data;
+  assign ready_n = ~lane_ready;
+
+  for (genvar index = 0; index < 256; index++) begin : g_hold
+    AOI22xp5_ASAP7_75t_R u_mux (
+      .A1 (lane_ready),
+      .A2 (out_next[index]),
+      .B1 (ready_n),
+      .B2 (out_stay[index]),
+      .Y  (out_word_n[index])
+    );
   end
+
+  always_ff @(posedge out_clk) begin
+    lane_data_n <= out_word_n;
+  end
+
+  assign lane_data = ~lane_data_n;
 
   clock_gate u_skid_gate (
     .clk     (clk),
-    .enable  (skid_enable),
+    .enable  (take),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );

@@ -51,11 +51,15 @@ module row_tracker (
   logic [31:0] open_time;
   logic        bank_open;
   logic        cmd_open;
+  logic [8:0]  since_low;
   logic        cmd_parity_error;
-  logic [31:0] cmd_open_time;
-  logic [31:0] cmd_time;
+  logic [23:0] cmd_time_high;
+  logic [23:0] cmd_open_high;
+  logic        cmd_borrow;
+  logic        cmd_low_zero;
+  logic [5:0]  cmd_since;
+  logic [23:0] since_high;
   logic        cmd_clk;
-  logic [31:0] since_open;
 
   // Keep row and activate time per bank
   sram_rf64x64 u_state (
@@ -122,6 +126,11 @@ module row_tracker (
   assign open_time = bypass_hit ? bypass_time : stored_word[31:0];
   assign bank_open = open_q[lookup_bank];
 
+  // Subtract the activate time's low byte during the lookup
+  // The 32-bit subtract is split: the low byte follows the register file's
+  // late read data, and the upper bytes are subtracted ahead of the slot write.
+  assign since_low = {1'b0, lookup_time[7:0]} - {1'b0, open_time[7:0]};
+
   // Add the latency to the stamp
   assign lookup_due = lookup_time[7:0] + {2'b00, lookup_write ? wr_latency : rd_latency};
 
@@ -175,14 +184,19 @@ module row_tracker (
     cmd_parity_error <= lookup_parity_error;
     cmd_open <= bank_open;
     cmd_row <= bank_open ? open_row : 15'd0;
-    cmd_open_time <= open_time;
-    cmd_time <= lookup_time;
+    cmd_time_high <= lookup_time[31:8];
+    cmd_open_high <= open_time[31:8];
+    cmd_borrow <= since_low[8];
+    cmd_low_zero <= since_low[7:6] == 2'd0;
+    cmd_since <= since_low[5:0];
   end
 
   // Flag a column command too soon after the activate
-  assign since_open = cmd_time - cmd_open_time;
+  // A negative distance, with the activate later than the command, counts as
+  // too soon.
+  assign since_high = cmd_time_high - cmd_open_high - {23'd0, cmd_borrow};
   assign cmd_flags[0] = cmd_parity_error;
   assign cmd_flags[1] = ~cmd_open;
-  assign cmd_flags[2] = cmd_open & ($signed(since_open) < $signed({26'd0, trcd}));
+  assign cmd_flags[2] = cmd_open & (since_high[23] | ((since_high[22:0] == 23'd0) & cmd_low_zero & (cmd_since < trcd)));
 
 endmodule
