@@ -37,9 +37,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the source
-set rtl_options [list -top $top -parameter PENDING_DEPTH=$::env(PENDING_DEPTH)]
-if {$top ne "tra_part"} {
-    set rtl_options [list -top $top]
+set rtl_options [list -top $top]
+
+# Override the partition's depth only where a sizing study asks for it
+if {$top eq "tra_part" && [info exists ::env(PENDING_DEPTH)] && $::env(PENDING_DEPTH) ne ""} {
+    lappend rtl_options -parameter PENDING_DEPTH=$::env(PENDING_DEPTH)
 }
 foreach box $::env(SYNTH_BLACKBOXES) {
     lappend rtl_options -blackbox $box
@@ -55,8 +57,9 @@ if {[llength $gates] > 0} {
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-# Build and write
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build, keeping the inner stages for the equivalence check, and write
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 write_netlist -flat $out/synth.v
 write_register_record -flat $out/registers.tsv
 report_results > $out/results.rpt

@@ -10,7 +10,7 @@ define run_synth
 	SYNTH_LIB_LIST=$(LIB_LIST_SS) SYNTH_LEF_LIST=$(LEF_LIST) SYNTH_DONT_USE=$(DONT_USE) \
 	SYNTH_MACRO_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_RTL_LIST=$(BUILD)/$(1)/rtl.txt SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
-	PENDING_DEPTH=$(PENDING_DEPTH) \
+	SYNTH_STAGES=$(BUILD)/$(1)/stages $(if $(PENDING_DEPTH),PENDING_DEPTH=$(PENDING_DEPTH)) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	grep -E "FLOW-040|error|Error" $(BUILD)/$(1)/synth.log || true
@@ -33,6 +33,13 @@ define run_view
 	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/abstract/$(2).log flow/lib/abstract.tcl > /dev/null 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/abstract/$(2).log; exit 1; }
 
+endef
+
+# Equivalence of a layout's netlist with the RTL: $(1) design, $(2) database
+define run_equiv
+	$(PYTHON) tools/equiv.py --design $(1) --layout $(2) --rtl $(BUILD)/$(1)/rtl.txt --stages $(BUILD)/$(1)/stages \
+		--libs $(LIB_LIST_SS) $(SYNTH_LIBS_$(1)) --blackbox $(BLACKBOXES_$(1)) --clocks $(EQUIV_CLOCKS) \
+		$(if $(EQUIV_DERIVED_$(1)),--several-clocks) --work $(BUILD)/$(1)/equiv --threads $(BIG_THREADS)
 endef
 
 # Four-state simulation: RTL, and netlists without timing
