@@ -5,7 +5,9 @@ BUILD := build
 PLATFORM := $(BUILD)/platform
 KIT := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR := /opt/signoff
-PENDING_DEPTH := 24
+
+# Left empty, so that synthesis keeps the RTL's PENDING_DEPTH. Sizing studies set it on the command line.
+PENDING_DEPTH ?=
 PYTHON := python3
 
 # Threads: big jobs take 8, and at most two of them run at once
@@ -48,6 +50,11 @@ MACRO_LIBS_FF_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part
 SYNTH_LIBS_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib
 BLACKBOXES_tra_top = tra_part
 
+# Equivalence: clocks at the ports, and whether the level derives more clocks
+EQUIV_CLOCKS := core_clk
+EQUIV_DERIVED_tra_part :=
+EQUIV_DERIVED_tra_top := ctrl_clk
+
 # Layout scripts
 FLOW_LIB := flow/lib/setup.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/report.tcl
 PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST_TT=$(LIB_LIST_TT) \
@@ -56,7 +63,8 @@ PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts abstract picture check check-tests early signoff ci clean FORCE
+.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants \
+	test-scan test-xprop signoff ci ci-function ci-layout ci-tests clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,7 +74,11 @@ floorplan: $(addsuffix -floorplan,$(DESIGNS))
 place: $(addsuffix -place,$(DESIGNS))
 picture: $(addsuffix -picture,$(DESIGNS))
 check: $(addsuffix -check,$(DESIGNS)) check-tests
+placed: $(addsuffix -placed,$(DESIGNS))
 early: $(addsuffix -early,$(DESIGNS))
+equiv: $(addsuffix -equiv,$(DESIGNS))
+bench: $(addsuffix -bench,$(DESIGNS))
+mutants: $(addsuffix -mutants,$(DESIGNS))
 abstract: $(ABSTRACT_VIEWS)
 
 # Platform from the installed kit
@@ -80,7 +92,8 @@ endif
 
 # Stages of one level
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-placed $(1)-early $(1)-equiv \
+	$(1)-bench $(1)-mutants
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -118,8 +131,20 @@ $(1)-check: $(BUILD)/$(1)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --chains \
 		--settings flow/$(1)/setup.tcl --lef $(LEF_LIST) $(MACRO_LEFS_$(1))
 
+$(1)-placed: $(BUILD)/$(1)/place.odb
+	$(PYTHON) scripts/check_placed.py --metrics $(BUILD)/$(1)/reports/place_metrics.json --pending signoff/pending
+
 $(1)-early: $(BUILD)/$(1)/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def -j $(THREADS)
+
+$(1)-equiv: $(BUILD)/$(1)/place.odb
+	$(call run_equiv,$(1),$(BUILD)/$(1)/place.odb)
+
+$(1)-bench:
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).bench -j $(THREADS)
+
+$(1)-mutants:
+	signoff run signoff/$(1).toml --only mutants --out $(BUILD)/signoff/$(1).mutants -j $(BIG_THREADS)
 endef
 $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 
@@ -153,7 +178,31 @@ check-tests:
 signoff:
 	for design in $(DESIGNS); do signoff run signoff/$$design.toml || exit 1; done
 
-ci: check-tests place check early
+# Scan shift and four-state reset checks
+test-scan: place
+	$(MAKE) -C tests/scan LEVEL=tra_part
+	$(MAKE) -C tests/scan LEVEL=tra_top
+
+test-xprop:
+	$(MAKE) -C tests/xprop
+
+# Continuous integration
+# The benches and mutants run beside the layout, and the top's early sign-off, the longest step,
+# beside the partition's and the tests, so that the whole stays near half an hour.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+	@echo "ci: benches, mutants, layout, checks, tests and equivalence passed"
+
+ci-function:
+	$(MAKE) -j 1 bench
+	$(MAKE) -j 1 mutants
+
+ci-layout:
+	$(MAKE) -j 1 place check placed
+	$(MAKE) -j 2 tra_top-early ci-tests
+
+ci-tests:
+	$(MAKE) -j 1 tra_part-early test-scan test-xprop equiv
 
 clean:
 	rm -rf $(BUILD)/tra_part $(BUILD)/tra_top

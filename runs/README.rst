@@ -125,6 +125,26 @@ record in this folder, named in the last column by its title.
      - not run
      - 10,848
      -
+   * - P11
+     - tra_part
+     - place
+     - -31.1
+     - -4,186
+     - not run
+     - 0
+     - not run
+     - 11,253
+     - Top paths and record transport after the merge rework
+   * - P12
+     - tra_part
+     - place
+     - -17.2
+     - -1,971
+     - not run
+     - 0
+     - not run
+     - 11,233
+     - Top paths and record transport after the merge rework
    * - C1
      - tra_part
      - clock tree
@@ -225,6 +245,76 @@ record in this folder, named in the last column by its title.
      - not run
      - 21,531
      - Top worst paths after placement
+   * - T8
+     - tra_top
+     - place
+     - -154.3
+     - -142,091
+     - not run
+     - 0
+     - not run
+     - 21,588
+     - Top paths and record transport after the merge rework
+   * - T9
+     - tra_top
+     - place
+     - -166.4
+     - -95,173
+     - not run
+     - 0
+     - not run
+     - 21,901
+     - Top paths and record transport after the merge rework
+   * - S12
+     - tra_part
+     - place (depth 12)
+     - -9.8
+     - -509.0
+     - not run
+     - 0
+     - not run
+     - 9,797
+     - Partition depth against the total cell count
+   * - S16
+     - tra_part
+     - place (depth 16)
+     - -5.5
+     - -31.5
+     - not run
+     - 0
+     - not run
+     - 10,253
+     - Partition depth against the total cell count
+   * - S18
+     - tra_part
+     - place (depth 18)
+     - -6.0
+     - -67.0
+     - not run
+     - 1
+     - not run
+     - 10,557
+     - Partition depth against the total cell count
+   * - S20
+     - tra_part
+     - place (depth 20)
+     - -5.6
+     - -69.5
+     - not run
+     - 0
+     - not run
+     - 10,765
+     - Partition depth against the total cell count
+   * - S24
+     - tra_part
+     - place (depth 24)
+     - -17.2
+     - -1,971
+     - not run
+     - 0
+     - not run
+     - 11,233
+     - Partition depth against the total cell count
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -239,3 +329,12 @@ constraints in which the control clock is defined on the driver of
 ``ctrl_clk_out``, because the committed constraints named a clock-mux
 instance that this RTL did not have yet. Their figures show the floorplan at
 work, not the top's timing.
+
+P11 and T8 ran the partition RTL of the moment and the top's RTL as
+committed with the shorter merge decision cycle. T8 is the first top run
+with 20 chains and gated scan outputs, and the first whose floorplan check
+passes. P12 and T9 repeat them with the partition RTL as committed with the
+split check, TRCD and lane paths. S12 to S24 are a sizing study on the partition RTL as committed
+with the split check, TRCD and lane paths, each built in a folder of its
+own with the depth given on the command line. In all of them the trial
+route's overflow is the Total column of the final congestion report.

@@ -25,7 +25,7 @@ SIDES = {
 ROUTING = {"tra_part": ("M2", "M6"), "tra_top": ("M2", "M7")}
 TARGETS = {
     "tra_part": {"scan_chains": 16, "scan_chain_limit": 2000, "target_utilization": 0.66},
-    "tra_top": {"scan_chains": 8, "scan_chain_limit": 2000},
+    "tra_top": {"scan_chains": 20, "scan_chain_limit": 2000},
 }
 MACROS = {
     "tra_part": {"fakeram7_64x256": {"R0", "MY"}, "fakeregfile_64x64": {"R0", "MY"}},
@@ -274,17 +274,44 @@ def check_chains(design, settings, failures):
     count = int(settings["scan_chains"])
     first = int(settings.get("scan_first_chain", 0))
     limit = int(settings["scan_chain_limit"])
+    enable = settings.get("scan_enable", "scan_en")
     asynchronous = set(settings.get("async_inputs", "").strip("{}").split())
     components = design["components"]
     net_of = {}
     driver = {}
+    source = {}
     for net, pins in design["nets"].items():
         for owner, pin in pins:
             net_of[(owner, pin)] = net
             if owner != "PIN" and pin in ("QN", "Y"):
                 driver[net] = owner
+            if owner != "PIN" and pin in ("QN", "Q", "Y", "GCLK"):
+                source[net] = (owner, pin)
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            if owner == "PIN":
+                source.setdefault(net, (owner, pin))
+
+    # Nets of the scan enable's buffer tree
+    enable_nets = set()
+    pending = [net_of.get(("PIN", enable))]
+    while pending:
+        net = pending.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for owner, pin in design["nets"].get(net, []):
+            if owner != "PIN" and pin == "A" and components[owner]["master"].startswith("BUF"):
+                pending.append(net_of.get((owner, "Y")))
 
     # Scan inputs and port pins that a net reaches, through buffers and inverters that repair added
+    # and through the AND gates that hold scan outputs low outside shift
+    def passes(owner, pin):
+        master = components[owner]["master"]
+        if pin == "A" and master.startswith(("BUF", "INV")):
+            return True
+        return pin == "A" and master.startswith("AND2") and net_of.get((owner, "B")) in enable_nets
+
     def reached(net):
         inputs, ports, nets = [], [], [net]
         while nets:
@@ -294,11 +321,29 @@ def check_chains(design, settings, failures):
                     ports.append(pin)
                 elif pin == "SI":
                     inputs.append(owner)
-                elif pin == "A" and components[owner]["master"].startswith(("BUF", "INV")):
+                elif passes(owner, pin):
                     following = net_of.get((owner, "Y"))
                     if following:
                         nets.append(following)
         return inputs, ports
+
+    # Clock root of a flop, through buffers, inverters and clock gates
+    def clock_root(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(32):
+            if net is None or net not in source:
+                return "none"
+            owner, pin = source[net]
+            if owner == "PIN":
+                return pin
+            master = components[owner]["master"]
+            if master.startswith(("BUF", "INV", "HB")):
+                net = net_of.get((owner, "A"))
+            elif master.startswith("ICG"):
+                net = net_of.get((owner, "CLK"))
+            else:
+                return f"{owner}/{pin}"
+        return "none"
 
     flops = {inst for inst, data in components.items() if SCAN_FLOP.match(data["master"])}
     seen = set()
@@ -331,6 +376,9 @@ def check_chains(design, settings, failures):
             failures.add(f"chain {k} does not reach scan_out[{k}]")
         if len(chain) > limit:
             failures.add(f"chain {k} holds {len(chain)} flops, over {limit}")
+        roots = {clock_root(inst) for inst in chain}
+        if len(roots) > 1:
+            failures.add(f"chain {k} crosses clock domains {', '.join(sorted(roots))} without a lockup latch")
         named = settings.get("sync_first_stages", "").strip("{}").split()
         if chain and (any(fnmatch.fnmatchcase(chain[-1], pattern) for pattern in named)
                       or is_first_stage(design, net_of, driver, chain[-1], asynchronous)):
@@ -340,6 +388,20 @@ def check_chains(design, settings, failures):
         failures.add(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     longest = max((len(chain) for chain in chains), default=0)
     print(f"check: {len(seen)} flops on {count} chains, the longest {longest}")
+
+    # Scan outputs held low outside shift, where the level gates them
+    if "scan_out_gate" in settings:
+        open_ports = []
+        for pin in design["pins"]:
+            if not pin.startswith("scan_out["):
+                continue
+            owner, port_pin = source.get(net_of.get(("PIN", pin)), ("", ""))
+            gated = (owner not in ("", "PIN") and components[owner]["master"] == settings["scan_out_gate"]
+                     and net_of.get((owner, "B")) in enable_nets)
+            if not gated:
+                open_ports.append(pin)
+        if open_ports:
+            failures.add(f"{len(open_ports)} scan outputs are not gated by {enable}, such as {sorted(open_ports)[0]}")
 
 
 def is_first_stage(design, net_of, driver, inst, asynchronous):

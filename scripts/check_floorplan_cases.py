@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check on bad layouts."""
+"""Floorplan and placement checks on bad layouts."""
 
 import os
 import subprocess
@@ -12,22 +12,26 @@ KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7
 
 def main():
     cases = sorted(path.parent for path in (ROOT / "tests/cases").glob("floorplan_*/expected.txt"))
-    if not cases:
+    placed = sorted(path.parent for path in (ROOT / "tests/cases").glob("placed_*/expected.txt"))
+    if not cases or not placed:
         print("check cases: no case found")
         return 1
     lefs = [KIT_LEF / "asap7_tech_1x_201209.lef", KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef",
             KIT_LEF / "fakeram7_64x256.lef", KIT_LEF / "fakeregfile_64x64.lef", KIT_LEF / "fakeram_256x128.lef"]
     passed = 0
     failed = 0
-    for case in cases:
+    for case in cases + placed:
         print(f"check cases: {case.name}")
-        design = (case / "design.txt").read_text().strip() if (case / "design.txt").exists() else "tra_part"
-        run = subprocess.run(
-            [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--design", design,
-             "--def", str(case / "layout.def"), "--settings", str(case / "settings.tcl"), "--chains",
-             "--lef", *map(str, lefs)],
-            capture_output=True, text=True)
-        faults = [line for line in run.stdout.splitlines() if line.startswith("check: FAIL ")]
+        if case in placed:
+            command = [sys.executable, str(ROOT / "scripts/check_placed.py"), "--metrics", str(case / "metrics.json"),
+                       "--pending", str(case / "pending")]
+        else:
+            design = (case / "design.txt").read_text().strip() if (case / "design.txt").exists() else "tra_part"
+            command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--design", design,
+                       "--def", str(case / "layout.def"), "--settings", str(case / "settings.tcl"), "--chains",
+                       "--lef", *map(str, lefs)]
+        run = subprocess.run(command, capture_output=True, text=True)
+        faults = [line for line in run.stdout.splitlines() if ": FAIL " in line]
         missed = [line.strip() for line in (case / "expected.txt").read_text().splitlines()
                   if line.strip() and not any(line.strip() in fault for fault in faults)]
         if run.returncode == 1 and not missed:

@@ -89,7 +89,7 @@ lib = { slow = "build/tra_part/abstract/tra_part_SS.lib", typical = "build/tra_p
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis; the RTL ties scan_out low"
+reason = "the layout flow swaps in the scan flops, stitches the chains and drives every scan_out port through an AND gate with scan_en, none of which the RTL has"
 
 [[crossing]]
 scheme = "reset"

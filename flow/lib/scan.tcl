@@ -99,6 +99,63 @@ proc is_first_stage {inst} {
     return 0
 }
 
+# Clock root of a flop: the port or cell output that its clock comes from, through buffers,
+# inverters and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return "none"
+        }
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set source ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set source $pin
+            }
+        }
+        if {$source eq ""} {
+            return "none"
+        }
+        set driver [$source getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return "[$driver getName]/[[$source getMTerm] getName]"
+        }
+    }
+    return "none"
+}
+
+# Chains for each clock domain, so that the longest chain is as short as it can be
+proc share_chains {sizes count} {
+    set shares [dict create]
+    dict for {domain size} $sizes {
+        dict set shares $domain 1
+    }
+    if {[dict size $sizes] > $count} {
+        error "scan: [dict size $sizes] clock domains need more than $count chains"
+    }
+    for {set k [dict size $sizes]} {$k < $count} {incr k} {
+        set longest ""
+        set most -1
+        dict for {domain size} $sizes {
+            set length [expr {int(ceil(double($size) / [dict get $shares $domain]))}]
+            if {$length > $most} {
+                set most $length
+                set longest $domain
+            }
+        }
+        dict incr shares $longest
+    }
+    return $shares
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -145,10 +202,20 @@ proc place_scan_pin {port inst} {
     place_pin -pin_name $port -layer $layer -location [list 0 [expr {double($y) / $dbu}]] -force_to_die_boundary
 }
 
-# Drive a scan output port from a net, through its port buffer where there is one
+# Drive a scan output port from a net, through its port buffer where there is one, or through an
+# AND gate with scan_en where the level has a gate cell
 proc drive_scan_out {name net} {
     set block [ord::get_db_block]
     set port_net [port_net $name]
+    if {[info exists ::scan_out_gate]} {
+        foreach pin [$port_net getITerms] {
+            if {[$pin isOutputSignal] && ![[$pin getInst] isBlock]} {
+                odb::dbInst_destroy [$pin getInst]
+            }
+        }
+        gate_scan_out $name $net
+        return
+    }
     foreach pin [$port_net getITerms] {
         if {[$pin isOutputSignal]} {
             set driver [$pin getInst]
@@ -166,19 +233,82 @@ proc drive_scan_out {name net} {
     [$buffer findITerm Y] connect $port_net
 }
 
+# Put an AND gate with scan_en between a net and a scan output port, beside the port's pin
+# With scan_en held low in functional mode the port is constant, so the long wires from the chain
+# ends across the die carry no timed path there and need no exception.
+proc gate_scan_out {name net} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    set port_net [$port getNet]
+    set gate_name "scan_out_gate_[regsub -all {[][]} $name _]"
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] $gate_name]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net $::scan_enable]
+    [$gate findITerm Y] connect $port_net
+
+    # Start the gate at the core edge level with the pin, for the placer to legalize
+    set core [$block getCoreArea]
+    set y [[$port getBBox] yMin]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$gate getMaster] getHeight]))}]
+    $gate setLocation [$core xMin] $y
+    $gate setPlacementStatus PLACED
+}
+
+# Gate the scan outputs that a block's chains drive straight to the level's ports
+proc gate_block_scan_outputs {first count} {
+    set block [ord::get_db_block]
+    set gated 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {![regexp {^(.*)\[(\d+)\]$} $name -> bus index] || $bus ne $::scan_out_port} {
+            continue
+        }
+        if {$index >= $first && $index < $first + $count} {
+            continue
+        }
+        set port_net [$port getNet]
+        set end [odb::dbNet_create $block "scan_end_$index"]
+        foreach pin [$port_net getITerms] {
+            $pin disconnect
+            $pin connect $end
+        }
+        gate_scan_out $name $end
+        incr gated
+    }
+    puts "scan: gated $gated block scan outputs with $::scan_enable"
+}
+
 # Stitch chains by location, put their ports beside their ends and write their list
+# Each chain keeps to one clock domain, so that it needs no lockup latch where the shift clock
+# reaches two domains on different branches.
 proc stitch_scan_chains {count file} {
     set block [ord::get_db_block]
-    set flops {}
+    set domains [dict create]
+    set total 0
     foreach inst [$block getInsts] {
         if {[string match "SDF*" [[$inst getMaster] getName]]} {
-            lappend flops $inst
+            dict lappend domains [clock_root $inst] $inst
+            incr total
         }
     }
-    set chains [order_chains $flops $count]
+    set sizes [dict create]
+    dict for {domain flops} $domains {
+        dict set sizes $domain [llength $flops]
+    }
+    set shares [share_chains $sizes $count]
+    set chains {}
+    set chain_domains {}
+    foreach domain [lsort [dict keys $domains]] {
+        set share [dict get $shares $domain]
+        puts "scan: domain $domain, [dict get $sizes $domain] flops in $share chains"
+        foreach chain [order_chains [dict get $domains $domain] $share] {
+            lappend chains $chain
+            lappend chain_domains $domain
+        }
+    }
 
     set handle [open $file w]
-    puts $handle "chain\tlength\tfirst\tlast"
+    puts $handle "chain\tlength\tdomain\tfirst\tlast"
     for {set k 0} {$k < $count} {incr k} {
         set chain [lindex $chains $k]
 
@@ -201,11 +331,14 @@ proc stitch_scan_chains {count file} {
                 [$inst findITerm QN] connect $previous
             }
         }
-        drive_scan_out "$::scan_out_port\[$index\]" $previous
         place_scan_pin "$::scan_in_port\[$index\]" [lindex $chain 0]
         place_scan_pin "$::scan_out_port\[$index\]" [lindex $chain end]
-        puts $handle "$index\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
+        drive_scan_out "$::scan_out_port\[$index\]" $previous
+        puts $handle "$index\t[llength $chain]\t[lindex $chain_domains $k]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     }
     close $handle
-    puts "scan: [llength $flops] flops in $count chains"
+    if {[info exists ::scan_out_gate]} {
+        gate_block_scan_outputs $::scan_first_chain $count
+    }
+    puts "scan: $total flops in $count chains"
 }

@@ -53,11 +53,13 @@ set pdn_macro_grids {
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chains 8
+set scan_chains 20
 set scan_first_chain 64
 set scan_chain_limit 2000
 set scan_pin_layers {M4 M6}
-set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Gate every scan output with scan_en, so that no functional path leaves on the scan ports
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Find synchronizer first stages by name too, since the control domain's takes a register, not a port
 set sync_first_stages {*.meta_n*}

@@ -211,8 +211,31 @@ class Tracer:
                 elif direction == "INPUT":
                     self.loads.setdefault(net, []).append((name, pin))
 
+        # Nets of the scan enable's buffer tree, which opens the gates on the scan outputs
+        self.enable_nets = set()
+        pending = ["scan_en"]
+        while pending:
+            net = pending.pop()
+            if net in self.enable_nets:
+                continue
+            self.enable_nets.add(net)
+            for name, pin in self.loads.get(net, []):
+                if pin == "A" and transparent(self.module.instances[name][0]) == 0:
+                    output = self.drives.get((name, "Y"))
+                    if output:
+                        pending.append(output)
+
+    def passes(self, name, pin):
+        """Polarity through a buffer, an inverter or a scan output gate, or None."""
+        master, pins = self.module.instances[name]
+        if pin != "A":
+            return None
+        if master.startswith("AND2") and pins.get("B") in self.enable_nets:
+            return 0
+        return transparent(master)
+
     def ends(self, net):
-        """Chain elements that a net reaches through buffers and inverters, with the polarity on the way."""
+        """Chain elements that a net reaches through buffers, inverters and gates, with the polarity on the way."""
         found = []
         stack = [(net, 0)]
         seen = set()
@@ -229,10 +252,10 @@ class Tracer:
                     found.append(("flop", name, polarity))
                 elif master in self.blocks and pin.startswith("scan_in["):
                     found.append(("block", (name, pin), polarity))
-                elif pin == "A" and transparent(master) is not None:
+                elif self.passes(name, pin) is not None:
                     output = self.drives.get((name, "Y"))
                     if output:
-                        stack.append((output, polarity ^ transparent(master)))
+                        stack.append((output, polarity ^ self.passes(name, pin)))
         return found
 
     def trace(self, index):
