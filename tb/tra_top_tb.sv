@@ -71,8 +71,8 @@ module tra_top_tb;
   wire  [1:0]    s_axil_rresp;
   wire           s_axil_rvalid;
   logic          s_axil_rready = 1'b0;
-  logic [71:0]   scan_in = '0;
-  wire  [71:0]   scan_out;
+  logic [83:0]   scan_in = '0;
+  wire  [83:0]   scan_out;
   logic          scan_en = 1'b0;
   logic          test_mode = 1'b0;
 
@@ -157,6 +157,8 @@ module tra_top_tb;
   int        bad_ecc_pct = 0;
   int        dup_command_pct = 0;
   int        dup_burst_pct = 0;
+  int        dup_burst_forced = 0;
+  bit [15:0] channel_held = '0;
   int        orphan_pct = 0;
   int        no_burst_pct = 0;
   bit [15:0] rec_stall = '0;
@@ -210,6 +212,15 @@ module tra_top_tb;
     bit        bad_parity;
     bit [31:0] stamp;
   } command_t;
+
+  // Directed commands, keyed by channel and the tap time at which they are presented
+  command_t  directed_columns [bit [35:0]];
+  bit [39:0] directed_rows [bit [35:0]];
+  bit        probe_on = 0;
+  bit        probe_keys [bit [35:0]];
+  int        probe_stop_losses = 0;
+  int        paired_drops = 0;
+  int        startup_drops = 0;
 
   command_t  command_queue [CHANNELS][$];
   bit [1:0]  burst_plan [bit [36:0]];
@@ -436,7 +447,7 @@ module tra_top_tb;
     bit [31:0] burst_time;
     bit [35:0] slot_key;
     for (int pc = 0; pc < PCS; pc++) begin
-      if (tap_now[0] != pc_parity[pc] || !chance(issue_pct)) continue;
+      if (channel_held[pc / 2] || tap_now[0] != pc_parity[pc] || !chance(issue_pct)) continue;
       command.pc = pc;
       command.write = pc_mixed ? random_range(1, 0) : pc_write[pc];
       command.auto_precharge = chance(ap_pct);
@@ -452,7 +463,10 @@ module tra_top_tb;
       command_queue[pc / 2].push_back(command);
       if (!chance(no_burst_pct)) begin
         burst_plan[{5'(pc), burst_time}] = 2'd1;
-        if (!burst_time[0] && chance(dup_burst_pct)) burst_plan[{5'(pc), burst_time + 32'd1}] = 2'd2;
+        if (!burst_time[0] && (dup_burst_forced > 0 || chance(dup_burst_pct))) begin
+          burst_plan[{5'(pc), burst_time + 32'd1}] = 2'd2;
+          if (dup_burst_forced > 0) dup_burst_forced--;
+        end
       end
       if (chance(dup_command_pct)) begin
         command.bank = 6'(random_range(bank_span - 1, 0));
@@ -463,6 +477,48 @@ module tra_top_tb;
     end
   endfunction
 
+  // Reads on PC 0 of channel 0 in every even clock, stamped one clock back, each with its burst
+  function automatic void generate_probe();
+    command_t  command;
+    bit [31:0] burst_time;
+    if (tap_now[0]) return;
+    command = '{default: '0};
+    command.column = 6'(random_word());
+    command.bank = 6'd20;
+    command.stamp = tap_now - 32'd1;
+    burst_time = command.stamp + 32'(plan_rl);
+    if (slot_used.exists(entry_key(0, burst_time))) return;
+    slot_used[entry_key(0, burst_time)] = 1;
+    burst_plan[{5'd0, burst_time}] = 2'd1;
+    probe_keys[entry_key(0, burst_time)] = 1;
+    directed_columns[{4'd0, tap_now}] = command;
+  endfunction
+
+  // Place a column command at tap time t, stamped t, with its burst
+  function automatic void place_column(int pc, bit write, bit auto_precharge, bit [5:0] bank, bit [31:0] t);
+    command_t  command;
+    bit [31:0] burst_time;
+    command = '{default: '0};
+    command.pc = pc;
+    command.write = write;
+    command.auto_precharge = auto_precharge;
+    command.bank = bank;
+    command.column = 6'(random_word());
+    command.stamp = t;
+    burst_time = t + 32'(write ? plan_wl : plan_rl);
+    if (slot_used.exists(entry_key(pc, burst_time)) || directed_columns.exists({4'(pc / 2), t}))
+      fail($sformatf("bench could not place a column command for PC %0d at %h", pc, t));
+    slot_used[entry_key(pc, burst_time)] = 1;
+    burst_plan[{5'(pc), burst_time}] = 2'd1;
+    directed_columns[{4'(pc / 2), t}] = command;
+  endfunction
+
+  function automatic void place_activate(int pc, bit [5:0] bank, bit [14:0] row, bit [31:0] t);
+    bit [39:0] command;
+    command = {4'd1, 1'(pc % 2), bank, row, 14'(random_word())};
+    directed_rows[{4'(pc / 2), t}] = command;
+  endfunction
+
   function automatic void drive_rows();
     bit [39:0] command;
     bit [31:0] stamp;
@@ -471,7 +527,17 @@ module tra_top_tb;
     tap_row_valid = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       bad = bad_row_channels[c];
-      if (!new_clock || !(bad || chance(row_pct))) continue;
+      if (new_clock && directed_rows.exists({4'(c), tap_now})) begin
+        command = directed_rows[{4'(c), tap_now}];
+        directed_rows.delete({4'(c), tap_now});
+        tap_row_valid[c] = 1'b1;
+        tap_row_cmd[40*c +: 40] = command;
+        tap_row_par[c] = ^command;
+        tap_row_time[32*c +: 32] = tap_now;
+        if (live) apply_row(c, command, tap_now);
+        continue;
+      end
+      if (!new_clock || channel_held[c] || !(bad || chance(row_pct))) continue;
       pick = random_word() % 100;
       command = {random_word(), random_word()};
       command[39:36] = pick < 70 ? 4'd1 : pick < 88 ? 4'd2 : pick < 93 ? 4'd3 : 4'(random_range(15, 4));
@@ -499,11 +565,16 @@ module tra_top_tb;
         void'(command_queue[c].pop_front());
         dropped_commands++;
       end
-      if (command_queue[c].size() == 0) continue;
-      command = command_queue[c][0];
-      age = tap_now - command.stamp;
-      if (age < 2 && command_queue[c].size() == 1 && chance(skew_pct)) continue;
-      void'(command_queue[c].pop_front());
+      if (new_clock && directed_columns.exists({4'(c), tap_now})) begin
+        command = directed_columns[{4'(c), tap_now}];
+        directed_columns.delete({4'(c), tap_now});
+      end else begin
+        if (command_queue[c].size() == 0) continue;
+        command = command_queue[c][0];
+        age = tap_now - command.stamp;
+        if (age < 2 && command_queue[c].size() == 1 && chance(skew_pct)) continue;
+        void'(command_queue[c].pop_front());
+      end
       word = {command.write ? 2'd2 : 2'd1, command.auto_precharge, 1'(command.pc % 2), command.bank, command.column};
       tap_col_valid[c] = 1'b1;
       tap_col_cmd[16*c +: 16] = word;
@@ -554,8 +625,11 @@ module tra_top_tb;
       tap_dq_ecc[32*pc +: 32] = ecc;
       if (!live || burst_capture == CAP_NO) continue;
       if (kind == 2) begin
-        if (burst_capture == CAP_YES) expected_drop[pc / 2]++;
-        else fail("bench placed a second burst inside a capture window");
+        if (burst_capture != CAP_YES) fail("bench placed a second burst where capture is uncertain");
+        expected_drop[pc / 2]++;
+        slot_key = entry_key(pc, tap_now);
+        if (entries.exists(slot_key) && entries[slot_key].has_command) paired_drops++;
+        if (startup_active && $signed(tap_now - startup_from) < 4 * depth) startup_drops++;
       end else begin
         model_burst(pc, tap_now, data, flags);
       end
@@ -602,6 +676,7 @@ module tra_top_tb;
 
     drive_rows();
     if (new_clock && traffic_on) generate_commands();
+    if (new_clock && probe_on) generate_probe();
     drive_columns();
     drive_bursts();
   endfunction
@@ -1019,10 +1094,15 @@ module tra_top_tb;
           tap_high = tap_first_refused[w][channel];
           late_low = $signed(entry.burst_time - tap_low);
           late_high = $signed(entry.burst_time - tap_high);
-          if (late_high > window_min_latency[w]) begin
+
+          // Stop loss from min(RL, WL) - 2 after the first disabled clock, which lies in tap_low..tap_high
+          if (late_high >= window_min_latency[w] - 2) begin
             must_start_loss = captured == CAP_YES;
             may_start_loss = 1;
-          end else if (late_low <= window_min_latency[w]) begin
+            if (late_high <= window_min_latency[w] && !entry.received && captured == CAP_YES
+                && probe_keys.exists(key))
+              probe_stop_losses++;
+          end else if (late_low < window_min_latency[w] - 2) begin
             may_kind4 = 1;
           end else begin
             may_start_loss = 1;
@@ -1539,6 +1619,7 @@ module tra_top_tb;
   endtask
 
   task automatic test_capture();
+    bit [31:0] pair_time;
     power_on(32'h0700_0000);
     configure(17, 20, 12);
     core_rl = 17;
@@ -1550,14 +1631,38 @@ module tra_top_tb;
     wait_cycles(200);
     note("capture enable in mid-traffic");
     enable_capture();
-    wait_cycles(400);
-    note("capture disable in mid-traffic");
+
+    // Two bursts in one slot without command, and second bursts after pairings, in the start-up window
+    pair_time = (tap_now + 32'd40) & ~32'd1;
+    slot_used[entry_key(6, pair_time)] = 1;
+    burst_plan[{5'd6, pair_time}] = 2'd1;
+    burst_plan[{5'd6, pair_time + 32'd1}] = 2'd2;
+    dup_burst_forced = 4;
+    note($sformatf("two bursts on PC 6 at %h and four second bursts after pairings in the start-up window", pair_time));
+    wait_cycles(200);
+    dup_burst_forced = 4;
+    note("four second bursts after pairings");
+    wait_cycles(170);
+
+    // Reads stamped one clock back on channel 0 alone across the disable
+    channel_held[0] = 1;
+    wait_cycles(4);
+    probe_on = 1;
+    wait_cycles(26);
+    note("capture disable in mid-traffic, reads at RL 17 stamped one clock back on channel 0");
     disable_capture();
+    wait_cycles(8);
+    probe_on = 0;
     traffic_on = 0;
     drain(96);
     burst_capture = CAP_NO;
     stopping_active = 0;
     finish_epoch(0);
+    note($sformatf("second bursts: %0d after a pairing, %0d in a start-up window; %0d stop losses of late-stamped reads",
+                   paired_drops, startup_drops, probe_stop_losses));
+    if (paired_drops < 8) fail($sformatf("only %0d of 8 second bursts after a pairing were placed", paired_drops));
+    if (startup_drops < 5) fail($sformatf("only %0d second bursts in the start-up window", startup_drops));
+    if (probe_stop_losses == 0) fail("no read presented after the disable and stamped before it reached the stop margin");
   endtask
 
   task automatic test_ctrl_reset();
@@ -1607,12 +1712,33 @@ module tra_top_tb;
   endtask
 
   task automatic test_errors();
+    bit [31:0] sequence_time;
+    bit [14:0] new_row;
+    bit [35:0] read_key;
+    entry_t    read_entry;
     power_on(32'h0B00_0000);
     configure(20, 17, 12);
     enable_capture();
     pattern_mixed_phase();
     pc_mixed = 1;
+
+    // Read with auto-precharge, activate of the same bank in the next clock, then a read
+    sequence_time = tap_now + 32'd10;
+    new_row = 15'(random_word());
+    place_activate(11, 6'd7, 15'(random_word()), sequence_time);
+    place_column(11, 0, 1, 6'd7, sequence_time + 32'd6);
+    place_activate(11, 6'd7, new_row, sequence_time + 32'd7);
+    place_column(11, 0, 0, 6'd7, sequence_time + 32'd8);
+    read_key = entry_key(11, sequence_time + 32'd8 + 32'(plan_rl));
+    note($sformatf("auto-precharge read, activate of row %h and read on PC 11 bank 7 from %h", new_row, sequence_time));
     wait_cycles(4 * depth + 20);
+    if (!entries.exists(read_key)) fail("read after the auto-precharge and activate was not taken");
+    else begin
+      read_entry = entries[read_key];
+      if (!read_entry.received || read_entry.received_kind != 0 || read_entry.command_flags[1] || read_entry.row != new_row)
+        fail($sformatf("read after auto-precharge and activate: received %0d kind %0d flags %b row %h, expected row %h open",
+                       read_entry.received, read_entry.received_kind, read_entry.command_flags, read_entry.row, new_row));
+    end
     bank_span = 4;
     ap_pct = 10;
     bad_col_parity_pct = 10;

@@ -76,7 +76,13 @@ module tra_part_env #(
   localparam int COV_ORDER      = 18;
   localparam int COV_PRIORITY   = 19;
   localparam int COV_AP         = 20;
-  localparam int COV_COUNT      = 21;
+  localparam int COV_AP_ACT     = 21;
+  localparam int COV_DROP_PAIR  = 22;
+  localparam int COV_DROP_START = 23;
+  localparam int COV_DROP_STOP  = 24;
+  localparam int COV_STOP_LAG   = 25;
+  localparam int COV_AP_ACT_SET = 26;
+  localparam int COV_COUNT      = 27;
 
   typedef struct packed {
     bit        valid;
@@ -139,6 +145,11 @@ module tra_part_env #(
   longint traffic_from, traffic_to;
   longint quiet_from, quiet_to;
   longint quiet2_from, quiet2_to;
+  int     hold_channel;
+  longint hold_from, hold_to;
+  int     ap_act_pcg;
+  int     ap_act_bank;
+  longint ap_act_stamp;
   bit     clean_banks;
   bit     tracker_banks;
   bit     strict_plan;
@@ -194,6 +205,8 @@ module tra_part_env #(
   bit [14:0]  bank_row [8][64];
   longint     bank_act [8][64];
   int         bank_closer [8][64];
+  longint     bank_ap_cycle [8][64];
+  longint     bank_act_cycle [8][64];
   slot_t      slots [8][SLOTS];
   int         m_start_loss [4];
   int         m_drop [4];
@@ -292,6 +305,12 @@ module tra_part_env #(
     quiet_to = 0;
     quiet2_from = 0;
     quiet2_to = 0;
+    hold_channel = -1;
+    hold_from = 0;
+    hold_to = 0;
+    ap_act_pcg = -1;
+    ap_act_bank = -1;
+    ap_act_stamp = -1;
     clean_banks = 1;
     tracker_banks = 0;
     strict_plan = 1;
@@ -343,6 +362,8 @@ module tra_part_env #(
         bank_row[p][b] = '0;
         bank_act[p][b] = 0;
         bank_closer[p][b] = 0;
+        bank_ap_cycle[p][b] = -8;
+        bank_act_cycle[p][b] = -8;
       end
       for (int s = 0; s < SLOTS; s++) begin
         slots[p][s] = '0;
@@ -430,6 +451,63 @@ module tra_part_env #(
   function automatic void inject_orphans(longint j);
     for (int p = 0; p < 8; p++)
       burst_ring[p][ring(2*j + p % 2)] = make_burst();
+  endfunction
+
+  // Stimulus: two bursts in one slot of every PC, PC 1 with a command when one can still be taken
+  function automatic void inject_pairs(longint j, bit with_command);
+    for (int p = 0; p < 8; p++) begin
+      if (with_command && p % 2 == 1 && !place_col(p / 2, 1'b1, COL_WR, j, 0, 1))
+        bench_error("stimulus: column bus full for a paired double burst");
+      burst_ring[p][ring(2*j)] = make_burst();
+      burst_ring[p][ring(2*j + 1)] = make_burst();
+    end
+  endfunction
+
+  // Stimulus: one column command at a fixed tap time and stamp, with its burst if asked
+  function automatic void place_col_at(int c, bit pc, bit [1:0] op, bit ap, bit [5:0] bank, longint t,
+                                       longint stamp, bit with_burst);
+    if (t <= gen_time || col_ring[c][ring(t)].valid)
+      bench_error($sformatf("stimulus: column bus of channel %0d taken at time %0d", c, t));
+    col_ring[c][ring(t)].valid = 1;
+    col_ring[c][ring(t)].bad_par = 0;
+    col_ring[c][ring(t)].word = {op, ap, pc, bank, 6'($urandom)};
+    col_ring[c][ring(t)].stamp = stamp;
+    if (with_burst)
+      burst_ring[2*c + pc][ring(stamp + ((op == COL_RD) ? gen_rl : gen_wl))] = make_burst();
+  endfunction
+
+  function automatic void place_act_at(int c, bit pc, bit [5:0] bank, longint t);
+    if (t <= gen_time || row_ring[c][ring(t)].valid)
+      bench_error($sformatf("stimulus: row bus of channel %0d taken at time %0d", c, t));
+    row_ring[c][ring(t)].valid = 1;
+    row_ring[c][ring(t)].bad_par = 0;
+    row_ring[c][ring(t)].word = {ROW_ACT, pc, bank, 15'($urandom), 14'($urandom)};
+    row_ring[c][ring(t)].stamp = t;
+  endfunction
+
+  // Stimulus: read with auto-precharge, activate of its bank in the next clock, then a read
+  function automatic void plan_ap_then_act(int c, bit pc, bit [5:0] bank, longint t);
+    hold_channel = c;
+    hold_from = t >> 1;
+    hold_to = ((t + 25) >> 1) + 1;
+    place_act_at(c, pc, bank, t - 6);
+    place_col_at(c, pc, COL_RD, 1'b1, bank, t, t, 1);
+    place_act_at(c, pc, bank, t + 1);
+    place_col_at(c, pc, COL_RD, 1'b0, bank, t + 2, t + 2, 1);
+    ap_act_pcg = 2*c + pc;
+    ap_act_bank = bank;
+    ap_act_stamp = t + 2;
+  endfunction
+
+  // Stimulus: around a disable at time stop, a write taken before it with a second burst, and a
+  // write presented in the next clock but stamped before the disable, at the least latency
+  function automatic void plan_stop_margin(int c, longint stop);
+    hold_channel = c;
+    hold_from = (stop >> 1) - 2;
+    hold_to = (stop >> 1) + 12;
+    place_col_at(c, 1'b1, COL_WR, 1'b0, 6'd15, stop - 9, stop - 9, 1);
+    burst_ring[2*c + 1][ring(stop - 9 + gen_wl + 1)] = make_burst();
+    place_col_at(c, 1'b1, COL_WR, 1'b0, 6'd15, stop + 1, stop - 1, 1);
   endfunction
 
   // Stimulus: row commands
@@ -545,6 +623,8 @@ module tra_part_env #(
       return;
     if (j >= quiet2_from && j < quiet2_to)
       return;
+    if (c == hold_channel && j >= hold_from && j <= hold_to)
+      return;
     if (!chance(load_permil))
       return;
     op = (kind_mode[pcg] == 2) ? 2'($urandom_range(2, 1)) : 2'(kind_mode[pcg] + 1);
@@ -594,7 +674,8 @@ module tra_part_env #(
     end
     if (tracker_banks)
       for (int c = 0; c < 4; c++)
-        if (chance(p_row_random))
+        if (!(c == hold_channel && gen_time + 10 >= 2*hold_from - 24 && gen_time + 8 <= 2*hold_to) &&
+            chance(p_row_random))
           void'(place_row(c, 1'($urandom), random_row_op(), 6'($urandom_range(3, 0)),
                           15'($urandom), gen_time + 8, 0));
 
@@ -744,6 +825,7 @@ module tra_part_env #(
         bank_open[pcg][bank] = 1;
         bank_row[pcg][bank] = word[28:14];
         bank_act[pcg][bank] = stamp;
+        bank_act_cycle[pcg][bank] = cycle;
       end
       ROW_PRE: begin
         bank_open[pcg][bank] = 0;
@@ -809,11 +891,17 @@ module tra_part_env #(
       cov[COV_TRCD_AT]++;
     if (flags[0])
       cov[COV_COL_PAR]++;
+    if (bank_open[pcg][bank] && bank_act_cycle[pcg][bank] == bank_ap_cycle[pcg][bank] + 1) begin
+      cov[COV_AP_ACT]++;
+      if (pcg == ap_act_pcg && bank == ap_act_bank && stamp == ap_act_stamp)
+        cov[COV_AP_ACT_SET]++;
+    end
 
     if (word[13]) begin
       cov[COV_AP]++;
       bank_open[pcg][bank] = 0;
       bank_closer[pcg][bank] = 3;
+      bank_ap_cycle[pcg][bank] = cycle;
     end
 
     lat = (word[15:14] == COL_RD) ? m_rl : m_wl;
@@ -851,7 +939,10 @@ module tra_part_env #(
     bit         loss;
     bit         on_edge;
     bit [5:0]   dflags;
+    int         margin;
+    bit         lag_band;
     data = tap_dq_data[256*pcg +: 256];
+    lag_band = 0;
     par = tap_dq_par[8*pcg +: 8];
     ecc = tap_dq_ecc[32*pcg +: 32];
     j = m_time >> 1;
@@ -870,7 +961,11 @@ module tra_part_env #(
         bench_error("stimulus: burst on the edge of the stop window");
       if (dslot >= 2*DEPTH)
         return;
-      loss = (m_time - m_stop_time) > longint'((m_rl < m_wl) ? m_rl : m_wl);
+
+      // A command presented from the disable on may be stamped two bus clocks earlier
+      margin = ((m_rl < m_wl) ? m_rl : m_wl) - 2;
+      loss = m_time - m_stop_time >= longint'(margin);
+      lag_band = loss && m_time - m_stop_time <= longint'(margin) + 2;
     end
     else
       return;
@@ -891,8 +986,16 @@ module tra_part_env #(
     if (slots[pcg][si].has_burst) begin
       m_drop[pcg/2]++;
       cov[COV_DROP]++;
+      if (slots[pcg][si].has_cmd)
+        cov[COV_DROP_PAIR]++;
+      if (m_cap && loss)
+        cov[COV_DROP_START]++;
+      if (!m_cap)
+        cov[COV_DROP_STOP]++;
       return;
     end
+    if (lag_band && !slots[pcg][si].has_cmd)
+      cov[COV_STOP_LAG]++;
     slots[pcg][si].has_burst = 1;
     slots[pcg][si].btime = m_time;
     slots[pcg][si].orphan_loss = loss;
@@ -1516,6 +1619,9 @@ module tra_part_env #(
         ty = 2*quiet_to + 200;
         quiet2_from = ((ty + 1) >> 1) + 2*DEPTH - 8;
         quiet2_to = ((ty + 1) >> 1) + 2*DEPTH + 8;
+        wait_time(tx - 160);
+        plan_stop_margin(0, tx + 1);
+        $display("cycle %0d: late write stamped %0d planned at time %0d on PC 1", cycle, tx, tx + 2);
         wait_time(tx);
         req_capture = 0;
         wait_cycles(1);
@@ -1526,6 +1632,7 @@ module tra_part_env #(
         // Place bursts without command four slots inside and outside the stop window
         inject_orphans((m_stop_time >> 1) + 2*DEPTH - 4);
         inject_orphans((m_stop_time >> 1) + 2*DEPTH + 4);
+        inject_pairs((m_stop_time >> 1) + 2*DEPTH - 6, 0);
         wait_time(ty);
         req_capture = 1;
         wait_cycles(1);
@@ -1536,8 +1643,13 @@ module tra_part_env #(
         // Place bursts without command four slots inside and outside the start window
         inject_orphans((m_start_time >> 1) + 2*DEPTH - 4);
         inject_orphans((m_start_time >> 1) + 2*DEPTH + 4);
+        inject_pairs((m_start_time >> 1) + 2*DEPTH - 6, 1);
         finish_run(2*traffic_to + 4*DEPTH + 40);
         require(COV_KIND4, "burst without command");
+        require(COV_STOP_LAG, "burst without command within two clocks of the stop margin");
+        require(COV_DROP_PAIR, "second burst after a pairing");
+        require(COV_DROP_START, "second burst in the start-up window");
+        require(COV_DROP_STOP, "second burst in the stop window");
       end
 
       "storm": begin
@@ -1567,6 +1679,7 @@ module tra_part_env #(
         require(COV_KIND4, "burst without command");
         require(COV_DOUBLE, "second command for a slot");
         require(COV_DROP, "second burst in a slot");
+        require(COV_DROP_PAIR, "second burst after a pairing");
         require(COV_DATA_PAR, "data parity error");
         require(COV_ECC, "ECC syndrome");
         require(COV_COL_PAR, "column parity error");
@@ -1597,6 +1710,10 @@ module tra_part_env #(
         traffic_from = (1000 + 200) / 2;
         traffic_to = traffic_from + 1800;
         $display("tracker traffic from time %0d, TRCD %0d", 2*traffic_from, gen_trcd);
+        wait_time(2*traffic_from + 840);
+        plan_ap_then_act(2, 1'b1, 6'd9, 2*traffic_from + 1000);
+        $display("cycle %0d: auto-precharge read, activate and read of one bank planned at time %0d", cycle,
+                 2*traffic_from + 1000);
         finish_run(2*traffic_to + 4*DEPTH + 40);
         require(COV_SAME_ACT, "activate and column command on one bank in one cycle");
         require(COV_SAME_PRE, "precharge and column command on one bank in one cycle");
@@ -1604,6 +1721,8 @@ module tra_part_env #(
         require(COV_SHUT_PREA, "bank closed by precharge-all");
         require(COV_AP, "column command with auto-precharge");
         require(COV_SHUT_AP, "bank closed by auto-precharge");
+        require(COV_AP_ACT, "activate in the clock after an auto-precharge of its bank");
+        require(COV_AP_ACT_SET, "planned read after auto-precharge and activate of its bank");
         require(COV_TRCD, "activate to column shorter than TRCD");
         require(COV_TRCD_BELOW, "activate to column one below TRCD");
         require(COV_TRCD_AT, "activate to column equal to TRCD");
