@@ -588,10 +588,12 @@ record without a burst. It can leave up to 2 cycles later when earlier
 records of its channel are waiting.
 
 ``lane_ready`` is the one input that does not go straight to a flip-flop. It
-enables the lane's output register in the cycle of the transfer, as the
-valid/ready rule needs. The lane's output register drives ``trace_data`` and
-``trace_data_valid`` at the top's pins, and the top passes ``trace_data_ready``
-straight to ``lane_ready``. Every other rule in this document holds at
+selects the lane's output register inputs in the cycle of the transfer, as the
+valid/ready rule needs. At the top, each data lane passes through a two-entry
+register slice beside the pins: ``trace_data`` and ``trace_data_valid`` come
+from the slice's output register, ``trace_data_ready`` is used only inside the
+slice, and the slice drives ``lane_ready`` from a flip-flop. A burst reaches
+the pins one core cycle after it leaves the partition's lane register. Every other rule in this document holds at
 the partition's ports as well: pairing, loss, start-up and stop, data checks
 and the order of bursts on each data lane.
 

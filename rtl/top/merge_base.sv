@@ -106,16 +106,8 @@ module merge_base #(
   assign base_next = base;
 
   // Measure the horizon for the next compare
+  // The queues register their maturity against it together with their keys.
   assign horizon_gap = horizon_next - base;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      horizon_distance <= '0;
-    end else if (|horizon_gap[21:KEY_BITS]) begin
-      horizon_distance <= FAR;
-    end else begin
-      horizon_distance <= horizon_gap[KEY_BITS-1:0];
-    end
-  end
+  assign horizon_distance = (|horizon_gap[21:KEY_BITS]) ? FAR : horizon_gap[KEY_BITS-1:0];
 
 endmodule

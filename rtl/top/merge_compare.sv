@@ -6,13 +6,10 @@ module merge_compare #(
   input  logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance,
   input  logic [CHANNELS-1:0][2:0]                key_pc,
   input  logic [CHANNELS-1:0][1:0][KEY_BITS:0]    order_key,
-  input  logic [KEY_BITS-1:0]                     horizon_distance,
-  output logic [CHANNELS-1:0][1:0]                mature,
+  input  logic [CHANNELS-1:0][1:0]                mature,
   output logic [CHANNELS-1:0][1:0]                releasable,
   output logic [CHANNELS*(CHANNELS-1)/2-1:0][3:0] order
 );
-
-  localparam logic [KEY_BITS-1:0] FAR = '1;
 
   logic [CHANNELS-1:0][2:0][KEY_BITS:0]           key;
   logic [CHANNELS-1:0][1:0][CHANNELS-1:0]         before_third;
@@ -25,13 +22,6 @@ module merge_compare #(
   for (genvar c = 0; c < CHANNELS; c++) begin : g_key
     for (genvar e = 0; e < 3; e++) begin : g_entry
       assign key[c][e] = {key_distance[c][e], key_pc[c][e]};
-    end
-  end
-
-  // Mark candidates at or before the horizon
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_mature
-    for (genvar i = 0; i < 2; i++) begin : g_entry
-      assign mature[c][i] = (key_distance[c][i] != FAR) && (key_distance[c][i] <= horizon_distance);
     end
   end
 

@@ -11,12 +11,14 @@ module merge_queue #(
   input  logic [1:0]               pop,
   input  logic [21:0]              base,
   input  logic [21:KEY_BITS]       base_step,
+  input  logic [KEY_BITS-1:0]      horizon_distance,
   output logic [1:0][58:0]         front_record,
   output logic [21:0]              head_time,
   output logic                     head_valid,
   output logic [2:0][KEY_BITS-1:0] key_distance,
   output logic [2:0]               key_pc,
-  output logic [1:0][KEY_BITS:0]   order_key
+  output logic [1:0][KEY_BITS:0]   order_key,
+  output logic [1:0]               mature
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -34,16 +36,19 @@ module merge_queue #(
   logic [58:0]                 entry_next [DEPTH];
   logic [4:0][KEY_BITS-1:0]    entry_distance;
   logic [2:0][2:0][KEY_BITS-1:0] key_after;
+  logic [2:0][2:0]               pc_after;
+  logic [3:0]                    entry_mature;
 
   // Keys are distances above a bound on every live time. A distance that
   // saturates reads as FAR and waits until the bound catches up. The upper
   // bits are only checked for equality, against the base or the base plus one
   // after a borrow, which keeps the carry chain out of the path.
-  function automatic logic [KEY_BITS-1:0] distance(input logic [21:0] time_value);
+  function automatic logic [KEY_BITS-1:0] distance(input logic [21:0] time_value, input logic [21:0] from,
+                                                   input logic [21:KEY_BITS] from_step);
     logic [KEY_BITS:0] low;
     logic              near;
-    low = {1'b0, time_value[KEY_BITS-1:0]} - {1'b0, base[KEY_BITS-1:0]};
-    near = low[KEY_BITS] ? (time_value[21:KEY_BITS] == base_step) : (time_value[21:KEY_BITS] == base[21:KEY_BITS]);
+    low = {1'b0, time_value[KEY_BITS-1:0]} - {1'b0, from[KEY_BITS-1:0]};
+    near = low[KEY_BITS] ? (time_value[21:KEY_BITS] == from_step) : (time_value[21:KEY_BITS] == from[21:KEY_BITS]);
     return near ? low[KEY_BITS-1:0] : FAR;
   endfunction
 
@@ -124,7 +129,7 @@ module merge_queue #(
 
   // Measure the front entries
   for (genvar j = 0; j < 5; j++) begin : g_front
-    assign entry_distance[j] = (COUNT_BITS'(j) < count) ? distance(entry[j][58:37]) : FAR;
+    assign entry_distance[j] = (COUNT_BITS'(j) < count) ? distance(entry[j][58:37], base, base_step) : FAR;
   end
 
   // Prepare the keys for each pop outcome, then pick one
@@ -134,43 +139,76 @@ module merge_queue #(
   for (genvar shift = 0; shift < 3; shift++) begin : g_shift
     for (genvar j = 0; j < 3; j++) begin : g_key
       assign key_after[shift][j] = (COUNT_BITS'(j + shift) < count) ? entry_distance[j + shift] : FAR;
+      assign pc_after[shift][j] = (COUNT_BITS'(j + shift) < count) && entry[j + shift][36];
     end
   end
 
+  // Register the PC bit beside each key, so the compares start at flops
+  // The PC bit of a FAR key is left as stored. It cannot change an order
+  // that matters, because a released candidate is never FAR and so comes
+  // before every FAR key whatever its PC.
   for (genvar j = 0; j < 3; j++) begin : g_key
     always_ff @(posedge clk) begin
       if (rst) begin
         key_distance[j] <= FAR;
+        key_pc[j] <= 1'b0;
       end else if (pop[1]) begin
         key_distance[j] <= key_after[2][j];
+        key_pc[j] <= pc_after[2][j];
       end else if (pop[0]) begin
         key_distance[j] <= key_after[1][j];
+        key_pc[j] <= pc_after[1][j];
       end else begin
         key_distance[j] <= key_after[0][j];
+        key_pc[j] <= pc_after[0][j];
       end
     end
-
-    assign key_pc[j] = (key_distance[j] != FAR) && entry[j][36];
   end
 
   // Keep a copy of the candidate keys for the order compare, which splits the
   // fan-out of the key registers between the release and the rank paths
   for (genvar j = 0; j < 2; j++) begin : g_order
     logic [KEY_BITS-1:0] order_distance;
+    logic                order_pc;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         order_distance <= FAR;
+        order_pc <= 1'b0;
       end else if (pop[1]) begin
         order_distance <= key_after[2][j];
+        order_pc <= pc_after[2][j];
       end else if (pop[0]) begin
         order_distance <= key_after[1][j];
+        order_pc <= pc_after[1][j];
       end else begin
         order_distance <= key_after[0][j];
+        order_pc <= pc_after[0][j];
       end
     end
 
-    assign order_key[j] = {order_distance, (order_distance != FAR) && entry[j][36]};
+    assign order_key[j] = {order_distance, order_pc};
+  end
+
+  // Register maturity with the candidate keys
+  // The horizon distance is the one that the compare would see next cycle,
+  // so the registered bit equals the compare of the registered key.
+  for (genvar j = 0; j < 4; j++) begin : g_mature
+    assign entry_mature[j] = (entry_distance[j] != FAR) && (entry_distance[j] <= horizon_distance);
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_candidate
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mature[j] <= 1'b0;
+      end else if (pop[1]) begin
+        mature[j] <= entry_mature[j + 2];
+      end else if (pop[0]) begin
+        mature[j] <= entry_mature[j + 1];
+      end else begin
+        mature[j] <= entry_mature[j];
+      end
+    end
   end
 
   assign front_record[0] = entry[0];

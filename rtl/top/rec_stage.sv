@@ -1,7 +1,7 @@
 // Record lane staging
 module rec_stage #(
   parameter int WIDTH = 63,
-  parameter int IN_FLIGHT = 4
+  parameter int IN_FLIGHT = 5
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -14,8 +14,11 @@ module rec_stage #(
   input  logic        out_ready
 );
 
-  // Room counts the RAM and the pair half, since a held read word only adds
-  localparam int CAPACITY = 512 + 1;
+  // Room counts the RAM, the pair half and one record of the read word.
+  // Writes never come in two cycles running, and the cycle between reads a
+  // word whenever the RAM holds one, so a write into a full RAM always finds
+  // a record in the read word.
+  localparam int CAPACITY = 512 + 1 + 1;
 
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
@@ -30,6 +33,7 @@ module rec_stage #(
   logic [127:0] read_word;
   // verilator lint_on UNUSEDSIGNAL
   logic [9:0]   held;
+  logic [2:0]   room_after;
   logic         from_read;
   logic         from_pair;
   logic         from_input;
@@ -132,15 +136,35 @@ module rec_stage #(
     .read_data  (read_word)
   );
 
-  // Count held records and report room for the records in flight
+  // The RAM must never be written while full
   always_ff @(posedge clk) begin
-    if (rst) begin
-      held <= '0;
-    end else begin
-      held <= held + 10'(in_valid) - 10'(take);
+    if (!rst && write_word) begin
+      assert (words != 9'd256);
     end
   end
 
-  assign room = (held <= 10'(CAPACITY - IN_FLIGHT));
+  // Count held records and report room for the records in flight
+  // Room is registered from the next count, so that the long wire to the
+  // merge starts at a flop and the merge sees it no later than before. The
+  // three possible counts are compared first, so that take only selects.
+  assign room_after[0] = (held <= 10'(CAPACITY - IN_FLIGHT + 1));
+  assign room_after[1] = (held <= 10'(CAPACITY - IN_FLIGHT));
+  assign room_after[2] = (held <= 10'(CAPACITY - IN_FLIGHT - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+      room <= 1'b1;
+    end else begin
+      held <= held + 10'(in_valid) - 10'(take);
+      if (in_valid && !take) begin
+        room <= room_after[2];
+      end else if (take && !in_valid) begin
+        room <= room_after[0];
+      end else begin
+        room <= room_after[1];
+      end
+    end
+  end
 
 endmodule

@@ -58,15 +58,14 @@ module tra_top (
   localparam int QUEUE_DEPTH = 12;
 
   // Tap pins to the compare of the latest record of one time: partition 4,
-  // channel order 2, queue push 1, first key 1
-  localparam int HORIZON_DELAY = 8;
+  // channel order 2, transport 1, queue push 1, first key 1
+  localparam int HORIZON_DELAY = 9;
 
   logic                  core_rst;
   logic                  counter_rst;
   logic                  ctrl_rst_req;
   logic                  div_stop;
   logic                  epoch;
-  logic                  epoch_pin;
   logic                  ctrl_clk_half;
   logic                  ctrl_clk;
   logic                  ctrl_rst;
@@ -80,16 +79,20 @@ module tra_top (
   logic [5:0]            read_index;
   logic [31:0]           counter_value;
   logic [63:0][1:0]      increment;
-  logic                  cfg_capture;
-  logic [5:0]            cfg_rd_latency;
-  logic [5:0]            cfg_wr_latency;
-  logic [5:0]            cfg_trcd;
+  logic [3:0][18:0]      cfg_part;
+  logic [15:0]           part_rec_valid;
+  logic [15:0][63:0]     part_rec_data;
   logic [15:0]           rec_valid;
-  logic [15:0][63:0]     rec_data;
+  logic [15:0][58:0]     rec_data;
   logic [15:0][1:0]      rec_credit;
+  logic [15:0]           lane_valid;
+  logic [15:0][255:0]    lane_data;
+  logic [15:0]           lane_ready;
   logic [15:0]           merge_valid;
   logic [15:0][62:0]     merge_data;
   logic [15:0]           stage_room;
+  logic [15:0]           stage_in_valid;
+  logic [15:0][62:0]     stage_in_data;
   logic [15:0]           stage_valid;
   logic [15:0][62:0]     stage_data;
   logic [15:0][62:0]     rec_pin;
@@ -161,20 +164,7 @@ module tra_top (
     .counter_data   (counter_data)
   );
 
-  // Core copies of configuration and counters
-  cfg_shadow u_shadow (
-    .clk            (core_clk),
-    .ctrl_rst_req   (ctrl_rst_req),
-    .capture        (capture),
-    .rd_latency     (rd_latency),
-    .wr_latency     (wr_latency),
-    .trcd           (trcd),
-    .cfg_capture    (cfg_capture),
-    .cfg_rd_latency (cfg_rd_latency),
-    .cfg_wr_latency (cfg_wr_latency),
-    .cfg_trcd       (cfg_trcd)
-  );
-
+  // Counters in the core domain
   // Give the counters a core reset synchronizer of their own, which takes
   // their two thousand reset loads off the merge's reset tree
   reset_sync u_counter_sync (
@@ -197,10 +187,57 @@ module tra_top (
   );
 
   // Counter increments, four per channel
+  logic [31:0] part_stat_loss;
+  logic [31:0] part_stat_start_loss;
+  logic [31:0] part_stat_drop;
+  logic [31:0] part_stat_row_parity;
   logic [31:0] stat_loss;
   logic [31:0] stat_start_loss;
   logic [31:0] stat_drop;
   logic [31:0] stat_row_parity;
+
+  // Stage the increments and the configuration at each partition
+  // Each partition has its own configuration copy as well, so the strip is
+  // crossed in three steps: control registers, copy, stage beside the
+  // partition.
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    logic [31:0] stat_stage;
+    logic        cfg_capture;
+    logic [5:0]  cfg_rd_latency;
+    logic [5:0]  cfg_wr_latency;
+    logic [5:0]  cfg_trcd;
+    logic [18:0] cfg_stage;
+
+    always_ff @(posedge core_clk) begin
+      if (counter_rst) begin
+        stat_stage <= '0;
+      end else begin
+        stat_stage <= {part_stat_loss[8*p +: 8], part_stat_start_loss[8*p +: 8], part_stat_drop[8*p +: 8],
+                       part_stat_row_parity[8*p +: 8]};
+      end
+    end
+
+    assign {stat_loss[8*p +: 8], stat_start_loss[8*p +: 8], stat_drop[8*p +: 8], stat_row_parity[8*p +: 8]} = stat_stage;
+
+    cfg_shadow u_shadow (
+      .clk            (core_clk),
+      .ctrl_rst_req   (ctrl_rst_req),
+      .capture        (capture),
+      .rd_latency     (rd_latency),
+      .wr_latency     (wr_latency),
+      .trcd           (trcd),
+      .cfg_capture    (cfg_capture),
+      .cfg_rd_latency (cfg_rd_latency),
+      .cfg_wr_latency (cfg_wr_latency),
+      .cfg_trcd       (cfg_trcd)
+    );
+
+    always_ff @(posedge core_clk) begin
+      cfg_stage <= {cfg_capture, cfg_rd_latency, cfg_wr_latency, cfg_trcd};
+    end
+
+    assign cfg_part[p] = cfg_stage;
+  end
 
   for (genvar c = 0; c < 16; c++) begin : g_increment
     assign increment[4*c + 0] = stat_loss[2*c +: 2];
@@ -226,20 +263,20 @@ module tra_top (
     .tap_col_par     (tap_col_par[3:0]),
     .tap_col_time    (tap_col_time[127:0]),
     .tap_time        (tap_time[31:0]),
-    .cfg_capture     (cfg_capture),
-    .cfg_rd_latency  (cfg_rd_latency),
-    .cfg_wr_latency  (cfg_wr_latency),
-    .cfg_trcd        (cfg_trcd),
-    .rec_valid       (rec_valid[3:0]),
-    .rec_data        (rec_data[3:0]),
+    .cfg_capture     (cfg_part[0][18]),
+    .cfg_rd_latency  (cfg_part[0][17:12]),
+    .cfg_wr_latency  (cfg_part[0][11:6]),
+    .cfg_trcd        (cfg_part[0][5:0]),
+    .rec_valid       (part_rec_valid[3:0]),
+    .rec_data        (part_rec_data[3:0]),
     .rec_credit      (rec_credit[3:0]),
-    .lane_valid      (trace_data_valid[3:0]),
-    .lane_data       (trace_data[1023:0]),
-    .lane_ready      (trace_data_ready[3:0]),
-    .stat_loss       (stat_loss[7:0]),
-    .stat_start_loss (stat_start_loss[7:0]),
-    .stat_drop       (stat_drop[7:0]),
-    .stat_row_parity (stat_row_parity[7:0]),
+    .lane_valid      (lane_valid[3:0]),
+    .lane_data       (lane_data[3:0]),
+    .lane_ready      (lane_ready[3:0]),
+    .stat_loss       (part_stat_loss[7:0]),
+    .stat_start_loss (part_stat_start_loss[7:0]),
+    .stat_drop       (part_stat_drop[7:0]),
+    .stat_row_parity (part_stat_row_parity[7:0]),
     .scan_in         (scan_in[15:0]),
     .scan_out        (scan_out[15:0]),
     .scan_en         (scan_en),
@@ -262,20 +299,20 @@ module tra_top (
     .tap_col_par     (tap_col_par[7:4]),
     .tap_col_time    (tap_col_time[255:128]),
     .tap_time        (tap_time[63:32]),
-    .cfg_capture     (cfg_capture),
-    .cfg_rd_latency  (cfg_rd_latency),
-    .cfg_wr_latency  (cfg_wr_latency),
-    .cfg_trcd        (cfg_trcd),
-    .rec_valid       (rec_valid[7:4]),
-    .rec_data        (rec_data[7:4]),
+    .cfg_capture     (cfg_part[1][18]),
+    .cfg_rd_latency  (cfg_part[1][17:12]),
+    .cfg_wr_latency  (cfg_part[1][11:6]),
+    .cfg_trcd        (cfg_part[1][5:0]),
+    .rec_valid       (part_rec_valid[7:4]),
+    .rec_data        (part_rec_data[7:4]),
     .rec_credit      (rec_credit[7:4]),
-    .lane_valid      (trace_data_valid[7:4]),
-    .lane_data       (trace_data[2047:1024]),
-    .lane_ready      (trace_data_ready[7:4]),
-    .stat_loss       (stat_loss[15:8]),
-    .stat_start_loss (stat_start_loss[15:8]),
-    .stat_drop       (stat_drop[15:8]),
-    .stat_row_parity (stat_row_parity[15:8]),
+    .lane_valid      (lane_valid[7:4]),
+    .lane_data       (lane_data[7:4]),
+    .lane_ready      (lane_ready[7:4]),
+    .stat_loss       (part_stat_loss[15:8]),
+    .stat_start_loss (part_stat_start_loss[15:8]),
+    .stat_drop       (part_stat_drop[15:8]),
+    .stat_row_parity (part_stat_row_parity[15:8]),
     .scan_in         (scan_in[31:16]),
     .scan_out        (scan_out[31:16]),
     .scan_en         (scan_en),
@@ -298,20 +335,20 @@ module tra_top (
     .tap_col_par     (tap_col_par[11:8]),
     .tap_col_time    (tap_col_time[383:256]),
     .tap_time        (tap_time[95:64]),
-    .cfg_capture     (cfg_capture),
-    .cfg_rd_latency  (cfg_rd_latency),
-    .cfg_wr_latency  (cfg_wr_latency),
-    .cfg_trcd        (cfg_trcd),
-    .rec_valid       (rec_valid[11:8]),
-    .rec_data        (rec_data[11:8]),
+    .cfg_capture     (cfg_part[2][18]),
+    .cfg_rd_latency  (cfg_part[2][17:12]),
+    .cfg_wr_latency  (cfg_part[2][11:6]),
+    .cfg_trcd        (cfg_part[2][5:0]),
+    .rec_valid       (part_rec_valid[11:8]),
+    .rec_data        (part_rec_data[11:8]),
     .rec_credit      (rec_credit[11:8]),
-    .lane_valid      (trace_data_valid[11:8]),
-    .lane_data       (trace_data[3071:2048]),
-    .lane_ready      (trace_data_ready[11:8]),
-    .stat_loss       (stat_loss[23:16]),
-    .stat_start_loss (stat_start_loss[23:16]),
-    .stat_drop       (stat_drop[23:16]),
-    .stat_row_parity (stat_row_parity[23:16]),
+    .lane_valid      (lane_valid[11:8]),
+    .lane_data       (lane_data[11:8]),
+    .lane_ready      (lane_ready[11:8]),
+    .stat_loss       (part_stat_loss[23:16]),
+    .stat_start_loss (part_stat_start_loss[23:16]),
+    .stat_drop       (part_stat_drop[23:16]),
+    .stat_row_parity (part_stat_row_parity[23:16]),
     .scan_in         (scan_in[47:32]),
     .scan_out        (scan_out[47:32]),
     .scan_en         (scan_en),
@@ -334,20 +371,20 @@ module tra_top (
     .tap_col_par     (tap_col_par[15:12]),
     .tap_col_time    (tap_col_time[511:384]),
     .tap_time        (tap_time[127:96]),
-    .cfg_capture     (cfg_capture),
-    .cfg_rd_latency  (cfg_rd_latency),
-    .cfg_wr_latency  (cfg_wr_latency),
-    .cfg_trcd        (cfg_trcd),
-    .rec_valid       (rec_valid[15:12]),
-    .rec_data        (rec_data[15:12]),
+    .cfg_capture     (cfg_part[3][18]),
+    .cfg_rd_latency  (cfg_part[3][17:12]),
+    .cfg_wr_latency  (cfg_part[3][11:6]),
+    .cfg_trcd        (cfg_part[3][5:0]),
+    .rec_valid       (part_rec_valid[15:12]),
+    .rec_data        (part_rec_data[15:12]),
     .rec_credit      (rec_credit[15:12]),
-    .lane_valid      (trace_data_valid[15:12]),
-    .lane_data       (trace_data[4095:3072]),
-    .lane_ready      (trace_data_ready[15:12]),
-    .stat_loss       (stat_loss[31:24]),
-    .stat_start_loss (stat_start_loss[31:24]),
-    .stat_drop       (stat_drop[31:24]),
-    .stat_row_parity (stat_row_parity[31:24]),
+    .lane_valid      (lane_valid[15:12]),
+    .lane_data       (lane_data[15:12]),
+    .lane_ready      (lane_ready[15:12]),
+    .stat_loss       (part_stat_loss[31:24]),
+    .stat_start_loss (part_stat_start_loss[31:24]),
+    .stat_drop       (part_stat_drop[31:24]),
+    .stat_row_parity (part_stat_row_parity[31:24]),
     .scan_in         (scan_in[63:48]),
     .scan_out        (scan_out[63:48]),
     .scan_en         (scan_en),
@@ -356,6 +393,61 @@ module tra_top (
 
   // Scan chains of the top are stitched by the flow
   assign scan_out[83:64] = '0;
+
+  // Data lanes: a two-entry slice beside the pins, so that the pin ready
+  // stays in the slice and the partition sees a ready from a flop
+  for (genvar c = 0; c < 16; c++) begin : g_data_lane
+    logic epoch_pin;
+
+    trace_out #(
+      .WIDTH (256)
+    ) u_out (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .scan_en   (scan_en),
+      .in_valid  (lane_valid[c]),
+      .in_data   (lane_data[c]),
+      .in_ready  (lane_ready[c]),
+      .pin_valid (trace_data_valid[c]),
+      .pin_data  (trace_data[256*c +: 256]),
+      .pin_ready (trace_data_ready[c])
+    );
+
+    always_ff @(posedge core_clk) begin
+      epoch_pin <= epoch;
+    end
+
+    assign trace_data_epoch[c] = epoch_pin;
+  end
+
+  // Carry each channel's records one cycle towards the merge queues
+  for (genvar c = 0; c < 16; c++) begin : g_transport
+    logic        record_valid;
+    logic [58:0] record;
+    logic        record_clk;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        record_valid <= 1'b0;
+      end else begin
+        record_valid <= part_rec_valid[c];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk     (core_clk),
+      .enable  (part_rec_valid[c]),
+      .scan_en (scan_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record <= {part_rec_data[c][63:42], part_rec_data[c][36:0]};
+    end
+
+    assign rec_valid[c] = record_valid;
+    assign rec_data[c] = record;
+  end
 
   // Merge the channels into the record lanes
   assign merge_time = tap_time[21:0];
@@ -376,14 +468,41 @@ module tra_top (
     .lane_data  (merge_data)
   );
 
-  // Record lanes: staging, then the output register
+  // Record lanes: transport from the crossbar, staging, output register
   for (genvar k = 0; k < 16; k++) begin : g_record_lane
+    logic        transport_valid;
+    logic [62:0] transport;
+    logic        transport_clk;
+    logic        epoch_pin;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        transport_valid <= 1'b0;
+      end else begin
+        transport_valid <= merge_valid[k];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk     (core_clk),
+      .enable  (merge_valid[k]),
+      .scan_en (scan_en),
+      .gclk    (transport_clk)
+    );
+
+    always_ff @(posedge transport_clk) begin
+      transport <= merge_data[k];
+    end
+
+    assign stage_in_valid[k] = transport_valid;
+    assign stage_in_data[k] = transport;
+
     rec_stage u_stage (
       .clk       (core_clk),
       .rst       (core_rst),
       .scan_en   (scan_en),
-      .in_valid  (merge_valid[k]),
-      .in_data   (merge_data[k]),
+      .in_valid  (stage_in_valid[k]),
+      .in_data   (stage_in_data[k]),
       .room      (stage_room[k]),
       .out_valid (stage_valid[k]),
       .out_data  (stage_data[k]),
@@ -405,14 +524,11 @@ module tra_top (
     );
 
     // Insert the epoch, the same for every record that can be at the pins
+    always_ff @(posedge core_clk) begin
+      epoch_pin <= epoch;
+    end
+
     assign trace_rec[64*k +: 64] = {rec_pin[k][62:41], epoch_pin, rec_pin[k][40:0]};
   end
-
-  // Drive the epoch pins from one flop
-  always_ff @(posedge core_clk) begin
-    epoch_pin <= epoch;
-  end
-
-  assign trace_data_epoch = {16{epoch_pin}};
 
 endmodule

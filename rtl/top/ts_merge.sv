@@ -10,7 +10,7 @@ module ts_merge #(
   input  logic                      scan_en,
   input  logic [21:0]               tap_time,
   input  logic [CHANNELS-1:0]       rec_valid,
-  input  logic [CHANNELS-1:0][63:0] rec_data,
+  input  logic [CHANNELS-1:0][58:0] rec_data,
   output logic [CHANNELS-1:0][1:0]  rec_credit,
   input  logic [CHANNELS-1:0]       lane_room,
   output logic [CHANNELS-1:0]       lane_valid,
@@ -50,20 +50,22 @@ module ts_merge #(
       .DEPTH    (QUEUE_DEPTH),
       .KEY_BITS (KEY_BITS)
     ) u_queue (
-      .clk          (clk),
-      .rst          (rst),
-      .scan_en      (scan_en),
-      .push         (rec_valid[c]),
-      .push_record  ({rec_data[c][63:42], rec_data[c][36:0]}),
-      .pop          (release_now[c]),
-      .base         (base),
-      .base_step    (base_step),
-      .front_record (front_record[c]),
-      .head_time    (head_time[c]),
-      .head_valid   (head_valid[c]),
-      .key_distance (key_distance[c]),
-      .key_pc       (key_pc[c]),
-      .order_key    (order_key[c])
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .push             (rec_valid[c]),
+      .push_record      (rec_data[c]),
+      .pop              (release_now[c]),
+      .base             (base),
+      .base_step        (base_step),
+      .horizon_distance (horizon_distance),
+      .front_record     (front_record[c]),
+      .head_time        (head_time[c]),
+      .head_valid       (head_valid[c]),
+      .key_distance     (key_distance[c]),
+      .key_pc           (key_pc[c]),
+      .order_key        (order_key[c]),
+      .mature           (mature[c])
     );
 
     for (genvar i = 0; i < 2; i++) begin : g_front
@@ -82,7 +84,7 @@ module ts_merge #(
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     logic [21:0] lead;
 
-    assign lead = rec_data[c][63:42] - horizon;
+    assign lead = rec_data[c][58:37] - horizon;
 
     always_ff @(posedge clk) begin
       if (!rst && rec_valid[c]) begin
@@ -116,7 +118,6 @@ module ts_merge #(
     .key_distance     (key_distance),
     .key_pc           (key_pc),
     .order_key        (order_key),
-    .horizon_distance (horizon_distance),
     .mature           (mature),
     .releasable       (releasable),
     .order            (order)
