@@ -28,7 +28,7 @@ PLACE_SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_R
 
 # Partition sources and views
-RTL_tra_part = $(sort $(wildcard rtl/part/*.sv) $(wildcard rtl/common/*.sv))
+RTL_tra_part = rtl/common/tra_config.sv $(filter-out rtl/common/tra_config.sv,$(sort $(wildcard rtl/part/*.sv) $(wildcard rtl/common/*.sv)))
 SDC_tra_part = constraints/tra_part_func.sdc
 MACRO_LEFS_tra_part = $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_64x256.lef
 PART_MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeram7_64x256.lib
@@ -41,7 +41,7 @@ BLACKBOXES_tra_part =
 # Top sources and views, with the placed partition's abstract
 ABSTRACT := $(BUILD)/tra_part/abstract
 ABSTRACT_VIEWS := $(ABSTRACT)/tra_part.lef $(ABSTRACT)/tra_part_SS.lib $(ABSTRACT)/tra_part_TT.lib $(ABSTRACT)/tra_part_FF.lib
-RTL_tra_top = $(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv) rtl/part/tra_part.sv)
+RTL_tra_top = rtl/common/tra_config.sv $(filter-out rtl/common/tra_config.sv,$(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv) rtl/part/tra_part.sv))
 SDC_tra_top = constraints/tra_top_func.sdc
 MACRO_LEFS_tra_top = $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT)/tra_part.lef
 MACRO_LIBS_SS_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part_SS.lib

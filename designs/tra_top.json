@@ -1,6 +1,7 @@
 {
   "top": "tra_top",
   "files": [
+    "rtl/common/tra_config.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_rf64x64.sv",

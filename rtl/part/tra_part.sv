@@ -1,6 +1,6 @@
 // Arklow-TRA partition
 module tra_part #(
-  parameter int PENDING_DEPTH = 24
+  parameter int PENDING_DEPTH = tra_config::PENDING_DEPTH
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

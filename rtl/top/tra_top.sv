@@ -52,7 +52,7 @@ module tra_top (
 );
 
   // Partition depth, reported in the ID register
-  localparam int PENDING_DEPTH = 24;
+  localparam int PENDING_DEPTH = tra_config::PENDING_DEPTH;
 
   // Records the top can hold per channel, the partition's credits
   localparam int QUEUE_DEPTH = 12;
@@ -130,6 +130,15 @@ module tra_top (
     .rst_n_in (!ctrl_rst_req),
     .rst      (ctrl_rst)
   );
+
+  // Hold the partitions' scan inputs low outside shift
+  // In functional mode scan_en is 0, so the long wires from the west scan pins to the partitions
+  // carry no timed path into the partitions' first scan flops.
+  logic [15:0] part_scan_in [4];
+
+  for (genvar part = 0; part < 4; part++) begin : g_scan_gate
+    assign part_scan_in[part] = scan_in[16*part +: 16] & {16{scan_en}};
+  end
 
   // Registers on the control clock
   csr #(
@@ -277,7 +286,7 @@ module tra_top (
     .stat_start_loss (part_stat_start_loss[7:0]),
     .stat_drop       (part_stat_drop[7:0]),
     .stat_row_parity (part_stat_row_parity[7:0]),
-    .scan_in         (scan_in[15:0]),
+    .scan_in         (part_scan_in[0]),
     .scan_out        (scan_out[15:0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
@@ -313,7 +322,7 @@ module tra_top (
     .stat_start_loss (part_stat_start_loss[15:8]),
     .stat_drop       (part_stat_drop[15:8]),
     .stat_row_parity (part_stat_row_parity[15:8]),
-    .scan_in         (scan_in[31:16]),
+    .scan_in         (part_scan_in[1]),
     .scan_out        (scan_out[31:16]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
@@ -349,7 +358,7 @@ module tra_top (
     .stat_start_loss (part_stat_start_loss[23:16]),
     .stat_drop       (part_stat_drop[23:16]),
     .stat_row_parity (part_stat_row_parity[23:16]),
-    .scan_in         (scan_in[47:32]),
+    .scan_in         (part_scan_in[2]),
     .scan_out        (scan_out[47:32]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
@@ -385,7 +394,7 @@ module tra_top (
     .stat_start_loss (part_stat_start_loss[31:24]),
     .stat_drop       (part_stat_drop[31:24]),
     .stat_row_parity (part_stat_row_parity[31:24]),
-    .scan_in         (scan_in[63:48]),
+    .scan_in         (part_scan_in[3]),
     .scan_out        (scan_out[63:48]),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
