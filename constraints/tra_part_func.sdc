@@ -54,11 +54,12 @@ set_input_delay {*}$core -min 0 [get_ports {cfg_* rec_credit}]
 set_output_delay {*}$core -max 468 [get_ports {rec_valid rec_data stat_*}]
 set_output_delay {*}$core -min 0 [get_ports {rec_valid rec_data stat_*}]
 
-# The data lanes run straight to the top's trace pins, whose budget is 400 ps each way. The top's
-# wire from the partition's north edge to its pin adds about 80 ps, so the lanes take 480 ps.
-set_input_delay {*}$core -max 480 [get_ports lane_ready]
+# The data lanes run to the top's register slices beside the north pins, across about 190 um of
+# strip. The top side takes a clock-to-output or a setup and that wire, about 320 ps, and the
+# partition keeps the rest for lane_ready's fanout to the lane output flops.
+set_input_delay {*}$core -max 320 [get_ports lane_ready]
 set_input_delay {*}$core -min 0 [get_ports lane_ready]
-set_output_delay {*}$core -max 480 [get_ports {lane_valid lane_data}]
+set_output_delay {*}$core -max 320 [get_ports {lane_valid lane_data}]
 set_output_delay {*}$core -min 0 [get_ports {lane_valid lane_data}]
 
 # Split the chain ends alike, as scan_out follows its last flop in this mode too

@@ -34,7 +34,7 @@ input_ns = [0.0, 0.468]
 [[timing.port]]
 name = "lane_ready*"
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = "rec_*"
@@ -44,7 +44,7 @@ output_ns = [0.0, 0.468]
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = "stat_*"
