@@ -4,25 +4,33 @@ Arklow-TRA design review
 Before design work the plan was worked through with concrete cases against
 the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
-A second round gave R2-1 to R2-6. The design follows every fix in these two
-tables.
+A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
+while the plan's sizes were derived. The protocol models then gave M-1 to
+M-5, and W-1 to W-9 are weaknesses found by reasoning, by the runs and by the
+tests since, which are still open.
 
-Each row names the test or run that covers it. Partition tests run as
-``tra_part_tb +test=NAME`` and top tests as ``tra_top_tb +test=NAME``. Their
-results are kept with the runs, not in this table.
+Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
+``tra_top_tb +test=NAME``, both through sign-off's bench check. The results
+are those of both testbenches on the RTL as it now stands, with
+``PENDING_DEPTH`` at 12, unless a row says otherwise. At depth 12 the
+partition testbench passes 7 of its 12 runs and the top testbench 9 of its
+12. Six of the eight failures come from testbench code written for depth
+24, and the other two appear to (W-6). All 24 runs passed on the RTL at depth
+24, before the depth changed.
 
 First round
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 9 30 30 24
+   :widths: 6 7 24 24 21 18
 
    * - No.
      - Severity
      - Failing case
      - Fix
      - Test or run
+     - Result
    * - DR-01
      - serious
      - The merge ordered records by (time, channel, PC) and released one per
@@ -31,18 +39,22 @@ First round
        arriving.
      - The merge orders by (time, PC, channel), which keeps (time, PC) order
        within a channel, so channel ordering and data lanes are unchanged.
-     - ``tra_top_tb +test=workload`` with phase-aligned PCs:
-       ``pairs_per_cycle`` 16.0 and no loss.
+     - ``tra_top_tb +test=workload`` (mixed phases) and ``+test=wrap``
+       (PCs aligned)
+     - Pass. 16.000 pairs per cycle, no loss.
    * - DR-02
      - serious
      - At D = 24 and a read latency of 47, command i + 24 reached the slot of
        command i in 3 cycles while burst i took 5 to pair, so every
        transaction found its slot taken twice.
      - A burst reads its slot in the cycle after its tap register, ahead of
-       the check stage. The CSRs refuse a latency above 2 x D - 1.
-     - ``tra_part_tb +test=ratio`` back to back at the largest latency
-       (D = 24), and the project simulation ``tests/sim/depth`` at D = 12
-       and 32.
+       the check stage. The registers refuse a latency above 2 x D - 1.
+     - ``tra_part_tb +test=maxlat``, ``tests/sim/depth`` (back to back at
+       latency 2 x D - 1 at D = 12 and 32), the range checks of
+       ``tra_top_tb +test=csr``
+     - ``maxlat`` fails at depth 12 (W-6). The range checks pass.
+       ``tests/sim/depth`` passed at 12 and 32 when it was added and has not
+       been rerun on the RTL as it now stands.
    * - DR-03
      - serious
      - With the slot taken as (time / 2) mod D on the 32-bit count, slots 0
@@ -52,7 +64,8 @@ First round
      - A ring pointer advances one slot every two bus clocks and the slot is
        chosen relative to it. Every time compare is modular.
      - ``tra_part_tb +test=wrap`` and ``tra_top_tb +test=wrap``, starting
-       ``tap_time`` a few hundred counts below the wrap.
+       ``tap_time`` a few hundred counts below the wrap
+     - Both pass.
    * - DR-04
      - serious
      - With the ring counted in core cycles and latencies in bus clocks, a
@@ -60,8 +73,11 @@ First round
        a 24-cycle ring, and legal reads collided.
      - All protocol time is in bus clocks. ``tap_time`` is the bus-clock
        count, and the ring advances every two bus clocks.
-     - ``tra_part_tb +test=ratio`` and ``tra_top_tb +test=ratio`` at 4:3, 5:4
-       and 2:1 and the largest latency: no false error records.
+     - ``tra_part_tb +test=ratio`` with ``+ratio=43``, ``54`` and ``21``,
+       ``tra_top_tb +test=ratio43``, ``ratio54`` and ``ratio21``, all at the
+       largest latency
+     - The top runs pass at 23 bus clocks. The partition runs fail at depth
+       12 (W-6).
    * - DR-05
      - serious
      - With the record queue one entry from full, both PCs of a channel saw
@@ -71,8 +87,10 @@ First round
      - Credits are taken at pairing, counting both PCs of a cycle and
        everything past pairing. A transaction without a credit is lost whole
        and counted.
-     - ``tra_part_tb +test=credit`` and ``tra_top_tb +test=credit``: every
-       delivered record matches its burst and ``LOSS`` equals what was lost.
+     - ``tra_part_tb +test=credit`` (credits withheld, PC 0 takes the last
+       one) and ``tra_top_tb +test=loss`` (record lane stalled until loss)
+     - Both pass. Every delivered record matches its burst, and ``LOSS``
+       equals what was lost.
    * - DR-06
      - serious
      - A core reset at full load dropped records still inside while their
@@ -82,8 +100,10 @@ First round
      - An epoch bit outside the core reset toggles as each core reset ends.
        It rides on every record and on ``trace_data_epoch``. The writer
        matches within an epoch, and the rotation restarts at lane 0.
-     - ``tra_top_tb +test=core_reset`` in mid-traffic with a stalled record
-       lane, then with a stalled data lane.
+     - ``tra_top_tb +test=reset_record`` and ``+test=reset_data`` (core reset
+       in mid-traffic with a stalled record or data lane),
+       ``tra_part_tb +test=reset``
+     - All pass.
    * - DR-07
      - serious
      - At D = 24 and a latency of 40, the bursts of commands stamped before
@@ -91,8 +111,9 @@ First round
        records per PC and 640 in all at every start.
      - For 2 x D slots after release or enable, a burst without a command is
        counted as start-up loss and gives no record.
-     - ``tra_part_tb +test=startup`` and ``tra_top_tb +test=startup``: no
-       error records, ``START_LOSS`` as expected.
+     - ``tra_part_tb +test=start`` (enable in mid-traffic, then a core
+       reset), ``tra_top_tb +test=capture``
+     - ``start`` passes. ``capture`` fails at depth 12 (W-6).
    * - DR-08
      - serious
      - The clock divider had no workable reset. Without one it stayed X in
@@ -101,33 +122,34 @@ First round
        deadlock at power-on because it needs the divider's edges.
      - A third ``reset_sync``, on ``core_clk`` and fed by ``ctrl_rst_n``,
        resets the divider. ``ctrl_clk`` stops only during a control reset.
-     - Four-state power-on simulation of ``tra_top`` with no control output
-       unknown after reset. ``tra_top_tb +test=core_reset`` with an AXI write
-       in flight.
+     - ``tests/xprop`` (four-state power-on of ``tra_top``),
+       ``tra_top_tb +test=reset_data`` (AXI write across a core reset)
+     - Both pass on the RTL. One of the two bad-input cases of
+       ``tests/xprop`` no longer fails (W-7).
    * - DR-09
      - serious
      - Two records of one channel and time left one cycle apart, so the worst
        case was 16 cycles with no margin. One more record in that channel
        made 17, and at full load the backlog never drained.
-     - Channel ordering is the partition's output register (14 cycles, 15
-       for a PC 1 record). Each PC makes at most one record per slot, errors
-       are flags, second bursts are dropped and counted, and time markers use
-       idle cycles only.
-     - ``+test=workload`` at both levels fails above 16 cycles.
-       ``+test=errors`` at both levels keeps the stream ordered under an
-       error storm.
+     - Channel ordering is the partition's output register. Each PC makes at
+       most one record per slot, errors are flags, second bursts are dropped
+       and counted, and time markers use idle cycles only.
+     - ``+test=workload`` at both levels, ``tra_part_tb +test=storm``,
+       ``tra_top_tb +test=errors`` (error storm with backpressure)
+     - All pass. Largest latency 6 cycles to ``rec_valid`` and 14 to
+       ``trace_rec``, against 16.
    * - DR-10
      - serious
      - With the clock on a trunk from the west, partition 3's tap flops and
        the east trace registers sat 135 to 205 ps later than partition 0's.
        Flat hold at the taps failed on the late side and trace setup on the
        early side.
-     - The clock is buffered to the die centre and distributed by an H-tree
-       with matched branches. Port registers are held within 30 ps of their
-       level's mean, and flat timing holds tap flops and trace registers to
-       one mean.
-     - Flat timing at SS and FF after the first full pass, with the spread of
-       port-register arrivals in the run record. Not run yet.
+     - The clock is buffered to the die centre and distributed with matched
+       branches. Port registers are held within 30 ps of their level's mean,
+       and flat timing holds tap flops and trace registers to one mean.
+     - Flat timing at SS and FF, with the spread of port-register arrivals
+     - Not run. It needs the top's clock tree and comes with the first full
+       pass.
    * - DR-11
      - serious
      - Four 33.25 um buffers across a 159 um partition left pin channels of
@@ -135,18 +157,22 @@ First round
        alternate M3 and M5 tracks, next to about 850 buffer wires.
      - Lane and record pins are spread along the whole north edge on M5.
        Buffer channels are sized from the wires that they carry.
-     - Placed and globally routed partition with no overflow at the buffers,
-       and the floorplan check of pin sides and density. Not run yet.
+     - Trial global route of the placed partition (runs P4 and P5), the
+       floorplan check of pin sides and density (``make tra_part-check``)
+     - No overflow with the 21.44 um channel (P4), against 5,045 with
+       14.31 um (P5). The router still reports 24% of the die above what
+       detailed routing can fill, up to 133% near the buffers. Detailed
+       route not run.
    * - DR-12
      - serious
      - A 159 x 226 um partition put 12,700 um2 of cells in 21,600 um2 outside
        the macros (59%), and the 672 x 110 um strip held its cells at 22%
        utilization, so the die was 43% used.
-     - Sizes were derived again (partition 149.5 x 225 um, strip 92 um, die
-       634 x 317 um). The outline is frozen from measured areas, and the
-       strip area that the 2:1 rule leaves empty is stated.
-     - Utilization of the routed partition (66% +/- 2) before the outline is
-       frozen. Not run yet.
+     - The flow derives the partition core from its netlist at 66% with an
+       allowance for repair, and the die from the 2:1 rule.
+     - Utilization of the routed partition (66% +/- 2)
+     - Placed at 65.1% (P4). The trial clock tree took it to 72.2% (C1).
+       Routed utilization comes with the first full pass.
    * - DR-13
      - minor
      - SRAM inputs need 50 ps of hold plus 8 ps of uncertainty against 31 to
@@ -155,7 +181,9 @@ First round
      - Hold buffers are counted in the cell and channel budgets. Figures that
        rest on the SRAM views are marked as estimates.
      - Hold at FF in the sign-off of each level, with the hold-buffer count
-       in the run record. Not run yet.
+     - Not run in sign-off, which comes with the first full pass. The
+       partition's trial clock tree met hold at FF by 2.1 ps with 9,515 hold
+       buffers, mostly behind tap inputs (C1).
 
 One case was not taken. It computed tap hold with the whole clock insertion
 delay against a 300 ps minimum input delay. The minimum input delay is zero
@@ -167,13 +195,14 @@ Second round
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 9 30 30 24
+   :widths: 6 7 24 24 21 18
 
    * - No.
      - Severity
      - Failing case
      - Fix
      - Test or run
+     - Result
    * - R2-1
      - serious
      - A command-without-burst record timed by its expected time could leave
@@ -182,23 +211,26 @@ Second round
      - The record is decided in the first core cycle of the slot's last bus
        clock (2j + 1) and timed by that clock, at the same stage as a burst
        pairing. A burst of time 2j + 1 in that cycle pairs instead.
-     - ``tra_part_tb +test=missing`` and ``tra_top_tb +test=missing``.
+     - ``tra_part_tb +test=storm`` (requires a PC 0 command without burst
+       beside a PC 1 record of one time), ``tra_top_tb +test=errors``
+     - Both pass.
    * - R2-2
      - serious
      - A merge that released one record per channel per cycle fell to about
        10.7 records a cycle when channels differed in phase.
      - The merge ranks 32 candidates, up to two per channel, and releases
        only records earlier than every channel's third record.
-     - ``tra_top_tb +test=workload`` with channels in mixed phases:
-       ``pairs_per_cycle`` 16.0.
+     - ``tra_top_tb +test=workload`` with channels in mixed phases
+     - Pass. 16.000 pairs per cycle.
    * - R2-3
      - serious
      - Two core resets without traffic between them toggled the epoch back to
        its old value, so the writer kept the old stream's unmatched bursts.
      - The epoch is driven on ``trace_data_epoch`` in every cycle, and every
        change starts a new epoch for the writer.
-     - ``tra_top_tb +test=core_reset`` with two resets and no traffic
-       between.
+     - ``tra_top_tb +test=reset_record``, second part (two resets, no
+       traffic between, two changes required)
+     - Pass.
    * - R2-4
      - serious
      - A control reset could cut a ``ctrl_clk`` pulse short, or stop
@@ -206,68 +238,245 @@ Second round
      - The divider is stopped low by a synchronous clear 12 core cycles after
        the synchronized request and restarts 8 core cycles before the
        control domain's reset request releases.
-     - ``tra_top_tb +test=ctrl_reset``, and the four-state power-on
-       simulation of ``tra_top``.
+     - ``tra_top_tb +test=ctrl_reset`` (control reset in mid-traffic, clock
+       stop checked), ``tests/xprop``
+     - ``tests/xprop`` passes. ``ctrl_reset`` fails at depth 12 on its
+       ``START_LOSS`` counts (W-6), with no error on the clock or the
+       registers.
    * - R2-5
      - serious
      - A merge window counted in bus clocks took more than 16 core cycles at
        lower pin rates (two core cycles per bus clock at 2:1).
-     - A record matures a fixed number of core cycles after its creation
-       stamp (``rec_stamp``), so the latency is the same at every ratio.
-     - ``tra_part_tb +test=ratio`` and ``tra_top_tb +test=ratio``: largest
-       latency 16 or less at 4:3, 5:4 and 2:1.
+     - A record is mature when its time is not later than ``tap_time``
+       delayed by ``HORIZON_DELAY`` (9) core cycles, so the latency is the
+       same at every ratio. This replaces the creation stamp of the plan.
+     - ``tra_top_tb +test=ratio43``, ``ratio54`` and ``ratio21``, with the
+       16-cycle limit checked on every record
+     - All pass.
    * - R2-6
      - serious
      - Capture disable during traffic gave false burst-without-command
        records for the commands refused after the disable.
-     - A burst without a command that arrives more than
-       ``min(RD_LATENCY, WR_LATENCY)`` bus clocks after the disable is
-       counted as stop loss and gives no record.
-     - ``tra_part_tb +test=stop`` and ``tra_top_tb +test=stop``.
+     - A burst without a command that arrives ``min(RD_LATENCY,
+       WR_LATENCY) - 2`` bus clocks or more after the disable is counted as
+       stop loss and gives no record. The margin of 2 comes from M-1.
+     - ``tra_part_tb +test=stop``, ``tra_top_tb +test=capture``
+     - Both fail at depth 12 (W-6). Both passed at depth 24.
 
 Open points
 -----------
 
-These cases came up while the plan's sizes were derived. They have not been
-through a review round yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 24 24 21 18
+
+   * - No.
+     - Severity
+     - Failing case
+     - What was done
+     - Test or run
+     - Result
+   * - OP-1
+     - serious
+     - Both PCs of a channel create records in two consecutive cycles at a
+       slot boundary (two missing bursts at 2j + 1, then two bursts at
+       2j + 2). Four records reach channel ordering in two cycles, so two
+       wait and the last is two cycles late. A one-entry hold loses one.
+     - Channel ordering holds two records. ``HORIZON_DELAY`` includes its two
+       cycles, so no record of a time can arrive after that time matures, and
+       an assertion in ``ts_merge`` fails if one does.
+     - ``tra_part_tb +test=workload`` (random phases on channel 3) and
+       ``+test=storm``, ``tra_top_tb +test=errors``
+     - All pass. The workload run measures the two-cycle wait (6 cycles to
+       ``rec_valid``). The assertion fired in a trial with
+       ``HORIZON_DELAY`` set to 8.
+   * - OP-2
+     - serious
+     - The top holds about 36,000 flops (the merge queues alone 16,384)
+       against 8 chains of at most 2,000.
+     - The top has 20 chains of its own (84 scan ports in all), each within
+       one clock domain, and every ``scan_out`` is gated by ``scan_en``.
+     - ``tests/scan`` on the placed top, the floorplan check's chain rules
+       and its bad case ``tests/cases/floorplan_top_scan``
+     - Pass on run T8: 84 chains of 168 to 1,299 flops. The top as built
+       (31,850 registers at synthesis) has not been stitched yet.
+   * - OP-3
+     - serious
+     - With the beat buffers at the north edge and their registers below,
+       about 2,760 wires cross the lower row in each column against 1,785
+       vertical tracks.
+     - The flow sizes each buffer channel from the wires of its facing pair
+       (21.44 um). The buffers stay at the north edge with no separate band.
+     - The DR-11 runs
+     - As DR-11. Detailed route not run.
+
+Protocol models
+---------------
+
+The message model (``cmd_burst``, 23,533,594 states in 186 s) and the two
+runs of the pipeline model (``tracker``, 6,554,048 states in 208 s, and
+``ring``, 2,862,720 states in 82 s) end with no error. Each finding below was
+a counterexample of an earlier form of the models, and ``make -C model
+counterexamples`` keeps each one failing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 9 30 30 24
+   :widths: 6 7 24 24 21 18
 
    * - No.
      - Severity
      - Failing case
      - Fix
      - Test or run
-   * - OP-1
+     - Result
+   * - M-1
      - serious
-     - Both PCs of a channel create records in two consecutive cycles at a
-       slot boundary (two missing bursts at 2j + 1, then two bursts at
-       2j + 2). Four records reach channel ordering in two cycles, so two
-       wait and the last is two cycles late. A one-entry hold loses one, and
-       a maturity that allows one late cycle lets another channel's record of
-       the same time leave first.
-     - None in the design yet. The plan asks for two hold entries in channel
-       ordering, and for a maturity delay of the shortest creation-to-queue
-       delay plus two (the budget's release wait), so the budget is
-       unchanged.
-     - ``tra_part_tb +test=missing`` with the case at full load, and
-       ``tra_top_tb +test=errors`` with it on one channel (stream order).
-   * - OP-2
+     - Stop-loss margin. Capture is disabled at bus clock t, and a write
+       stamped t - 1 is presented in the next bus clock and refused. Its
+       burst arrives at t + 7 with ``WR_LATENCY`` 8, inside the margin, and
+       gives a false burst-without-command record.
+     - Stop loss from ``min(RD_LATENCY, WR_LATENCY) - 2`` bus clocks after
+       the disable, in the interface and the partition RTL.
+     - ``tra_part_tb +test=stop`` (a late write within two clocks of the
+       margin), ``tra_top_tb +test=capture`` (reads stamped one clock back
+       across the disable), the reference model's tests
+     - Both testbench runs fail at depth 12 (W-6). Both passed at depth 24,
+       and each failed on a copy of the RTL with its fault planted.
+   * - M-2
      - serious
-     - The top holds about 36,000 flops (the merge queues alone 16,384)
-       against 8 chains of at most 2,000.
-     - None yet. The flop count at first synthesis sets more chains or longer
-       ones, and the scan ports follow.
-     - Scan shift simulation through every chain, and the chain check of the
-       placed top. Not run yet.
-   * - OP-3
+     - Second burst after a pairing. A burst at 2j pairs and clears the slot,
+       and a second burst at 2j + 1 then gives a second record for the slot.
+     - A per-PC flag marks a burst already seen in the current slot. The
+       second burst is counted in ``DROP`` only, even in a start or stop
+       window.
+     - ``tra_part_tb +test=storm`` and ``+test=stop`` (after a pairing, in
+       both windows), ``tra_top_tb +test=capture``
+     - ``storm`` passes. ``stop`` and ``capture`` fail at depth 12 (W-6).
+   * - M-3
      - serious
-     - With the beat buffers at the north edge and their registers below,
-       about 2,760 wires cross the lower row in each column against 1,785
-       vertical tracks.
-     - The plan puts the prefetch and lane registers in a north band above
-       the two rows, with the buffers flipped so their read pins face it
-       (about 68% of the tracks).
-     - The DR-11 run. Not run yet.
+     - Pointer and time from different stages. When the bus clock holds for
+       a core cycle, a read stamped in an odd bus clock is written one slot
+       early, over the command of the slot before it.
+     - The ring pointer and ``now`` of the slot index come from one stage.
+     - ``tra_part_tb +test=ratio`` at the three ratios, ``tra_top_tb
+       +test=ratio43``, ``ratio54`` and ``ratio21`` at the largest latency
+     - The top runs pass. The partition runs fail at depth 12 (W-6).
+   * - M-4
+     - serious
+     - Auto-precharge against a later activate. A read with auto-precharge
+       closes its bank at the edge at which an activate of the next cycle
+       opens it. Applied last, the close leaves the bank closed.
+     - The auto-precharge is applied before the row command of the same edge.
+     - ``tra_part_tb +test=tracker`` (read with auto-precharge, activate,
+       read), ``tra_top_tb +test=errors`` (the same on PC 11, bank 7)
+     - Both pass.
+   * - M-5
+     - minor
+     - Tracker without bypass. An activate and a read of one bank in one
+       cycle meet at one edge of the register file, which returns the old
+       word.
+     - The bypass of the plan, confirmed by the model.
+     - ``tra_part_tb +test=tracker`` (activate or precharge and a column
+       command on one bank in one cycle)
+     - Pass.
+
+Open weaknesses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 22 17 18
+
+   * - No.
+     - Severity
+     - Weakness
+     - Fix
+     - Test or run
+     - Result
+   * - W-1
+     - minor
+     - The merge keys are 6-bit distances above a base, so the order is exact
+       only for live times less than 2^21 bus clocks apart. Records held in
+       the block longer, behind a record lane stalled for 1.5 ms, can leave
+       out of order.
+     - None. The interface states the limit.
+     - None. ``tra_top_tb +test=loss`` stalls a lane far less.
+     - Not tested.
+   * - W-2
+     - minor
+     - A sparse backlog (old records far apart in time, after a long stall)
+       drains at about one group of times per refresh of the merge base,
+       not at 16 records a cycle.
+     - None.
+     - None
+     - Not measured. Dense backlogs drain at the lane rate in the stall runs.
+   * - W-3
+     - serious
+     - The record credit loop has no spare cycle. One more cycle between
+       pairing and release loses transactions at full load.
+     - None. Any later stage in the loop needs more credits and deeper
+       queues.
+     - ``tra_top_tb +test=workload`` allows no loss, so it fails if the loop
+       grows
+     - A trial with one more cycle lost 84 and 736 transactions in two
+       full-load patterns.
+   * - W-4
+     - minor
+     - A release of more than 16 records spreads over two crossbar cycles and
+       skips the next decision. The skip is decided from the count of mature
+       candidates, an upper bound, so a decision of 16 or fewer can skip too.
+       A load that keeps many mature candidates behind one channel's third
+       record could lose up to half its decisions.
+     - None.
+     - None targeted
+     - No throughput loss in ``tra_top_tb +test=workload``.
+   * - W-5
+     - serious
+     - The top synthesizes at 133,899 cells, above the about 110,000 cells a
+       level that sign-off fits on this machine, and the block places at
+       about 455,700 against the planned 325,000.
+     - None yet. Depth 12 is the nearest depth, and the top does not depend
+       on it.
+     - Depth study S12 to S24, run T8, trial synthesis and placement of the
+       top as built
+     - Open. See the plan, section Sizes.
+   * - W-6
+     - serious
+     - The testbenches still assume depth 24 in places. ``tra_part_tb`` has
+       its own ``DEPTH`` of 24, so ``maxlat`` and the ``ratio`` runs drive a
+       latency of 47 against the RTL's 23, and ``stop`` places its bursts
+       around a window of 2 x 24 slots. ``tra_top_tb +test=csr`` writes
+       ``RD_LATENCY`` 25 and 26, which depth 12 refuses. ``capture`` and
+       ``ctrl_reset`` count second bursts and stop loss that depth 12
+       places differently, which was not traced further.
+     - None yet. The benches must take the depth from the design.
+     - The five partition runs and three top runs named
+     - Fail at depth 12. All passed at depth 24.
+   * - W-7
+     - serious
+     - The bad-input case ``trace_out_valid_reset`` of ``tests/xprop``
+       patches the ``trace_out`` branch without a skid, which no lane uses
+       since every data lane got its slice. The check then passes, so the
+       case fails and so does ``make -C tests/xprop``.
+     - None yet. The case must patch the valid flop of the skid branch.
+     - ``make -C tests/xprop``
+     - The check passes on the RTL, and ``csr_rvalid_reset`` fails as it
+       should. ``trace_out_valid_reset`` gives no unknown output.
+   * - W-8
+     - minor
+     - The assertion in ``rec_stage`` against a write into a full staging
+       SRAM has never been seen to fail on a bad input.
+     - None yet.
+     - The stalled-lane runs
+     - Silent in every run.
+   * - W-9
+     - minor
+     - ``core_rst_n`` may take up to 1480 ps to reach the synchronizer of
+       partition 3, so the six core synchronizers can leave reset in
+       different cycles. The first tap word let in is then not the same in
+       every partition.
+     - None. Records and credits cross between the levels only several
+       cycles after either side leaves reset.
+     - None. The testbenches and ``tests/xprop`` simulate the RTL without
+       wire delay.
+     - Not tested.

@@ -9,13 +9,15 @@ for 1.35 GHz as four partitions and a top.
 
 The plan describes how the block is built and derives its sizes. The interface
 specification gives what you see at the ports and registers, fully enough to
-write a testbench or a trace writer from it. The design review lists the
-failing cases that were found in the plan, their fixes and the tests that
-cover them.
+write a testbench or a trace writer from it. The integration notes give what
+the chip must provide around the block and which views exist. The design
+review lists the failing cases that were found in the plan and since, their
+fixes and the tests that cover them.
 
 .. toctree::
    :maxdepth: 2
 
    plan
    interface
+   integration
    design_review

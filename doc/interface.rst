@@ -27,8 +27,8 @@ indexed by channel or PC, lowest index in the lowest bits. All ports are
 synchronous to ``core_clk`` except the AXI4-Lite ports, which are synchronous
 to ``ctrl_clk_out``, and the two resets.
 
-``PENDING_DEPTH`` (written D below) is the parameter of ``tra_part``. It is 24
-unless the plan states otherwise.
+``PENDING_DEPTH`` (written D below) is the sizing parameter of ``tra_part``,
+set to 12 for both levels. ``ID`` reports it.
 
 Top-level ports
 ---------------
@@ -147,7 +147,9 @@ Top-level ports
      - 84, 84
      - in, out
      - Scan chains: 16 per partition (``scan_in[16p+15:16p]``) and 20 in the
-       top (``scan_in[83:64]``), each at most 2,000 flip-flops long.
+       top (``scan_in[83:64]``), each at most 2,000 flip-flops long and
+       within one clock domain. Every ``scan_out`` is 0 while ``scan_en`` is
+       0.
    * - ``scan_en``
      - 1
      - in
@@ -373,15 +375,17 @@ to leave in that cycle. Consecutive entries of the stream are therefore less
 than 2^21 bus clocks apart, and you extend the 22-bit time field to the full
 count by taking the nearest value after the previous entry. Records that wait
 in the block for 2^21 bus clocks or more, which happens only behind a record
-lane held stalled for 1.5 ms, can be ordered wrongly.
+lane held stalled for 1.5 ms, can be ordered wrongly. After a long stall,
+records whose times lie far apart leave at fewer than 16 a cycle.
 
 Epochs and the trace writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The epoch is one bit kept apart from the core reset. It goes to 0 while both
-resets are asserted and toggles in the cycle in which a core reset ends. It is
-driven on ``trace_data_epoch`` in every cycle and carried in bit 41 of every
-record.
+resets are asserted and toggles as a core reset ends: ``trace_data_epoch``
+changes two core cycles after the core domain leaves reset, before any record
+of the new epoch. It is driven on ``trace_data_epoch`` in every cycle and
+carried in bit 41 of every record.
 
 You write a trace writer to these rules:
 
@@ -403,7 +407,10 @@ Clocks and resets
 Each domain has its own reset, synchronized on assertion and on release by
 two flip-flops of its own clock. The first tap word that a core reset lets in
 is the one at the second rising edge after the edge that first samples
-``core_rst_n`` high.
+``core_rst_n`` high. The partitions and the top synchronize ``core_rst_n``
+separately, so a release near a clock edge can let them out of reset one
+cycle apart, and the first tap word let in can differ between partitions.
+Release ``core_rst_n`` while the taps are idle if that matters.
 
 .. list-table::
    :header-rows: 1

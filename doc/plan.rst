@@ -6,8 +6,8 @@ analyzer. It pairs every column command with its data burst, checks both, and
 sends the trace writer one time-ordered record stream and one data lane per
 channel. It is built on ASAP7 for a 1.35 GHz core clock. The interface
 specification (*Arklow-TRA interface*) fixes what you see at the ports and
-registers. This plan explains how the block is built, and derives its main
-sizes and margins.
+registers. This plan describes the design as it is built, and derives its
+main sizes and margins from the runs and tests that measured them.
 
 Levels and units
 ----------------
@@ -20,60 +20,82 @@ the trace outputs, control and clocking.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 10 44
+   :widths: 12 40 8 40
 
    * - Level
      - Unit (module)
      - Count
-     - Memory
+     - Storage
    * - tra_part
      - channel decoder (``chan_decode``)
      - 4
-     - none
+     - tap registers of the commands
+   * - tra_part
+     - burst tap register (``burst_tap``)
+     - 8
+     - 256 data bits, parity and check bytes
    * - tra_part
      - open-row tracker (``row_tracker``)
      - 8
-     - one ``fakeregfile_64x64``
+     - one ``fakeregfile_64x64``, 64 open flags
    * - tra_part
      - latency pipeline (``latency_pipe``)
      - 8
-     - flops, ``PENDING_DEPTH`` slots
+     - ``PENDING_DEPTH`` slots in flops
    * - tra_part
      - check stage (``burst_check``)
      - 8
-     - none
+     - partial sums between its two cycles
+   * - tra_part
+     - credits (``credit_ctrl``)
+     - 4
+     - 12 record credits, 64 burst credits per PC
+   * - tra_part
+     - record build (``rec_build``)
+     - 8
+     - two record stages
+   * - tra_part
+     - channel ordering (``chan_order``)
+     - 4
+     - two held records and the output register
    * - tra_part
      - beat buffer (``beat_buffer``)
      - 8
-     - one ``fakeram7_64x256``
+     - one ``fakeram7_64x256``, two-entry prefetch
    * - tra_part
-     - channel ordering and lane output (``chan_order``, ``lane_out``)
+     - lane output (``lane_out``)
      - 4
-     - flops
+     - 128-entry order queue, output register with skid
    * - tra_top
-     - timestamp merge (``ts_merge``)
+     - timestamp merge (``ts_merge`` with ``merge_queue``, ``merge_base``,
+       ``merge_compare``, ``merge_rank``, ``merge_crossbar``)
      - 1
-     - flops
+     - 16 queues of 12 records
    * - tra_top
      - record staging (``rec_stage``)
      - 16
      - one ``fakeram_256x128``
    * - tra_top
-     - trace outputs, data and record (``trace_out``)
+     - trace outputs (``trace_out``), data and record lanes
      - 32
+     - two-entry register slice
+   * - tra_top
+     - control (``csr``, AXI4-Lite slave), counters (``stat_counters``),
+       configuration copies (``cfg_shadow``)
+     - 1, 1, 4
      - flops
    * - tra_top
-     - control (``csr``, AXI4-Lite slave)
-     - 1
-     - flops
-   * - tra_top
-     - clocking (``clock_divider``, ``clock_mux``, ``reset_sync``)
+     - clocking and resets (``clock_divider``, ``clock_mux``,
+       ``reset_control``, ``reset_sync``)
      - 1
      - none
 
 Every SRAM, clock gate, clock mux, divider and synchronizer sits behind a
-wrapper module. Each level has its own sign-off configuration, which includes
-the locked limits of the same name.
+wrapper module. The clock gate, the clock mux and the divider flop are named
+kit cells inside their wrappers, so that the constraints and synthesis can
+find them. ``PENDING_DEPTH`` is set once, in the package ``tra_config``,
+which both levels read. Each level has its own sign-off configuration, which
+includes the locked limits of the same name.
 
 Data flow
 ---------
@@ -110,215 +132,201 @@ M core cycles, and ``tap_time`` advances in N of every M core cycles.
      - 2.7 Gb/s
      - 1 of 2 core cycles
 
-Every pipeline stage below counts core cycles. Only the slot ring, the record
-times and the start-up and stop windows count bus clocks.
+Every pipeline stage counts core cycles. Only the slot ring, the record times,
+the merge's horizon and the start-up and stop windows count bus clocks.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-In the table, c is the core cycle in which the tap register holds the word.
-The word was at the tap pins in cycle c - 1.
+Cycle 0 is the core cycle in which a word is at the tap pins. The tap register
+takes it at the end of cycle 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 34 22
+   :widths: 8 36 34 22
 
    * - Cycle
      - Burst
      - Column command
      - Row command
-   * - c
-     - tap register, with ``tap_time`` registered as well
-     - tap register
-     - tap register
-   * - c + 1
-     - reads and clears the slot of its time (pairing), takes the credits,
-       creates the record and its ``rec_stamp``, check stage starts
-     - parity check, decode, steered to its PC, tracker read issued
-     - decode, ACT writes the tracker and sets the open flag, PRE clears one
-       open flag, PREA clears all 64
-   * - c + 2
-     - check stage ends
-     - tracker data (with bypass), row and TRCD flags, slot index
+   * - 1
+     - pairing (reads and clears the slot of its time, takes the credits,
+       writes the beat buffer), first half of the check (partial sums of the
+       syndromes and of beat parity)
+     - parity, decode, steered to its PC, tracker read issued
+     - decode, tracker write and open flags at the end of the cycle
+   * - 2
+     - first record stage, second half of the check (flags)
+     - tracker data with bypass, open flag, slot index, low byte of the
+       activate-to-column difference
      -
-   * - c + 3
-     - check flags join the record
-     - slot written (or later)
+   * - 3
+     - second record stage, flags joined, into channel ordering
+     - rest of the difference and the ``TRCD`` compare, slot written at the
+       end of the cycle
      -
-   * - c + 4
-     - record build ends
-     -
-     -
-   * - c + 5
-     - channel ordering output register (``rec_valid``)
+   * - 4
+     - ``rec_valid`` from channel ordering's output register
      -
      -
 
 The latency pipeline is a ring of ``PENDING_DEPTH`` (D) slots per PC. A slot
 covers the two bus clocks 2j and 2j + 1, and the ring pointer advances in the
 first core cycle of each even time. A column command with stamp s and latency
-L goes to slot ``(pointer + ((s + L) >> 1) - (now >> 1)) mod D``, where now is
-``tap_time`` at c + 2. A burst reads its slot in c + 1, ahead of the check
-stage, so a slot is freed before a command captured in the same cycle can
-write it. The least latency that the CSRs accept (8) keeps a command's slot
-offset at 1 or more, so a command never writes the slot that a burst of the
-same cycle reads.
+L goes to slot ``(pointer + ((s + L) >> 1) - (now >> 1)) mod D``, where the
+pointer and ``now`` are taken from the same stage. A burst reads its slot in
+cycle 1, and a command writes its slot in cycle 3 or later, so a slot is freed
+before a command captured in the same cycle can reuse it. A per-PC flag marks
+a burst already seen in the current slot, so that a second burst is counted in
+``DROP`` and gives nothing else.
 
 A slot whose command gets no burst is found by the same stage. In the first
 core cycle in which the registered ``tap_time`` is odd and differs from the
-previous cycle's, the pipeline checks the current slot (2j and 2j + 1). A
-command still there gives a "command without burst" record timed 2j + 1, and
-a burst of time 2j + 1 in that cycle pairs instead. Because this happens at the
-same stage as a burst pairing, records of every PC are created in time order,
-and records of one time in one core cycle.
+previous cycle's, the pipeline checks the current slot. A command still there
+gives a "command without burst" record timed 2j + 1, and a burst of time
+2j + 1 in that cycle pairs instead. The records of each PC are therefore created
+in time order, and records of one time in one core cycle.
 
 The open-row tracker keeps the open row and activate time of each of the 64
-banks of a PC in its register file, and the open flags in flops. A column
-command reads the tracker in c + 1. The register file returns the old word
-when it is written and read at one address in one cycle, so a bypass gives the
-column command the effect of a row command of the same or a later cycle.
-Auto-precharge closes the bank after the command's own lookup.
+banks of a PC in its register file, and the open flags in flops. The register
+file returns the old word when it is written and read at one address in one
+cycle, so a bypass gives a column command the effect of a row command of the
+same or a later cycle. Auto-precharge closes the bank after the command's own
+lookup and before a row command of the same edge.
 
-The beat buffer writes every paired burst with absolute priority, because taps
-cannot stall. Reads use the free cycles and fill a two-entry prefetch per PC. A
-PC at full load writes every other cycle, so the lane can take one burst a
-cycle from the two PCs of its channel in turn.
+The beat buffer writes each paired burst with absolute priority, because taps
+cannot stall. Reads use the free cycles and fill a two-entry prefetch per PC.
+A burst is written in cycle 1, can be read in cycle 2, and is in the prefetch
+at the end of cycle 3. ``lane_out`` takes it in cycle 4 and drives
+``lane_valid`` in cycle 5. ``lane_out`` follows a per-channel order queue of
+128 entries, into which channel ordering pushes the PC of each record that
+carries a burst, so data lane c carries the bursts of channel c in the order
+of its records. ``lane_ready`` selects the D inputs of the lane output flops
+(one AOI22 kit cell per bit, the word held inverted) rather than enabling a
+clock gate, which keeps the pin off a clock-gate enable.
 
-Channel ordering (``chan_order``) takes up to two records a cycle (PC 0 and
-PC 1), emits one a cycle in (time, PC) order, and is the partition's output
-register. It also pushes the PC of every record that carries a burst into a
-per-channel order FIFO of 128 entries. ``lane_out`` follows that FIFO, so data
-lane c carries the bursts of channel c in the order of its records. The top
-registers ``trace_data_ready``, so ``lane_out`` has a two-entry output that
-loses nothing to a registered ready.
+Channel ordering takes up to two records a cycle (PC 0 and PC 1), emits one a
+cycle in (time, PC) order, and is the partition's output register. It holds
+two records. Both PCs of a channel can create records in two consecutive
+cycles at a slot boundary (two commands without burst at 2j + 1, then two
+bursts at 2j + 2), and the last of those four records then leaves two cycles
+late. The partition testbench's workload run measures 6 cycles at most from
+the tap pins to ``rec_valid``.
 
 Top pipeline
 ~~~~~~~~~~~~
 
-The cycles follow on from the partition table.
+The cycles follow on from the partition table for a record that does not wait
+in channel ordering.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 90
 
    * - Cycle
      - Record path
-   * - c + 6
-     - transport, written into the channel's merge queue with its stamp
-   * - c + 7, c + 8
-     - release wait until the record is mature
-   * - c + 9, c + 10
-     - all-pairs compare of 32 candidates and rank
-   * - c + 11
-     - crossbar to the record lanes
-   * - c + 12
-     - staging bypass (lane FIFO empty)
-   * - c + 13
-     - record output register (``trace_rec_valid``)
+   * - 5
+     - transport register of the channel, in the strip above its partition
+   * - 6
+     - pushed into the channel's merge queue, where its key reads far
+   * - 7
+     - key registered as a 6-bit distance above the merge base, with maturity
+       and PC
+   * - 7 to 9
+     - waits until the horizon reaches its time
+   * - 9
+     - decision: compare, release, rank, pop, credit return
+   * - 10
+     - crossbar to the record lanes, time rebuilt from the base and the key
+   * - 11
+     - transport register of the record lane
+   * - 12
+     - record staging, bypassed while the lane holds nothing
+   * - 13
+     - output register of the record lane (``trace_rec_valid``)
 
-The top fills the channel field (4p plus the local channel) and adds the epoch
-bit at the output. Data lanes go from ``lane_out`` to the top's data output
-register, which has a two-entry skid for the registered ready.
+The top fills the channel field from the crossbar source and inserts the epoch
+bit at the pins. Each data lane passes through a two-entry ``trace_out`` slice
+beside its pins, so a burst reaches ``trace_data`` one cycle after
+``lane_valid`` (cycle 6). ``trace_data_ready`` is used only in the slice, and
+the slice drives ``lane_ready`` from a flop.
 
-Latency budget
---------------
+Configuration reaches the partitions in three steps across the strip: the
+control registers at the west end, a configuration copy (``cfg_shadow``) for
+each partition, and a register stage beside it. Counter increments return
+through a register stage at each partition.
 
-The interface limits the time from a burst at the tap pins to its record at the
-record pins to 16 core cycles without backpressure. The budget, at 1:1 and at
-every other ratio, is:
+Latency
+-------
+
+The interface limits the time from a burst at the tap pins to its record at
+the record pins to 16 core cycles without backpressure.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 30 36
 
-   * - Stage
+   * - Part of the path
      - Cycles
-     - Total
-   * - Tap register
-     - 1
-     - 1
-   * - Pairing and check
-     - 2
-     - 3
-   * - Record build
-     - 2
-     - 5
-   * - Channel ordering and output register
-     - 1
-     - 6
-   * - Transport
-     - 1
-     - 7
-   * - Release wait
-     - 2
-     - 9
-   * - Compare and rank
-     - 2
-     - 11
-   * - Crossbar
-     - 1
-     - 12
-   * - Staging bypass and output register
-     - 2
-     - 14
+     - Measured
+   * - Tap pins to ``rec_valid``
+     - 4, up to 6 after waiting in channel ordering
+     - 6 at most (``tra_part_tb +test=workload``)
+   * - ``rec_valid`` to the decision
+     - 5, of which the wait for maturity takes up channel ordering's 2
+     -
+   * - Decision to the ``trace_rec`` pins
+     - 4, up to 6 when a release takes a second crossbar cycle
+     -
+   * - Tap pins to ``trace_rec``
+     - 13 to 15
+     - 14 at most (``tra_top_tb +test=workload``), 13 to 15 in trial
+       simulations of the top at full load
 
-A record therefore leaves 14 cycles after its burst, and a PC 1 record that
-leaves one cycle after its PC 0 partner leaves after 15, against the limit of
-16. A command-without-burst record is created at the same stage as a burst
-record of its time, so it follows its time by the same number of cycles. The
-budget holds at every clock ratio because the pipeline and the merge's
-maturity both count core cycles, never bus clocks. Error conditions travel as
-flags and a time marker only uses an idle cycle, so neither adds a cycle at
-full load.
-
-Note that a channel whose two PCs both create records in two consecutive
-cycles (at a slot boundary, for example two command-without-burst records at
-2j + 1 followed by two bursts at 2j + 2) leaves two records waiting in channel
-ordering, so the last of them reaches its merge queue two cycles late.
-Channel ordering needs two hold entries for this case. The two-cycle release
-wait absorbs the delay, so the budget above still holds.
+A release of more than 16 records is placed over two crossbar cycles, and the
+decision after it is skipped, which gives the upper end of the range. The
+budget holds at all clock ratios, because the pipeline and the maturity delay
+both count core cycles. A command-without-burst record is created at the same
+stage as a burst record of its time, so it follows its time by the same
+number of cycles. Error conditions travel as flags and a time marker uses only
+an idle cycle, so neither adds a cycle at full load.
 
 Merge
 -----
 
-Each channel has a merge queue of 16 records in flops, which shows its head,
-second and third entries. Every entry carries its ``rec_stamp`` and a sticky
-mature bit. A record is mature when the top's 4-bit core cycle counter, less
-its stamp, modulo 16, has reached R. R must ensure that every record created
-in or before a cycle is in the queues when the records created in that cycle
-mature. Because the partitions create records in time order, no earlier record
-can arrive after that. A record can wait up to two cycles in channel ordering,
-so R is the shortest delay from creation to the merge queue plus two, which is
-the release wait of the budget.
+Each channel has a merge queue of 12 records in flops, one per record credit,
+so it cannot overflow. An assertion in ``merge_queue`` fails on a push into a
+full queue that pops nothing.
 
-In every cycle the merge takes 32 candidates, the head and second record of
-each channel. It ranks them by (time, PC, channel) with an all-pairs compare
-(496 comparisons of the 22-bit time, modular) and releases the longest prefix
-of that order, up to 16 records, in which every record is mature and earlier
-than every channel's third record. A channel's third record is the earliest
-record that is not a candidate, so releasing anything later than it would break
-the order. The 22-bit modular compare is exact while queued records are less
-than 2^21 bus clocks apart, which fails only behind a record lane held stalled
-for 1.5 ms.
+A record is mature when its time is not later than the horizon, which is
+``tap_time`` of partition 0's copy delayed by ``HORIZON_DELAY`` (9) core
+cycles. The delay is the longest path from the tap pins to the decision: 4 in
+the partition, 2 in channel ordering, 1 of transport, 1 of push and 1 for the
+first key. Because the partitions create records in time order, all records
+of a time are in their queues when the records of that time mature. An assertion
+in ``ts_merge`` fails when a record arrives less than two horizon steps
+before its time. It was seen to fail with ``HORIZON_DELAY`` set to 8.
 
-Two candidates per channel are needed for throughput. With one release per
-channel per cycle, a channel that holds two records of one time holds back
-every later record of the other channels for a cycle, and with channels in
-mixed phases only about 10.7 records a cycle leave against 16 arriving. With
-two, all sixteen PC 0 records of one time leave in one cycle and the PC 1
-records in the next.
+Keys are not the 22-bit times. Each entry carries its 6-bit distance above a
+base, which is a lower bound of all live times, taken from a pipelined tree
+over the queue heads and the horizon. A distance of 63 or more reads as far:
+such an entry neither releases nor blocks until the base catches up. The
+order is exact while live times are less than 2^21 bus clocks apart.
 
-Released record k goes to record lane (rotation + k) mod 16. The rotation
-advances by the number released and restarts at 0 at a core reset, which also
-starts a new epoch. The merge releases nothing in a cycle in which any record
-lane has no free place, because a release may write one record to every lane.
-It returns one record credit to the partition for every released record, up
-to two per channel per cycle.
+In each decision the merge takes 32 candidates, the head and second record
+of each channel. A candidate is releasable when it is mature and earlier, in
+(time, PC, channel) order, than every other channel's third record. The
+releasable set is the longest such prefix of the order, up to two records per
+channel. Released record k goes to record lane (rotation + k) mod 16, and the
+rotation restarts at 0 at a core reset. When more than 16 records are
+releasable, all of them are popped, the crossbar places them over two cycles,
+and the next decision is skipped. The merge releases nothing while any record
+lane lacks room, and it returns one record credit per released record, up to
+two per channel per cycle.
 
-A time marker goes out in a cycle in which no record is ready, when the
+A time marker goes out in a cycle in which nothing is released, when the
 bus-clock time has crossed a multiple of 2^20 since the last entry of the
-stream. Its time is the horizon, which is ``tap_time`` from partition 0's
-copy, registered in the top and delayed so that it equals the time of the
-records that mature in that cycle.
+stream. Its time is the horizon.
 
 Credits and buffer sizes
 ------------------------
@@ -327,39 +335,48 @@ Loss is decided once, at pairing, for a record and its burst together. A
 transaction that lacks a credit is lost whole and counted, and nothing is
 dropped after pairing.
 
-Record credits (16 per channel) cover the round trip from pairing to the
-credit's return at full load:
+Each channel holds 12 record credits. A credit is out of circulation for 11
+cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - Pairing takes the credit (c + 1) to release in the merge (c + 10)
+     - Cycle
+   * - Pairing takes the credit
+     - 1
+   * - The merge releases the record
+     - 9
+   * - Credit returned on ``rec_credit`` from a flop
      - 10
-   * - Released count registered and sent on ``rec_credit``
-     - 1
-   * - Partition input register, credit usable by pairing
-     - 1
-   * - Round trip
+   * - Partition's input register
+     - 11
+   * - Credit counter, usable by pairing
      - 12
 
-At full load a channel creates one record per core cycle on average, so 12
-credits are in flight. The other 4 cover a cycle in which both PCs pair (one),
-a PC 1 record that leaves one cycle behind its partner (one) and two cycles of
-waiting in channel ordering (two). The merge queue holds 16 records per
-channel, one per credit, so it never overflows. At ratios below 1:1 records
-arrive more slowly and fewer credits are in flight.
+At full load a channel pairs one record per core cycle on average, and
+sometimes two in one cycle. The credit count was set by measurement, not by
+this count. Trial simulations of the top at full load with the maturity delay
+raised by one cycle lost 84 transactions (phase-mixed load, 15.78 records a
+cycle) and 736 (both PCs at 2j + 1 and 2j + 2), and nothing at the delay as
+built. The loop therefore has no spare cycle, and one more stage between
+pairing and release costs loss at full load.
 
 Burst credits (64 per PC) equal the words of the beat buffer. A credit returns
-when the burst's word is read out of the SRAM, so a buffer never overflows.
-The order FIFO of a channel holds 128 entries, the sum of its two PCs'
-credits. At full load a stalled data lane is absorbed for 128 cycles before
+when ``lane_out`` takes the burst from the prefetch, so a buffer never
+overflows and the order queue of a channel never holds more than its 128
+entries. At full load a stalled data lane is absorbed for 128 cycles before
 loss starts.
 
 Each record lane stages its records in a 256x128 SRAM, two records a word,
-which holds 512 records. When a lane is full the merge stalls, the channels'
-record credits run out and the partitions lose at pairing.
+and holds up to 514 records with its pair register and read word. The lane
+reports no room once its records and the five that can still be in flight
+could exceed that, so each lane holds at least 512 records before the stream
+stalls. An assertion in ``rec_stage`` fails on a write into a full SRAM. When a
+lane is full the merge stalls, the channels' record credits run out and the
+partitions lose at pairing. The top testbench's loss run holds one lane
+stalled until loss starts and checks that the lane then delivers at least 512
+records.
 
 Memories
 --------
@@ -394,53 +411,237 @@ All 80 macros come from the kit. Sizes and pins are from the kit's LEF views.
      - one read-or-write port as above, 8-bit ``addr_in``
      - 512 records of one record lane
 
-All pins of each macro are on M4 along one edge (the west edge at R0), and
-the macros block M1 to M4. The project uses its own behavioural models with
-the kit's module and pin names. They read in one cycle, leave ``rd_out``
-unchanged on a write cycle, and return the old word when the register file is
-read and written at one address in one cycle.
+All pins of each macro are on M4 along one edge, and the macros block M1 to
+M4. The project uses its own behavioural models with the kit's module and pin
+names. They read in one cycle, leave ``rd_out`` unchanged on a write cycle,
+and return the old word when the register file is read and written at one
+address in one cycle.
 
 The kit gives the macros' Liberty views at the typical corner only (0.7 V,
 25 C, 218 ps clock to output, 50 ps setup and hold). Every figure that rests
 on them, SRAM path slack and SRAM power included, is an estimate.
 
-Clocks and resets
------------------
+Clocking and constraints
+------------------------
+
+The block runs on one clock, ``core_clk`` at 1.35 GHz, with a control domain
+on ``ctrl_clk`` at half that rate. There is one SDC for each level and mode,
+in picoseconds and femtofarads.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 12 62
 
-   * - Clock
-     - Source
-     - Period
+   * - File
      - Mode
-     - Domain
-   * - ``core_clk``
-     - port ``core_clk`` (west)
-     - 0.7407 ns
+     - Clocks
+   * - ``tra_part_func.sdc``
      - func
-     - everything except control
-   * - ``ctrl_clk``
-     - ``core_clk`` / 2 in ``clock_divider``, generated clock
-     - 1.4815 ns
-     - func
-     - AXI4-Lite slave and CSRs
-   * - ``scan_clk``
-     - port ``core_clk``
-     - 10 ns
+     - ``core_clk`` 740 ps on port ``core_clk``
+   * - ``tra_part_shift.sdc``
      - shift
-     - every scan flop
+     - ``scan_clk`` 10 ns on port ``core_clk``
+   * - ``tra_top_func.sdc``
+     - func
+     - ``core_clk`` 740 ps, ``ctrl_clk`` (divided by 2), ``ctrl_clk_out``
+       (forwarded ``ctrl_clk``)
+   * - ``tra_top_shift.sdc``
+     - shift
+     - ``scan_clk`` 10 ns, ``ctrl_clk_out`` (forwarded ``scan_clk``)
 
-``ctrl_clk`` is synchronous to ``core_clk``, so paths between the two domains
-are timed as single-cycle paths and carry no synchronizer. It is forwarded on
-``ctrl_clk_out``, and the AXI4-Lite ports are constrained against it. No
-partition port is on ``ctrl_clk``. Configuration reaches the partitions from
-core-domain shadow registers in the top, and status returns to core-domain
-counters in the top. The shadows load the latencies and TRCD when the shadow
-of capture enable rises, and the control reset, not the core reset, clears
-them.
+The period of 740 ps lies just under the 740.7 ps of 1.35 GHz, which the
+sign-off limits take as the longest period allowed. All clocks get 22 ps of
+setup and 8 ps of hold uncertainty.
 
-ASAP7 scan flops have no asynchronous reset, so every flop uses a synchronous
+Clocks
+~~~~~~
+
+``ctrl_clk`` is a generated clock, divided by two from port ``core_clk``. It is
+defined on the output ``Y`` of the kit cell ``u_mux`` inside the clock mux
+instance ``u_ctrl_clock``, not on the divider flop, because the clock tree
+builder stops on a clock defined at a register output. In shift mode the mux
+passes the port clock, and the control domain shifts on ``scan_clk``.
+``ctrl_clk_out`` is a generated clock on its output port with ``ctrl_clk`` as
+its master, so the AXI4-Lite budgets count from the clock that the master
+receives.
+
+``ctrl_clk`` is synchronous to ``core_clk``. A path from one domain to the
+other gets one core period, which is what the RTL is built for, and there is
+no exception between the clocks. No partition port is on ``ctrl_clk``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the level's registers.
+Each SDC takes that reference from ``at_mean_arrival`` of the sign-off
+helper. Before the clock tree exists this gives only ``-clock``, and
+afterwards it adds the register nearest the mean as ``-reference_pin`` at
+every corner, so you must read the SDC again after clock tree synthesis (with
+``::clock_tree_built`` set to 1) and before timing repair. A second read
+replaces the first.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Input (min, max)
+     - Output (min, max)
+     - Clock
+   * - ``tap_*``
+     - 0, 300 ps
+     -
+     - ``core_clk``
+   * - ``trace_*``
+     - 0, 400 ps
+     - 0, 400 ps
+     - ``core_clk``
+   * - ``s_axil_*``
+     - 0, 740 ps
+     - 0, 740 ps
+     - ``ctrl_clk_out``
+   * - ``scan_in``, ``scan_out`` (func)
+     - 0, 150 ps
+     - 0, 150 ps
+     - ``core_clk``
+   * - every data port (shift)
+     - 0, 3 ns
+     - 0, 3 ns
+     - ``scan_clk``
+
+The partition has no budget of its own in the requirements. A boundary path
+joins a partition flop and a top flop in one cycle, 740 ps less 22 ps of
+uncertainty, or 718 ps, and is split as follows.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Input (min, max)
+     - Output (min, max)
+     - Partition keeps
+   * - ``tap_*``
+     - 0, 300 ps
+     -
+     - the top's tap budget
+   * - ``cfg_*``, ``rec_credit``
+     - 0, 468 ps
+     -
+     - 250 ps
+   * - ``rec_valid``, ``rec_data``, ``stat_*``
+     -
+     - 0, 468 ps
+     - 250 ps
+   * - ``lane_ready``
+     - 0, 320 ps
+     -
+     - 398 ps
+   * - ``lane_valid``, ``lane_data``
+     -
+     - 0, 320 ps
+     - 398 ps
+   * - ``scan_in``, ``scan_out`` (func)
+     - 0, 468 ps
+     - 0, 468 ps
+     - 250 ps
+   * - every data port (shift)
+     - 0, 4 ns
+     - 0, 4 ns
+     -
+
+The partition's 250 ps covers a clock-to-output or a setup, up to 150 um of
+wire to the pin and a port buffer. The top's 468 ps covers its own register
+and up to 350 um of strip to the merge, or 550 um from the control registers
+at the west end to partition 3, at about 0.6 ps/um of repeated wire. The data
+lanes end in the top's register slices beside the north pins, about 190 um of
+strip from a partition, so the top side takes 320 ps and the partition keeps
+the rest for the fan-out of ``lane_ready`` to its 1,028 lane output flops.
+The tap pins are straight wires of a few micrometres from the top's pins, so
+the partition keeps the whole 300 ps. In shift mode the partition gets the
+top's 3 ns plus 1 ns for the wiring between the west scan pins and the
+partition.
+
+The minimum delays are 0 throughout, so a hold check at a port counts from
+the mean clock arrival with no help from outside. The hold buffers that this
+costs on the taps and at the SRAM inputs count in the cell budgets.
+
+Drivers, loads and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No driver is stronger than drive 8. Loads are the wire outside the pin up to
+the next cell, at the provisional 0.23 fF/um of M4 to M6, plus that cell's
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Ports
+     - Driver
+     - Load
+     - Reason
+   * - ``core_clk``
+     - ``BUFx8_ASAP7_75t_R``
+     - 1 fF
+     - a leaf of the chip's clock tree next to the pin
+   * - ``tap_*``
+     - ``BUFx4_ASAP7_75t_R``
+     - 2 fF
+     - the front end abuts the block, about 10 um
+   * - ``trace_*``
+     - ``BUFx4_ASAP7_75t_R``
+     - 24 fF
+     - the lanes cross the die, about 100 um to the first repeater
+   * - ``s_axil_*``, ``ctrl_clk_out``, resets, scan and test pins
+     - ``BUFx4_ASAP7_75t_R``
+     - 12 fF
+     - the AXI4-Lite master and test logic on the west side, about 50 um
+   * - partition boundary ports and its ``core_rst_n``
+     - ``BUFx4_ASAP7_75t_R``
+     - 24 fF
+     - a top repeater about 100 um away
+
+The partition's timing views are written from its SDC without the
+``set_driving_cell`` lines, so that the driver is not counted twice at the
+top. Cells and nets are derated by 5% early and late. The SRAM macros have
+only a typical Liberty view, so their cell delays are derated by 10%. The
+partition's own views at the top take the ordinary 5%.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``scan_en`` = 0, ``test_mode`` = 0 (case analysis)
+     - func
+     - functional operation, the clock mux selects the divider
+   * - ``scan_en`` = 1, ``test_mode`` = 1 (case analysis)
+     - shift
+     - every chain shifts, and the control domain runs on the port clock
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` and
+       ``ctrl_rst_n`` and to each ``u_part*/core_rst_n``: 1480 ps at the top
+       in func, 468 ps at the top in shift, 250 ps in the partition
+     - func, shift
+     - the resets are asynchronous and each enters a two-flop synchronizer.
+       The top's wire from the west pins to partition 3 is about 700 um, so
+       in the functional mode the first stages are bounded at two periods
+   * - ``set_false_path -hold`` from the resets
+     - func, shift
+     - the synchronizer resolves the release, so the raw reset has no hold
+       requirement
+
+There is no multicycle path and no false path inside a clock.
+
+Resets
+~~~~~~
+
+ASAP7 scan flops have no asynchronous reset, so all flops use a synchronous
 reset and each ``reset_sync`` is two flops that synchronize both assertion and
 release.
 
@@ -450,50 +651,56 @@ release.
    * - Synchronizer
      - Clock
      - Input
-     - Output
-   * - core, one in each partition
+     - Resets
+   * - one in each partition
      - ``core_clk``
      - ``core_rst_n``
-     - the partition's core reset
-   * - core, top
+     - the partition
+   * - ``u_reset.u_core_sync``
      - ``core_clk``
      - ``core_rst_n``
-     - the top's core reset
-   * - control request
+     - the top's core logic
+   * - ``u_counter_sync``
+     - ``core_clk``
+     - ``core_rst_n``
+     - the counters, which take two thousand reset loads off the merge's tree
+   * - ``u_reset.u_ctrl_request_sync``
      - ``core_clk``
      - ``ctrl_rst_n``
-     - ``ctrl_req_raw``
-   * - control domain
+     - the control reset sequence
+   * - ``u_ctrl_sync``
      - ``ctrl_clk``
      - ``ctrl_rst_req``
-     - the control domain's reset
+     - the control domain
+
+With the 1480 ps bound, the six synchronizers of ``core_rst_n`` can release in
+different cycles. The design tolerates this, because records and credits
+cross between the levels only several cycles after either side leaves reset.
+The configuration copies are cleared by the control reset request, not by the
+core reset.
 
 Control reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The control reset runs the following sequence in the core domain:
 
-1. ``ctrl_rst_req`` asserts with ``ctrl_req_raw``.
-2. ``div_stop`` asserts when ``ctrl_req_raw`` has been asserted for 12
+1. ``ctrl_rst_req`` asserts one cycle after the synchronized request.
+2. ``div_stop`` asserts when the request has been asserted for 12
    consecutive core cycles. It resets the divider flop synchronously to 0, so
    ``ctrl_clk`` stops low.
-3. ``div_stop`` releases with ``ctrl_req_raw``, and the divider toggles again
-   from 0.
-4. ``ctrl_rst_req`` releases 8 core cycles after ``ctrl_req_raw``.
+3. ``div_stop`` releases one cycle after the request, and the divider toggles
+   again from 0.
+4. ``ctrl_rst_req`` releases 8 core cycles after the request.
 
-The sequence has three reasons:
-
-* The divider flop toggles in every core cycle and is cleared at a core edge,
-  so ``ctrl_clk`` never gives a short pulse when it stops or restarts.
-* The control flops are reset only on ``ctrl_clk`` edges. The 12-cycle delay
-  before the stop and the 8-cycle hold after the restart give them several
-  edges with reset asserted on both sides of the stop.
-* At power-on the divider and the control flops start unknown. The stop
-  clears the divider, and the edges after the restart clear the control
-  domain's synchronizer and flops, so four-state simulation comes out of X.
-  This is why ``ctrl_rst_n`` must last at least 16 core cycles at power-on.
-
-A core reset does not touch the divider, so an AXI access in flight completes.
+The divider flop toggles in each core cycle and is cleared at a core edge, so
+``ctrl_clk`` never gives a short pulse when it stops or restarts. The control
+flops are reset only on ``ctrl_clk`` edges, and the delays before the stop and
+after the restart give them several edges with reset asserted on both sides
+of the stop. At power-on the divider and the control flops start unknown. The
+stop clears the divider, and the edges after the restart clear the control
+domain's synchronizer and flops, so four-state simulation comes out of X.
+This is why ``ctrl_rst_n`` must last at least 16 core cycles at power-on. A
+core reset does not touch the divider, so an AXI access in flight completes.
 
 Epoch
 ~~~~~
@@ -501,15 +708,17 @@ Epoch
 The epoch flop is in the core domain of the top and is kept out of the core
 reset. It is forced to 0 while the core reset and ``ctrl_rst_req`` are both
 asserted, which happens at power-on because the two resets must overlap then.
-It toggles in the cycle in which the synchronized core reset releases, and
-holds otherwise. The toggle lines up with the first cycle of the new record
-stream, so every record and burst after the change belongs to the new epoch.
+It toggles in the cycle after the synchronized core reset releases. Each data
+lane and each record lane has its own copy of the flop beside its pins, so the
+epoch reaches ``trace_data_epoch`` and bit 41 of ``trace_rec`` two cycles
+after the release, before the first record of the new stream. Records staged
+in the top always belong to the current epoch, because a core reset empties
+the staging and the epoch changes only as the reset ends.
 
-The epoch is driven on ``trace_data_epoch`` in every cycle, valid or not, and
-the trace writer starts a new epoch at every change. Two core resets without
-traffic between them give two changes. A writer that only read the epoch bit
-of records and bursts would see the old value again after two resets and keep
-the unmatched bursts of the old stream.
+The trace writer starts a new epoch at every change of ``trace_data_epoch``.
+Two core resets without traffic between them give two changes. A writer that
+only read the epoch bit of records would see the old value again after two
+resets and keep the unmatched bursts of the old stream.
 
 Modes and scan
 --------------
@@ -530,185 +739,134 @@ Modes and scan
      - 1
      - ``scan_clk`` on every flop
 
-In test mode ``clock_mux`` feeds the control domain from ``core_clk``, so
-shift runs on one clock. Clock gates are ICG cells behind the ``clock_gate``
-wrapper, with their test enable tied to ``scan_en``. They gate groups of at
-least 16 flops with a clear enable: tap data registers, ring slots, prefetch
-and lane data, record staging registers and merge queue entries.
+In test mode ``clock_mux`` feeds the control domain from ``core_clk``, so shift
+runs on one clock. Clock gates are ICG cells behind the ``clock_gate``
+wrapper, with their test enable tied to ``scan_en``.
 
-Scan is full, with 16 chains per partition and 8 in the top (72 chains at the
-top level) of at most 2,000 flops each. Chains are stitched by location after
-placement, with lockup latches where a chain crosses clock-tree branches, and
-no chain ends on a synchronizer. A chain of 2,000 flops shifts in 20 us at
-100 MHz.
+Scan is full. The flow swaps in scan flops after the floorplan and stitches
+the chains by location after global placement, each chain at most 2,000 flops
+long and none ending on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 64
 
    * - Level
-     - Flops (estimate)
-     - Chain capacity
+     - Chains
+     - As stitched
    * - tra_part
-     - about 24,000 (tap registers 2,904, ring 6,336, check stage 4,600,
-       prefetch and lane output 6,144, other 4,000)
-     - 16 x 2,000 = 32,000
+     - 16 (``scan_in[15:0]``)
+     - bands of rows with equal counts, each running east and back west so
+       that both ends lie at the west edge beside their ports. 1,280 to 1,281
+       flops each at depth 24 (scan shift check)
    * - tra_top
-     - about 36,000 (merge queues 16,384, data outputs 8,200, merge and
-       staging registers 7,000, record outputs 2,100, CSRs and counters 2,200)
-     - 8 x 2,000 = 16,000
+     - 20 (``scan_in[83:64]``)
+     - each chain within one clock domain, 19 chains of 1,106 to 1,108
+       ``core_clk`` flops and one of the 168 control flops behind the clock
+       mux (run T8)
 
-The partition fits. The top does not, because its merge queues alone hold more
-flops than eight chains can take, and it needs about 18 chains. The flop
-count at first synthesis decides how the chain count or the chain length
-changes, and with it the scan ports of the interface.
+Keeping each chain in one domain avoids lockup latches between the branch
+behind the clock mux and the rest of the tree. Each of the 84 ``scan_out``
+ports of the top is driven by an AND2x2 gate whose other input is
+``scan_en``, and the top ANDs each partition's 16 scan inputs with
+``scan_en`` in the RTL. In the functional mode no path therefore crosses the
+die from or to the west scan pins. A chain of 2,000 flops shifts in 20 us at
+100 MHz.
+
+The scan shift check passed on the partition's 16 chains and on run T8's 84
+chains (168 to 1,299 flops). The top as built now holds 31,850 registers at
+synthesis, or about 1,600 a chain, and has not yet been stitched and shifted.
 
 Floorplan
 ---------
 
-The outline is 2:1 and is frozen at RTL freeze from the first routed areas.
-All sizes below are first estimates, to be replaced by measured areas.
+The outline is 2:1. The flow derives the sizes below from the netlist and
+the macros, and the figures are those of its first round at depth 24. They
+become the outline at RTL freeze, from the routed areas.
 
-Sizes
-~~~~~
+Partition
+~~~~~~~~~
 
-The four partitions sit in a row along the south edge, in channel order from
-west to east, with 12 um channels between them. A strip above them holds the
-top. The die width is therefore W = 4 x partition width + 36 um, and the
-height is H = W / 2. The strip is 92 um high, set by the 84 um staging SRAMs
-that stand upright, plus room for the cells between them and the partitions.
+Taps enter on the south edge in channel order, with the time count in the
+middle. The trackers stand across the middle in PC order. The beat buffers
+stand in two rows of four at the north edge, each column holding both PCs of
+one channel, and columns 0 and 1, and 2 and 3, are mirrored so that their pin
+edges face a shared channel. Lane and record pins spread in channel order
+over the whole north edge on M5, and reset, configuration and scan pins sit
+on the west edge between the trackers and the buffers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Partition item
-     - Estimate
-   * - Standard cells, 66,000 placed cells at about 0.19 um2 each
-     - 12,700 um2
-   * - Core area for them at 66% utilization
-     - 19,240 um2
-   * - Macros: 8 x 1,556.1 um2 (64x256) and 8 x 234.1 um2 (64x64)
-     - 14,320 um2
-   * - Partition area
-     - 33,560 um2
-
-The partition height is H - 92 = 2p - 74 for a partition width p, so
-p (2p - 74) = 33,560 gives p = 149.4 um. Rounding up gives the first
-floorplan:
+A buffer channel is sized from the wires that it carries. Half of the 2 x 521
+signal pins of a facing pair leave at each end of the pin column, on the
+vertical M3 and M5 tracks (48.6 per um), of which pin escapes may take half:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-   * - Partition
-     - 149.5 x 225 um
-   * - Die
-     - 634 x 317 um
-   * - Strip
-     - 634 x 92 um
+     - Run
+   * - Beat-buffer channel
+     - 21.44 um
+     - P4
+   * - Partition core
+     - 175.9 x 176.3 um at 65.1% utilization
+     - P4
+   * - Core at depth 12
+     - 165.5 um tall
+     - S12
 
-The strip needs 22,470 um2 of staging SRAMs and about 11,500 um2 of standard
-cells (60,000 cells), or 39,960 um2 with the cells at 66%. That leaves about
-18,400 um2 of its 58,330 um2 empty under the 2:1 rule. A larger top, which the
-flop count above suggests, takes up part of this space.
-
-Partition
-~~~~~~~~~
-
-Taps enter on the south edge in channel order. The tap registers, decoders and
-check stages fill a south band, and the trackers and latency pipelines the
-middle. The beat buffers stand in two rows of four under a north band of about
-25 um that holds the prefetch and lane output registers. The two PCs of a
-channel face each other across a shared channel. The west buffer is turned
-(R180) and the east one mirrored top to bottom (MX), so that their pin edges
-meet and their read-data pins are nearest the north band.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Count
-     - Layers
-     - Density
-     - Capacity on alternate tracks
-   * - Taps, south edge
-     - 2,904
-     - M3 and M5
-     - 19.4 per um
-     - 24.3 per um
-   * - Lanes, records and status, north edge
-     - about 1,350
-     - M5
-     - 9.0 per um
-     - 10.4 per um
-
-The north pins are spread along the whole edge, not grouped above the buffer
-channels. They use 87% of the alternate M5 tracks, so the power straps on M5
-must leave the edge clear, and the floorplan check holds pin sides and
-density.
-
-Beat-buffer channels
-~~~~~~~~~~~~~~~~~~~~
-
-Four buffers take 133 um of the partition width, which leaves two channels of
-8.25 um when the outer buffers sit at the partition's east and west edges.
-Each buffer has 521 signal pins (256 write data, 256 read data, 6 address,
-2 enables and the clock). Read and write data take every M4 track over 25 um
-of the pin edge. A channel is sized from the wires that it carries, not from
-the pin count. It holds 401 vertical tracks on M3 and M5, so most of the 1,042
-wires of a facing pair turn onto M5 and M6 in the channel and cross the
-buffers on M5 (692 tracks each) and M6 (731 tracks each).
-
-The vertical capacity of one column (a facing pair and its channel, 74.75 um)
-is 1,785 tracks before power straps. With the buffers at the north edge and
-their registers below them, the lower row would be crossed in each column by
-every pin of both rows (2,084 wires) and by the column's share of the north
-pins (about 675), 155% of the tracks. The north band removes that.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Wires crossing one column at its south edge
-     - Share of 1,785 tracks
-   * - Upper
-     - about 1,200 (its own write data and control 530, the lower row's read
-       data 512, records and status 160)
-     - 67%
-   * - Lower
-     - about 1,220 (write data and control of both rows 1,060, records and
-       status 160)
-     - 68%
-
-The band's cells are counted in the partition's standard-cell area, so the
-partition size does not change. The placed and globally routed partition
-confirms the channels before the outline is frozen.
+A share of 0.75 gave a 14.31 um channel and 5,045 gcell edges short of tracks
+on the trial global route (run P5, record *Partition buffer channel width*),
+so the share stays at 0.5. The core height comes from the 66% target, with a
+7% allowance for what placement repair adds (5.6 to 5.8% measured, record
+*Partition utilization allowance*) and the clock tree. The first clock tree
+(run C1) added 9,515 hold buffers, most of them behind tap inputs, and took
+the partition to 72.2%. The allowance will be set again from the run that
+removes those buffers.
 
 Top
 ~~~
 
-In the strip, control, the clock divider and the reset synchronizers sit at
-the west end next to their pins, and the merge in the middle over partitions 1
-and 2. The 16 staging SRAMs stand upright in lane order along the north edge
-(267.5 um of it), with the record output registers beside their pins. Data
-lanes go straight north from each partition to pins above it, over the SRAMs
-on M5 to M7 where needed. The channels between partitions carry only reset,
-scan and configuration. The top's 5,200 north pins use 8.2 per um against 18.2
-on alternate M5 and M7 tracks.
+The four partitions stand in a row along the south edge, in channel order
+from west to east. They sit on a grid that is a common multiple of the site
+width and the M3 and M5 pitches in x, and of the row height and the M4 and M6
+pitches in y, so each tap pin meets its partition pin on one track. The 16
+staging SRAMs stand upright in lane order along the north edge, under a band
+for the trace registers sized from their area at 50% density. Data lanes
+leave above their partitions, record lanes above their staging SRAMs on M7,
+and clocks, resets, AXI4-Lite and scan pins enter on the west edge.
 
-The core clock enters on the west edge, is buffered to the die centre and
-fans out through an H-tree with matched branches to a clock pin on each
-partition and to the strip's register regions. Every partition's sinks then
-see the same insertion delay. Each level holds its port registers within
-30 ps of its own mean arrival at every corner, and flat timing holds the tap
-flops of all four partitions and the top's trace registers to one mean. Taps
-have a minimum input delay of zero and the SRAM inputs need 50 ps of hold, so
-the hold buffers for both are counted in the cell and channel budgets.
+.. list-table::
+   :header-rows: 1
 
-Utilization is standard-cell area (logic, buffers, clock cells and tap cells,
-without fill or decap) over core area less macro footprints. Partitions are
-held at 66% +/- 2 after routing.
+   * - Item
+     - Size
+     - Run or record
+   * - Die
+     - 746 x 373 um
+     - *Partition buffer channel width*
+   * - Strip above the partitions
+     - 194 um (193.6 um), filled to 16% at synthesis
+     - *Partition buffer channel width*, T4
+   * - Channels between partitions
+     - 11.83 um (partition pitch 188.784 um)
+     - T2, *Top partitions on a common track grid*
+   * - Trace register band
+     - 4.32 um
+     - T4, *Top trace register band*
+
+The common grid took the trial global route from 8,752 gcell edges short of
+tracks to 30 (runs T1 and T2). The wider partition makes the die larger than
+the first estimate (634 x 317 um), and the strip is much taller than its
+cells need, because the 2:1 rule sets its height. The top was not rebuilt
+with the shorter partition of depth 12.
+
+The core clock enters on the west edge. The top's clock tree has not been
+built. It is to be buffered to the die centre and fan out with matched
+branches to each partition's clock pin and the strip's register regions, so
+that each level holds its port registers within 30 ps of its own mean
+arrival. The partition's trial tree has a latency of 276.7 to 292.4 ps and
+15.7 ps of skew (run C1).
 
 Power
 -----
@@ -721,100 +879,119 @@ Power
      - Static IR drop
    * - tra_part
      - M1 and M2 rails, M5 and M6 straps, supply pins on M6
-     - 1.0%
+     - 1.0% allowed
    * - tra_top
-     - M8 and M9 straps fed from flip-chip bump sources on a regular pitch per
-       rail, M7 landing vias onto the partitions' M6 pins
-     - 1.0%
+     - M1 and M2 rails and M5 to M6 straps in the strip, M8 and M9 straps
+       to the supply pins on M9, M7 straps landing on the partitions' M6
+       pins
+     - 1.0% allowed
 
 The requirement of 2% static drop is split evenly, because a partition's drop
-adds to the top's at its supply pins. The macros' supply pins are horizontal
-M4 stripes across the macro, so the M5 straps that cross a macro connect to
-them directly. Partitions route signals on M1 to M6, and the top on M1 to M7.
+adds to the top's at its supply pins. M5 straps cross the macros and meet
+their M4 supply stripes. Partitions route signals on M2 to M6 and the top on
+M2 to M7. No IR drop has been measured yet. The macro powers (2.5 mW per
+64x256, 0.8 mW per 64x64, 1.6 mW per 256x128) are estimates, and
+standard-cell power will come from the activity of the top testbench's
+workload run.
+
+Sizes
+-----
+
+``PENDING_DEPTH`` is the sizing parameter of ``tra_part``, with 12 to 32
+accepted. Each slot covers two bus clocks, and a command must land at most
+D - 1 slots ahead of the ring pointer, so the registers accept latencies of 8
+to 2 x D - 1 bus clocks. It is 12, which accepts latencies up to 23 bus
+clocks. Each step of depth costs about 510 placed cells in a partition,
+because the ring is a small part of it.
+
+The requirements ask for about 325,000 placed cells in all. A depth study
+built the partition through placement at five depths (record *Partition
+depth against the total cell count*), with the top as placed in run T8
+(188,689 cells).
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro
-     - Power each
-     - Per partition
-     - Top
-     - Block
-   * - 64x256
-     - 2.5 mW
-     - 20.0 mW
-     -
-     - 80.0 mW
-   * - 64x64
-     - 0.8 mW
-     - 6.4 mW
-     -
-     - 25.6 mW
-   * - 256x128
-     - 1.6 mW
-     -
-     - 25.6 mW
-     - 25.6 mW
-
-These macro powers are estimates, as are all SRAM figures. Standard-cell
-power comes from the activity of the testbench's full-load run.
-
-Sizes and margins
------------------
-
-``PENDING_DEPTH`` is the sizing parameter of ``tra_part``, planned at 24 with
-12 to 32 accepted. Each slot covers two bus clocks, and a command must land at
-most D - 1 slots ahead of the ring pointer. Its slot is computed in c + 2,
-when ``tap_time`` is at least one bus clock past its stamp at every ratio, so
-the CSRs accept a latency of up to 2 x D - 1 bus clocks. The partition's
-latency inputs are 6 bits wide, which holds 63 at D = 32.
-
-.. list-table::
-   :header-rows: 1
-
-   * - D
-     - Largest latency
-     - Ring flops per partition (8 x D x 33)
+   * - Depth
+     - Run
+     - Cells at synthesis
+     - Placed cells
+     - Four partitions and the top
    * - 12
-     - 23 bus clocks
-     - 3,168
+     - S12
+     - 49,310
+     - 59,735
+     - 427,629
+   * - 16
+     - S16
+     - 51,261
+     - 61,310
+     - 433,929
+   * - 18
+     - S18
+     - 52,460
+     - 63,219
+     - 441,565
+   * - 20
+     - S20
+     - 53,611
+     - 63,801
+     - 443,893
    * - 24
-     - 47 bus clocks
-     - 6,336
-   * - 32
-     - 63 bus clocks
-     - 8,448
+     - S24
+     - 55,553
+     - 65,826
+     - 451,993
 
-Each slot holds 33 bits (valid, read or write, bank, row, column and four
-flags). The depth drives the partition's area most, and a depth of 12 takes
-about a third off it. The cell count at first synthesis sets the depth, and
-this plan is then corrected to that count.
+No depth in the range comes near 325,000. Depth 12 comes nearest and is
+still 31.6% over, so ``tra_config`` sets it for both levels. The top as built
+brings the total to about 455,700, 40% over.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 14 32 32
 
    * - Level
-     - Instances
-     - First estimate (placed cells)
-     - At first synthesis
+     - Estimate
+     - At synthesis
+     - Placed
    * - tra_part
-     - 4
      - 66,000
-     - not measured yet
-   * - tra_top (own logic)
-     - 1
+     - 54,182 at depth 24 (first synthesis), 49,310 at depth 12 (S12)
+     - 65,826 at depth 24 (S24), 59,735 at depth 12 (S12)
+   * - tra_top
      - 60,000
-     - not measured yet
+     - 118,226 (first synthesis), 103,884 (T8), 133,899 as built
+     - 188,689 (T8), about 216,700 as built (trial placement)
    * - Block
-     -
      - 324,000
-     - not measured yet
+     -
+     - 427,629 (S12 and T8), about 455,700 as built
+
+The partition is on its estimate at depth 24 and 9.5% under it at depth 12.
+The excess is in the top, which is about twice its estimate for these
+reasons:
+
+* The merge ranks 32 candidates, so that the phase-mixed load leaves at 16
+  records a cycle. Its 16 queues of 12 records of about 60 bits, the
+  32-source crossbar and the compare took 36,304, 21,692 and 9,074 cells in
+  a synthesis with the hierarchy kept.
+* The 64 counters take about 11,400 cells, mostly their 2,048 flops and write
+  multiplexers.
+* The data-lane slices that keep ``trace_data_ready`` off the long wires cost
+  about 20,000 cells (8,192 flops, their multiplexers and inverters).
+* Placement repair adds buffers on the wires across the large strip (59,952
+  of T8's 188,689 cells), and the 746 x 373 um die takes 23,607 tap cells.
+
+Even with the tap cells left out of both levels, depth 12 gives 386,986
+cells. Sign-off on this machine fits about 110,000 synthesized cells in one
+level, which the partition meets and the top at 133,899 does not.
 
 Stage margins
 ~~~~~~~~~~~~~
 
 Each stage from placement to route keeps its own setup margin, with its
 reason, so that its WNS with the margin included is no better than sign-off
-WNS and within 37 ps of it. No margin has been measured yet. The margins are
-set from the first full pass of both levels, by comparing each stage's WNS
-with sign-off WNS.
+WNS and within 37 ps of it. No margin has been measured, because neither level
+has been routed. Both levels set the placement margin to 0 until the first
+full pass compares each stage's WNS with sign-off WNS.
