@@ -145,6 +145,16 @@ record in this folder, named in the last column by its title.
      - not run
      - 11,233
      - Top paths and record transport after the merge rework
+   * - P13
+     - tra_part
+     - place
+     - +27.6
+     - 0.0
+     - not run
+     - 1
+     - not run
+     - 9,817
+     - Top placement guides for the named stages
    * - C1
      - tra_part
      - clock tree
@@ -265,6 +275,56 @@ record in this folder, named in the last column by its title.
      - not run
      - 21,901
      - Top paths and record transport after the merge rework
+   * - T10
+     - tra_top
+     - place
+     - -10.2
+     - -20.2
+     - not run
+     - 0
+     - not run
+     - 26,877
+     - Top placement guides for the named stages
+   * - T11
+     - tra_top
+     - place
+     - -91.0
+     - -3,206
+     - not run
+     - 0
+     - not run
+     - 27,897
+     - Top placement guides for the named stages
+   * - T12
+     - tra_top
+     - place (trial)
+     - -324.2
+     - -175,847
+     - not run
+     - 297,314
+     - not run
+     - 30,035
+     - Top placement guides for the named stages
+   * - T13
+     - tra_top
+     - place
+     - -45.5
+     - -1,263
+     - not run
+     - 0
+     - not run
+     - 28,676
+     - Top placement guides for the named stages
+   * - T14
+     - tra_top
+     - place
+     - -6.7
+     - -13.9
+     - not run
+     - 0
+     - not run
+     - 28,927
+     - Top placement guides for the named stages
    * - S12
      - tra_part
      - place (depth 12)
@@ -338,3 +398,12 @@ split check, TRCD and lane paths. S12 to S24 are a sizing study on the partition
 with the split check, TRCD and lane paths, each built in a folder of its
 own with the depth given on the command line. In all of them the trial
 route's overflow is the Total column of the final congestion report.
+
+P13 rebuilt the partition from its RTL as committed at ``PENDING_DEPTH`` 12,
+and T10 to T14 placed the top's RTL as committed with the data-lane slices
+and the named stages on P13's views. T13 and T14 also have ``trace_out``
+without its unused pass-through branch, which left synthesis at the same
+132,854 cells. T10 has no placement guides. T11 to T14
+try sets of guides for the named stages, and T14's set is the one the flow
+keeps. T12 is a trial of a guide for the merge queues that the flow does not
+keep.

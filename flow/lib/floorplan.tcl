@@ -81,6 +81,11 @@ source $lib_dir/pdn.tcl
 # Swap flops for scan flops
 swap_scan_flops
 
+# Guide named stages to their places, once the swap has made their flops anew
+if {[file exists $block_dir/guides.tcl]} {
+    source $block_dir/guides.tcl
+}
+
 # Save the stage
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -14,6 +14,11 @@ set strip_margin 6.0
 # Density of the trace registers in their band, which leaves room for their skid logic and buffers
 set trace_band_density 0.5
 
+# Guides of the named stages: the width of a box, its least height and the density it is sized for
+set guide_width 20.0
+set guide_min_rows 8
+set guide_density 0.5
+
 # Pins
 set tap_pin_layers {M3 M5}
 set data_pin_layers {M5}
