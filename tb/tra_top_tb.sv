@@ -28,6 +28,8 @@ module tra_top_tb;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
   localparam int MAX_WINDOWS = 8;
+  localparam int PENDING_DEPTH = 12;
+  localparam int PARTITIONS = 4;
 
   // Ports
   logic          core_clk = 1'b0;
@@ -84,7 +86,6 @@ module tra_top_tb;
   int    watchdog_cycles = 40000;
   int    errors = 0;
   int    max_errors = 40;
-  int    depth = 24;
 
   // Clock
   real half_period_ns = 0.37035;
@@ -219,6 +220,10 @@ module tra_top_tb;
   bit        probe_on = 0;
   bit        probe_keys [bit [35:0]];
   int        probe_stop_losses = 0;
+  int        stop_bracket [PARTITIONS] = '{default: -1};
+  int        stop_edge_loss [PARTITIONS] = '{default: 0};
+  int        stop_edge_kind4 [PARTITIONS] = '{default: 0};
+  bit [15:0] probe_channels = 16'h0001;
   int        paired_drops = 0;
   int        startup_drops = 0;
 
@@ -262,6 +267,7 @@ module tra_top_tb;
   entry_t    entries [bit [35:0]];
   int        expected_drop [CHANNELS] = '{default: 0};
   int        expected_row_parity [CHANNELS] = '{default: 0};
+  bit [31:0] counter_base [4 * CHANNELS] = '{default: 0};
 
   // Writer model
   typedef struct {
@@ -365,6 +371,7 @@ module tra_top_tb;
       expected_drop[c] = 0;
       expected_row_parity[c] = 0;
     end
+    for (int i = 0; i < 4 * CHANNELS; i++) counter_base[i] = 0;
   endfunction
 
   function automatic void apply_row(int channel, bit [39:0] command, bit [31:0] stamp);
@@ -427,7 +434,7 @@ module tra_top_tb;
     entry.has_burst = 1;
     entry.burst_capture = burst_capture;
     entry.burst_window = window_id;
-    entry.burst_startup = startup_active && ($signed(time_value - startup_from) < 4 * depth);
+    entry.burst_startup = startup_active && ($signed(time_value - startup_from) < 4 * PENDING_DEPTH);
     entry.burst_stopping = stopping_active;
     entry.burst_stop_window = stopping_window;
     entry.burst_time = time_value;
@@ -477,21 +484,45 @@ module tra_top_tb;
     end
   endfunction
 
-  // Reads on PC 0 of channel 0 in every even clock, stamped one clock back, each with its burst
+  // Reads on PC 0 of each probed channel in every other clock, stamped one clock back, each with
+  // its burst. Even channels take even clocks and odd channels odd ones, so that the commands of a
+  // partition bracket t to one clock.
   function automatic void generate_probe();
     command_t  command;
     bit [31:0] burst_time;
-    if (tap_now[0]) return;
-    command = '{default: '0};
-    command.column = 6'(random_word());
-    command.bank = 6'd20;
-    command.stamp = tap_now - 32'd1;
-    burst_time = command.stamp + 32'(plan_rl);
-    if (slot_used.exists(entry_key(0, burst_time))) return;
-    slot_used[entry_key(0, burst_time)] = 1;
-    burst_plan[{5'd0, burst_time}] = 2'd1;
-    probe_keys[entry_key(0, burst_time)] = 1;
-    directed_columns[{4'd0, tap_now}] = command;
+    int        pc;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!probe_channels[c] || tap_now[0] != c[0]) continue;
+      pc = 2 * c;
+      command = '{default: '0};
+      command.pc = pc;
+      command.column = 6'(random_word());
+      command.bank = 6'd20;
+      command.stamp = tap_now - 32'd1;
+      burst_time = command.stamp + 32'(plan_rl);
+      if (slot_used.exists(entry_key(pc, burst_time))) continue;
+      slot_used[entry_key(pc, burst_time)] = 1;
+      burst_plan[{5'(pc), burst_time}] = 2'd1;
+      probe_keys[entry_key(pc, burst_time)] = 1;
+      directed_columns[{4'(c), tap_now}] = command;
+    end
+  endfunction
+
+  // Bursts without command on PC 1 of each probed channel, one in every slot from tap time t on,
+  // in alternate halves of the slot, the other way round on odd channels
+  function automatic void place_stop_orphans(bit [31:0] t, int slots);
+    bit [31:0] burst_time;
+    int        pc;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!probe_channels[c]) continue;
+      pc = 2 * c + 1;
+      for (int j = 0; j < slots; j++) begin
+        burst_time = {t[31:1] + 31'(j), 1'((j + c) % 2)};
+        if (slot_used.exists(entry_key(pc, burst_time))) continue;
+        slot_used[entry_key(pc, burst_time)] = 1;
+        burst_plan[{5'(pc), burst_time}] = 2'd1;
+      end
+    end
   endfunction
 
   // Place a column command at tap time t, stamped t, with its burst
@@ -629,7 +660,7 @@ module tra_top_tb;
         expected_drop[pc / 2]++;
         slot_key = entry_key(pc, tap_now);
         if (entries.exists(slot_key) && entries[slot_key].has_command) paired_drops++;
-        if (startup_active && $signed(tap_now - startup_from) < 4 * depth) startup_drops++;
+        if (startup_active && $signed(tap_now - startup_from) < 4 * PENDING_DEPTH) startup_drops++;
       end else begin
         model_burst(pc, tap_now, data, flags);
       end
@@ -988,7 +1019,12 @@ module tra_top_tb;
     bit [31:0] tap_high;
     int        late_low;
     int        late_high;
+    int        slots_low;
+    int        slots_high;
     int        stranded;
+    int        first;
+    bit [31:0] partition_low;
+    bit [31:0] partition_high;
 
     for (int i = 0; i < MAX_WINDOWS; i++)
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1049,6 +1085,27 @@ module tra_top_tb;
         tap_first_refused[w][channel] = entry.command_tap;
     end
 
+    // Share the bracket of t among the channels of a partition, which has one capture register
+    for (int i = 1; i <= window_id && i < MAX_WINDOWS; i++) begin
+      if (window_enable[i]) continue;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        first = p * CHANNELS / PARTITIONS;
+        partition_low = tap_last_taken[i][first];
+        partition_high = tap_first_refused[i][first];
+        for (int c = first; c < first + CHANNELS / PARTITIONS; c++) begin
+          if (earlier(partition_low, tap_last_taken[i][c])) partition_low = tap_last_taken[i][c];
+          if (earlier(tap_first_refused[i][c], partition_high)) partition_high = tap_first_refused[i][c];
+        end
+        if (earlier(partition_high, partition_low))
+          fail($sformatf("partition %0d took a command at %h after refusing one at %h", p, partition_low, partition_high));
+        for (int c = first; c < first + CHANNELS / PARTITIONS; c++) begin
+          tap_last_taken[i][c] = partition_low;
+          tap_first_refused[i][c] = partition_high;
+        end
+        if (i == window_id) stop_bracket[p] = partition_high - partition_low;
+      end
+    end
+
     // Check every transaction against the deduced capture
     foreach (entries[key]) begin
       entry = entries[key];
@@ -1090,20 +1147,33 @@ module tra_top_tb;
           may_start_loss = 1;
         end else if (entry.burst_stopping) begin
           w = entry.burst_stop_window;
-          tap_low = tap_last_taken[w][channel];
+
+          // With one core cycle per bus clock, t is after the last taken command
+          tap_low = tap_last_taken[w][channel] + (ratio_m == 1 ? 32'd1 : 32'd0);
           tap_high = tap_first_refused[w][channel];
           late_low = $signed(entry.burst_time - tap_low);
           late_high = $signed(entry.burst_time - tap_high);
+          slots_low = $signed(entry.burst_time[31:1] - tap_low[31:1]);
+          slots_high = $signed(entry.burst_time[31:1] - tap_high[31:1]);
 
-          // Stop loss from min(RL, WL) - 2 after the first disabled clock, which lies in tap_low..tap_high
-          if (late_high >= window_min_latency[w] - 2) begin
+          // Stop loss from min(RL, WL) - 2 after the first disabled clock, which lies in tap_low..tap_high,
+          // up to the end of the 2 x D slots, whose last slot is taken as uncertain by one either side
+          if (slots_high > 2 * PENDING_DEPTH) begin
+            captured = CAP_NO;
+          end else if (slots_low >= 2 * PENDING_DEPTH - 1) begin
+            may_start_loss = 1;
+          end else if (late_high >= window_min_latency[w] - 2) begin
             must_start_loss = captured == CAP_YES;
             may_start_loss = 1;
             if (late_high <= window_min_latency[w] && !entry.received && captured == CAP_YES
                 && probe_keys.exists(key))
               probe_stop_losses++;
+            if (late_low == window_min_latency[w] - 2 && captured == CAP_YES && !entry.has_command)
+              stop_edge_loss[channel / (CHANNELS / PARTITIONS)]++;
           end else if (late_low < window_min_latency[w] - 2) begin
             may_kind4 = 1;
+            if (late_high == window_min_latency[w] - 3 && captured == CAP_YES && !entry.has_command)
+              stop_edge_kind4[channel / (CHANNELS / PARTITIONS)]++;
           end else begin
             may_start_loss = 1;
             may_kind4 = 1;
@@ -1277,10 +1347,9 @@ module tra_top_tb;
     core_reset_request = 0;
     wait_cycles(8);
     axi_read(ADDR_ID, identity, response);
-    if (response != RESP_OKAY || identity[31:16] != 16'h5452 || identity[15:0] < 12 || identity[15:0] > 32)
-      fail($sformatf("ID reads %h (response %0d)", identity, response));
-    else depth = identity[15:0];
-    note($sformatf("out of reset, ID %h, PENDING_DEPTH %0d, tap_time %h", identity, depth, tap_now));
+    if (response != RESP_OKAY || identity != 32'h5452_0000 + PENDING_DEPTH)
+      fail($sformatf("ID reads %h (response %0d), expected PENDING_DEPTH %0d", identity, response, PENDING_DEPTH));
+    note($sformatf("out of reset, ID %h, PENDING_DEPTH %0d, tap_time %h", identity, PENDING_DEPTH, tap_now));
   endtask
 
   task automatic configure(int rl, int wl, int trcd);
@@ -1410,11 +1479,28 @@ module tra_top_tb;
 
   task automatic check_counter(int kind, int channel, int low, int high, string name);
     bit [31:0] value;
+    bit [31:0] count;
     bit [1:0]  response;
     axi_read(counter_address(kind, channel), value, response);
+    count = value - counter_base[4 * channel + kind];
     if (response != RESP_OKAY) fail($sformatf("%s[%0d] read answered %0d", name, channel, response));
-    if ($signed(value) < low || $signed(value) > high)
-      fail($sformatf("%s[%0d] reads %0d, expected %0d..%0d", name, channel, value, low, high));
+    if ($signed(count) < low || $signed(count) > high)
+      fail($sformatf("%s[%0d] reads %h, %0d counts from %h, expected %0d..%0d",
+                     name, channel, value, $signed(count), counter_base[4 * channel + kind], low, high));
+  endtask
+
+  // Write every counter two counts below a carry out of its low six bits, with a high part whose
+  // low twenty bits are all ones, so that the epoch's increments carry through the high part.
+  // Increments must be idle, because the cycle in which a write takes effect is not known here.
+  task automatic preload_counters();
+    bit [31:0] value;
+    for (int i = 0; i < 4 * CHANNELS; i++) begin
+      value = {6'(i ^ 6'h2A), 20'hFFFFF, 6'd62};
+      write_expect(counter_address(i % 4, i / 4), value, RESP_OKAY);
+      counter_base[i] = value;
+    end
+    for (int i = 0; i < 4 * CHANNELS; i++) read_expect(counter_address(i % 4, i / 4), counter_base[i], RESP_OKAY);
+    note("counters preloaded two counts below a carry");
   endtask
 
   task automatic finish_epoch(bit loss_allowed, bit check_pc0_priority = 0);
@@ -1465,11 +1551,11 @@ module tra_top_tb;
 
   task automatic test_wrap();
     power_on(32'hFFFF_FDA8);
-    configure(2 * depth - 1, 2 * depth - 2, 12);
+    configure(2 * PENDING_DEPTH - 1, 2 * PENDING_DEPTH - 2, 12);
     enable_capture();
     pattern_aligned();
     start_traffic();
-    note($sformatf("full load across the wrap, RL %0d WL %0d", 2 * depth - 1, 2 * depth - 2));
+    note($sformatf("full load across the wrap, RL %0d WL %0d", 2 * PENDING_DEPTH - 1, 2 * PENDING_DEPTH - 2));
     while (!(tap_now >= 32'h0000_0100 && tap_now < 32'h1000_0000)) wait_cycles(1);
     note("tap_time wrapped");
     wait_cycles(100);
@@ -1483,11 +1569,11 @@ module tra_top_tb;
     ratio_m = m;
     ratio_n = n;
     power_on(with_marker ? 32'h8000_0000 - 32'd700 : 32'h4000_0000);
-    configure(2 * depth - 1, 2 * depth - 2, 12);
+    configure(2 * PENDING_DEPTH - 1, 2 * PENDING_DEPTH - 2, 12);
     enable_capture();
     pattern_mixed_phase();
     start_traffic();
-    note($sformatf("ratio %0d:%0d, full load at RL %0d WL %0d", m, n, 2 * depth - 1, 2 * depth - 2));
+    note($sformatf("ratio %0d:%0d, full load at RL %0d WL %0d", m, n, 2 * PENDING_DEPTH - 1, 2 * PENDING_DEPTH - 2));
     if (with_marker) begin
       while ($signed(tap_now - (32'h8000_0000 - 32'd240)) < 0) wait_cycles(1);
       traffic_on = 0;
@@ -1509,32 +1595,34 @@ module tra_top_tb;
   task automatic test_loss();
     bit [31:0] lost;
     bit [1:0]  response;
-    int        stalled_lane;
-    int        delivered_before;
-    stalled_lane = 5;
+    int        delivered_before [LANES];
     power_on(32'h2000_0000);
     configure(20, 17, 12);
     enable_capture();
+    preload_counters();
     pattern_aligned();
     latency_check = 0;
-    rec_stall[stalled_lane] = 1;
+    rec_stall = '1;
     start_traffic();
-    note($sformatf("full load, PCs aligned, record lane %0d stalled", stalled_lane));
-    lost = 0;
-    while (lost == 0 && cycle < 6000) begin
+    note("full load, PCs aligned, every record lane stalled");
+    lost = counter_base[COUNT_LOSS];
+    while (lost == counter_base[COUNT_LOSS] && cycle < 6000) begin
       wait_cycles(40);
       axi_read(counter_address(COUNT_LOSS, 0), lost, response);
     end
-    note($sformatf("loss started, LOSS[0] = %0d", lost));
+    note($sformatf("loss started, LOSS[0] = %h", lost));
     wait_cycles(120);
-    delivered_before = lane_delivered[stalled_lane];
-    rec_stall[stalled_lane] = 0;
-    note("stall released");
-    wait_cycles(150);
+    for (int k = 0; k < LANES; k++) delivered_before[k] = lane_delivered[k];
+    rec_stall = '0;
+    rec_backpressure_pct = 30;
+    note("stall released, random backpressure on every record lane");
+    wait_cycles(600);
     drain();
-    if (lane_delivered[stalled_lane] - delivered_before < LANE_DEPTH)
-      fail($sformatf("stalled lane held only %0d records", lane_delivered[stalled_lane] - delivered_before));
+    for (int k = 0; k < LANES; k++)
+      if (lane_delivered[k] - delivered_before[k] < LANE_DEPTH)
+        fail($sformatf("stalled lane %0d held only %0d records", k, lane_delivered[k] - delivered_before[k]));
     finish_epoch(1, 1);
+    rec_backpressure_pct = 0;
   endtask
 
   task automatic core_reset_pulse(int width);
@@ -1624,6 +1712,7 @@ module tra_top_tb;
     configure(17, 20, 12);
     core_rl = 17;
     core_wl = 20;
+    preload_counters();
     pattern_mixed_phase();
     start_traffic();
     latency_check = 0;
@@ -1633,7 +1722,8 @@ module tra_top_tb;
     enable_capture();
 
     // Two bursts in one slot without command, and second bursts after pairings, in the start-up window
-    pair_time = (tap_now + 32'd40) & ~32'd1;
+    pair_time = (startup_from + 32'(4 * PENDING_DEPTH) - 32'd10) & ~32'd1;
+    if ($signed(pair_time - tap_now) < 4) fail($sformatf("start-up window ends at %h, too soon for a pair", pair_time + 32'd10));
     slot_used[entry_key(6, pair_time)] = 1;
     burst_plan[{5'd6, pair_time}] = 2'd1;
     burst_plan[{5'd6, pair_time + 32'd1}] = 2'd2;
@@ -1644,12 +1734,14 @@ module tra_top_tb;
     note("four second bursts after pairings");
     wait_cycles(170);
 
-    // Reads stamped one clock back on channel 0 alone across the disable
-    channel_held[0] = 1;
+    // Reads stamped one clock back on every channel across the disable, bursts without command on PC 1
+    probe_channels = '1;
+    channel_held = '1;
     wait_cycles(4);
     probe_on = 1;
+    place_stop_orphans(tap_now + 32'd8, 60);
     wait_cycles(26);
-    note("capture disable in mid-traffic, reads at RL 17 stamped one clock back on channel 0");
+    note("capture disable in mid-traffic, reads at RL 17 stamped one clock back and bursts without command on every channel");
     disable_capture();
     wait_cycles(8);
     probe_on = 0;
@@ -1663,6 +1755,15 @@ module tra_top_tb;
     if (paired_drops < 8) fail($sformatf("only %0d of 8 second bursts after a pairing were placed", paired_drops));
     if (startup_drops < 5) fail($sformatf("only %0d second bursts in the start-up window", startup_drops));
     if (probe_stop_losses == 0) fail("no read presented after the disable and stamped before it reached the stop margin");
+
+    // The stop margin must have been met from both sides on every partition, with t known to one clock
+    for (int p = 0; p < PARTITIONS; p++) begin
+      note($sformatf("partition %0d: last taken and first refused commands %0d clocks apart, %0d bursts one clock inside the margin, %0d at it",
+                     p, stop_bracket[p], stop_edge_kind4[p], stop_edge_loss[p]));
+      if (stop_bracket[p] != 1) fail($sformatf("partition %0d: t not known to one clock", p));
+      if (stop_edge_kind4[p] == 0 || stop_edge_loss[p] == 0)
+        fail($sformatf("partition %0d: no burst without command on one side of the stop margin", p));
+    end
   endtask
 
   task automatic test_ctrl_reset();
@@ -1719,6 +1820,7 @@ module tra_top_tb;
     power_on(32'h0B00_0000);
     configure(20, 17, 12);
     enable_capture();
+    preload_counters();
     pattern_mixed_phase();
     pc_mixed = 1;
 
@@ -1731,7 +1833,7 @@ module tra_top_tb;
     place_column(11, 0, 0, 6'd7, sequence_time + 32'd8);
     read_key = entry_key(11, sequence_time + 32'd8 + 32'(plan_rl));
     note($sformatf("auto-precharge read, activate of row %h and read on PC 11 bank 7 from %h", new_row, sequence_time));
-    wait_cycles(4 * depth + 20);
+    wait_cycles(4 * PENDING_DEPTH + 20);
     if (!entries.exists(read_key)) fail("read after the auto-precharge and activate was not taken");
     else begin
       read_entry = entries[read_key];
@@ -1775,20 +1877,20 @@ module tra_top_tb;
     read_expect(ADDR_WR_LATENCY, 32'd16, RESP_OKAY);
     read_expect(ADDR_TRCD, 32'd12, RESP_OKAY);
     write_expect(ADDR_ID, 32'h1234_5678, RESP_SLVERR);
-    read_expect(ADDR_ID, 32'h5452_0000 + depth, RESP_OKAY);
+    read_expect(ADDR_ID, 32'h5452_0000 + PENDING_DEPTH, RESP_OKAY);
     write_expect(ADDR_RD_LATENCY, 32'd7, RESP_SLVERR);
-    write_expect(ADDR_RD_LATENCY, 2 * depth, RESP_SLVERR);
+    write_expect(ADDR_RD_LATENCY, 2 * PENDING_DEPTH, RESP_SLVERR);
     write_expect(ADDR_RD_LATENCY, 32'h8000_0008, RESP_SLVERR);
     read_expect(ADDR_RD_LATENCY, 32'd20, RESP_OKAY);
     write_expect(ADDR_RD_LATENCY, 8, RESP_OKAY);
     read_expect(ADDR_RD_LATENCY, 32'd8, RESP_OKAY);
-    write_expect(ADDR_RD_LATENCY, 2 * depth - 1, RESP_OKAY);
-    read_expect(ADDR_RD_LATENCY, 2 * depth - 1, RESP_OKAY);
+    write_expect(ADDR_RD_LATENCY, 2 * PENDING_DEPTH - 1, RESP_OKAY);
+    read_expect(ADDR_RD_LATENCY, 2 * PENDING_DEPTH - 1, RESP_OKAY);
     write_expect(ADDR_WR_LATENCY, 32'd7, RESP_SLVERR);
-    write_expect(ADDR_WR_LATENCY, 2 * depth, RESP_SLVERR);
+    write_expect(ADDR_WR_LATENCY, 2 * PENDING_DEPTH, RESP_SLVERR);
     read_expect(ADDR_WR_LATENCY, 32'd16, RESP_OKAY);
-    write_expect(ADDR_WR_LATENCY, 2 * depth - 1, RESP_OKAY);
-    read_expect(ADDR_WR_LATENCY, 2 * depth - 1, RESP_OKAY);
+    write_expect(ADDR_WR_LATENCY, 2 * PENDING_DEPTH - 1, RESP_OKAY);
+    read_expect(ADDR_WR_LATENCY, 2 * PENDING_DEPTH - 1, RESP_OKAY);
     write_expect(ADDR_TRCD, 32'd64, RESP_SLVERR);
     read_expect(ADDR_TRCD, 32'd12, RESP_OKAY);
     write_expect(ADDR_TRCD, 32'd63, RESP_OKAY);
@@ -1804,12 +1906,12 @@ module tra_top_tb;
     read_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
 
     note("address and data in either order");
-    axi_write(ADDR_RD_LATENCY, 32'd25, response, 4'hF, 3);
+    axi_write(ADDR_RD_LATENCY, 2 * PENDING_DEPTH - 2, response, 4'hF, 3);
     if (response != RESP_OKAY) fail("write with data after address refused");
-    read_expect(ADDR_RD_LATENCY, 32'd25, RESP_OKAY);
-    axi_write(ADDR_RD_LATENCY, 32'd26, response, 4'hF, -3);
+    read_expect(ADDR_RD_LATENCY, 2 * PENDING_DEPTH - 2, RESP_OKAY);
+    axi_write(ADDR_RD_LATENCY, 2 * PENDING_DEPTH - 3, response, 4'hF, -3);
     if (response != RESP_OKAY) fail("write with address after data refused");
-    read_expect(ADDR_RD_LATENCY, 32'd26, RESP_OKAY);
+    read_expect(ADDR_RD_LATENCY, 2 * PENDING_DEPTH - 3, RESP_OKAY);
     axi_write(ADDR_TRCD, 32'd70, response, 4'hF, 2);
     if (response != RESP_SLVERR) fail("out-of-range write with data after address not refused");
     read_expect(ADDR_TRCD, 32'd33, RESP_OKAY);
@@ -1834,20 +1936,21 @@ module tra_top_tb;
     end
 
     note("read and write of one register in one cycle");
-    write_expect(ADDR_RD_LATENCY, 32'd30, RESP_OKAY);
+    old_value = 2 * PENDING_DEPTH - 6;
+    write_expect(ADDR_RD_LATENCY, old_value, RESP_OKAY);
     fork
-      axi_write(ADDR_RD_LATENCY, 32'd31, response);
+      axi_write(ADDR_RD_LATENCY, old_value + 1, response);
       axi_read(ADDR_RD_LATENCY, value, read_response);
     join
     if (response != RESP_OKAY || read_response != RESP_OKAY) fail("simultaneous access refused");
     if (last_read_accept_cycle == last_write_accept_cycle) begin
-      if (value != 30) fail($sformatf("read in the cycle of a write returned %0d, expected the old 30", value));
-    end else if (value != 30 && value != 31) begin
+      if (value != old_value) fail($sformatf("read in the cycle of a write returned %0d, expected the old %0d", value, old_value));
+    end else if (value != old_value && value != old_value + 1) begin
       fail($sformatf("read beside a write returned %0d", value));
     end else begin
       note($sformatf("read accepted at %0d and write at %0d, not in one cycle", last_read_accept_cycle, last_write_accept_cycle));
     end
-    read_expect(ADDR_RD_LATENCY, 32'd31, RESP_OKAY);
+    read_expect(ADDR_RD_LATENCY, old_value + 1, RESP_OKAY);
 
     note("counter write against increments");
     bad_row_channels[2] = 1;
@@ -1910,7 +2013,12 @@ module tra_top_tb;
     for (int c = 0; c < CHANNELS; c++) expected_row_parity[c] = 0;
     core_reset_pulse(5);
     wait_cycles(10);
-    for (int c = 0; c < CHANNELS; c += 3) check_counter(COUNT_ROW_PARITY, c, 0, 0, "ROW_PARITY");
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_counter(COUNT_LOSS, c, 0, 0, "LOSS");
+      check_counter(COUNT_START_LOSS, c, 0, 0, "START_LOSS");
+      check_counter(COUNT_DROP, c, 0, 0, "DROP");
+      check_counter(COUNT_ROW_PARITY, c, 0, 0, "ROW_PARITY");
+    end
   endtask
 
   //--------------------------------------------------------------------------

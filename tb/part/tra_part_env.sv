@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module tra_part_env #(
-  parameter int DEPTH = 24
-) (
+module tra_part_env (
   output logic          core_clk,
   output logic          core_rst_n,
   output logic [7:0]    tap_dq_valid,
@@ -41,6 +39,7 @@ module tra_part_env #(
 );
 
   // Sizes
+  localparam int PENDING_DEPTH = 12;
   localparam int RING      = 1024;
   localparam int SLOTS     = 512;
   localparam int LOOKAHEAD = 96;
@@ -951,15 +950,15 @@ module tra_part_env #(
     if (m_cap) begin
       if (m_start_valid) begin
         dslot = j - (m_start_time >> 1);
-        loss = dslot < 2*DEPTH;
-        on_edge = dslot >= 2*DEPTH - 2 && dslot <= 2*DEPTH + 2;
+        loss = dslot < 2*PENDING_DEPTH;
+        on_edge = dslot >= 2*PENDING_DEPTH - 2 && dslot <= 2*PENDING_DEPTH + 2;
       end
     end
     else if (m_draining) begin
       dslot = j - (m_stop_time >> 1);
-      if (dslot >= 2*DEPTH - 2 && dslot <= 2*DEPTH + 2)
+      if (dslot >= 2*PENDING_DEPTH - 2 && dslot <= 2*PENDING_DEPTH + 2)
         bench_error("stimulus: burst on the edge of the stop window");
-      if (dslot >= 2*DEPTH)
+      if (dslot >= 2*PENDING_DEPTH)
         return;
 
       // A command presented from the disable on may be stamped two bus clocks earlier
@@ -1139,7 +1138,7 @@ module tra_part_env #(
       m_stop_time = m_time;
     end
     m_cap = cfg_capture;
-    if (m_draining && (m_time >> 1) - (m_stop_time >> 1) > 2*DEPTH + 2)
+    if (m_draining && (m_time >> 1) - (m_stop_time >> 1) > 2*PENDING_DEPTH + 2)
       m_draining = 0;
 
     // row commands act before column commands
@@ -1464,7 +1463,7 @@ module tra_part_env #(
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    $display("run %s, PENDING_DEPTH %0d", test_name, DEPTH);
+    $display("run %s, PENDING_DEPTH %0d", test_name, PENDING_DEPTH);
 
     case (test_name)
 
@@ -1476,20 +1475,20 @@ module tra_part_env #(
         window_from = cycle + 700;
         window_to = window_from + 2400;
         $display("full load from time %0d", 2*traffic_from);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         $display("FIGURE pairs_per_cycle %0.3f", real'(window_pairs) / real'(window_to - window_from));
         $display("FIGURE max_latency %0d", max_latency);
       end
 
       "maxlat": begin
         max_cycles = 4000;
-        gen_rl = 2*DEPTH - 1;
-        gen_wl = 2*DEPTH - 1;
+        gen_rl = 2*PENDING_DEPTH - 1;
+        gen_wl = 2*PENDING_DEPTH - 1;
         bring_up(1000, 1);
         traffic_from = (1000 + 240) / 2;
         traffic_to = traffic_from + 1200;
         $display("full load at latency %0d from time %0d", gen_rl, 2*traffic_from);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
       end
 
       "wrap": begin
@@ -1499,7 +1498,7 @@ module tra_part_env #(
         traffic_from = (t0 + 200) / 2;
         traffic_to = traffic_from + 1000;
         $display("full load from time %0d, wrap at cycle %0d", 2*traffic_from, cycle + 700);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
       end
 
       "ratio": begin
@@ -1507,13 +1506,13 @@ module tra_part_env #(
           ratio = "43";
         ratio_m = (ratio == "21") ? 2 : (ratio == "54") ? 5 : 4;
         max_cycles = 9000;
-        gen_rl = 2*DEPTH - 1;
-        gen_wl = 2*DEPTH - 1;
+        gen_rl = 2*PENDING_DEPTH - 1;
+        gen_wl = 2*PENDING_DEPTH - 1;
         bring_up(1000, 1);
         traffic_from = (1000 + 240) / 2;
         traffic_to = traffic_from + 900;
         $display("ratio %0d:%0d, full load at latency %0d", ratio_m, ratio_m - 1, gen_rl);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
       end
 
       "credit": begin
@@ -1575,7 +1574,7 @@ module tra_part_env #(
             loss_to[3] = cycle + 16;
           end
         join
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         require(COV_PRIORITY, "PC 0 takes the last credit");
       end
 
@@ -1589,7 +1588,7 @@ module tra_part_env #(
         req_capture = 1;
         $display("cycle %0d: capture enabled in mid-traffic", cycle);
         wait_time(2*traffic_from + 700);
-        req_rl = gen_rl + 6;
+        req_rl = 2*PENDING_DEPTH - 1;
         req_trcd = 40;
         $display("cycle %0d: latency and TRCD changed while capture is enabled", cycle);
         wait_time(2*traffic_from + 1200);
@@ -1600,7 +1599,7 @@ module tra_part_env #(
           if (m_start_loss[c] == 0)
             bench_error($sformatf("channel %0d: no start-up loss after the enable", c));
         reset_core(6);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         for (int c = 0; c < 4; c++)
           if (m_start_loss[c] == 0)
             bench_error($sformatf("channel %0d: no start-up loss after the reset", c));
@@ -1614,11 +1613,11 @@ module tra_part_env #(
         traffic_from = (1000 + 200) / 2;
         traffic_to = traffic_from + 1600;
         tx = 2*traffic_from + 600;
-        quiet_from = ((tx + 1) >> 1) + DEPTH;
-        quiet_to = ((tx + 1) >> 1) + 2*DEPTH + 16;
+        quiet_from = ((tx + 1) >> 1) + PENDING_DEPTH;
+        quiet_to = ((tx + 1) >> 1) + 2*PENDING_DEPTH + 16;
         ty = 2*quiet_to + 200;
-        quiet2_from = ((ty + 1) >> 1) + 2*DEPTH - 8;
-        quiet2_to = ((ty + 1) >> 1) + 2*DEPTH + 8;
+        quiet2_from = ((ty + 1) >> 1) + 2*PENDING_DEPTH - 8;
+        quiet2_to = ((ty + 1) >> 1) + 2*PENDING_DEPTH + 8;
         wait_time(tx - 160);
         plan_stop_margin(0, tx + 1);
         $display("cycle %0d: late write stamped %0d planned at time %0d on PC 1", cycle, tx, tx + 2);
@@ -1630,9 +1629,9 @@ module tra_part_env #(
           bench_error("disable landed at an unplanned time");
 
         // Place bursts without command four slots inside and outside the stop window
-        inject_orphans((m_stop_time >> 1) + 2*DEPTH - 4);
-        inject_orphans((m_stop_time >> 1) + 2*DEPTH + 4);
-        inject_pairs((m_stop_time >> 1) + 2*DEPTH - 6, 0);
+        inject_orphans((m_stop_time >> 1) + 2*PENDING_DEPTH - 4);
+        inject_orphans((m_stop_time >> 1) + 2*PENDING_DEPTH + 4);
+        inject_pairs((m_stop_time >> 1) + 2*PENDING_DEPTH - 6, 0);
         wait_time(ty);
         req_capture = 1;
         wait_cycles(1);
@@ -1641,10 +1640,10 @@ module tra_part_env #(
           bench_error("enable landed at an unplanned time");
 
         // Place bursts without command four slots inside and outside the start window
-        inject_orphans((m_start_time >> 1) + 2*DEPTH - 4);
-        inject_orphans((m_start_time >> 1) + 2*DEPTH + 4);
-        inject_pairs((m_start_time >> 1) + 2*DEPTH - 6, 1);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        inject_orphans((m_start_time >> 1) + 2*PENDING_DEPTH - 4);
+        inject_orphans((m_start_time >> 1) + 2*PENDING_DEPTH + 4);
+        inject_pairs((m_start_time >> 1) + 2*PENDING_DEPTH - 6, 1);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         require(COV_KIND4, "burst without command");
         require(COV_STOP_LAG, "burst without command within two clocks of the stop margin");
         require(COV_DROP_PAIR, "second burst after a pairing");
@@ -1670,10 +1669,10 @@ module tra_part_env #(
         p_cpar = 40;
         p_rpar = 60;
         bring_up(1000, 1);
-        traffic_from = (1000 + 16*DEPTH + 200) / 2;
+        traffic_from = (1000 + 16*PENDING_DEPTH + 200) / 2;
         traffic_to = traffic_from + 1800;
         $display("error storm from time %0d", 2*traffic_from);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         require(COV_KIND2, "read without burst");
         require(COV_KIND3, "write without burst");
         require(COV_KIND4, "burst without command");
@@ -1714,7 +1713,7 @@ module tra_part_env #(
         plan_ap_then_act(2, 1'b1, 6'd9, 2*traffic_from + 1000);
         $display("cycle %0d: auto-precharge read, activate and read of one bank planned at time %0d", cycle,
                  2*traffic_from + 1000);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         require(COV_SAME_ACT, "activate and column command on one bank in one cycle");
         require(COV_SAME_PRE, "precharge and column command on one bank in one cycle");
         require(COV_SHUT_PRE, "bank closed by precharge");
@@ -1748,7 +1747,7 @@ module tra_part_env #(
           bench_error("no tap access in the first cycle after the reset");
         $display("cycle %0d: %0d bursts and %0d column commands in the first cycle after the reset", cycle,
                  letin_bursts, letin_cols);
-        finish_run(2*traffic_to + 4*DEPTH + 40);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
       end
 
       default: begin
