@@ -14,11 +14,10 @@ module rec_stage #(
   input  logic        out_ready
 );
 
-  // Room counts the RAM, the pair half and one record of the read word.
-  // Writes never come in two cycles running, and the cycle between reads a
-  // word whenever the RAM holds one, so a write into a full RAM always finds
-  // a record in the read word.
-  localparam int CAPACITY = 512 + 1 + 1;
+  // Room counts the RAM and the pair half, not the read word: a write wins
+  // over the read of the cycle in which the read word's last record leaves,
+  // so that record gives no room to the RAM.
+  localparam int CAPACITY = 512 + 1;
 
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
