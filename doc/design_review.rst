@@ -12,11 +12,10 @@ tests since, which are still open.
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
 ``tra_top_tb +test=NAME``, both through sign-off's bench check. The results
 are those of both testbenches on the RTL as it now stands, with
-``PENDING_DEPTH`` at 12, unless a row says otherwise. At depth 12 the
-partition testbench passes 7 of its 12 runs and the top testbench 9 of its
-12. Six of the eight failures come from testbench code written for depth
-24, and the other two appear to (W-6). All 24 runs passed on the RTL at depth
-24, before the depth changed.
+``PENDING_DEPTH`` at 12, unless a row says otherwise. All 24 runs pass at
+depth 12, after the benches were brought to that depth (W-6) and the record
+staging overflow that the top's strengthened loss run found was fixed
+(W-8).
 
 First round
 -----------
@@ -52,7 +51,7 @@ First round
      - ``tra_part_tb +test=maxlat``, ``tests/sim/depth`` (back to back at
        latency 2 x D - 1 at D = 12 and 32), the range checks of
        ``tra_top_tb +test=csr``
-     - ``maxlat`` fails at depth 12 (W-6). The range checks pass.
+     - ``maxlat`` passes at RL = WL = 23. The range checks pass.
        ``tests/sim/depth`` passed at 12 and 32 when it was added and has not
        been rerun on the RTL as it now stands.
    * - DR-03
@@ -76,8 +75,7 @@ First round
      - ``tra_part_tb +test=ratio`` with ``+ratio=43``, ``54`` and ``21``,
        ``tra_top_tb +test=ratio43``, ``ratio54`` and ``ratio21``, all at the
        largest latency
-     - The top runs pass at 23 bus clocks. The partition runs fail at depth
-       12 (W-6).
+     - All pass at 23 bus clocks.
    * - DR-05
      - serious
      - With the record queue one entry from full, both PCs of a channel saw
@@ -113,7 +111,7 @@ First round
        counted as start-up loss and gives no record.
      - ``tra_part_tb +test=start`` (enable in mid-traffic, then a core
        reset), ``tra_top_tb +test=capture``
-     - ``start`` passes. ``capture`` fails at depth 12 (W-6).
+     - Both pass.
    * - DR-08
      - serious
      - The clock divider had no workable reset. Without one it stayed X in
@@ -124,8 +122,8 @@ First round
        resets the divider. ``ctrl_clk`` stops only during a control reset.
      - ``tests/xprop`` (four-state power-on of ``tra_top``),
        ``tra_top_tb +test=reset_data`` (AXI write across a core reset)
-     - Both pass on the RTL. One of the two bad-input cases of
-       ``tests/xprop`` no longer fails (W-7).
+     - Both pass on the RTL, and both bad-input cases of ``tests/xprop``
+       fail as they should (W-7).
    * - DR-09
      - serious
      - Two records of one channel and time left one cycle apart, so the worst
@@ -240,9 +238,7 @@ Second round
        control domain's reset request releases.
      - ``tra_top_tb +test=ctrl_reset`` (control reset in mid-traffic, clock
        stop checked), ``tests/xprop``
-     - ``tests/xprop`` passes. ``ctrl_reset`` fails at depth 12 on its
-       ``START_LOSS`` counts (W-6), with no error on the clock or the
-       registers.
+     - ``tests/xprop`` and ``ctrl_reset`` pass.
    * - R2-5
      - serious
      - A merge window counted in bus clocks took more than 16 core cycles at
@@ -261,7 +257,7 @@ Second round
        WR_LATENCY) - 2`` bus clocks or more after the disable is counted as
        stop loss and gives no record. The margin of 2 comes from M-1.
      - ``tra_part_tb +test=stop``, ``tra_top_tb +test=capture``
-     - Both fail at depth 12 (W-6). Both passed at depth 24.
+     - Both pass.
 
 Open points
 -----------
@@ -340,8 +336,8 @@ counterexamples`` keeps each one failing.
      - ``tra_part_tb +test=stop`` (a late write within two clocks of the
        margin), ``tra_top_tb +test=capture`` (reads stamped one clock back
        across the disable), the reference model's tests
-     - Both testbench runs fail at depth 12 (W-6). Both passed at depth 24,
-       and each failed on a copy of the RTL with its fault planted.
+     - Both testbench runs pass, and each failed on a copy of the RTL with
+       its fault planted.
    * - M-2
      - serious
      - Second burst after a pairing. A burst at 2j pairs and clears the slot,
@@ -351,7 +347,7 @@ counterexamples`` keeps each one failing.
        window.
      - ``tra_part_tb +test=storm`` and ``+test=stop`` (after a pairing, in
        both windows), ``tra_top_tb +test=capture``
-     - ``storm`` passes. ``stop`` and ``capture`` fail at depth 12 (W-6).
+     - All pass.
    * - M-3
      - serious
      - Pointer and time from different stages. When the bus clock holds for
@@ -360,7 +356,7 @@ counterexamples`` keeps each one failing.
      - The ring pointer and ``now`` of the slot index come from one stage.
      - ``tra_part_tb +test=ratio`` at the three ratios, ``tra_top_tb
        +test=ratio43``, ``ratio54`` and ``ratio21`` at the largest latency
-     - The top runs pass. The partition runs fail at depth 12 (W-6).
+     - All pass.
    * - M-4
      - serious
      - Auto-precharge against a later activate. A read with auto-precharge
@@ -449,26 +445,32 @@ Open weaknesses
        ``RD_LATENCY`` 25 and 26, which depth 12 refuses. ``capture`` and
        ``ctrl_reset`` count second bursts and stop loss that depth 12
        places differently, which was not traced further.
-     - None yet. The benches must take the depth from the design.
+     - Fixed. Every depth-dependent value of each bench comes from one
+       constant of 12, and the top's bench also checks it against ``ID``.
      - The five partition runs and three top runs named
-     - Fail at depth 12. All passed at depth 24.
+     - All pass at depth 12.
    * - W-7
      - serious
      - The bad-input case ``trace_out_valid_reset`` of ``tests/xprop``
        patches the ``trace_out`` branch without a skid, which no lane uses
        since every data lane got its slice. The check then passes, so the
        case fails and so does ``make -C tests/xprop``.
-     - None yet. The case must patch the valid flop of the skid branch.
+     - Fixed. The unused branch is gone and the case removes the reset of
+       the slice's output valid.
      - ``make -C tests/xprop``
-     - The check passes on the RTL, and ``csr_rvalid_reset`` fails as it
-       should. ``trace_out_valid_reset`` gives no unknown output.
+     - The check passes on the RTL, and both cases fail as they should (128
+       and 386 unknown or high samples).
    * - W-8
-     - minor
-     - The assertion in ``rec_stage`` against a write into a full staging
-       SRAM has never been seen to fail on a bad input.
-     - None yet.
-     - The stalled-lane runs
-     - Silent in every run.
+     - serious
+     - The staging counted one record of its read word as room for the RAM,
+       but a write wins over the read of the cycle in which that record
+       leaves, so under random backpressure the RAM was written while full
+       and records were overwritten. The ``rec_stage`` assertion fired on
+       lane 8 once the top's loss run released every lane into 30% random
+       backpressure.
+     - Fixed. Room counts the RAM and the pair half only.
+     - ``tra_top_tb +test=loss`` at the default seed and seeds 1 and 9
+     - Failed before the fix, pass after it.
    * - W-9
      - minor
      - ``core_rst_n`` may take up to 1480 ps to reach the synchronizer of

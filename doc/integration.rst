@@ -182,5 +182,4 @@ Known limits
 * The record credit loop has no spare cycle at full load.
 * Every figure that rests on the SRAM views is an estimate, because the kit
   gives them at the typical corner only.
-* The open weaknesses of the design review (W-1 to W-9), among them the
-  testbench runs that fail at depth 12, apply until they are closed.
+* The open weaknesses of the design review apply until they are closed.

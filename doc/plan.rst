@@ -369,7 +369,9 @@ entries. At full load a stalled data lane is absorbed for 128 cycles before
 loss starts.
 
 Each record lane stages its records in a 256x128 SRAM, two records a word,
-and holds up to 514 records with its pair register and read word. The lane
+and counts up to 513 records in its SRAM and pair register, with up to two
+more in its read word. The read word does not count as room, because a write
+wins over the read of the cycle in which its last record leaves. The lane
 reports no room once its records and the five that can still be in flight
 could exceed that, so each lane holds at least 512 records before the stream
 stalls. An assertion in ``rec_stage`` fails on a write into a full SRAM. When a
