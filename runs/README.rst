@@ -375,6 +375,26 @@ record in this folder, named in the last column by its title.
      - not run
      - 11,233
      - Partition depth against the total cell count
+   * - C-a6b7604
+     - tra_part
+     - place (CI)
+     - +27.6
+     - 0.0
+     - not run
+     - not recorded
+     - not run
+     - 9,817
+     - repeats P13
+   * - C-a6b7604
+     - tra_top
+     - place (CI)
+     - -10.5
+     - -19.1
+     - not run
+     - not recorded
+     - not run
+     - 27,698
+     - Top placement guides for the named stages
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -398,6 +418,10 @@ split check, TRCD and lane paths. S12 to S24 are a sizing study on the partition
 with the split check, TRCD and lane paths, each built in a folder of its
 own with the depth given on the command line. In all of them the trial
 route's overflow is the Total column of the final congestion report.
+
+C-a6b7604 is the CI run of that commit in a clean clone: the top RTL then
+had the record staging fix, which moved its placement from T14's -6.7 ps to
+-10.5 ps with 216,610 cells.
 
 P13 rebuilt the partition from its RTL as committed at ``PENDING_DEPTH`` 12,
 and T10 to T14 placed the top's RTL as committed with the data-lane slices
