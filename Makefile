@@ -59,7 +59,7 @@ EQUIV_DERIVED_tra_top := ctrl_clk
 FLOW_LIB := flow/lib/setup.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/report.tcl
 PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST_TT=$(LIB_LIST_TT) \
 	LIB_LIST_FF=$(LIB_LIST_FF) DONT_USE=$(DONT_USE) CLOCK_CELLS=$(CLOCK_CELLS) RC_TCL=$(RC_TCL) TRACKS_TCL=$(TRACKS_TCL) \
-	PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL)
+	PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) RCX_RULES=$(KIT)/rcx_patterns.rules
 
 include tools/tools.mk
 
@@ -154,9 +154,19 @@ cts: tra_part-cts
 tra_part-cts: $(BUILD)/tra_part/cts.odb
 $(BUILD)/tra_part/cts.stamp: FORCE $(BUILD)/tra_part/place.odb
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/place.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/cts.tcl \
-		flow/tra_part/setup.tcl flow/tra_part/clock.tcl tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS)
+		flow/tra_part/setup.tcl flow/tra_part/clock.tcl flow/lib/tree.tcl tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS)
 $(BUILD)/tra_part/cts.odb: $(BUILD)/tra_part/cts.stamp
 	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/cts.tcl,cts,SS FF)
+
+# Partition routing, timed at the slow and fast corners
+route: tra_part-route
+.PHONY: tra_part-route
+tra_part-route: $(BUILD)/tra_part/route.odb
+$(BUILD)/tra_part/route.stamp: FORCE $(BUILD)/tra_part/cts.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/cts.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/route.tcl flow/tra_part/clock.tcl \
+		flow/tra_part/setup.tcl $(PLATFORM_FILES)
+$(BUILD)/tra_part/route.odb: $(BUILD)/tra_part/route.stamp
+	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
 
 # Top floorplan needs the partition's placed views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)

@@ -820,11 +820,14 @@ vertical M3 and M5 tracks (48.6 per um), of which pin escapes may take half:
 A share of 0.75 gave a 14.31 um channel and 5,045 gcell edges short of tracks
 on the trial global route (run P5, record *Partition buffer channel width*),
 so the share stays at 0.5. The core height comes from the 66% target, with a
-7% allowance for what placement repair adds (5.6 to 5.8% measured, record
-*Partition utilization allowance*) and the clock tree. The first clock tree
-(run C1) added 9,515 hold buffers, most of them behind tap inputs, and took
-the partition to 72.2%. The allowance will be set again from the run that
-removes those buffers.
+19% allowance over the scan netlist's cell area for what placement repair
+adds (5.6 to 5.8% measured, record *Partition utilization allowance*), the
+clock tree and hold buffers (10.8%, run C8) and repair after routing (2%).
+About 9,700 hold buffers stand behind the tap inputs, because a tap has a
+minimum input delay of zero from the mean arrival, and the derates and the
+uncertainty then ask for about 25 ps at FF. Clocking the tap registers that
+far ahead of the mean would break the 30 ps port-register window at SS
+(record *Partition tap registers and hold buffers*).
 
 Top
 ~~~

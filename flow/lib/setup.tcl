@@ -53,6 +53,11 @@ if {$from eq "synth"} {
 
 # Read the block's settings and constraints
 source $block_dir/setup.tcl
+
+# Count port budgets from the built tree's mean arrival once a tree exists
+if {$from ni {synth floorplan place}} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 set_dont_use [read_list $::env(DONT_USE)]

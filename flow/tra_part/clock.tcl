@@ -14,3 +14,10 @@ set clock_skew_limit 30
 
 # Leave 6 ps of hold in hand, which flat timing of the block inside the top takes away
 set hold_margin 6
+
+# Tree root and the pins that join the macros to it
+set clock_port core_clk
+set macro_clock_pins {clk rclk wclk}
+
+# Port input registers whose clock arrival is reported against the mean
+set input_ports {tap_*}

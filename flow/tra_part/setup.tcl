@@ -7,9 +7,10 @@ set tap_distance 25
 set core_margin_rows 2
 set core_margin_sites 10
 
-# Cells that repair and the clock tree add, as a share of the scan netlist: placement repair
-# measured 5.6 to 5.8%, and 1.3% more is kept for the tree and the hold buffers
-set repair_allowance 0.07
+# Cells that repair, the clock tree and hold repair add, as a share of the scan netlist: placement
+# repair measured 5.6 to 5.8%, the tree and about 9,600 hold buffers, mostly behind the taps, another
+# 10.8%, and 2% is kept for repair after routing
+set repair_allowance 0.19
 
 # Share of the M3 and M5 tracks in a buffer channel that pin escapes may take
 set channel_track_share 0.5
@@ -61,3 +62,11 @@ set place_density 0.72
 # None yet: no level has been routed, so how placement slack compares with signed-off slack is
 # not measured. The first routed run of each level sets this margin.
 set setup_margin 0
+
+# Global routing: share of each layer's tracks kept back from the global router
+set route_adjustments {}
+
+# Setup margin of routing
+# The router's extraction is that of the kit's rules, as sign-off's is, so routing keeps no margin
+# until a sign-off run shows the gap.
+set route_setup_margin 0

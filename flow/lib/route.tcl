@@ -1,0 +1,46 @@
+# Routing stage
+
+set lib_dir [file dirname [file normalize [info script]]]
+set from cts
+source $lib_dir/setup.tcl
+source $lib_dir/report.tcl
+source $block_dir/clock.tcl
+
+# Keep signals and clocks in the level's layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Reserve track share per layer for the detailed router
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally, then repair against the routed wires
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_incremental.rpt
+global_connect
+estimate_parasitics -global_routing
+report_stage global_route
+write_db $build/global_route.odb
+
+# Route in detail
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+puts "route: [detailed_route_num_drvs] violations after detailed routing"
+
+# Repair on extracted wires, routing each round again
+repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+puts "route: [detailed_route_num_drvs] violations after repair"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_stage route
+
+# Save the stage
+write_db $build/route.odb
+write_def $build/route.def
