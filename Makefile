@@ -55,6 +55,12 @@ EQUIV_CLOCKS := core_clk
 EQUIV_DERIVED_tra_part :=
 EQUIV_DERIVED_tra_top := ctrl_clk
 
+# GDS merge inputs: the kit's cell layouts and layer map, and each level's hardened blocks
+CELL_GDS = $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds)
+KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
+BLOCK_GDS_tra_part :=
+BLOCK_GDS_tra_top := $(BUILD)/tra_part/final.gds
+
 # Layout scripts
 FLOW_LIB := flow/lib/setup.tcl flow/lib/pins.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/report.tcl
 PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST_TT=$(LIB_LIST_TT) \
@@ -93,7 +99,7 @@ endif
 # Stages of one level
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-placed $(1)-early $(1)-equiv \
-	$(1)-bench $(1)-mutants
+	$(1)-bench $(1)-mutants $(1)-final
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -140,6 +146,18 @@ $(1)-early: $(BUILD)/$(1)/place.odb
 $(1)-equiv: $(BUILD)/$(1)/place.odb
 	$(call run_equiv,$(1),$(BUILD)/$(1)/place.odb)
 
+$(1)-final: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/route.odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_LIB) flow/lib/final.tcl \
+		flow/$(1)/setup.tcl $(PLATFORM_FILES)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	$(call run_pnr,$(1),$(THREADS),flow/lib/final.tcl,final)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/gds_merge.py $(LEF_LIST) $(MACRO_LEFS_$(1)) $(BLOCK_GDS_$(1))
+	$(PYTHON) scripts/gds_merge.py --def $(BUILD)/$(1)/final.def --tech $(KLAYOUT_TECH) --lef-list $(LEF_LIST) \
+		--lef $(MACRO_LEFS_$(1)) --gds $(CELL_GDS) --block $(BLOCK_GDS_$(1)) --allow-empty 'fake.*' --out $$@
+
 $(1)-bench:
 	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).bench -j $(THREADS)
 
@@ -154,7 +172,7 @@ cts: tra_part-cts
 tra_part-cts: $(BUILD)/tra_part/cts.odb
 $(BUILD)/tra_part/cts.stamp: FORCE $(BUILD)/tra_part/place.odb
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/place.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/cts.tcl \
-		flow/tra_part/setup.tcl flow/tra_part/clock.tcl flow/lib/tree.tcl tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS)
+		flow/tra_part/setup.tcl flow/tra_part/clock.tcl flow/lib/tree.tcl flow/lib/scan_tree.tcl tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS)
 $(BUILD)/tra_part/cts.odb: $(BUILD)/tra_part/cts.stamp
 	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/cts.tcl,cts,SS FF)
 
@@ -168,13 +186,13 @@ $(BUILD)/tra_part/route.stamp: FORCE $(BUILD)/tra_part/cts.odb
 $(BUILD)/tra_part/route.odb: $(BUILD)/tra_part/route.stamp
 	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
 
-# Top floorplan needs the partition's placed views
+# Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)
 
-# Partition abstract: one session for each corner, from constraints without driving cells
-$(BUILD)/tra_part/abstract.stamp: FORCE $(BUILD)/tra_part/place.odb
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/place.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/abstract.tcl \
-		flow/tra_part/setup.tcl
+# Partition abstract from the final database: one session for each corner, from constraints without driving cells
+$(BUILD)/tra_part/abstract.stamp: FORCE $(BUILD)/tra_part/final.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/final.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/abstract.tcl \
+		flow/tra_part/setup.tcl $(KIT)/rcx_patterns.rules
 $(ABSTRACT_VIEWS) &: $(BUILD)/tra_part/abstract.stamp
 	mkdir -p $(ABSTRACT)
 	grep -v set_driving_cell $(SDC_tra_part) > $(ABSTRACT)/views.sdc

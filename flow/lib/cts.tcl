@@ -5,6 +5,7 @@ set from place
 source $lib_dir/setup.tcl
 source $lib_dir/report.tcl
 source $lib_dir/tree.tcl
+source $lib_dir/scan_tree.tcl
 source $block_dir/clock.tcl
 set tree_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
@@ -19,6 +20,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$t
 
 # Clock the macros from the register tree
 attach_macro_clocks $detached $root
+
+# Buffer the scan enable as a tree
+build_enable_tree $scan_enable $enable_buffers 24 8
 
 # Time the built tree, with port budgets counted from its mean arrival
 set ::clock_tree_built 1

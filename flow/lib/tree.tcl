@@ -49,7 +49,7 @@ proc detach_macro_clocks {pin_names} {
     return $detached
 }
 
-# Nets of the built tree with the depth of their driver, from the clock port
+# Nets of the built tree with the depth of their driver, from the clock port, short of any clock gate
 proc tree_nets {root} {
     set levels [dict create [$root getName] 0]
     set queue [list $root]
@@ -59,7 +59,8 @@ proc tree_nets {root} {
         set depth [dict get $levels [$net getName]]
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
-            if {![$pin isInputSignal] || ![is_tree_node [$inst getMaster]]} {
+            if {![$pin isInputSignal] || ![is_tree_node [$inst getMaster]]
+                || [string match "ICG*" [[$inst getMaster] getName]]} {
                 continue
             }
             foreach child [node_outputs $inst] {
@@ -74,7 +75,8 @@ proc tree_nets {root} {
 }
 
 # Hang each macro on the nearest tree net that drives leaf buffers, so that it is clocked one buffer
-# ahead of the registers around it
+# ahead of the registers around it. Nets below a clock gate are left out, since the gate's enable
+# belongs to other registers.
 proc attach_macro_clocks {detached root} {
     set block [ord::get_db_block]
     set levels [tree_nets $root]

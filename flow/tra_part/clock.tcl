@@ -21,3 +21,6 @@ set macro_clock_pins {clk rclk wclk}
 
 # Port input registers whose clock arrival is reported against the mean
 set input_ports {tap_*}
+
+# Buffers of the scan enable's tree
+set enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

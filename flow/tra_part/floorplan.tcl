@@ -69,7 +69,7 @@ set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 
-# Place beat buffers in two rows of four on the north edge
+# Place beat buffers in two rows of four below the lane band
 # Column c holds both PCs of channel c. Columns 0 and 1, and 2 and 3, are mirrored so that their
 # pin edges face a shared channel.
 set column_x [list \
@@ -78,10 +78,14 @@ set column_x [list \
     [expr {$core_left + 2 * $buffer_width + $channel_width}] \
     [expr {$core_left + 3 * $buffer_width + 2 * $channel_width}]]
 set column_orient {MY R0 MY R0}
-set buffer_bottom [expr {$core_top - 2 * $buffer_height}]
+# The rows stand a halo apart, because wires to pins at the buffers' corners broke M4 spacing to the
+# abutting buffer.
+set buffer_top [expr {$core_top - [snap_up $lane_band $row_height]}]
+set row_gap [snap_up $macro_halo $row_height]
+set buffer_bottom [expr {$buffer_top - 2 * $buffer_height - $row_gap}]
 for {set pc 0} {$pc < 8} {incr pc} {
     set column [expr {$pc / 2}]
-    set y [expr {$core_top - (2 - $pc % 2) * $buffer_height}]
+    set y [expr {$pc % 2 ? $buffer_top - $buffer_height : $buffer_bottom}]
     place_macro -macro_name [[lindex $buffers $pc] getName] \
         -location [list [lindex $column_x $column] $y] -orientation [lindex $column_orient $column]
 }

@@ -13,7 +13,11 @@ set core_margin_sites 10
 set repair_allowance 0.19
 
 # Share of the M3 and M5 tracks in a buffer channel that pin escapes may take
-set channel_track_share 0.5
+set channel_track_share 0.4
+
+# Band between the beat buffers and the north edge for the prefetch and lane registers, so that read
+# data leaves the buffer channels at their north ends and write data at their south ends
+set lane_band 20.0
 
 # Pins
 set tap_pin_layers {M3 M5}
