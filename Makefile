@@ -40,7 +40,8 @@ BLACKBOXES_tra_part =
 
 # Top sources and views, with the placed partition's abstract
 ABSTRACT := $(BUILD)/tra_part/abstract
-ABSTRACT_VIEWS := $(ABSTRACT)/tra_part.lef $(ABSTRACT)/tra_part_SS.lib $(ABSTRACT)/tra_part_TT.lib $(ABSTRACT)/tra_part_FF.lib
+ABSTRACT_VIEWS := $(ABSTRACT)/tra_part.lef $(foreach corner,SS TT FF,$(ABSTRACT)/tra_part_$(corner).lib \
+	$(ABSTRACT)/tra_part_$(corner).latency)
 RTL_tra_top = rtl/common/tra_config.sv $(filter-out rtl/common/tra_config.sv,$(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv) rtl/part/tra_part.sv))
 SDC_tra_top = constraints/tra_top_func.sdc
 MACRO_LEFS_tra_top = $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT)/tra_part.lef
@@ -166,25 +167,31 @@ $(1)-mutants:
 endef
 $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 
-# Partition clock tree, timed at the slow and fast corners
-cts: tra_part-cts
-.PHONY: tra_part-cts
-tra_part-cts: $(BUILD)/tra_part/cts.odb
-$(BUILD)/tra_part/cts.stamp: FORCE $(BUILD)/tra_part/place.odb
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/place.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/cts.tcl \
-		flow/tra_part/setup.tcl flow/tra_part/clock.tcl flow/lib/tree.tcl flow/lib/scan_tree.tcl tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS)
-$(BUILD)/tra_part/cts.odb: $(BUILD)/tra_part/cts.stamp
-	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/cts.tcl,cts,SS FF)
+# Clock tree and routing of each level, timed at the slow and fast corners
+CTS_SCRIPT_tra_part := flow/lib/cts.tcl flow/lib/tree.tcl flow/lib/scan_tree.tcl
+CTS_SCRIPT_tra_top := flow/lib/cts_top.tcl flow/lib/tree.tcl flow/lib/htree.tcl
+CTS_VIEWS_tra_top = $(ABSTRACT_VIEWS)
 
-# Partition routing, timed at the slow and fast corners
-route: tra_part-route
-.PHONY: tra_part-route
-tra_part-route: $(BUILD)/tra_part/route.odb
-$(BUILD)/tra_part/route.stamp: FORCE $(BUILD)/tra_part/cts.odb
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/cts.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/route.tcl flow/tra_part/clock.tcl \
-		flow/tra_part/setup.tcl $(PLATFORM_FILES)
-$(BUILD)/tra_part/route.odb: $(BUILD)/tra_part/route.stamp
-	$(call run_pnr,tra_part,$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
+define tree_rules
+.PHONY: $(1)-cts $(1)-route
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+
+$(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/place.odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/place.odb $(SDC_$(1)) $(FLOW_LIB) $(firstword $(CTS_SCRIPT_$(1))) \
+		flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wordlist 2,9,$(CTS_SCRIPT_$(1))) tools/hooks/cts.tcl $(PLATFORM_FILES) $(CLOCK_CELLS) $(CTS_VIEWS_$(1))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$(call run_pnr,$(1),$(BIG_THREADS),$(firstword $(CTS_SCRIPT_$(1))),cts,SS FF)
+
+$(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/clock.tcl \
+		flow/$(1)/setup.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
+endef
+$(foreach design,$(DESIGNS),$(eval $(call tree_rules,$(design))))
+cts: $(addsuffix -cts,$(DESIGNS))
+route: $(addsuffix -route,$(DESIGNS))
 
 # Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)

@@ -29,6 +29,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+strengthen_slow_buffers $clock_slew_limit $clock_strong_buffer
+estimate_parasitics -placement
 
 # Report the port input registers against the mean arrival
 # Taps have a minimum input delay of zero from the mean arrival, so their registers take hold buffers.

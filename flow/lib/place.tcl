@@ -17,6 +17,9 @@ global_placement -density $place_density -skip_io -timing_driven
 # their ports: a second placement after stitching cost 29 ps at the partition's output registers.
 stitch_scan_chains $scan_chains $build/reports/scan_chains.txt
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair slews, loads and setup
 estimate_parasitics -placement
 repair_design

@@ -98,8 +98,9 @@ proc build_enable_tree {port_name cells leaf_fanout branch_fanout} {
         set top [expr {[llength $groups] == 1}]
         set next {}
         foreach group $groups {
+            # Give the buffer and its net different names, since the netlist holds both in one scope
             set name "${port_name}_tree_${level}_[llength $next]"
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             [$buffer findITerm Y] connect $net
             foreach entry $group {

@@ -198,3 +198,32 @@ proc report_marked_arrival {marked corners} {
             $corner $mean [llength $all] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_of $times]]
     }
 }
+
+# Swap each buffer of the tree builder's whose output slew exceeds the limit for a strong one
+# The tree builder left weak buffers on some inner nets, with slews up to 210 ps, and the registers
+# below them came up to 90 ps after the mean.
+proc strengthen_slow_buffers {limit strong_cell} {
+    set strong [[ord::get_db] findMaster $strong_cell]
+    if {$strong eq "NULL"} {
+        error "clock: no cell $strong_cell"
+    }
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match clkbuf_* [$inst getName]] || $master eq $strong} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/Y]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $limit && [string match BUF* [$master getName]]} {
+            $inst swapMaster $strong
+            incr swapped
+        }
+    }
+    puts "clock: $swapped tree buffers over $limit ps of slew swapped for $strong_cell"
+    return $swapped
+}

@@ -24,3 +24,7 @@ set input_ports {tap_*}
 
 # Buffers of the scan enable's tree
 set enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Swap tree buffers whose output slew exceeds the sign-off limit at a clock pin for a strong one
+set clock_slew_limit 60
+set clock_strong_buffer BUFx12f_ASAP7_75t_SL

@@ -7,10 +7,10 @@ set tap_distance 25
 set core_margin_rows 2
 set core_margin_sites 10
 
-# Cells that repair, the clock tree and hold repair add, as a share of the scan netlist: placement
-# repair measured 5.6 to 5.8%, the tree and about 9,600 hold buffers, mostly behind the taps, another
-# 10.8%, and 2% is kept for repair after routing
-set repair_allowance 0.19
+# Cells that repair, the clock tree and hold repair add, as a share of the scan netlist: the first
+# routed partition grew 25.0% from the scan netlist (placement repair 5.7%, then the tree, about 9,700
+# hold buffers, mostly behind the taps, and repair after routing), and the port buffers add about 1%
+set repair_allowance 0.26
 
 # Share of the M3 and M5 tracks in a buffer channel that pin escapes may take
 set channel_track_share 0.4

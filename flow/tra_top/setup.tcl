@@ -77,3 +77,11 @@ set place_density 0.60
 # None yet: no level has been routed, so how placement slack compares with signed-off slack is
 # not measured. The first routed run of each level sets this margin.
 set setup_margin 0
+
+# Global routing: share of each layer's tracks kept back from the global router
+set route_adjustments {}
+
+# Setup margin of routing
+# The router's extraction is that of the kit's rules, as sign-off's is, so routing keeps no margin
+# until a sign-off run shows the gap.
+set route_setup_margin 0

@@ -1,0 +1,54 @@
+# Top clock tree settings
+
+# Build the local trees of x4-and-up buffers from the platform's clock cells
+set clock_buffers {}
+foreach cell [read_list $::env(CLOCK_CELLS)] {
+    if {[string match "BUF*" $cell]} {
+        lappend clock_buffers $cell
+    }
+}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+
+# Keep port registers within 30 ps of the mean: the sign-off bound on ASAP7
+set clock_skew_limit 30
+
+# Leave 6 ps of hold in hand, as in the partition
+set hold_margin 6
+
+# Tree root, partitions and the pins that join the staging memories to the register tree
+set clock_port core_clk
+set partition_master tra_part
+set macro_clock_pins {clk}
+
+# Trunk and H-tree
+# SLVT buffers at most 100 um apart: RVT ones on 100 um of M5 took 65 to 90 ps a stage at SS.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set trunk_span 100.0
+
+# Strip regions: one column over each partition, cut into two rows, each with its own local tree
+set strip_rows 2
+
+# Insertion delay of the partition from its clock pin to the mean arrival of its registers, by corner,
+# as its views' sessions measured it on the routed partition
+set partition_latency {}
+foreach corner $::corners {
+    set view [lsearch -inline -glob $::env(MACRO_LIBS_$corner) *${partition_master}_$corner.lib]
+    set handle [open [file rootname $view].latency]
+    dict set partition_latency $corner [string trim [read $handle]]
+    close $handle
+}
+set delay_buffer BUFx4_ASAP7_75t_SL
+
+# Control clock divider, clocked ahead of the core registers by its own clock-to-output, mux and tree
+set divider_clock_pin u_divider.u_flop/CLK
+set control_clock_net ctrl_clk_out
+set control_root_buffer BUFx8_ASAP7_75t_SL
+
+# Ports whose registers must sit within the skew limit of their clock's mean
+set port_patterns {trace_*}
+set control_ports {s_axil_*}
+
+# Swap tree buffers whose output slew exceeds the sign-off limit at a clock pin for a strong one
+set clock_slew_limit 60
+set clock_strong_buffer BUFx12f_ASAP7_75t_SL
