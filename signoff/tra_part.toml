@@ -113,10 +113,17 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, synchronized on assertion and release by two flops of core_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift every synchronizer flop takes its scan input, so the reset reaches no register"
+# No crossing is listed for shift: every synchronizer flop takes its scan input there, so the reset
+# reaches no register.
 
 # Supplies are fed over the M6 block pins, so the partition needs no power.sources.
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[37]", "rec_data[38]", "rec_data[39]", "rec_data[40]", "rec_data[41]", "rec_data[101]", "rec_data[102]", "rec_data[103]", "rec_data[104]", "rec_data[105]", "rec_data[165]", "rec_data[166]", "rec_data[167]", "rec_data[168]", "rec_data[169]", "rec_data[229]", "rec_data[230]", "rec_data[231]", "rec_data[232]", "rec_data[233]"]
+reason = "the record's channel field holds the local channel (0 to 3) and its epoch bit is 0 at the partition, so bits 37 to 41 of each channel's record are constant; the top fills in the global channel and the epoch"
+
+[[allow]]
+what = "unread_input"
+names = ["tap_time[22]", "tap_time[23]", "tap_time[24]", "tap_time[25]", "tap_time[26]", "tap_time[27]", "tap_time[28]", "tap_time[29]", "tap_time[30]", "tap_time[31]", "test_mode"]
+reason = "records carry the low 22 bits of the bus-clock time, so the partition reads tap_time[21:0] only; test_mode is used at the top alone (clock mux), and the partition's clock gates take scan_en"

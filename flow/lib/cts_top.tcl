@@ -16,6 +16,22 @@ set root [[$block findBTerm $clock_port] getNet]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set start_cells [llength [$block getInsts]]
 
+# Take the placement's port buffer off the forwarded control clock
+# Its input net carries the control registers' clock, which the tree must reach from the mux.
+set control_port [$block findBTerm $control_clock_net]
+set port_driver [[$control_port getNet] getFirstOutput]
+if {$port_driver ne "NULL" && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+    set port_buffer [$port_driver getInst]
+    set port_net [$control_port getNet]
+    set mux_net [[$port_buffer findITerm A] getNet]
+    odb::dbInst_destroy $port_buffer
+    $control_port disconnect
+    odb::dbNet_destroy $port_net
+    $mux_net rename $control_clock_net
+    $control_port connect $mux_net
+    puts "clock: port buffer of $control_clock_net removed"
+}
+
 # Buffer the control clock at its mux
 # The mux is an AO22x1, which drove the port and the tree's root with a 360 ps slew.
 set mux [[$block findNet $control_clock_net] getFirstOutput]

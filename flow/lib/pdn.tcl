@@ -32,7 +32,7 @@ add_straps core $pdn_straps $pdn_connects
 # Land straps on each macro
 foreach {pattern grid} $pdn_macro_grids {
     set name "macro_[regsub -all {[^A-Za-z0-9]} $pattern _]"
-    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $pattern -halo $macro_halo
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $pattern -halo $pdn_macro_halo
     add_straps $name [dict get $grid straps] [dict get $grid connects]
 }
 

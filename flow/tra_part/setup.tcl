@@ -38,9 +38,17 @@ set pdn_straps {
     {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+# Keep the core grid's straps and rail vias up to the macro edges
+# With the placement halo of 1 um, the first rail above the beat buffers lay in the grid's halo and
+# got no vias over 66 um of abutting buffers, and sign-off read 4.0% of drop on that row.
+set pdn_macro_halo 0
 set pdn_macro_grids {
-    {fakeram7_64x256|fakeregfile_64x64} {
+    {fakeram7_64x256} {
         straps {{M5 0.12 0.072 5.4 0.300}}
+        connects {{M4 M5} {M5 M6}}
+    }
+    {fakeregfile_64x64} {
+        straps {{M5 0.12 0.072 2.7 0.300}}
         connects {{M4 M5} {M5 M6}}
     }
 }
@@ -71,6 +79,6 @@ set setup_margin 0
 set route_adjustments {}
 
 # Setup margin of routing
-# The router's extraction is that of the kit's rules, as sign-off's is, so routing keeps no margin
-# until a sign-off run shows the gap.
-set route_setup_margin 0
+# Sign-off read -3.5 ps where the routing stage's own extraction read +0.4 ps on the same partition,
+# so routing keeps 5 ps in hand.
+set route_setup_margin 5

@@ -43,6 +43,9 @@ set pdn_straps {
 }
 # Space the M6 to M7 and M8 to M9 via cuts wider than the grid builder would, as the kit's rules ask
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+# Stop the strip's straps a halo short of the macros, because the partitions' own M5 and M6 straps
+# reach their edges
+set pdn_macro_halo $macro_halo
 set pdn_macro_grids {
     {fakeram_256x128} {
         straps {{M5 0.12 0.072 5.4 0.300}}
