@@ -395,6 +395,56 @@ record in this folder, named in the last column by its title.
      - not run
      - 27,698
      - Top placement guides for the named stages
+   * - R2
+     - tra_part
+     - route
+     - +4.3
+     - 0.0
+     - +6.0
+     - 0
+     - 0
+     - 11,388
+     - 
+   * - R3
+     - tra_part
+     - route
+     - +0.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 11,669
+     - 
+   * - R4
+     - tra_part
+     - final (GDS)
+     - +0.8
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 11,621
+     - 
+   * - T15
+     - tra_top
+     - clock tree
+     - -43.5
+     - -1,544.6
+     - -32.8
+     - 0
+     - not run
+     - 29,890
+     - 
+   * - T16
+     - tra_top
+     - clock tree (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not recorded
+     - 
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -431,3 +481,15 @@ without its unused pass-through branch, which left synthesis at the same
 try sets of guides for the named stages, and T14's set is the one the flow
 keeps. T12 is a trial of a guide for the merge queues that the flow does not
 keep.
+
+R2 routed the partition with the lane band and the narrower pin share of
+its buffer channels, on the RTL of commit 5d83cfd; its views clocked T15.
+R3 added a buffer at every port, the scan-enable buffer names apart from
+their nets, the swap of slow tree buffers and a repair allowance of 0.26,
+which took the routed utilization from 69.2% to 67.0%. The partition's
+second whole sign-off run read R3's layout. R4 adds the power grid without a
+macro halo, the register files' denser straps and 5 ps of setup margin at
+routing; its sign-off run had not ended when these figures were written.
+T15 is the top's first clock tree, an H-tree from the west port, with 703
+ps of insertion at SS; T16 stopped in the tree stage on the port buffer that
+placement had put on ``ctrl_clk_out``.
