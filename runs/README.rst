@@ -5,8 +5,8 @@ Each row is one run of the flow at full size, from the RTL of the day. Setup
 figures are at the SS corner in the functional mode, with wires estimated
 from placement, against the constraints' 5% derates and 22 ps of
 uncertainty. Clocks are ideal up to placement and propagated after the
-clock tree. Hold is timed at FF once the tree exists. No run has reached
-detailed routing yet, so every DRC entry reads not run.
+clock tree. Hold is timed at FF once the tree exists. DRC is the router's violation count
+after detailed routing, and reads not run before it.
 Overflow is the global router's count of gcell edges short of tracks on a
 trial route of the placed design. Area is the standard-cell area (cells,
 buffers and taps, without macros). Runs that decided something have a
