@@ -151,6 +151,7 @@ module tra_part_env (
   longint ap_act_stamp;
   bit     clean_banks;
   bit     tracker_banks;
+  bit     rows_quiet;
   bit     strict_plan;
   int     p_missing, p_orphan, p_double, p_second;
   int     p_dpar, p_ecc, p_dbit, p_cpar, p_rpar;
@@ -312,6 +313,7 @@ module tra_part_env (
     ap_act_stamp = -1;
     clean_banks = 1;
     tracker_banks = 0;
+    rows_quiet = 0;
     strict_plan = 1;
     p_missing = 0;
     p_orphan = 0;
@@ -689,7 +691,7 @@ module tra_part_env (
       end
       row = row_ring[c][ring(gen_time)];
       row_ring[c][ring(gen_time)] = '0;
-      if (row.valid) begin
+      if (row.valid && !rows_quiet) begin
         tap_row_valid[c] = 1'b1;
         tap_row_cmd[40*c +: 40] = row.word;
         tap_row_par[c] = (^row.word) ^ row.bad_par;
@@ -1403,6 +1405,11 @@ module tra_part_env (
   // End of run
   task automatic finish_run(longint drain_time);
     wait_time(drain_time);
+
+    // Stop driving row commands before the counters are compared. A row parity
+    // increment leaves stat_row_parity two cycles after its command, so one sent
+    // just before the check would be counted by the model only.
+    rows_quiet = 1;
     wait_cycles(40);
     for (int c = 0; c < 4; c++) begin
       if (expq[c].size() != 0)
