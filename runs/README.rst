@@ -445,6 +445,16 @@ record in this folder, named in the last column by its title.
      - not run
      - not recorded
      - 
+   * - T17
+     - tra_top
+     - global route (stopped)
+     - -50.3 (tree)
+     - -1,883.2 (tree)
+     - -22.1 (tree)
+     - 244,581
+     - not run
+     - 30,321 (tree)
+     - 
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -489,7 +499,13 @@ their nets, the swap of slow tree buffers and a repair allowance of 0.26,
 which took the routed utilization from 69.2% to 67.0%. The partition's
 second whole sign-off run read R3's layout. R4 adds the power grid without a
 macro halo, the register files' denser straps and 5 ps of setup margin at
-routing; its sign-off run had not ended when these figures were written.
+routing. Its whole sign-off run passed 27 checks and failed IR drop alone
+(1.051% on VDD), as runs/part-signoff.rst shows.
 T15 is the top's first clock tree, an H-tree from the west port, with 703
 ps of insertion at SS; T16 stopped in the tree stage on the port buffer that
 placement had put on ``ctrl_clk_out``.
+T17 rebuilt the top on R4's views with the forwarded control clock kept off
+the port buffers. Its tree reached 671 ps of insertion at SS with port
+registers within 18 ps of the mean, but global routing stopped with 244,581
+overflowing gcell edges at the merge, whose nets cross into the band of
+record staging SRAMs along the north edge.

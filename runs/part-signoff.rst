@@ -1,0 +1,71 @@
+Partition sign-off runs
+=======================
+
+Three whole runs of ``signoff run signoff/tra_part.toml`` read the routed
+partition this session. The first read run R2's layout, the second R3's,
+and the third R4's with the bench fix of commit 58efee3. Each was run alone,
+with 6 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Passed
+     - Failed
+   * - 1
+     - R2
+     - 18
+     - gatesim, equiv, rtl, structure, crossings, power, ir, parasitics,
+       clocks, electrical
+   * - 2
+     - R3
+     - 23
+     - gatesim, structure, crossings, ir, slack
+   * - 3
+     - R4
+     - 27
+     - ir
+
+The first run could not read the final netlist, since a scan-enable buffer
+and its net had the same name::
+
+    error run: yosys exited with 1: final.v:336244: ERROR: Cannot add cell
+    `\scan_en_tree_0_0' because a signal with the same name was already created
+    fail port_buffers: 541 ports meet logic with no buffer or pad between
+    fail port_skew/func/SS/core_clk: 0.091961 ns (at most 0.037),
+    stat_row_parity[6]$_DFF_P_/CLK at 0.3465, mean 0.2546
+
+The buffers now take their own names, placement buffers every port, and
+the tree stage swaps each tree buffer with more than 60 ps of slew for a
+BUFx12f (a BUFx4 had driven 53 fF with 213 ps of slew).
+
+The second run showed the grid and margin faults::
+
+    fail setup/func/SS: -0.00352 ns (at least 0), u_capture.capture$_DFF_P_/QN
+    to g_pc[6].u_buffer.stored[2]$_DFF_P_/D; 2 of 37980 endpoints miss
+    fail drop/VDD: 4.01 % (at most 1), 28.1 mV at clkbuf_3_1__f_core_clk
+    fail drop/VSS: 1.2304 % (at most 1), 8.61 mV at g_pc[2].u_tracker.u_state.u_macro
+    fail synth/test=tracker: fails from seed2: BENCH FAIL
+
+The lowest nodes were all on one row, just above the beat buffers, whose
+rail lay inside the grid's 1 um macro halo and so had no vias over 66 um of
+abutting buffers. The grid now keeps no halo around the partition's macros,
+and the register files get M5 straps every 2.7 um. Routing keeps 5 ps of
+setup in hand, since its own extraction read +0.4 ps where sign-off read
+-3.5 ps. The gate-level failure came from the bench, which compared the
+counters while a row command of the last cycles was still in the
+partition's two-cycle counter path; the RTL failed the same way on seed 2.
+
+The third run::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    fail drop/VDD: 1.051 % (at most 1), 7.36 mV at output3605 (116.991, 170.37)
+    SIGNOFF FAIL tra_part (not signed off): 27 passed; failed: ir
+
+The remaining drop sits in the top row, under the lane output buffers that
+drive the north-edge ports. It is listed in signoff/pending. The figures of
+each run are in runs/signoff.csv, which ``signoff run --record`` writes.
