@@ -97,6 +97,9 @@ $(PLATFORM_FILES) &: $(PLATFORM)/stamp
 	touch $(PLATFORM_FILES)
 endif
 
+# Routed layout whose utilization the floorplan check holds to the partition's target
+CHECK_ROUTED_tra_part := $(BUILD)/tra_part/route.def
+
 # Stages of one level
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-placed $(1)-early $(1)-equiv \
@@ -134,8 +137,9 @@ doc/figures/$(1)_place.png: $(BUILD)/$(1)/place.odb flow/lib/picture.tcl
 		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 	cp $(BUILD)/$(1)/place.png $$@
 
-$(1)-check: $(BUILD)/$(1)/place.odb
+$(1)-check: $(BUILD)/$(1)/place.odb $(if $(CHECK_ROUTED_$(1)),$(BUILD)/$(1)/route.odb)
 	$(PYTHON) scripts/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --chains \
+		$(if $(CHECK_ROUTED_$(1)),--routed-def $(CHECK_ROUTED_$(1))) \
 		--settings flow/$(1)/setup.tcl --lef $(LEF_LIST) $(MACRO_LEFS_$(1))
 
 $(1)-placed: $(BUILD)/$(1)/place.odb
@@ -237,7 +241,7 @@ ci-function:
 	$(MAKE) -j 1 mutants
 
 ci-layout:
-	$(MAKE) -j 1 place check placed
+	$(MAKE) -j 1 place tra_part-route check placed
 	$(MAKE) -j 2 tra_top-early ci-tests
 
 ci-tests:

@@ -444,6 +444,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files, or lists of them")
     parser.add_argument("--chains", action="store_true", help="hold the scan chains too")
+    parser.add_argument("--routed-def", help="routed layout, whose utilization the partition's target holds")
     args = parser.parse_args()
 
     lefs = []
@@ -465,7 +466,11 @@ def main():
         ("routing layers", lambda: check_layers(design, args.design, settings, failures)),
     ]
     if args.design == "tra_part":
-        steps.append(("utilization", lambda: check_utilization(design, sizes, float(settings["target_utilization"]), failures)))
+        if not args.routed_def:
+            raise ValueError("the partition's utilization needs its routed layout (--routed-def)")
+        print(f"check: reading {args.routed_def} for utilization")
+        routed = read_def(args.routed_def)
+        steps.append(("utilization", lambda: check_utilization(routed, sizes, float(settings["target_utilization"]), failures)))
     else:
         print("check: utilization is no target at the top")
     if args.chains:

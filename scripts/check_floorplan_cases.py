@@ -30,6 +30,8 @@ def main():
             command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--design", design,
                        "--def", str(case / "layout.def"), "--settings", str(case / "settings.tcl"), "--chains",
                        "--lef", *map(str, lefs)]
+            if design == "tra_part":
+                command += ["--routed-def", str(case / "layout.def")]
         run = subprocess.run(command, capture_output=True, text=True)
         faults = [line for line in run.stdout.splitlines() if ": FAIL " in line]
         missed = [line.strip() for line in (case / "expected.txt").read_text().splitlines()
