@@ -81,7 +81,8 @@ module tra_part_env (
   localparam int COV_DROP_STOP  = 24;
   localparam int COV_STOP_LAG   = 25;
   localparam int COV_AP_ACT_SET = 26;
-  localparam int COV_COUNT      = 27;
+  localparam int COV_STOP_LAG_RD = 27;
+  localparam int COV_COUNT      = 28;
 
   typedef struct packed {
     bit        valid;
@@ -144,6 +145,7 @@ module tra_part_env (
   longint traffic_from, traffic_to;
   longint quiet_from, quiet_to;
   longint quiet2_from, quiet2_to;
+  longint quiet3_from, quiet3_to;
   int     hold_channel;
   longint hold_from, hold_to;
   int     ap_act_pcg;
@@ -305,6 +307,8 @@ module tra_part_env (
     quiet_to = 0;
     quiet2_from = 0;
     quiet2_to = 0;
+    quiet3_from = 0;
+    quiet3_to = 0;
     hold_channel = -1;
     hold_from = 0;
     hold_to = 0;
@@ -500,15 +504,20 @@ module tra_part_env (
     ap_act_stamp = t + 2;
   endfunction
 
-  // Stimulus: around a disable at time stop, a write taken before it with a second burst, and a
-  // write presented in the next clock but stamped before the disable, at the least latency
+  // Stimulus: around a disable at time stop, a command taken before it with a second burst, and a
+  // command presented in the next clock but stamped before the disable, both of the kind with the
+  // least latency, which must be even
   function automatic void plan_stop_margin(int c, longint stop);
+    bit [1:0] op;
+    int       lat;
+    op = (gen_rl < gen_wl) ? COL_RD : COL_WR;
+    lat = (gen_rl < gen_wl) ? gen_rl : gen_wl;
     hold_channel = c;
     hold_from = (stop >> 1) - 2;
     hold_to = (stop >> 1) + 12;
-    place_col_at(c, 1'b1, COL_WR, 1'b0, 6'd15, stop - 9, stop - 9, 1);
-    burst_ring[2*c + 1][ring(stop - 9 + gen_wl + 1)] = make_burst();
-    place_col_at(c, 1'b1, COL_WR, 1'b0, 6'd15, stop + 1, stop - 1, 1);
+    place_col_at(c, 1'b1, op, 1'b0, 6'd15, stop - 9, stop - 9, 1);
+    burst_ring[2*c + 1][ring(stop - 9 + lat + 1)] = make_burst();
+    place_col_at(c, 1'b1, op, 1'b0, 6'd15, stop + 1, stop - 1, 1);
   endfunction
 
   // Stimulus: row commands
@@ -623,6 +632,8 @@ module tra_part_env (
     if (j >= quiet_from && j < quiet_to)
       return;
     if (j >= quiet2_from && j < quiet2_to)
+      return;
+    if (j >= quiet3_from && j < quiet3_to)
       return;
     if (c == hold_channel && j >= hold_from && j <= hold_to)
       return;
@@ -995,8 +1006,11 @@ module tra_part_env (
         cov[COV_DROP_STOP]++;
       return;
     end
-    if (lag_band && !slots[pcg][si].has_cmd)
+    if (lag_band && !slots[pcg][si].has_cmd) begin
       cov[COV_STOP_LAG]++;
+      if (m_rl < m_wl)
+        cov[COV_STOP_LAG_RD]++;
+    end
     slots[pcg][si].has_burst = 1;
     slots[pcg][si].btime = m_time;
     slots[pcg][si].orphan_loss = loss;
@@ -1463,6 +1477,7 @@ module tra_part_env (
     longint t0;
     longint tx;
     longint ty;
+    longint tz;
 
     set_defaults();
     clear_state();
@@ -1639,6 +1654,19 @@ module tra_part_env (
         inject_orphans((m_stop_time >> 1) + 2*PENDING_DEPTH - 4);
         inject_orphans((m_stop_time >> 1) + 2*PENDING_DEPTH + 4);
         inject_pairs((m_stop_time >> 1) + 2*PENDING_DEPTH - 6, 0);
+
+        // Load a read latency below the write latency at the next enable. Change it after the stop window
+        // and early enough that no command planned with the old latencies reaches the taps after the enable.
+        // Leave eight slots unplanned first, because commands at the shorter read latency would otherwise
+        // meet those already planned on the column bus.
+        wait_time(ty - 2*LOOKAHEAD);
+        quiet3_from = plan_upto + 1;
+        quiet3_to = plan_upto + 9;
+        gen_rl = 14;
+        gen_wl = 21;
+        req_rl = gen_rl;
+        req_wl = gen_wl;
+        $display("cycle %0d: latencies set to RL %0d and WL %0d for the next enable", cycle, gen_rl, gen_wl);
         wait_time(ty);
         req_capture = 1;
         wait_cycles(1);
@@ -1650,9 +1678,30 @@ module tra_part_env (
         inject_orphans((m_start_time >> 1) + 2*PENDING_DEPTH - 4);
         inject_orphans((m_start_time >> 1) + 2*PENDING_DEPTH + 4);
         inject_pairs((m_start_time >> 1) + 2*PENDING_DEPTH - 6, 1);
+        if (m_rl != gen_rl || m_wl != gen_wl)
+          bench_error($sformatf("enable loaded RL %0d and WL %0d", m_rl, m_wl));
+
+        // Disable again, so that the read latency sets the stop margin
+        if (plan_upto < quiet3_to)
+          bench_error("stimulus: planning gap still ahead when its window is reused");
+        tz = ty + 1000;
+        quiet3_from = ((tz + 1) >> 1) + PENDING_DEPTH;
+        quiet3_to = ((tz + 1) >> 1) + 2*PENDING_DEPTH + 16;
+        wait_time(tz - 160);
+        plan_stop_margin(0, tz + 1);
+        $display("cycle %0d: late read stamped %0d planned at time %0d on PC 1", cycle, tz, tz + 2);
+        wait_time(tz);
+        req_capture = 0;
+        wait_cycles(1);
+        $display("cycle %0d: capture disabled again at time %0d", cycle, m_stop_time);
+        if (m_stop_time != tz + 1)
+          bench_error("second disable landed at an unplanned time");
+        inject_orphans((m_stop_time >> 1) + 2*PENDING_DEPTH - 4);
+        inject_orphans((m_stop_time >> 1) + 2*PENDING_DEPTH + 4);
         finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         require(COV_KIND4, "burst without command");
         require(COV_STOP_LAG, "burst without command within two clocks of the stop margin");
+        require(COV_STOP_LAG_RD, "burst without command at a stop margin set by the read latency");
         require(COV_DROP_PAIR, "second burst after a pairing");
         require(COV_DROP_START, "second burst in the start-up window");
         require(COV_DROP_STOP, "second burst in the stop window");
