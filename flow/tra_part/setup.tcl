@@ -33,8 +33,10 @@ set max_routing_layer M6
 set pdn_pin_layers {M6}
 set pdn_rail_layers {M1 M2}
 set pdn_rail_width 0.018
+# Put M5 straps every 2.7 um, twice as close as M6, because sign-off read 1.05% of drop at the output
+# buffers of the top row with rail vias every 5.4 um
 set pdn_straps {
-    {M5 0.12 0.072 5.4 0.300}
+    {M5 0.12 0.072 2.7 0.300}
     {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
