@@ -2,6 +2,9 @@
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
+
+# Timing sessions of the project's own checks
+PNR_SESSION = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 SYNTH_EFFORT ?= medium
 
 # Synthesis of one level: $(1) design, $(2) threads
