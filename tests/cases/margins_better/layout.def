@@ -1,0 +1,1 @@
+# Stand-in for the routed layout that the better case's sign-off read

@@ -1,0 +1,1 @@
+# Stand-in for the routed layout that the blank case's sign-off read

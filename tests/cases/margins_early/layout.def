@@ -1,0 +1,1 @@
+# Stand-in for the routed layout that the early case's sign-off read

@@ -1,0 +1,1 @@
+# Stand-in for the routed layout that the good case's sign-off read

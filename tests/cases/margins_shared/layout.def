@@ -1,0 +1,1 @@
+# Stand-in for the routed layout that the shared case's sign-off read

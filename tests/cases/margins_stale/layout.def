@@ -1,0 +1,1 @@
+# Stand-in for a layout routed again after the stale case's sign-off
