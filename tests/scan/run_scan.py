@@ -18,6 +18,7 @@ CELL_MODELS = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_
                "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
 THRESHOLDS = ["R", "L", "SL"]
 PARTITION = "tra_part"
+BLOCK_CLOCK = "core_clk"
 STAGES = ["route", "cts", "place"]
 CHAIN_LIMIT = 2000
 MARGIN = 256
@@ -184,11 +185,17 @@ def is_storage(master):
     return re.match(r"(DFF|DHL|DLL|SDF)", master) is not None
 
 
+def is_lockup(master):
+    """A latch that is open while its clock is low, as the layout puts between chain flops on different
+    branches of the clock tree."""
+    return master.startswith("DLL")
+
+
 def transparent(master):
     """Polarity of a buffer or inverter, or None for any other cell."""
     if master.startswith(("BUF", "HB")) or master == "assign":
         return 0
-    if master.startswith("INV"):
+    if master.startswith(("INV", "CKINV")):
         return 1
     return None
 
@@ -213,49 +220,58 @@ class Tracer:
 
         # Nets of the scan enable's buffer tree, which opens the gates on the scan outputs
         self.enable_nets = set()
-        pending = ["scan_en"]
+        pending = [("scan_en", 0)]
+        seen = set()
         while pending:
-            net = pending.pop()
-            if net in self.enable_nets:
+            net, polarity = pending.pop()
+            if net in seen:
                 continue
-            self.enable_nets.add(net)
+            seen.add(net)
+            if polarity == 0:
+                self.enable_nets.add(net)
             for name, pin in self.loads.get(net, []):
-                if pin == "A" and transparent(self.module.instances[name][0]) == 0:
+                step = transparent(self.module.instances[name][0])
+                if pin == "A" and step is not None:
                     output = self.drives.get((name, "Y"))
                     if output:
-                        pending.append(output)
+                        pending.append((output, polarity ^ step))
 
     def passes(self, name, pin):
-        """Polarity through a buffer, an inverter or a scan output gate, or None."""
+        """Polarity and output pin through a buffer, an inverter, a scan output gate or a lockup latch, or None."""
         master, pins = self.module.instances[name]
+        if is_lockup(master) and pin == "D":
+            return 0, "Q"
         if pin != "A":
             return None
         if master.startswith("AND2") and pins.get("B") in self.enable_nets:
-            return 0
-        return transparent(master)
+            return 0, "Y"
+        polarity = transparent(master)
+        return None if polarity is None else (polarity, "Y")
 
     def ends(self, net):
-        """Chain elements that a net reaches through buffers, inverters and gates, with the polarity on the way."""
+        """Chain elements that a net reaches through buffers, inverters, gates and lockup latches, with the
+        polarity and the latches on the way."""
         found = []
-        stack = [(net, 0)]
+        stack = [(net, 0, ())]
         seen = set()
         while stack:
-            current, polarity = stack.pop()
+            current, polarity, latches = stack.pop()
             if current in seen:
                 continue
             seen.add(current)
             if re.fullmatch(r"scan_out\[\d+\]", current):
-                found.append(("port", current, polarity))
+                found.append(("port", current, polarity, latches))
             for name, pin in self.loads.get(current, []):
                 master = self.module.instances[name][0]
                 if is_scan_flop(master) and pin == "SI":
-                    found.append(("flop", name, polarity))
+                    found.append(("flop", name, polarity, latches))
                 elif master in self.blocks and pin.startswith("scan_in["):
-                    found.append(("block", (name, pin), polarity))
+                    found.append(("block", (name, pin), polarity, latches))
                 elif self.passes(name, pin) is not None:
-                    output = self.drives.get((name, "Y"))
+                    step, output_pin = self.passes(name, pin)
+                    output = self.drives.get((name, output_pin))
                     if output:
-                        stack.append((output, polarity ^ self.passes(name, pin)))
+                        stack.append((output, polarity ^ step, latches + ((name,) if is_lockup(master) else ())))
         return found
 
     def trace(self, index):
@@ -264,6 +280,7 @@ class Tracer:
         length = 0
         inversion = 0
         members = []
+        launch_clock = None
         while True:
             found = self.ends(net)
             if not found:
@@ -271,8 +288,17 @@ class Tracer:
                 return None, f"ends at {where} without reaching a scan output", members
             if len(found) > 1:
                 return None, f"{net} fans out to {len(found)} chain elements", members
-            kind, element, polarity = found[0]
+            kind, element, polarity, latches = found[0]
             inversion ^= polarity
+            members += latches
+
+            # Each lockup latch must take the clock of the element that launches into it
+            for latch in latches:
+                clock = self.module.instances[latch][1].get("CLK")
+                if launch_clock is None:
+                    return None, f"has lockup latch {latch} straight after its scan input", members
+                if clock != launch_clock:
+                    return None, f"lockup latch {latch} is clocked from {clock}, not {launch_clock}", members
             if kind == "port":
                 if element != f"scan_out[{index}]":
                     return None, f"reaches {element}", members
@@ -284,6 +310,7 @@ class Tracer:
                 length += 1
                 inversion ^= 1
                 net = self.drives.get((element, "QN"))
+                launch_clock = self.module.instances[element][1].get("CLK")
             else:
                 name, pin = element
                 block = self.module.instances[name][0]
@@ -295,6 +322,7 @@ class Tracer:
                 inversion ^= result[1]
                 members.append(f"{name}/{chain}")
                 net = self.module.instances[name][1].get(f"scan_out[{chain}]")
+                launch_clock = self.module.instances[name][1].get(BLOCK_CLOCK)
             if net is None:
                 return None, f"{members[-1]} drives nothing", members
 
@@ -312,18 +340,18 @@ def trace_level(module, directions, chains, blocks):
             faults.append(f"chain {index} {fault}")
         results[index] = result
 
-    # Every storage cell on exactly one chain
+    # Every scan flop and lockup latch on exactly one chain, and no other storage cell
     unscanned = [name for name, (master, _) in module.instances.items()
-                 if is_storage(master) and not is_scan_flop(master)]
+                 if is_storage(master) and not is_scan_flop(master) and name not in on_chain]
     orphans = [name for name, (master, _) in module.instances.items()
                if is_scan_flop(master) and name not in on_chain]
     shared = [name for name, indices in on_chain.items() if len(indices) > 1]
     if unscanned:
-        faults.append(f"{len(unscanned)} flops have no scan input, such as {unscanned[0]}")
+        faults.append(f"{len(unscanned)} flops or latches are on no chain, such as {unscanned[0]}")
     if orphans:
         faults.append(f"{len(orphans)} scan flops are on no chain, such as {orphans[0]}")
     if shared:
-        faults.append(f"{len(shared)} scan flops are on two chains, such as {shared[0]}")
+        faults.append(f"{len(shared)} scan flops or lockup latches are on two chains, such as {shared[0]}")
     return results, faults
 
 
@@ -479,7 +507,8 @@ def main():
             if chains == 0 or module.outputs.get("scan_out") != chains:
                 raise Fault(f"{level}: scan_in and scan_out ports missing or of different widths")
             flops = sum(1 for master, _ in module.instances.values() if is_scan_flop(master))
-            say(f"{level}: {len(module.instances)} cells, {flops} scan flops, {chains} scan ports")
+            latches = sum(1 for master, _ in module.instances.values() if is_lockup(master))
+            say(f"{level}: {len(module.instances)} cells, {flops} scan flops, {latches} lockup latches, {chains} scan ports")
             results, level_faults = trace_level(module, directions, chains, blocks)
             faults += [f"{level}: {fault}" for fault in level_faults]
             blocks[level] = results
