@@ -30,6 +30,7 @@ TAP_CELL := TAPCELL_ASAP7_75t_R
 # Partition sources and views
 RTL_tra_part = rtl/common/tra_config.sv $(filter-out rtl/common/tra_config.sv,$(sort $(wildcard rtl/part/*.sv) $(wildcard rtl/common/*.sv)))
 SDC_tra_part = constraints/tra_part_func.sdc
+SHIFT_SDC_tra_part = constraints/tra_part_shift.sdc
 MACRO_LEFS_tra_part = $(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeram7_64x256.lef
 PART_MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(KIT)/lib/NLDM/fakeram7_64x256.lib
 MACRO_LIBS_SS_tra_part = $(PART_MACRO_LIBS)
@@ -44,6 +45,7 @@ ABSTRACT_VIEWS := $(ABSTRACT)/tra_part.lef $(foreach corner,SS TT FF,$(ABSTRACT)
 	$(ABSTRACT)/tra_part_$(corner).latency)
 RTL_tra_top = rtl/common/tra_config.sv $(filter-out rtl/common/tra_config.sv,$(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv) rtl/part/tra_part.sv))
 SDC_tra_top = constraints/tra_top_func.sdc
+SHIFT_SDC_tra_top = constraints/tra_top_shift.sdc
 MACRO_LEFS_tra_top = $(KIT)/lef/fakeram_256x128.lef $(ABSTRACT)/tra_part.lef
 MACRO_LIBS_SS_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part_SS.lib
 MACRO_LIBS_TT_tra_top = $(KIT)/lib/NLDM/fakeram_256x128.lib $(ABSTRACT)/tra_part_TT.lib
@@ -153,8 +155,8 @@ $(1)-equiv: $(BUILD)/$(1)/place.odb
 
 $(1)-final: $(BUILD)/$(1)/final.gds
 
-$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/route.odb
-	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_LIB) flow/lib/final.tcl \
+$(BUILD)/$(1)/final.stamp: FORCE $(BUILD)/$(1)/shift_hold.odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/shift_hold.odb $(SDC_$(1)) $(FLOW_LIB) flow/lib/final.tcl \
 		flow/$(1)/setup.tcl $(PLATFORM_FILES)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	$(call run_pnr,$(1),$(THREADS),flow/lib/final.tcl,final)
@@ -192,6 +194,12 @@ $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb
 		flow/$(1)/setup.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
+
+$(BUILD)/$(1)/shift_hold.stamp: FORCE $(BUILD)/$(1)/route.odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route.odb $(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
+		flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
+$(BUILD)/$(1)/shift_hold.odb: $(BUILD)/$(1)/shift_hold.stamp
+	SHIFT_SDC=$(SHIFT_SDC_$(1)) $(call run_pnr,$(1),$(BIG_THREADS),flow/lib/shift_hold.tcl,shift_hold,SS FF)
 endef
 $(foreach design,$(DESIGNS),$(eval $(call tree_rules,$(design))))
 cts: $(addsuffix -cts,$(DESIGNS))
@@ -251,3 +259,4 @@ clean:
 	rm -rf $(BUILD)/tra_part $(BUILD)/tra_top
 
 FORCE:
+include scripts/checks.mk

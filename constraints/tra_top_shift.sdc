@@ -38,22 +38,39 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ctrl_
 set_load 12 [get_ports {s_axil_* ctrl_clk_out core_rst_n ctrl_rst_n scan_in scan_out scan_en test_mode}]
 
 # Give the chains the tester's 3 ns each way
+# The stitcher gives each clock domain chains of its own, and the control domain, named last, takes
+# the last chain. In test mode its registers are clocked through the clock mux about 190 ps after
+# the core registers, so its pins count from ctrl_clk_out, the control clock that leaves the block.
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 3000 [get_ports scan_in]
-set_input_delay {*}$scan -min 0 [get_ports scan_in]
-set_output_delay {*}$scan -max 3000 [get_ports scan_out]
-set_output_delay {*}$scan -min 0 [get_ports scan_out]
+set control_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set k 0} {$k < $control_chain} {incr k} {
+    lappend core_scan_in "scan_in\[$k\]"
+    lappend core_scan_out "scan_out\[$k\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$scan -max 3000 $core_scan_in
+set_input_delay {*}$scan -min 0 $core_scan_in
+set_output_delay {*}$scan -max 3000 $core_scan_out
+set_output_delay {*}$scan -min 0 $core_scan_out
+set_input_delay -clock ctrl_clk_out -max 3000 [get_ports "scan_in\[$control_chain\]"]
+set_input_delay -clock ctrl_clk_out -min 0 [get_ports "scan_in\[$control_chain\]"]
+set_output_delay -clock ctrl_clk_out -max 3000 [get_ports "scan_out\[$control_chain\]"]
+set_output_delay -clock ctrl_clk_out -min 0 [get_ports "scan_out\[$control_chain\]"]
 
 # Time the functional ports too, as they still reach flops and clock gates
 set_input_delay {*}$scan -max 3000 [get_ports {tap_* trace_data_ready trace_rec_ready}]
 set_input_delay {*}$scan -min 0 [get_ports {tap_* trace_data_ready trace_rec_ready}]
-set_input_delay {*}$scan -max 3000 [get_ports -filter "direction == input" s_axil_*]
-set_input_delay {*}$scan -min 0 [get_ports -filter "direction == input" s_axil_*]
+# The AXI4-Lite ports count from ctrl_clk_out in this mode too, as their registers are the control domain's.
+set_input_delay -clock ctrl_clk_out -max 3000 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay -clock ctrl_clk_out -min 0 [get_ports -filter "direction == input" s_axil_*]
 set_output_delay {*}$scan -max 3000 [get_ports {trace_data_valid trace_data trace_data_epoch trace_rec_valid trace_rec}]
 set_output_delay {*}$scan -min 0 [get_ports {trace_data_valid trace_data trace_data_epoch trace_rec_valid trace_rec}]
-set_output_delay {*}$scan -max 3000 [get_ports -filter "direction == output" s_axil_*]
-set_output_delay {*}$scan -min 0 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay -clock ctrl_clk_out -max 3000 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay -clock ctrl_clk_out -min 0 [get_ports -filter "direction == output" s_axil_*]
 
 # Both resets are asynchronous and enter two-flop synchronizers.
 set_max_delay -ignore_clock_latency 468 -from [get_ports {core_rst_n ctrl_rst_n}]

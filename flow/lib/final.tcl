@@ -1,7 +1,7 @@
 # Final stage
 
 set lib_dir [file dirname [file normalize [info script]]]
-set from route
+set from shift_hold
 source $lib_dir/setup.tcl
 source $lib_dir/report.tcl
 
