@@ -15,7 +15,7 @@ CHECK_CASES_WORK ?= $(CHECKS_WORK)/cases
 stage_settings = $(subst $(space),$(comma),$(strip $(wildcard $(addprefix flow/$(1)/,$(2)))))
 margin_stages = place:setup_margin=$(call stage_settings,$(1),setup.tcl) \
 	cts:setup_margin=$(call stage_settings,$(1),setup.tcl clock.tcl) \
-	global_route:route_setup_margin=$(call stage_settings,$(1),setup.tcl clock.tcl) \
+	global_route:global_route_setup_margin=$(call stage_settings,$(1),setup.tcl clock.tcl) \
 	route:route_setup_margin=$(call stage_settings,$(1),setup.tcl clock.tcl)
 
 .PHONY: rc-fit margins routed check-cases rc-fit-cases margins-cases routed-cases flat-timing flat-timing-cases \

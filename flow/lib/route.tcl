@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_incremental.rpt

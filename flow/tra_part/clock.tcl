@@ -28,3 +28,8 @@ set enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Swap tree buffers whose output slew exceeds the sign-off limit at a clock pin for a strong one
 set clock_slew_limit 60
 set clock_strong_buffer BUFx12f_ASAP7_75t_SL
+
+# Setup margin of the clock tree stage
+# After the tree the partition read 4.1 ps better than sign-off (7.7 ps against 3.6 ps, sign-off
+# run 3), with placement's wire estimate on the data nets, so the stage repairs to 10 ps.
+set setup_margin 10

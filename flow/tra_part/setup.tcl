@@ -73,14 +73,17 @@ set async_inputs {core_rst_n}
 set place_density 0.72
 
 # Setup margin of placement
-# None yet: no level has been routed, so how placement slack compares with signed-off slack is
-# not measured. The first routed run of each level sets this margin.
-set setup_margin 0
+# Placement read setup 29.2 ps better than sign-off on the routed partition (32.8 ps against 3.6 ps,
+# sign-off run 3), because its wires are estimates and the tree is ideal, so it repairs to 35 ps.
+set setup_margin 35
 
 # Global routing: share of each layer's tracks kept back from the global router
 set route_adjustments {}
 
-# Setup margin of routing
-# Sign-off read -3.5 ps where the routing stage's own extraction read +0.4 ps on the same partition,
-# so routing keeps 5 ps in hand.
+# Setup margins of global and detailed routing
+# Global routing read 3.4 ps worse than sign-off (0.2 ps against 3.6 ps) and keeps 5 ps, since its
+# estimate reads more wire capacitance than extraction does.
+set global_route_setup_margin 5
+# Sign-off read -3.5 ps where the routing stage's own extraction read +0.4 ps on the same
+# partition, so detailed routing keeps 5 ps in hand.
 set route_setup_margin 5

@@ -77,14 +77,14 @@ set async_inputs {core_rst_n ctrl_rst_n}
 set place_density 0.60
 
 # Setup margin of placement
-# None yet: no level has been routed, so how placement slack compares with signed-off slack is
-# not measured. The first routed run of each level sets this margin.
-set setup_margin 0
+# The partition's placement read 29.2 ps better than its sign-off, and the top's has no sign-off
+# run to compare with yet, so the top keeps the partition's 35 ps.
+set setup_margin 35
 
 # Global routing: share of each layer's tracks kept back from the global router
 set route_adjustments {}
 
-# Setup margin of routing
-# The router's extraction is that of the kit's rules, as sign-off's is, so routing keeps no margin
-# until a sign-off run shows the gap.
-set route_setup_margin 0
+# Setup margins of global and detailed routing
+# The top has no sign-off run yet, so both keep the partition's 5 ps.
+set global_route_setup_margin 5
+set route_setup_margin 5
