@@ -118,9 +118,9 @@ even_leaves $core_registers [lindex $::corners 0] [expr {$clock_skew_limit / 3.0
 # of the two asks for.
 set error [dict create]
 foreach corner $::corners {
-    dict set error $corner [partition_error $partition_pins $core_registers $partition_latency $corner]
+    dict set error $corner [expr {[partition_error $partition_pins $core_registers $partition_latency $corner] + $partition_clock_lead}]
 }
-puts "clock: partition registers from the strip mean before balancing: [format_corners $error]"
+puts "clock: partition registers from $partition_clock_lead ps before the strip mean, before balancing: [format_corners $error]"
 set worst [tcl::mathfunc::max {*}[lmap value [dict values $error] {expr {abs($value)}}]]
 set delayed 0
 if {$worst > $clock_skew_limit / 3.0} {
@@ -139,7 +139,7 @@ if {$worst > $clock_skew_limit / 3.0} {
     estimate_parasitics -placement
     set delayed 1
     foreach corner $::corners {
-        dict set error $corner [partition_error $partition_pins $core_registers $partition_latency $corner]
+        dict set error $corner [expr {[partition_error $partition_pins $core_registers $partition_latency $corner] + $partition_clock_lead}]
     }
 
     # Add buffers while the worse corner's error shrinks by the gain of the first
@@ -157,11 +157,11 @@ if {$worst > $clock_skew_limit / 3.0} {
         set before $error
         estimate_parasitics -placement
         foreach corner $::corners {
-            dict set error $corner [partition_error $partition_pins $core_registers $partition_latency $corner]
+            dict set error $corner [expr {[partition_error $partition_pins $core_registers $partition_latency $corner] + $partition_clock_lead}]
         }
     }
 }
-puts "clock: partition registers from the strip mean after $delayed delay buffers a branch: [format_corners $error]"
+puts "clock: partition registers from $partition_clock_lead ps before the strip mean, after $delayed delay buffers a branch: [format_corners $error]"
 
 # Clock the divider ahead, so that the control registers come out at the core registers' mean
 branch_divider [$block findITerm $divider_clock_pin] $control_registers $core_registers $delay_buffer \

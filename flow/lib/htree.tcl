@@ -271,14 +271,15 @@ proc insert_delay {net master count name {loads {}}} {
     return $net
 }
 
-# Registers joined to a pin through buffers and inverters only, forward from an input, back to an
-# output's driver
-proc registers_through_buffers {start forward} {
+# Registers that a net reaches through buffers and inverters, and through at most logic_depth
+# other cells, forward from an input and back from an output, since a lane's pins show one of two
+# entries through a select
+proc registers_through_buffers {start forward {logic_depth 2}} {
     set found {}
-    set queue [list $start]
+    set queue [list [list $start $logic_depth]]
     set seen [dict create]
     while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net depth
         set queue [lrange $queue 1 end]
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
             continue
@@ -292,11 +293,27 @@ proc registers_through_buffers {start forward} {
             }
             if {[is_register $master]} {
                 lappend found [$inst getName]
-            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-                if {$forward} {
-                    lappend queue {*}[node_outputs $inst]
-                } else {
-                    lappend queue [[$inst findITerm A] getNet]
+                continue
+            }
+            if {[string match "ICG*" [$master getName]]} {
+                continue
+            }
+            set next $depth
+            if {![regexp {^(BUF|INV)} [$master getName]]} {
+                incr next -1
+            }
+            if {$next < 0} {
+                continue
+            }
+            if {$forward} {
+                foreach output [node_outputs $inst] {
+                    lappend queue [list $output $next]
+                }
+            } else {
+                foreach pin [$inst getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend queue [list [$pin getNet] $next]
+                    }
                 }
             }
         }

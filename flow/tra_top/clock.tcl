@@ -40,6 +40,13 @@ foreach corner $::corners {
 }
 set delay_buffer BUFx4_ASAP7_75t_SL
 
+# Clock the partitions' registers 35 ps ahead of the strip's mean
+# Tap inputs are timed from the top's mean on the early-derated trunk against the partition's clock
+# pin on the late-derated one, which cost 19 ps of hold at FF after the tree (run T17), and the tap
+# wires take no hold buffers. A lead of 25 ps set them 19 ps ahead at FF and left -5 ps of hold.
+# The lead comes off the top-to-partition paths, which have over 300 ps.
+set partition_clock_lead 35
+
 # Control clock divider, clocked ahead of the core registers by its own clock-to-output, mux and tree
 set divider_clock_pin u_divider.u_flop/CLK
 set control_clock_net ctrl_clk_out
@@ -52,3 +59,7 @@ set control_ports {s_axil_*}
 # Swap tree buffers whose output slew exceeds the sign-off limit at a clock pin for a strong one
 set clock_slew_limit 60
 set clock_strong_buffer BUFx12f_ASAP7_75t_SL
+
+# Setup margin of the clock tree stage
+# The top has no sign-off run yet, so it keeps the partition's 10 ps.
+set setup_margin 10

@@ -31,27 +31,42 @@ proc track_step {layer axis} {
     return [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 }
 
-# Register behind a port, through buffers and inverters, or empty
-proc port_register {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    for {set step 0} {$step < 4} {incr step} {
-        set next ""
+# Registers behind a port, through buffers and inverters and at most two other cells
+proc port_registers_of {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set found {}
+    set queue [list [list [$bterm getNet] 2]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$iterm isInputSignal] != $forward || [string match "ICG*" [$master getName]]} {
+                continue
+            }
             if {[regexp {^(DFF|SDF)} [$master getName]]} {
-                return [$iterm getInst]
+                lappend found [$iterm getInst]
+                continue
             }
-            set input [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
-            if {[regexp {^(BUF|INV)} [$master getName]] && [[$iterm getMTerm] getName] ne $input} {
-                set next [[[$iterm getInst] findITerm $input] getNet]
+            set next [expr {[regexp {^(BUF|INV)} [$master getName]] ? $depth : $depth - 1}]
+            if {$next < 0} {
+                continue
+            }
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"
+                    && ($forward ? [$pin isOutputSignal] : [$pin isInputSignal])} {
+                    lappend queue [list [$pin getNet] $next]
+                }
             }
         }
-        if {$next eq ""} {
-            return ""
-        }
-        set net $next
     }
-    return ""
+    return $found
 }
 
 # Measure the blocks
@@ -71,11 +86,12 @@ set staging_height [microns [$staging_master getHeight]]
 set trace_area 0.0
 set trace_registers [dict create]
 foreach port [get_ports trace_*] {
-    set register [port_register [get_full_name $port]]
-    if {$register ne "" && ![dict exists $trace_registers $register]} {
-        dict set trace_registers $register 1
-        set master [$register getMaster]
-        set trace_area [expr {$trace_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    foreach register [port_registers_of [get_full_name $port]] {
+        if {![dict exists $trace_registers $register]} {
+            dict set trace_registers $register 1
+            set master [$register getMaster]
+            set trace_area [expr {$trace_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
     }
 }
 

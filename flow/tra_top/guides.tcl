@@ -5,9 +5,12 @@
 # Exclusive fences would leave those buffers to be legalized far from their nets.
 
 # Sort the staged instances into their groups by name
-set group_pattern {^(g_partition\[\d+\]\.(stat_stage|cfg_stage|u_shadow)|g_transport\[\d+\]|g_data_lane\[\d+\]\.(u_out|epoch_pin)|g_record_lane\[\d+\]\.(transport|u_gate|epoch_pin))}
+set group_pattern {^(g_partition\[\d+\]\.(stat_stage|cfg_stage|u_shadow)|g_transport\[\d+\]|g_data_lane\[\d+\]\.(u_out|epoch_pin)|g_record_lane\[\d+\]\.(transport|u_gate|epoch_pin|u_out|u_stage))}
 set groups [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
     if {[regexp $group_pattern [string map {\\ ""} [$inst getName]] -> key]} {
         dict lappend groups $key $inst
     }
@@ -218,9 +221,25 @@ for {set c 0} {$c < $lanes} {incr c} {
         [expr {$partition_top + $guide_min_rows * $row_height}] 1
 }
 
+# Merge base at the merge
+# Its time line is a chain of registers that only delays the time, and the placer strung it through
+# a channel between partitions towards the time pins, 670 um from the queues that read its end. The
+# first two stages stay free to carry the time from the pins.
+set base_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match "u_merge.u_base.*" $name] && ![regexp {^u_merge\.u_base\.time_line\[[01]\]} $name]} {
+        lappend base_insts $inst
+    }
+}
+if {![llength $base_insts]} {
+    error "guides: the netlist has no u_merge.u_base"
+}
+guide_box "merge_base" $base_insts [expr {$merge_x - $guide_width / 2}] [expr {$merge_x + $guide_width / 2}] $merge_y 1
+
 # Data-lane slices and epoch flops under their trace pins
-# A record lane's epoch flop joins the data lane whose pins are nearest its own, since the two kinds
-# of pins share the north edge.
+# A record lane's output slice and epoch flop join the data lane whose pins are nearest its own,
+# since the two kinds of pins share the north edge.
 set spans {}
 set lane_insts [dict create]
 for {set c 0} {$c < $lanes} {incr c} {
@@ -230,7 +249,7 @@ for {set c 0} {$c < $lanes} {incr c} {
     lappend spans [list $first $last]
 }
 for {set k 0} {$k < $lanes} {incr k} {
-    set insts [group_of "g_record_lane\[$k\].epoch_pin"]
+    set insts [concat [group_of "g_record_lane\[$k\].epoch_pin"] [group_of "g_record_lane\[$k\].u_out"]]
     lassign [joined_pins $insts port trace_rec*] x y
     set nearest 0
     set best ""
@@ -249,9 +268,10 @@ for {set c 0} {$c < $lanes} {incr c} {
     guide_box "data_lane_$c" [dict get $lane_insts $c] $first $last $core_top -1
 }
 
-# Crossbar-to-staging transport just under its lane's staging memory
+# Crossbar-to-staging transport and the staging logic just under its lane's staging memory
 for {set k 0} {$k < $lanes} {incr k} {
-    set insts [concat [group_of "g_record_lane\[$k\].transport"] [group_of "g_record_lane\[$k\].u_gate"]]
+    set insts [concat [group_of "g_record_lane\[$k\].transport"] [group_of "g_record_lane\[$k\].u_gate"] \
+        [group_of "g_record_lane\[$k\].u_stage"]]
     set box [[lindex $staging $k] getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     guide_box "lane_transport_$k" $insts [expr {$x - $guide_width}] [expr {$x + $guide_width}] \
