@@ -597,12 +597,9 @@ records of its channel are waiting.
 ``lane_ready`` is the one input that does not go straight to a flip-flop. It
 selects the lane's output register inputs in the cycle of the transfer, as the
 valid/ready rule needs. At the top, each data lane passes through a two-entry
-slice beside the pins. The input side writes the two entries in turn, and
-``trace_data`` shows the older one through a select that a flip-flop drives.
-``trace_data_valid`` and ``lane_ready`` come from flip-flops, and
-``trace_data_ready`` moves only the read select and the slice's two state
-flip-flops, never an entry or a clock gate. Record lanes leave through the
-same slice. A burst reaches
+register slice beside the pins: ``trace_data`` and ``trace_data_valid`` come
+from the slice's output register, ``trace_data_ready`` is used only inside the
+slice, and the slice drives ``lane_ready`` from a flip-flop. A burst reaches
 the pins one core cycle after it leaves the partition's lane register. Every other rule in this document holds at
 the partition's ports as well: pairing, loss, start-up and stop, data checks
 and the order of bursts on each data lane.

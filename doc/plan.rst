@@ -243,7 +243,7 @@ in channel ordering.
    * - 12
      - record staging, bypassed while the lane holds nothing
    * - 13
-     - output slice of the record lane (``trace_rec_valid``)
+     - output register of the record lane (``trace_rec_valid``)
 
 The top fills the channel field from the crossbar source and inserts the epoch
 bit at the pins. Each data lane passes through a two-entry ``trace_out`` slice

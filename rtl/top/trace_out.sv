@@ -1,4 +1,4 @@
-// Trace lane output slice
+// Trace lane output register
 module trace_out #(
   parameter int WIDTH = 64
 ) (
@@ -13,54 +13,70 @@ module trace_out #(
   input  logic             pin_ready
 );
 
-  logic             full;
-  logic             accept;
-  logic             send;
-  logic             write_select;
-  logic             read_select;
-  logic [WIDTH-1:0] entry_data [2];
+  localparam int GROUP_WIDTH = 16;
+  localparam int GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
-  // Keep the pin ready away from every clock gate and wide register
-  // It moves only the read select and the two state flops. The entries are written from the
-  // input side alone, and the pins show the entry that the read select names.
-  assign in_ready = !full;
-  assign accept = in_valid && !full;
-  assign send = pin_valid && pin_ready;
+  logic advance;
+  logic out_load;
+
+  // The pin ready moves the output register directly, so no entry is sent twice
+  assign advance = !pin_valid || pin_ready;
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             accept;
+  logic             skid_load;
+
+  // Take input only while the skid register is empty
+  assign in_ready = !skid_valid;
+  assign accept = in_valid && !skid_valid;
+  assign out_load = advance && (skid_valid || accept);
+  assign skid_load = !advance && accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
-      full <= 1'b0;
-      write_select <= 1'b0;
-      read_select <= 1'b0;
-    end else begin
-      pin_valid <= full || accept || (pin_valid && !send);
-      full <= (full || accept) && pin_valid && !send;
-      write_select <= write_select ^ accept;
-      read_select <= read_select ^ send;
+      skid_valid <= 1'b0;
+    end else if (advance) begin
+      pin_valid <= skid_valid || accept;
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      skid_valid <= 1'b1;
     end
   end
 
-  // Write the entries in turn
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
+  // Gate the skid and output registers in groups of 16 bits
+  // One gate for a whole lane sat above a subtree about 110 ps ahead of its registers, and a pin
+  // ready arriving 400 ps into the cycle could not meet the gate's enable setup. A gate that
+  // clocks 16 registers directly is nearly as late as they are.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = g * GROUP_WIDTH;
+    localparam int HIGH = (LOW + GROUP_WIDTH < WIDTH) ? LOW + GROUP_WIDTH : WIDTH;
+    logic skid_clk;
+    logic out_clk;
 
-    assign entry_load = accept && (write_select == e[0]);
-
-    clock_gate u_gate (
+    clock_gate u_skid_gate (
       .clk     (clk),
-      .enable  (entry_load),
+      .enable  (skid_load),
       .scan_en (scan_en),
-      .gclk    (entry_clk)
+      .gclk    (skid_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_data[e] <= in_data;
+    always_ff @(posedge skid_clk) begin
+      skid_data[HIGH-1:LOW] <= in_data[HIGH-1:LOW];
+    end
+
+    // Load the output register
+    clock_gate u_out_gate (
+      .clk     (clk),
+      .enable  (out_load),
+      .scan_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      pin_data[HIGH-1:LOW] <= skid_valid ? skid_data[HIGH-1:LOW] : in_data[HIGH-1:LOW];
     end
   end
-
-  // Show the oldest entry
-  assign pin_data = read_select ? entry_data[1] : entry_data[0];
 
 endmodule
