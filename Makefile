@@ -72,7 +72,7 @@ PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants \
+.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants coverage routed-slack \
 	test-scan test-xprop signoff ci ci-function ci-layout ci-tests clean FORCE
 .DELETE_ON_ERROR:
 
@@ -84,10 +84,12 @@ place: $(addsuffix -place,$(DESIGNS))
 picture: $(addsuffix -picture,$(DESIGNS)) doc/figures/tra_top_small.png
 check: $(addsuffix -check,$(DESIGNS)) check-tests
 placed: $(addsuffix -placed,$(DESIGNS))
+routed-slack: $(addsuffix -routed-slack,$(DESIGNS))
 early: $(addsuffix -early,$(DESIGNS))
 equiv: $(addsuffix -equiv,$(DESIGNS))
 bench: $(addsuffix -bench,$(DESIGNS))
 mutants: $(addsuffix -mutants,$(DESIGNS))
+coverage: $(addsuffix -coverage,$(DESIGNS))
 abstract: $(ABSTRACT_VIEWS)
 
 # Platform from the installed kit
@@ -105,7 +107,7 @@ CHECK_ROUTED_tra_part := $(BUILD)/tra_part/route.def
 # Stages of one level
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-placed $(1)-early $(1)-equiv \
-	$(1)-bench $(1)-mutants $(1)-final
+	$(1)-bench $(1)-mutants $(1)-coverage $(1)-final $(1)-routed-slack
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -147,11 +149,15 @@ $(1)-check: $(BUILD)/$(1)/place.odb $(if $(CHECK_ROUTED_$(1)),$(BUILD)/$(1)/rout
 $(1)-placed: $(BUILD)/$(1)/place.odb
 	$(PYTHON) scripts/check_placed.py --metrics $(BUILD)/$(1)/reports/place_metrics.json --pending signoff/pending
 
+$(1)-routed-slack: $(BUILD)/$(1)/route.odb
+	$(PYTHON) scripts/check_placed.py --metrics $(BUILD)/$(1)/reports/route_metrics.json \
+		--route-log $(BUILD)/$(1)/route.log --pending signoff/pending
+
 $(1)-early: $(BUILD)/$(1)/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def -j $(THREADS)
 
-$(1)-equiv: $(BUILD)/$(1)/place.odb
-	$(call run_equiv,$(1),$(BUILD)/$(1)/place.odb)
+$(1)-equiv: $(BUILD)/$(1)/route.odb
+	$(call run_equiv,$(1),$(BUILD)/$(1)/route.odb)
 
 $(1)-final: $(BUILD)/$(1)/final.gds
 
@@ -170,6 +176,9 @@ $(1)-bench:
 
 $(1)-mutants:
 	signoff run signoff/$(1).toml --only mutants --out $(BUILD)/signoff/$(1).mutants -j $(BIG_THREADS)
+
+$(1)-coverage:
+	signoff run signoff/$(1).toml --only coverage --out $(BUILD)/signoff/$(1).coverage -j $(THREADS)
 endef
 $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 
@@ -238,18 +247,19 @@ test-xprop:
 	$(MAKE) -C tests/xprop
 
 # Continuous integration
-# The benches and mutants run beside the layout, and the top's early sign-off, the longest step,
-# beside the partition's and the tests, so that the whole stays near half an hour.
+# The benches, coverage and mutants run beside the layout, which routes both levels, and the top's
+# early sign-off beside the partition's, the tests and the equivalence of the routed netlists.
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: benches, mutants, layout, checks, tests and equivalence passed"
 
 ci-function:
 	$(MAKE) -j 1 bench
+	$(MAKE) -j 1 coverage
 	$(MAKE) -j 1 mutants
 
 ci-layout:
-	$(MAKE) -j 1 place tra_part-route check placed
+	$(MAKE) -j 1 place route check placed routed-slack
 	$(MAKE) -j 2 tra_top-early ci-tests
 
 ci-tests:

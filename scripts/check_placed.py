@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Supplies, macros and slack of a placed level against the pending list."""
+"""Supplies, macros, slack and router violations of a placed or routed level against the pending list."""
 
 import argparse
 import fnmatch
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -30,6 +31,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--metrics", required=True, type=Path, help="stage metrics of the flow")
     parser.add_argument("--pending", required=True, type=Path)
+    parser.add_argument("--route-log", type=Path, help="routing log, for its count of router violations")
     args = parser.parse_args()
 
     try:
@@ -40,7 +42,15 @@ def main():
         supplies = int(metrics["unconnected_supply_pins"])
         macros = int(metrics["illegal_macros"])
         wns = float(metrics["wns_ps"])
-    except (OSError, ValueError, KeyError) as error:
+        hold = metrics["hold_wns_ps"]
+        hold = None if hold is None else float(hold)
+        violations = None
+        if args.route_log:
+            counts = re.findall(r"^route: (\d+) violations after repair$", args.route_log.read_text(), re.M)
+            if not counts:
+                raise ValueError(f"{args.route_log} has no count of router violations after repair")
+            violations = int(counts[-1])
+    except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"placed: FAIL cannot run: {error}")
         return 2
 
@@ -52,13 +62,25 @@ def main():
     if macros:
         print(f"placed: FAIL {macros} macros of {design} are placed illegally, see the {stage} log")
         failures += 1
-    if wns < 0:
+    slacks = [("setup", wns)] + ([("hold", hold)] if hold is not None else [])
+    for kind, value in slacks:
+        if value >= 0:
+            continue
         key = listed(keys, design, "slack")
         if key:
-            print(f"placed: setup WNS {wns:.1f} ps is listed as {key} in {args.pending}")
+            print(f"placed: {kind} WNS {value:.1f} ps is listed as {key} in {args.pending}")
         else:
-            print(f"placed: FAIL setup WNS {wns:.1f} ps, and {args.pending} lists no {design}:slack row")
+            print(f"placed: FAIL {kind} WNS {value:.1f} ps, and {args.pending} lists no {design}:slack row")
             failures += 1
+    if violations is not None:
+        print(f"placed: {violations} router violations after repair")
+        if violations > 0:
+            key = listed(keys, design, "routing")
+            if key:
+                print(f"placed: the router violations are listed as {key} in {args.pending}")
+            else:
+                print(f"placed: FAIL {violations} router violations, and {args.pending} lists no {design}:routing row")
+                failures += 1
     print(f"placed: {design} {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
