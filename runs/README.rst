@@ -456,6 +456,76 @@ record in this folder, named in the last column by its title.
      - 30,321 (tree)
      - 
 
+   * - R5
+     - tra_part
+     - final (GDS)
+     - +6.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 11,569
+     - Partition sign-off
+   * - R6
+     - tra_part
+     - route (stopped)
+     - +13.6
+     - 0.0
+     - -57.1
+     - 0
+     - 0
+     - 11,651
+     - 
+   * - R7
+     - tra_part
+     - final (GDS)
+     - +5.7
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 11,465
+     - Partition sign-off
+   * - T18
+     - tra_top
+     - place
+     - -82.8
+     - -1,051.1
+     - not run
+     - 0
+     - not run
+     - 27,853
+     - Top port paths after the clock tree
+   * - T19
+     - tra_top
+     - clock tree
+     - -86.3
+     - -5,949.8
+     - -5.2
+     - 0
+     - not run
+     - 29,915
+     - Top port paths after the clock tree
+   * - T20
+     - tra_top
+     - clock tree
+     - -104.7
+     - -218,378.5
+     - -50.7
+     - 0
+     - not run
+     - 31,199
+     - Top port paths after the clock tree
+   * - T21
+     - tra_top
+     - global route (stopped)
+     - -77.9 (tree)
+     - -20,432.0 (tree)
+     - -33.0 (tree)
+     - 0
+     - not run
+     - 31,456 (tree)
+     - Top port paths after the clock tree
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -509,3 +579,19 @@ the port buffers. Its tree reached 671 ps of insertion at SS with port
 registers within 18 ps of the mean, but global routing stopped with 244,581
 overflowing gcell edges at the merge, whose nets cross into the band of
 record staging SRAMs along the north edge.
+
+R5 is R4 with the partition's M5 straps every 2.7 um; its figures are from
+the flow, and its IR drop (0.858%) from an ``ir`` run of its own. R6 added a
+hold margin of 30 ps on the tap inputs for the top's sake, and hold repair
+ran out of room beside the tap registers, so the margin went and the top's
+tree leads the partitions' clock instead. R7 is the partition with each
+stage's own setup margin and the shift-hold stage (shift hold -25.5 ps
+before, +6.1 ps after), and had the fourth whole sign-off run.
+
+T18 to T20 ran in a scratch folder on R4's views, with trial forms of the
+trace slice, and T21 in the build folder on R7's views with the slice as
+committed in f35613b. T21's routing stage stopped at the incremental global
+route after repair against the global routes had put 240,703 buffers on the
+top (GRT-0232 at the staging memories, as in T17); the top now leaves
+repair to the routed wires.
+

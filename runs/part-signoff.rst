@@ -69,3 +69,24 @@ The third run::
 The remaining drop sits in the top row, under the lane output buffers that
 drive the north-edge ports. It is listed in signoff/pending. The figures of
 each run are in runs/signoff.csv, which ``signoff run --record`` writes.
+
+M5 straps every 2.7 um took the drop to 0.858% (6.0 mV) in an ``ir`` run of
+its own on layout R5. Layout R7 then added each stage's own setup margin
+(35 ps at placement, 10 ps after the tree, 5 ps at global and detailed
+routing) and the shift-hold stage, which took the partition's hold in scan
+shift from -25.5 ps to +6.1 ps. The fourth run, on R7, with the bench of
+commit f35613b::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  clocks       7 of 10 items passed
+      fail port_skew/func/SS/core_clk: 0.045703 ns (at most 0.037), u_capture.trcd_in[2]$_DFF_P_/CLK at 0.3161, mean 0.2704; 22 of 4248 port registers over
+    figures: setup_slack_ns=0.006008 hold_slack_ns=0.001529 power_mw=169.77 cell_area_um2=11338
+    SIGNOFF FAIL tra_part (not signed off): 27 passed; failed: clocks
+
+The partition's tree balances no port registers of its own: R4's tree kept
+them within 37 ps by chance, and R7's, built after a harder placement
+repair, did not. The configuration port registers need the leaf balancing
+that the top's tree already has, and the miss is listed in signoff/pending.
+Five mutants survived the mutation check, which still passed.

@@ -18,12 +18,15 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $global_route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_incremental.rpt
+# A level may leave repair to the routed wires
+if {![info exists global_route_repair] || $global_route_repair} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $global_route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/route_incremental.rpt
+}
 global_connect
 estimate_parasitics -global_routing
 report_stage global_route

@@ -84,6 +84,12 @@ set setup_margin 35
 # Global routing: share of each layer's tracks kept back from the global router
 set route_adjustments {}
 
+# Leave repair to the routed wires
+# Against the global routes, whose estimate reads over 40% more wire capacitance than extraction,
+# repair put 240,703 buffers on 211,233 nets of the top and left setup at -353 ps, and the
+# incremental route then overflowed beside the staging memories (GRT-0232).
+set global_route_repair 0
+
 # Setup margins of global and detailed routing
 # The top has no sign-off run yet, so both keep the partition's 5 ps.
 set global_route_setup_margin 5
