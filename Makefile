@@ -234,9 +234,13 @@ doc/figures/tra_top_small.png: doc/figures/tra_top_place.png
 check-tests:
 	$(PYTHON) scripts/check_floorplan_cases.py
 
-# Sign-off, each level in turn
-signoff:
-	for design in $(DESIGNS); do signoff run signoff/$$design.toml || exit 1; done
+# Sign-off: both levels built to GDS, the sign-off command on each in turn, then the project's own checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: $(BUILD)/tra_part/final.gds $(ABSTRACT_VIEWS) $(BUILD)/tra_top/final.gds
+	status=0; \
+	for design in $(DESIGNS); do signoff run signoff/$$design.toml --record || status=1; done; \
+	$(MAKE) -k routed rc-fit margins flat-timing test-scan test-xprop || status=1; \
+	exit $$status
 
 # Scan shift and four-state reset checks
 test-scan: place

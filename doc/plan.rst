@@ -782,9 +782,38 @@ synthesis, or about 1,600 a chain, and has not yet been stitched and shifted.
 Floorplan
 ---------
 
-The outline is 2:1. The flow derives the sizes below from the netlist and
-the macros, and the figures are those of its first round at depth 24. They
-become the outline at RTL freeze, from the routed areas.
+The outline is 2:1. The flow derives it from the netlist and the macros:
+the partition's core from its cell area at the 66% target, the die's width
+from four partitions and three 12 um channels, and its height from the 2:1
+rule. The RTL was frozen at commit f35613b, and the outline below, from the
+routed partition (run R7) and the top's floorplan on its views (run T21),
+is fixed with it. Later RTL changes need a reason from a report, a review or
+a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen size
+     - Run
+   * - Die (2:1)
+     - 788.78 x 394.47 um
+     - T21
+   * - Partition
+     - 187.65 x 171.18 um, 65.8% utilization after routing
+     - R7
+   * - Channels between partitions
+     - 11.934 um (partition pitch 199.584 um)
+     - T21
+   * - Strip above the partitions
+     - 221.13 um
+     - T21
+
+The 2:1 rule leaves most of the strip empty. Outside the 16 staging SRAMs it
+has 151,473 um2, of which the top's cells take 19,897 um2 at synthesis and
+28,965 um2 after placement (T21), so about 81% of the strip holds no cells.
+The figures below are those of the first rounds at depth 24 and show how
+the sizes were reached.
 
 Partition
 ~~~~~~~~~
