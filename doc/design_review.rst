@@ -158,9 +158,8 @@ First round
      - Trial global route of the placed partition (runs P4 and P5), the
        floorplan check of pin sides and density (``make tra_part-check``)
      - No overflow with the 21.44 um channel (P4), against 5,045 with
-       14.31 um (P5). The router still reports 24% of the die above what
-       detailed routing can fill, up to 133% near the buffers. Detailed
-       route not run.
+       14.31 um (P5). The routed partition has no overflow and no router
+       violation (R4, R7), and sign-off's routing and DRC checks pass on R7.
    * - DR-12
      - serious
      - A 159 x 226 um partition put 12,700 um2 of cells in 21,600 um2 outside
@@ -169,8 +168,7 @@ First round
      - The flow derives the partition core from its netlist at 66% with an
        allowance for repair, and the die from the 2:1 rule.
      - Utilization of the routed partition (66% +/- 2)
-     - Placed at 65.1% (P4). The trial clock tree took it to 72.2% (C1).
-       Routed utilization comes with the first full pass.
+     - 65.8% after routing (R7, ``make tra_part-routed``), 66.7% in R4.
    * - DR-13
      - minor
      - SRAM inputs need 50 ps of hold plus 8 ps of uncertainty against 31 to
@@ -179,9 +177,10 @@ First round
      - Hold buffers are counted in the cell and channel budgets. Figures that
        rest on the SRAM views are marked as estimates.
      - Hold at FF in the sign-off of each level, with the hold-buffer count
-     - Not run in sign-off, which comes with the first full pass. The
-       partition's trial clock tree met hold at FF by 2.1 ps with 9,515 hold
-       buffers, mostly behind tap inputs (C1).
+     - Partition: hold met in sign-off at every corner in both modes, worst
+       +1.5 ps, with 12,453 hold buffers in the routed layout (fourth
+       sign-off run, R7). Estimate: it rests on the SRAMs' typical views.
+       Top: not yet signed off.
 
 One case was not taken. It computed tap hold with the whole clock insertion
 delay against a 300 ps minimum input delay. The minimum input delay is zero
