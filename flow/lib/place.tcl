@@ -9,6 +9,13 @@ source $lib_dir/report.tcl
 # Keep signals in the level's layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Pad the cells of crowded units, by their instance names, in sites on each side
+if {[info exists place_padding]} {
+    foreach {pattern sites} $place_padding {
+        set_placement_padding -instances [get_cells -hierarchical $pattern] -left $sites -right $sites
+    }
+}
+
 # Place with timing
 global_placement -density $place_density -skip_io -timing_driven
 

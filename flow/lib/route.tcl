@@ -41,9 +41,9 @@ puts "route: [detailed_route_num_drvs] violations after detailed routing"
 repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 puts "route: [detailed_route_num_drvs] violations after repair"
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_stage route
 
-# Save the stage
+# Save the stage before extraction, which drops the router's patches
 write_db $build/route.odb
 write_def $build/route.def
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_stage route

@@ -76,6 +76,11 @@ set async_inputs {core_rst_n ctrl_rst_n}
 # Placement
 set place_density 0.60
 
+# Pad the merge's cells by two sites on each side
+# Its all-pairs compare and crossbar wanted 146% of the tracks at its centre, and detailed routing
+# left 10,444 violations there (run T21).
+set place_padding {u_merge.* 2}
+
 # Setup margin of placement
 # The partition's placement read 29.2 ps better than its sign-off, and the top's has no sign-off
 # run to compare with yet, so the top keeps the partition's 35 ps.
