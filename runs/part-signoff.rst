@@ -90,3 +90,16 @@ them within 37 ps by chance, and R7's, built after a harder placement
 repair, did not. The configuration port registers need the leaf balancing
 that the top's tree already has, and the miss is listed in signoff/pending.
 Five mutants survived the mutation check, which still passed.
+
+Of the five surviving mutants, three are now caught by two directed runs
+listed as an extra bench in signoff/tra_part.toml (the design's bench list
+holds the tool's limit of twelve). ``banks`` opens, closes and reads every
+bank of every PC with bit 31 of the time set, and catches mutants 20 (in its
+precharge and auto-precharge forms) and 23. ``bursts`` stalls all four lanes
+and counts exactly ten lost transactions per channel, and catches mutant 91.
+Each was shown to fail on a hand-mutated copy of the RTL and to pass on the
+RTL itself. Mutant 104 (a held record while one PC delivers, in a cycle that
+the tap contract rules out) and mutant 105 (a register-file read enabled
+when its result is never loaded) change nothing at the ports, and the
+activate form of mutant 20 is equivalent too. The mutation check has not
+been run again with the new runs.

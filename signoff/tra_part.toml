@@ -127,3 +127,9 @@ reason = "the record's channel field holds the local channel (0 to 3) and its ep
 what = "unread_input"
 names = ["tap_time[22]", "tap_time[23]", "tap_time[24]", "tap_time[25]", "tap_time[26]", "tap_time[27]", "tap_time[28]", "tap_time[29]", "tap_time[30]", "tap_time[31]", "test_mode"]
 reason = "records carry the low 22 bits of the bus-clock time, so the partition reads tap_time[21:0] only; test_mode is used at the top alone (clock mux), and the partition's clock gates take scan_en"
+
+# Directed runs beyond the twelve of the design's bench list
+[[extra_bench]]
+top = "tra_part_tb"
+files = ["tb/part/tra_part_env.sv", "tb/tra_part_tb.sv"]
+plusargs = ["+test=banks", "+test=bursts"]

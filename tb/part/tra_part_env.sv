@@ -520,6 +520,48 @@ module tra_part_env (
     place_col_at(c, 1'b1, op, 1'b0, 6'd15, stop + 1, stop - 1, 1);
   endfunction
 
+  // Stimulus: one row command on every bank of every PC, PC 0 on even clocks from an even time
+  // The sweeps count through one flat loop, because the simulator unrolls short nested loops and the
+  // build then grows by megabytes.
+  function automatic void sweep_rows(longint from, bit [3:0] op, int age_span);
+    int c;
+    int b;
+    int p;
+    for (int n = 0; n < 512; n++) begin
+      c = n / 128;
+      b = (n / 2) % 64;
+      p = n % 2;
+      if (!place_row_at(c, p[0], op, 6'(b), from + 2*b + p, b % age_span))
+        bench_error($sformatf("stimulus: row bus of channel %0d taken at time %0d", c, from + 2*b + p));
+    end
+  endfunction
+
+  // Stimulus: one read without burst on every bank of every PC, each in a slot of its own
+  function automatic void sweep_reads(longint from, bit ap);
+    int c;
+    int b;
+    int p;
+    for (int n = 0; n < 512; n++) begin
+      c = n / 128;
+      b = (n / 2) % 64;
+      p = n % 2;
+      place_col_at(c, p[0], COL_RD, ap, 6'(b), from + 2*b + p, from + 2*b + p, 1'b0);
+    end
+  endfunction
+
+  function automatic void sweep_precharge_all(longint from);
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 2; p++)
+        if (!place_row_at(c, p[0], ROW_PREA, 6'd0, from + p, 0))
+          bench_error($sformatf("stimulus: row bus of channel %0d taken at time %0d", c, from + p));
+  endfunction
+
+  // Move to the next sweep, planned 100 clocks ahead
+  task automatic next_sweep(inout longint t);
+    t += 160;
+    wait_time(t - 100);
+  endtask
+
   // Stimulus: row commands
   function automatic bit place_row(int c, bit pc, bit [3:0] op, bit [5:0] bank, bit [14:0] row,
                                    longint stamp, int slack);
@@ -1804,6 +1846,101 @@ module tra_part_env (
         $display("cycle %0d: %0d bursts and %0d column commands in the first cycle after the reset", cycle,
                  letin_bursts, letin_cols);
         finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+      end
+
+      "banks": begin
+        max_cycles = 3000;
+        clean_strict = 0;
+        clean_loose = 0;
+        clean_banks = 0;
+        gen_trcd = 2;
+
+        // Run in the upper half of the count, so that bit 31 of every activate time is set
+        t0 = 64'h8000_0000 + 1000;
+        bring_up(t0, 1);
+        tx = t0 + 200;
+
+        // Open and read every bank
+        $display("cycle %0d: every bank of every PC activated from time %0d", cycle, tx);
+        sweep_rows(tx, ROW_ACT, 1);
+        next_sweep(tx);
+        sweep_reads(tx, 1'b0);
+
+        // Close by precharge
+        next_sweep(tx);
+        $display("cycle %0d: every bank precharged at time %0d, then read", cycle, tx);
+        sweep_rows(tx, ROW_PRE, 1);
+        next_sweep(tx);
+        sweep_reads(tx, 1'b0);
+
+        // Close by auto-precharge
+        next_sweep(tx);
+        $display("cycle %0d: every bank activated at time %0d, read with auto-precharge, then read", cycle, tx);
+        sweep_rows(tx, ROW_ACT, 1);
+        next_sweep(tx);
+        sweep_reads(tx, 1'b1);
+        next_sweep(tx);
+        sweep_reads(tx, 1'b0);
+
+        // Activate and read in one cycle, the activate stamped 0 to 2 clocks earlier against TRCD 2
+        next_sweep(tx);
+        $display("cycle %0d: activate and read of every bank in one cycle from time %0d, TRCD %0d", cycle, tx,
+                 gen_trcd);
+        sweep_rows(tx, ROW_ACT, 3);
+        sweep_reads(tx, 1'b0);
+
+        // Close by precharge-all
+        next_sweep(tx);
+        $display("cycle %0d: precharge-all on every PC at time %0d, then every bank read", cycle, tx);
+        sweep_precharge_all(tx);
+        next_sweep(tx);
+        sweep_reads(tx, 1'b0);
+
+        finish_run(tx + 128 + gen_rl + 4*PENDING_DEPTH + 40);
+        require(COV_SAME_ACT, "activate and column command on one bank in one cycle");
+        require(COV_SHUT_PRE, "bank closed by precharge");
+        require(COV_SHUT_AP, "bank closed by auto-precharge");
+        require(COV_SHUT_PREA, "bank closed by precharge-all");
+        require(COV_TRCD, "activate to column shorter than TRCD");
+        require(COV_TRCD_AT, "activate to column equal to TRCD");
+        if (matched != 6*4*128)
+          bench_error($sformatf("%0d records matched, expected one for each of %0d reads", matched, 6*4*128));
+      end
+
+      "bursts": begin
+        max_cycles = 3000;
+        kind_mode = '{0, 0, 0, 0, 0, 0, 0, 0};
+        phase_mode = '{0, 0, 0, 0, 0, 0, 0, 0};
+        lane_mode = '{2, 2, 2, 2};
+        bring_up(1000, 1);
+
+        // Send 70 reads with bursts on every PC into stalled lanes, then 100 quiet slots and 40 more
+        traffic_from = (1000 + 200) / 2;
+        quiet_from = traffic_from + 70;
+        quiet_to = quiet_from + 100;
+        traffic_to = quiet_to + 40;
+        for (int c = 0; c < 4; c++) begin
+          loss_from[c] = cycle;
+          loss_to[c] = 64'd1 << 40;
+        end
+        $display("cycle %0d: every lane stalled, 70 bursts a PC from time %0d", cycle, 2*traffic_from);
+
+        // Each PC keeps 64 bursts on credit and one more in the lane's output register or skid, whose
+        // credit came back when the lane took it, so the last 5 of each PC's 70 must be lost
+        wait_time(2*quiet_from + 60);
+        for (int c = 0; c < 4; c++)
+          if (d_loss[c] != 10)
+            bench_error($sformatf("channel %0d: %0d transactions lost with the lane stalled, expected 10", c,
+                                  d_loss[c]));
+        lane_mode = '{0, 0, 0, 0};
+        for (int c = 0; c < 4; c++)
+          loss_to[c] = cycle;
+        $display("cycle %0d: lanes ready again", cycle);
+
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+        for (int c = 0; c < 4; c++)
+          if (skipped[c] != 10)
+            bench_error($sformatf("channel %0d: %0d records missing, expected 10", c, skipped[c]));
       end
 
       default: begin
