@@ -526,6 +526,16 @@ record in this folder, named in the last column by its title.
      - not run
      - 31,456 (tree)
      - Top port paths after the clock tree
+   * - T22
+     - tra_top
+     - final (GDS), not clean
+     - -75.7 (tree)
+     - -25,514.9 (tree)
+     - -0.4 (tree)
+     - 0
+     - 4,235
+     - 31,381
+     - Top sign-off
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -594,4 +604,13 @@ committed in f35613b. T21's routing stage stopped at the incremental global
 route after repair against the global routes had put 240,703 buffers on the
 top (GRT-0232 at the staging memories, as in T17); the top now leaves
 repair to the routed wires.
+
+T22 is T21 with the merge's cells padded by two sites and no repair against
+the global routes. Its placement read +23.7 ps and its trial route found the
+merge's centre at 129% of what detailed routing can fill (146% in T21).
+Detailed routing stopped with 4,235 violations after repair, 1,058 of them
+shorts, and extraction refused the layout (RCX-0577), so the routing stage's
+slack is not timed, the shift-hold stage did not run and the final stage
+filled the routed database as it stood. It had the top's first whole
+sign-off run.
 
