@@ -1,0 +1,42 @@
+Top sign-off
+============
+
+The top's first whole sign-off run read layout T22 (``signoff run
+signoff/tra_top.toml -j 12 --record``, commit 056bc03 with the
+configuration before the write-strobe allowance). The partition inside is
+layout R7, read through its abstract. The layout did not route clean, and
+the run shows where that and the clock tree leave the top::
+
+    FAIL  structure    5 of 6 items passed
+      fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": s_axil_wstrb[0] ...
+    PASS  bench, coverage, equiv, gatesim, mutants, rtl, grid, corners, placement
+    FAIL  drc          3 of 12 items passed
+      fail rule/M4.S.2: 452 of 'Min. horizontal spacing between M4 : 40nm' at (392.36, 290.89) in tra_top ...
+    FAIL  lvs          5 of 7 items passed
+      fail shorts: 391 shorts ...
+    FAIL  parasitics   0 of 3 items passed
+      fail SS: 5 of 236941 loaded nets have no or partial parasitics (unrouted or open?) ...
+    FAIL  electrical   6 of 13 items passed
+      fail slew/func/SS: 23 pins over; worst u_part3/scan_in[12] 0.8895 ns (at most 0.3188) ...
+      fail port_buffers: 11678 ports meet logic with no buffer or pad between ...
+      fail setup/func/SS: -0.12304 ns (at least 0), u_merge.u_rank.released[19]$_DFFE_PP_/QN to
+        u_merge.u_crossbar.g_lane[5].entry[22]$_DFF_P_/D; 1045 of 78572 endpoints miss
+      fail hold/func/FF: -0.016284 ns (at least 0), tap_dq_ecc[579] to u_part2/tap_dq_ecc[67]
+      fail hold/shift/SS: -0.12397 ns (at least 0), u_reset.ctrl_rst_req$_DFF_P_/QN to u_ctrl_sync.meta_n$_DFF_P_/D
+
+The write strobes are unread because the specification ignores them, and
+the configuration now says so. The DRC, LVS and parasitics failures all lie
+in the merge's centre, around (390 to 420, 272 to 296) um, where detailed
+routing left 4,235 violations: the merge needs a floorplan of its own (its
+compare and crossbar spread over a wider box, or split by lane) before the
+top can route clean.
+
+The tap hold miss shows that the flow's estimate of the top's tree is off
+after routing. With extracted wires the reference register's clock arrives
+at 364.7 ps at FF and partition 2's clock pin at 248.7 ps, so the
+partition's registers come about 20 ps after the mean, where the tree's
+stage had aimed them 35 ps ahead. The tree needs balancing again on the
+routed database, as an ECO stage. The slew misses are the long scan wires
+from the west pins to the east partition, which have no buffer, and the
+port-buffer miss counts the tap ports that run straight to the partitions'
+pins. Each miss is listed in signoff/pending.
