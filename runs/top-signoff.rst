@@ -40,3 +40,13 @@ routed database, as an ECO stage. The slew misses are the long scan wires
 from the west pins to the east partition, which have no buffer, and the
 port-buffer miss counts the tap ports that run straight to the partitions'
 pins. Each miss is listed in signoff/pending.
+
+Flat timing (``make flat-timing``) read both levels' netlists and SPEF from
+the two sign-off runs. It agrees with the top's run on setup (-123.3 ps at
+SS in the merge) and puts the partitions' registers 27 ps after the top's
+mean at SS (589 against 562 ps): tap hold fails at FF in every partition
+(-14.1 to -19.7 ps), and the tap and trace registers spread 54.0 ps at SS
+and 34.9 ps at FF about their common mean, against 30 ps. Trace setup
+(+39.3 ps) and trace hold (+25.2 ps) pass at SS. Inside each partition the
+port registers reach 45.7 ps after the mean, the partition's own clocks
+miss.
