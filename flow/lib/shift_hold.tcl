@@ -15,12 +15,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_propagated_clock [all_clocks]
 
 # Time the routed wires in shift
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Shorts keep extraction from running, and the stage then saves the routed database unrepaired.
+set extracted [expr {![catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]}]
+if {!$extracted} {
+    puts "shift_hold: extraction refused the layout, no repair: $message"
+    estimate_parasitics -placement
+}
 set before [sta::worst_slack -min]
 puts [format "shift_hold: hold %.1f ps before repair" $before]
 
 # Repair and route the new buffers, only where shift hold fails
-if {$before < $hold_margin} {
+if {$extracted && $before < $hold_margin} {
     repair_routed_timing -hold_margin $hold_margin -skip_design \
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
     puts "shift_hold: [detailed_route_num_drvs] violations after repair"
