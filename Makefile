@@ -200,13 +200,13 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 
 $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb
 	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/clock.tcl \
-		flow/$(1)/setup.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
+		flow/$(1)/setup.tcl tools/hooks/route.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
 
 $(BUILD)/$(1)/shift_hold.stamp: FORCE $(BUILD)/$(1)/route.odb
 	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route.odb $(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
-		flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
+		flow/$(1)/clock.tcl flow/$(1)/setup.tcl tools/hooks/shift_hold.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
 $(BUILD)/$(1)/shift_hold.odb: $(BUILD)/$(1)/shift_hold.stamp
 	SHIFT_SDC=$(SHIFT_SDC_$(1)) $(call run_pnr,$(1),$(BIG_THREADS),flow/lib/shift_hold.tcl,shift_hold,SS FF)
 endef

@@ -37,10 +37,13 @@ detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $m
     -top_routing_layer $max_routing_layer -verbose 1
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 
-# Repair on extracted wires, routing each round again
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
-puts "route: [detailed_route_num_drvs] violations after repair"
+# Repair on extracted wires, routing each round again, by the placer's own command
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/route.tcl
+    puts "route: [detailed_route_num_drvs] violations after repair"
+} else {
+    puts "route: no repair on extracted wires"
+}
 
 # Save the stage before extraction, which drops the router's patches
 write_db $build/route.odb

@@ -25,9 +25,9 @@ set before [sta::worst_slack -min]
 puts [format "shift_hold: hold %.1f ps before repair" $before]
 
 # Repair and route the new buffers, only where shift hold fails
-if {$extracted && $before < $hold_margin} {
-    repair_routed_timing -hold_margin $hold_margin -skip_design \
-        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# The repair is the placer's own command.
+if {$extracted && $before < $hold_margin && [info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/shift_hold.tcl
     puts "shift_hold: [detailed_route_num_drvs] violations after repair"
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
