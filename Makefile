@@ -95,7 +95,7 @@ abstract: $(ABSTRACT_VIEWS)
 # Platform from the installed kit
 ifneq ($(wildcard tech/make_platform.py),)
 $(PLATFORM)/stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ tech/make_platform.py
+	@$(PYTHON) scripts/stamp.py $@ tech/make_platform.py tech/layer_rc.csv
 $(PLATFORM_FILES) &: $(PLATFORM)/stamp
 	$(PYTHON) tech/make_platform.py --out $(PLATFORM)
 	touch $(PLATFORM_FILES)

@@ -13,6 +13,8 @@ write a testbench or a trace writer from it. The integration notes give what
 the chip must provide around the block and which views exist. The design
 review lists the failing cases that were found in the plan and since, their
 fixes and the tests that cover them.
+The correlation notes give how the wire estimates compare with sign-off's
+extraction and why each stage keeps the setup margin it does.
 
 .. toctree::
    :maxdepth: 2
@@ -21,3 +23,4 @@ fixes and the tests that cover them.
    interface
    integration
    design_review
+   correlation

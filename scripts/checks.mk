@@ -27,13 +27,16 @@ routed: $(addsuffix -routed,$(DESIGNS))
 
 # Checks of one level
 # They name no prerequisites, so that a missing report or layout is reported by the check itself as a
-# failure rather than by make. The RC fit reads the layout that sign-off extracted, from its own folder.
+# failure rather than by make. The RC fit reads the layout that sign-off extracted, from its own folder,
+# and fits the layer table over the nets of every level, so each level's fit reads the others' last net tables.
 define check_rules
 $(1)-rc-fit:
 	$(PYTHON) scripts/rc_fit.py --design $(1) --layout $(SIGNOFF_OUT_$(1))/layout/final.def \
 		--lef $(LEF_LIST) $(MACRO_LEFS_$(1)) --spef $(SIGNOFF_OUT_$(1))/parasitics/SS.spef --sdc $(SDC_$(1)) \
 		--settings flow/$(1)/setup.tcl --libs $(LIB_LIST_SS) --macro-libs $(MACRO_LIBS_SS_$(1)) --rc-tcl $(RC_TCL) \
-		--pnr "$(PNR_SESSION)" --work $(CHECKS_WORK)/$(1)/rc_fit --pending signoff/pending --recheck
+		--pnr "$(PNR_SESSION)" --work $(CHECKS_WORK)/$(1)/rc_fit --pending signoff/pending --recheck \
+		--rules $(KIT)/rcx_patterns.rules \
+		--pool $(foreach other,$(filter-out $(1),$(DESIGNS)),$(CHECKS_WORK)/$(other)/rc_fit)
 
 $(1)-margins:
 	$(PYTHON) scripts/check_margins.py --design $(1) --reports $(BUILD)/$(1)/reports \

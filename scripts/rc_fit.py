@@ -15,6 +15,7 @@ import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent
 METALS = [f"M{n}" for n in range(1, 10)]
+VIAS = [f"V{n}" for n in range(1, 9)]
 CAP_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
 RES_UNITS = {"OHM": 1.0, "KOHM": 1e3}
 ESTIMATES = ("placement", "global_route")
@@ -27,6 +28,9 @@ MIN_LENGTH_UM = 20.0
 # Layers with less routed length than this share, or fewer nets, keep their committed values
 FIT_LENGTH_SHARE = 0.005
 FIT_NET_COUNT = 100
+
+# Kit's extraction rules, for the capacitance of a lone wire and of a crowded one
+RCX_RULES = Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/rcx_patterns.rules"
 
 
 class CannotRun(Exception):
@@ -102,26 +106,48 @@ def read_spef(path):
 
 
 def read_layer_rc(path):
-    """Per-layer R (ohm/um) and C (fF/um), and the layers of the signal estimate, from the RC script."""
+    """Per-layer R (ohm/um) and C (fF/um), via R (ohm) and the signal estimate's R and C, from the RC script."""
     layers = {}
-    signal = []
+    vias = {}
+    signal = None
     for line in Path(path).read_text().splitlines():
         match = re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line)
         if match:
             layers[match.group(1)] = (float(match.group(2)) * 1000, float(match.group(3)))
-        match = re.match(r"set_wire_rc -signal -layers \{([^}]*)\}", line)
+        match = re.match(r"set_layer_rc -via (\S+) -resistance (\S+)", line)
         if match:
-            signal = match.group(1).split()
-    if not layers or not signal or any(layer not in layers for layer in signal):
-        raise CannotRun(f"{path} gives no per-layer RC or no signal layers")
-    return layers, signal
+            vias[match.group(1)] = float(match.group(2)) * 1000
+        match = re.match(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", line)
+        if match:
+            signal = (float(match.group(1)) * 1000, float(match.group(2)))
+    if not layers or not signal:
+        raise CannotRun(f"{path} gives no per-layer RC or no signal values")
+    return layers, vias, signal
+
+
+def wire_bounds(rules):
+    """Capacitance (fF/um) of a lone wire and of a wire between neighbours at minimum spacing, by layer."""
+    sys.path.insert(0, str(ROOT / "tech"))
+    from make_platform import rcx_tables
+    tables, widths = rcx_tables(rules)
+    bounds = {}
+    for number in range(1, 10):
+        for pattern in (f"OVER {number - 1} UNDER {number + 1}", f"UNDER {number + 1}", f"OVER {number - 1}"):
+            rows = sorted(tables.get((number, pattern), []))
+            if rows:
+                break
+        else:
+            raise CannotRun(f"no capacitance table for M{number} in {rules}")
+        dense = min(rows, key=lambda row: abs(row[0] - widths[number]))
+        bounds[f"M{number}"] = (1000 * (rows[-1][2] + 2 * rows[-1][1]), 1000 * (dense[2] + 2 * dense[1]))
+    return bounds
 
 
 def read_rc_table(path):
     lines = Path(path).read_text().splitlines()
     rows = list(csv.DictReader(line for line in lines if line and not line.startswith("#")))
-    if [row["layer"] for row in rows] != METALS:
-        raise CannotRun(f"{path} does not list {' '.join(METALS)} in order")
+    if [row["layer"] for row in rows] != METALS + VIAS + ["signal"]:
+        raise CannotRun(f"{path} does not list {' '.join(METALS + VIAS)} and signal in order")
     return rows
 
 
@@ -155,7 +181,7 @@ def run_session(args, rc_tcl, table, log):
     env = dict(os.environ, RC_FIT_LIBS=" ".join(read_list(args.libs) + args.macro_libs), SDC=args.sdc,
                RC_TCL=str(rc_tcl), RC_FIT_LAYOUT=args.layout, RC_FIT_LEFS=" ".join(args.lefs),
                RC_FIT_LAYERS=layers, RC_FIT_ADJUSTMENTS=adjustments, RC_FIT_SPEF=args.spef,
-               RC_FIT_TABLE=str(table))
+               RC_FIT_TABLE=str(table), RC_FIT_ROUTES=str(table.with_suffix(".routes")))
     command = shlex.split(args.pnr) + ["-log", str(log), str(ROOT / "scripts/rc_fit.tcl")]
     print(f"rc_fit: timing {args.layout} with {rc_tcl}, global route on {layers}, log {log}", flush=True)
     table.unlink(missing_ok=True)
@@ -181,10 +207,29 @@ def run_session(args, rc_tcl, table, log):
             })
     if not rows:
         raise CannotRun(f"{table} holds no net")
+    routes = read_routes(table.with_suffix(".routes"))
+    for row in rows:
+        row["global_routed"] = routes.get(row["net"], 0.0)
     missing = [row for row in rows if not row["annotated"]]
     if len(missing) != int(match.group(1)):
         raise CannotRun(f"{table} marks {len(missing)} nets without parasitics, the log {match.group(1)}")
     return rows
+
+
+def read_routes(path):
+    """Length (um) of each net's global route, from the router's wire length report."""
+    routes = {}
+    if not path.is_file():
+        raise CannotRun(f"the timing session wrote no global route lengths to {path}")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["grt:"]:
+            if len(words) < 3:
+                raise CannotRun(f"{path}:{number}: unparsed route line")
+            routes[plain(words[1])] = float(words[2])
+    if not routes:
+        raise CannotRun(f"{path} holds no global route")
+    return routes
 
 
 def split_annotated(rows, spef):
@@ -217,59 +262,121 @@ def compare(rows, estimate_name):
     return estimate, extracted, errors, within, untimed
 
 
-def fit_layers(rows, spef, committed):
-    """Least-squares R and C per layer from routed lengths; thin or negative layers keep committed values."""
-    nets = [row for row in rows if row["routed"] > 0 and row["net"] in spef]
-    lengths = np.array([[row["layers"].get(layer, 0.0) for layer in METALS] for row in nets])
+def fit_rows(rows, spef, design, signal_ff_per_um):
+    """Routed nets with their extracted R and C and their Steiner length in the placement estimate."""
+    return [{
+        "design": design, "net": row["net"], "signal": not row["clock"] and not row["constant"],
+        "layers": row["layers"], "vias": row["vias"], "steiner": row["placement_ff"] / signal_ff_per_um,
+        "resistance": spef[row["net"]][1], "capacitance": spef[row["net"]][0],
+    } for row in rows if row["routed"] > 0 and row["net"] in spef]
+
+
+def write_fit_rows(path, nets):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
+        writer.writerow(["design", "net", "signal", "layers_um", "vias", "steiner_um", "resistance_ohm",
+                         "capacitance_ff"])
+        for net in nets:
+            writer.writerow([net["design"], net["net"], int(net["signal"]),
+                             ",".join(f"{key}={value:.3f}" for key, value in net["layers"].items()),
+                             ",".join(f"{key}={value}" for key, value in net["vias"].items()),
+                             f"{net['steiner']:.3f}", f"{net['resistance']:.4f}", f"{net['capacitance']:.5f}"])
+
+
+def read_fit_rows(path):
+    with open(path) as handle:
+        return [{
+            "design": row["design"], "net": row["net"], "signal": row["signal"] == "1",
+            "layers": pairs(row["layers_um"], float), "vias": pairs(row["vias"], int),
+            "steiner": float(row["steiner_um"]), "resistance": float(row["resistance_ohm"]),
+            "capacitance": float(row["capacitance_ff"]),
+        } for row in csv.DictReader(handle, delimiter="\t")]
+
+
+def fit_layers(nets, committed, via_ohm, bounds):
+    """R per layer over the vias' own resistance, one neighbour occupancy for C, and the signal estimate."""
+    lengths = np.array([[net["layers"].get(layer, 0.0) for layer in METALS] for net in nets])
+    cuts = np.array([[net["vias"].get(f"M{n}", 0) for n in range(1, 9)] for net in nets])
     used = (lengths > 0).sum(axis=0)
     share = lengths.sum(axis=0) / lengths.sum()
-    capacitance = np.array([spef[row["net"]][0] for row in nets])
-    resistance = np.array([spef[row["net"]][1] for row in nets])
-    fitted = {}
-    for quantity, target, index in (("capacitance", capacitance, 1), ("resistance", resistance, 0)):
-        free = [k for k in range(len(METALS)) if share[k] >= FIT_LENGTH_SHARE and used[k] >= FIT_NET_COUNT]
-        while True:
-            fixed = [k for k in range(len(METALS)) if k not in free]
-            values = np.array([committed[layer][index] for layer in METALS])
-            rest = target - lengths[:, fixed] @ values[fixed]
-            solution = np.linalg.lstsq(lengths[:, free], rest, rcond=None)[0] if free else np.array([])
-            negative = [k for k, value in zip(free, solution) if value <= 0]
-            if not negative:
-                break
-            free = [k for k in free if k not in negative]
-        values[free] = solution
-        residual = target - lengths @ values
-        fitted[quantity] = {
-            "values": dict(zip(METALS, values)), "free": {METALS[k] for k in free},
-            "rms": float(np.sqrt(np.mean(residual ** 2)) / np.mean(target)),
+    resistance = np.array([net["resistance"] for net in nets])
+    capacitance = np.array([net["capacitance"] for net in nets])
+
+    # Take the vias at the table's resistance a cut, and fit each layer's wire to the rest
+    via_total = cuts @ np.array([via_ohm[via] for via in VIAS])
+    values = np.array([committed[layer][0] for layer in METALS])
+    free = [k for k in range(len(METALS)) if share[k] >= FIT_LENGTH_SHARE and used[k] >= FIT_NET_COUNT]
+    while True:
+        fixed = [k for k in range(len(METALS)) if k not in free]
+        rest = resistance - via_total - lengths[:, fixed] @ values[fixed]
+        solution = np.linalg.lstsq(lengths[:, free], rest, rcond=None)[0] if free else np.array([])
+        negative = [k for k, value in zip(free, solution) if value <= 0]
+        if not negative:
+            break
+        free = [k for k in free if k not in negative]
+    values[free] = solution
+    residual = resistance - via_total - lengths @ values
+    fitted = {"resistance": {
+        "values": dict(zip(METALS, values)), "free": {METALS[k] for k in free},
+        "rms": float(np.sqrt(np.mean(residual ** 2)) / np.mean(resistance)),
+        "via_share": float(via_total.sum() / resistance.sum()),
+    }}
+
+    # Fit one share of neighbours at minimum spacing, between a lone wire (0) and a dense one (1)
+    # The share matches the total rather than each net, because a least-squares fit follows the few long nets.
+    lone = lengths @ np.array([bounds[layer][0] for layer in METALS])
+    span = lengths @ np.array([bounds[layer][1] - bounds[layer][0] for layer in METALS])
+    occupancy = float(np.clip((capacitance.sum() - lone.sum()) / span.sum(), 0.0, 1.0))
+    residual = capacitance - lone - occupancy * span
+    levels = {}
+    for design in sorted({net["design"] for net in nets}):
+        chosen = np.array([net["design"] == design for net in nets])
+        levels[design] = {
+            "occupancy": float((capacitance[chosen].sum() - lone[chosen].sum()) / span[chosen].sum()),
+            "total_error": float((lone[chosen] + occupancy * span[chosen]).sum() / capacitance[chosen].sum() - 1),
         }
+    fitted["capacitance"] = {
+        "values": {layer: bounds[layer][0] + occupancy * (bounds[layer][1] - bounds[layer][0]) for layer in METALS},
+        "free": {METALS[k] for k in range(len(METALS)) if used[k] > 0}, "occupancy": occupancy, "levels": levels,
+        "rms": float(np.sqrt(np.mean(residual ** 2)) / np.mean(capacitance)),
+    }
+
+    # Price the placement estimate's Steiner length with the extracted R and C of the same signal nets
+    signal = [net for net in nets if net["signal"] and net["steiner"] > 0]
+    steiner = sum(net["steiner"] for net in signal)
+    fitted["signal"] = (sum(net["resistance"] for net in signal) / steiner,
+                        sum(net["capacitance"] for net in signal) / steiner, len(signal), steiner)
     usage = {layer: (float(lengths[:, k].sum()), int(used[k])) for k, layer in enumerate(METALS)}
     return fitted, usage, len(nets)
 
 
-def write_proposal(path, design, args, table, fitted, usage, count):
+def write_proposal(path, designs, table, fitted, usage, count):
     lines = [
-        f"# Generated by scripts/rc_fit.py from the extraction of {design} ({Path(args.spef).name}) on its routed layout.",
-        "# Proposed per-layer values for tech/layer_rc.csv, which stays provisional until this fit is adopted.",
+        f"# Generated by scripts/rc_fit.py from sign-off extraction of the routed {' and '.join(designs)}.",
+        "# Metal R is fitted over the vias' resistance a cut; metal C takes one neighbour occupancy for every layer.",
+        "# Vias are in ohm a cut. The signal row prices the placement estimate's Steiner length.",
     ]
+    occupancy = fitted["capacitance"]["occupancy"]
     rows = []
     for row in table:
         layer = row["layer"]
+        if layer in VIAS:
+            rows.append(dict(row))
+            continue
+        if layer == "signal":
+            resistance, capacitance, nets, steiner = fitted["signal"]
+            rows.append({"layer": layer, "resistance_ohm_per_um": f"{resistance:.2f}",
+                         "capacitance_ff_per_um": f"{capacitance:.4f}",
+                         "basis": f"extracted signal nets over their Steiner length, {nets} nets and {steiner:.0f} um"})
+            continue
         fitted_r = layer in fitted["resistance"]["free"]
-        fitted_c = layer in fitted["capacitance"]["free"]
         length, nets = usage[layer]
-        if fitted_r and fitted_c:
-            basis = f"fit to extraction over {nets} nets and {length:.0f} um"
-        elif fitted_r or fitted_c:
-            basis = (f"{'R' if fitted_r else 'C'} fit to extraction over {nets} nets and {length:.0f} um "
-                     f"with {'C' if fitted_r else 'R'} from {row['basis']}")
-        else:
-            basis = f"{row['basis']} kept with {length:.0f} um routed"
+        r_basis = f"R fit over {nets} nets and {length:.0f} um" if fitted_r else f"R kept ({length:.0f} um routed)"
         rows.append({
             "layer": layer,
-            "resistance_ohm_per_um": f"{fitted['resistance']['values'][layer]:.2f}",
+            "resistance_ohm_per_um": f"{fitted['resistance']['values'][layer] if fitted_r else float(row['resistance_ohm_per_um']):.2f}",
             "capacitance_ff_per_um": f"{fitted['capacitance']['values'][layer]:.4f}",
-            "basis": basis,
+            "basis": f"{r_basis}, C at occupancy {occupancy:.3f}",
         })
     with open(path, "w", newline="") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -279,13 +386,22 @@ def write_proposal(path, design, args, table, fitted, usage, count):
     print(f"rc_fit: wrote the proposal {path} from {count} routed nets")
 
 
+def percent(share):
+    # Print a share that rounds to nothing as +0.0, never as -0.0
+    return f"{round(100 * share, 1) + 0.0:+.1f}%"
+
+
+def committed_signal_text(signal_rc):
+    return f"{signal_rc[0]:.2f} ohm/um and {signal_rc[1]:.4f} fF/um"
+
+
 def report(label, estimate_name, result):
     estimate, extracted, errors, within, untimed = result
     total_error = (estimate - extracted) / extracted
     share = within / len(errors) if errors else 0.0
     over = sum(1 for error, _ in errors if error > DELAY_TOLERANCE)
     print(f"rc_fit: {label}, {estimate_name} estimate: wire capacitance {estimate / 1000:.3f} pF estimated, "
-          f"{extracted / 1000:.3f} pF extracted ({100 * total_error:+.1f}%)")
+          f"{extracted / 1000:.3f} pF extracted ({percent(total_error)})")
     print(f"rc_fit: {label}, {estimate_name} estimate: {within} of {len(errors)} timed nets over {MIN_LENGTH_UM:g} um "
           f"({100 * share:.1f}%) within {100 * DELAY_TOLERANCE:.0f}% of extracted delay, {over} above, "
           f"{len(errors) - within - over} below, {untimed} untimed")
@@ -312,6 +428,9 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--worst", type=int, default=10)
     parser.add_argument("--recheck", action="store_true", help="time the estimates again with the proposed table")
+    parser.add_argument("--pool", nargs="*", default=[], type=Path,
+                        help="work folders of other levels whose routed nets join the fit")
+    parser.add_argument("--rules", default=str(RCX_RULES), help="the kit's extraction rules, for the bounds of C")
     args = parser.parse_args()
 
     try:
@@ -321,13 +440,16 @@ def main():
         if args.layout.endswith(".def") and not args.lefs:
             raise CannotRun(f"{args.layout} is a DEF, and no LEF files are given")
         for path in (args.layout, *args.lefs, args.spef, args.sdc, args.settings, args.libs, args.rc_tcl,
-                     args.rc_table, args.pending, *args.macro_libs):
+                     args.rc_table, args.pending, args.rules, *args.macro_libs):
             if not Path(path).is_file():
                 raise CannotRun(f"missing {path}")
         args.work.mkdir(parents=True, exist_ok=True)
         rows_pending = pending_rows(args.pending)
-        committed, signal_layers = read_layer_rc(args.rc_tcl)
+        committed, via_ohm, signal_rc = read_layer_rc(args.rc_tcl)
         table = read_rc_table(args.rc_table)
+        bounds = wire_bounds(Path(args.rules))
+        if missing_vias := [via for via in VIAS if via not in via_ohm]:
+            raise CannotRun(f"{args.rc_tcl} gives no resistance for {' '.join(missing_vias)}")
 
         # Time the level with both estimates and with the extraction
         rows = run_session(args, args.rc_tcl, args.work / "rc_fit_nets.tsv", args.work / "rc_fit.log")
@@ -371,17 +493,21 @@ def main():
             if part_extracted:
                 print(f"rc_fit: {name} estimate, {label} nets: {part_estimate / 1000:.3f} pF estimated, "
                       f"{part_extracted / 1000:.3f} pF extracted "
-                      f"({100 * (part_estimate - part_extracted) / part_extracted:+.1f}%)")
+                      f"({percent((part_estimate - part_extracted) / part_extracted)})")
         results[name] = compare(rows, name)
         report("committed table", name, results[name])
 
     # Compare the placement estimate's length with the routed length, and count wires that it leaves out
-    unit = sum(committed[layer][1] for layer in signal_layers) / len(signal_layers)
+    unit = signal_rc[1]
     signal = [row for row in routed if not row["clock"] and not row["constant"]]
     steiner = sum(row["placement_ff"] for row in signal) / unit
     length = sum(row["routed"] for row in signal)
     print(f"rc_fit: signal nets routed {length:.0f} um against about {steiner:.0f} um in the placement estimate at "
-          f"{unit:.4f} fF/um ({' '.join(signal_layers)}), {100 * (length - steiner) / steiner:+.1f}%")
+          f"{unit:.4f} fF/um, {100 * (length - steiner) / steiner:+.1f}%")
+    routed_total = sum(row["routed"] for row in routed)
+    global_total = sum(row["global_routed"] for row in routed)
+    print(f"rc_fit: the global routes of the routed nets measure {global_total:.0f} um against {routed_total:.0f} um "
+          f"routed, {percent((global_total - routed_total) / routed_total)}")
     print(f"rc_fit: matching the extracted signal wire over that length takes "
           f"{sum(row['extracted_ff'] for row in signal) / steiner:.4f} fF/um")
     unestimated = [row for row in routed if row["placement_ff"] == 0 and row["extracted_ff"] > 0 and not row["constant"]]
@@ -408,8 +534,8 @@ def main():
         total_error = (estimate - extracted) / extracted
         checks = [
             ("total_cap", abs(total_error) <= CAP_TOLERANCE,
-             f"wire capacitance {100 * total_error:+.1f}% from extraction, over {100 * CAP_TOLERANCE:.0f}%",
-             f"wire capacitance {100 * total_error:+.1f}% from extraction"),
+             f"wire capacitance {percent(total_error)} from extraction, over {100 * CAP_TOLERANCE:.0f}%",
+             f"wire capacitance {percent(total_error)} from extraction"),
             ("net_delay", bool(errors) and within == len(errors) and not untimed,
              f"{len(errors) - within} of {len(errors)} nets over {MIN_LENGTH_UM:g} um off their extracted delay "
              f"by more than {100 * DELAY_TOLERANCE:.0f}%, {untimed} untimed",
@@ -428,18 +554,38 @@ def main():
                 failures += 1
 
     # Fit R and C per layer and write the proposal
-    fitted, usage, count = fit_layers(routed, spef, committed)
+    nets = fit_rows(routed, spef, args.design, unit)
+    write_fit_rows(args.work / "fit_nets.tsv", nets)
+    designs = [args.design]
+    for folder in args.pool:
+        pooled = folder / "fit_nets.tsv"
+        if not pooled.is_file():
+            print(f"rc_fit: FAIL no routed nets to pool in {pooled}: run that level's check first")
+            failures += 1
+            continue
+        more = read_fit_rows(pooled)
+        nets += more
+        designs += sorted({net["design"] for net in more})
+        print(f"rc_fit: pooled {len(more)} routed nets from {pooled}")
+    fitted, usage, count = fit_layers(nets, committed, via_ohm, bounds)
     print("rc_fit: layer  routed um   nets  R ohm/um (committed)  C fF/um (committed)")
     for layer in METALS:
-        length, nets = usage[layer]
-        mark = "" if layer in fitted["capacitance"]["free"] else "  kept"
-        print(f"rc_fit: {layer:5} {length:10.0f} {nets:6d}  {fitted['resistance']['values'][layer]:7.2f} "
+        length, net_count = usage[layer]
+        mark = "" if layer in fitted["resistance"]["free"] else "  R kept"
+        print(f"rc_fit: {layer:5} {length:10.0f} {net_count:6d}  {fitted['resistance']['values'][layer]:7.2f} "
               f"({committed[layer][0]:6.2f})      {fitted['capacitance']['values'][layer]:.4f} "
               f"({committed[layer][1]:.4f}){mark}")
-    print(f"rc_fit: fit residual, rms over the mean: R {100 * fitted['resistance']['rms']:.1f}%, "
-          f"C {100 * fitted['capacitance']['rms']:.1f}%")
+    print(f"rc_fit: fit residual, rms over the mean: R {100 * fitted['resistance']['rms']:.1f}% with vias "
+          f"{100 * fitted['resistance']['via_share']:.1f}% of the extracted resistance, C {100 * fitted['capacitance']['rms']:.1f}%")
+    print(f"rc_fit: neighbour occupancy {fitted['capacitance']['occupancy']:.3f} over {' and '.join(designs)}")
+    for design, level in fitted["capacitance"]["levels"].items():
+        print(f"rc_fit: {design} alone takes occupancy {level['occupancy']:.3f}; the joint fit puts its routed wire "
+              f"{percent(level['total_error'])} from extraction")
+    resistance, capacitance, signal_nets, steiner = fitted["signal"]
+    print(f"rc_fit: signal estimate {resistance:.2f} ohm/um and {capacitance:.4f} fF/um of Steiner length "
+          f"over {signal_nets} nets ({committed_signal_text(signal_rc)} committed)")
     proposal = args.work / "layer_rc.csv"
-    write_proposal(proposal, args.design, args, table, fitted, usage, count)
+    write_proposal(proposal, designs, table, fitted, usage, count)
 
     # Time the estimates again with the proposal, through the platform generator
     if args.recheck:

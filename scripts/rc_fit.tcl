@@ -147,6 +147,7 @@ foreach {layer adjustment} $::env(RC_FIT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
+report_wire_length -net [get_nets *] -global_route -file $::env(RC_FIT_ROUTES)
 estimate_parasitics -global_routing
 set global_route [record_nets $scene]
 puts "rc_fit: [dict size $global_route] nets with the global route estimate"
