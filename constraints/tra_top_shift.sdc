@@ -72,9 +72,10 @@ set_output_delay {*}$scan -min 0 [get_ports {trace_data_valid trace_data trace_d
 set_output_delay -clock ctrl_clk_out -max 3000 [get_ports -filter "direction == output" s_axil_*]
 set_output_delay -clock ctrl_clk_out -min 0 [get_ports -filter "direction == output" s_axil_*]
 
-# Both resets are asynchronous and enter two-flop synchronizers.
-set_max_delay -ignore_clock_latency 468 -from [get_ports {core_rst_n ctrl_rst_n}]
+# Both resets are asynchronous and enter two-flop synchronizers. They are bounded as in functional
+# mode, at two core periods for the 700 um wire from the west pins to partition 3.
+set_max_delay -ignore_clock_latency 1480 -from [get_ports {core_rst_n ctrl_rst_n}]
 # Each partition synchronizes its own core reset, so the wire to its pin is bounded alike.
-set_max_delay -ignore_clock_latency 468 -to [get_pins *u_part*/core_rst_n]
+set_max_delay -ignore_clock_latency 1480 -to [get_pins *u_part*/core_rst_n]
 # The synchronizers resolve the release, so the raw resets have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
