@@ -559,8 +559,9 @@ at the west end to partition 3, at about 0.6 ps/um of repeated wire. The data
 lanes end in the top's register slices beside the north pins, about 190 um of
 strip from a partition, so the top side takes 320 ps and the partition keeps
 the rest for the fan-out of ``lane_ready`` to its 1,028 lane output flops.
-The tap pins are straight wires of a few micrometres from the top's pins, so
-the partition keeps the whole 300 ps. In shift mode the partition gets the
+The tap pins are a few micrometres of wire and a port buffer from the top's
+pins. The buffer takes about 20 ps at SS, which the tap registers' slack of
+over 300 ps covers, so the partition keeps the whole 300 ps. In shift mode the partition gets the
 top's 3 ns plus 1 ns for the wiring between the west scan pins and the
 partition.
 
@@ -864,7 +865,9 @@ Top
 The four partitions stand in a row along the south edge, in channel order
 from west to east. They sit on a grid that is a common multiple of the site
 width and the M3 and M5 pitches in x, and of the row height and the M4 and M6
-pitches in y, so each tap pin meets its partition pin on one track. The 16
+pitches in y, so each tap pin meets its partition pin on one track. Every
+port has a buffer, as sign-off requires, so each tap wire passes a buffer in
+the rows between the die's south edge and the partitions. The 16
 staging SRAMs stand upright in lane order along the north edge, under a band
 for the trace registers sized from their area at 50% density. Data lanes
 leave above their partitions, record lanes above their staging SRAMs on M7,

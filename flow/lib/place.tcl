@@ -16,6 +16,41 @@ if {[info exists place_padding]} {
     }
 }
 
+# Pad the logic that feeds the registers of crowded units, back to the registers before it
+if {[info exists place_cone_padding]} {
+    foreach {pattern sites} $place_cone_padding {
+        set cone [dict create]
+        set queue {}
+        foreach inst [get_cells -hierarchical $pattern] {
+            foreach pin [[sta::sta_to_db_inst $inst] getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+                    lappend queue [$pin getNet]
+                }
+            }
+        }
+        while {[llength $queue] > 0} {
+            set net [lindex $queue end]
+            set queue [lreplace $queue end end]
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                set master [$inst getMaster]
+                if {![$pin isOutputSignal] || [$master isBlock] || [$master isSequential]
+                    || [dict exists $cone [$inst getName]]} {
+                    continue
+                }
+                dict set cone [$inst getName] 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                        lappend queue [$input getNet]
+                    }
+                }
+            }
+        }
+        puts "place: padding [dict size $cone] cells that feed $pattern by $sites sites"
+        set_placement_padding -instances [get_cells [dict keys $cone]] -left $sites -right $sites
+    }
+}
+
 # Place with timing
 global_placement -density $place_density -skip_io -timing_driven
 
@@ -28,8 +63,12 @@ stitch_scan_chains $scan_chains $build/reports/scan_chains.txt
 buffer_ports -inputs -outputs
 
 # Repair slews, loads and setup
+# Free the scan enable for the design repair, because its functional value of 0 leaves the scan
+# wires constant and unseen, and sign-off holds them to the slew limits all the same.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -233,7 +233,7 @@ proc drive_scan_out {name net} {
     [$buffer findITerm Y] connect $port_net
 }
 
-# Put an AND gate with scan_en between a net and a scan output port, beside the port's pin
+# Put an AND gate with scan_en and a buffer between a net and a scan output port, beside the port's pin
 # With scan_en held low in functional mode the port is constant, so the long wires from the chain
 # ends across the die carry no timed path there and need no exception.
 proc gate_scan_out {name net} {
@@ -244,14 +244,22 @@ proc gate_scan_out {name net} {
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] $gate_name]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [port_net $::scan_enable]
-    [$gate findITerm Y] connect $port_net
 
-    # Start the gate at the core edge level with the pin, for the placer to legalize
+    # Drive the port through a buffer, since every port must meet a buffer
+    set gated [odb::dbNet_create $block "scan_gated_[regsub -all {[][]} $name _]"]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_[regsub -all {[][]} $name _]"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port_net
+
+    # Start both cells at the core edge level with the pin, for the placer to legalize
     set core [$block getCoreArea]
     set y [[$port getBBox] yMin]
     set y [expr {max([$core yMin], min($y, [$core yMax] - [[$gate getMaster] getHeight]))}]
-    $gate setLocation [$core xMin] $y
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation [$core xMin] $y
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Gate the scan outputs that a block's chains drive straight to the level's ports

@@ -172,15 +172,6 @@ foreach port [get_ports tap_*] {
     incr tap_count
 }
 
-# Keep the tap wires that only feed a partition as they are: each runs straight up to its pin
-set straight {}
-foreach net [get_nets tap_*] {
-    if {[llength [[[ord::get_db_block] findNet [get_full_name $net]] getITerms]] == 1} {
-        lappend straight $net
-    }
-}
-set_dont_touch $straight
-
 # Put each data lane above its partition and each record lane above its staging memory
 set lanes [bus_width trace_data_valid]
 set data_width [expr {[bus_width trace_data] / $lanes}]

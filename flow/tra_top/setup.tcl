@@ -68,18 +68,27 @@ set scan_pin_layers {M4 M6}
 
 # Gate every scan output with scan_en, so that no functional path leaves on the scan ports
 set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Find synchronizer first stages by name too, since the control domain's takes a register, not a port
 set sync_first_stages {*.meta_n*}
 set async_inputs {core_rst_n ctrl_rst_n}
 
 # Placement
-set place_density 0.60
+# The strip's cells fill 13% of it, so the placer's density leaves room for the repair buffers too.
+set place_density 0.50
 
 # Pad the merge's cells by two sites on each side
 # Its all-pairs compare and crossbar wanted 146% of the tracks at its centre, and detailed routing
 # left 10,444 violations there (run T21).
 set place_padding {u_merge.* 2}
+
+# Pad the crossbar's select logic by three sites on each side, traced back from its lane registers
+# Its cells carry no module name, so the padding above missed them, and the sixteen lanes' trees
+# drew 61,000 cells into 140 x 100 um (run T22). Padded by three sites, the trial route's first
+# detailed pass was judged at 5,024 violations against 29,308 unpadded and 10,591 at two sites,
+# and placement gained 23 ps (runs T23c, T23a, T23d).
+set place_cone_padding {u_merge.u_crossbar.g_lane* 3}
 
 # Setup margin of placement
 # The partition's placement read 29.2 ps better than its sign-off, and the top's has no sign-off
