@@ -23,7 +23,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {!$routed} {
     error "abstract: $design has no routed signal wires in $build/$from.odb"
 }
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+time_extracted abstract/$::env(VIEW_CORNER)
 
 # Record the mean clock arrival of the registers, by which the top's tree leads the clock pin
 set arrivals {}

@@ -50,7 +50,7 @@ write_db $build/route.odb
 write_def $build/route.def
 
 # Time the extracted wires, or the placement estimate where shorts keep extraction from running
-if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+if {[catch {time_extracted route} message]} {
     puts "route: extraction refused the layout, timed on the placement estimate instead: $message"
     estimate_parasitics -placement
 }

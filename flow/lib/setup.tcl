@@ -13,6 +13,14 @@ proc read_list {file} {
     return $words
 }
 
+# Extract the routed wires and time with them, through a SPEF file as the timer reads it
+proc time_extracted {name} {
+    global build
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $build/$name.spef
+    read_spef $build/$name.spef
+}
+
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set block_dir $::env(FLOW_DIR)/$design

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # Time the routed wires in shift
 # Shorts keep extraction from running, and the stage then saves the routed database unrepaired.
-set extracted [expr {![catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]}]
+set extracted [expr {![catch {time_extracted shift_hold} message]}]
 if {!$extracted} {
     puts "shift_hold: extraction refused the layout, no repair: $message"
     estimate_parasitics -placement
@@ -29,7 +29,7 @@ puts [format "shift_hold: hold %.1f ps before repair" $before]
 if {$extracted && $before < $hold_margin && [info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)/shift_hold.tcl
     puts "shift_hold: [detailed_route_num_drvs] violations after repair"
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    time_extracted shift_hold
 }
 puts [format "shift_hold: hold %.1f ps, setup %.1f ps in shift" [sta::worst_slack -min] [sta::worst_slack -max]]
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/shift_hold_hold.rpt

@@ -87,7 +87,7 @@ set place_padding {u_merge.* 2}
 # Its cells carry no module name, so the padding above missed them, and the sixteen lanes' trees
 # drew 61,000 cells into 140 x 100 um (run T22). Padded by three sites, the trial route's first
 # detailed pass was judged at 5,024 violations against 29,308 unpadded and 10,591 at two sites,
-# and placement gained 23 ps (runs T23c, T23a, T23d).
+# and placement gained 23 ps (runs T28 to T30).
 set place_cone_padding {u_merge.u_crossbar.g_lane* 3}
 
 # Setup margin of placement
