@@ -859,6 +859,13 @@ uncertainty then ask for about 25 ps at FF. Clocking the tap registers that
 far ahead of the mean would break the 30 ps port-register window at SS
 (record *Partition tap registers and hold buffers*).
 
+The clock tree stage holds the 4,248 port registers inside that window by
+moving their leaves up the tree or padding them, until each leaf's port
+registers lie within 10 ps of the mean of all registers at SS on the
+placement estimate. The other 20 ps cover the spread within a leaf and the
+estimate's error, which reached 12.6 ps on the earliest port register in
+run R8 (record *Partition port-register skew*).
+
 Top
 ~~~
 

@@ -248,79 +248,6 @@ proc register_groups {} {
     return [list $free $gated]
 }
 
-proc arrival_range {pins corner} {
-    set times [lmap name $pins {clock_arrival $name $corner}]
-    return [list [mean_of $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-# Chain of count buffers after the driver of a net, or ahead of the given load pins only
-proc insert_delay {net master count name {loads {}}} {
-    set block [ord::get_db_block]
-    for {set step 1} {$step <= $count} {incr step} {
-        if {[llength $loads] > 0} {
-            set inst [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name ${name}_$step \
-                -net_name ${name}_${step}_clk]
-        } else {
-            set inst [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -buffer_name ${name}_$step \
-                -net_name ${name}_${step}_clk]
-        }
-        set db_inst [sta::sta_to_db_inst $inst]
-        set net [[$db_inst findITerm Y] getNet]
-        $net setSigType CLOCK
-    }
-    return $net
-}
-
-# Registers that a net reaches through buffers and inverters, and through at most logic_depth
-# other cells, forward from an input and back from an output, since a lane's pins show one of two
-# entries through a select
-proc registers_through_buffers {start forward {logic_depth 2}} {
-    set found {}
-    set queue [list [list $start $logic_depth]]
-    set seen [dict create]
-    while {[llength $queue] > 0} {
-        lassign [lindex $queue 0] net depth
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [$iterm isInputSignal] != $forward} {
-                continue
-            }
-            if {[is_register $master]} {
-                lappend found [$inst getName]
-                continue
-            }
-            if {[string match "ICG*" [$master getName]]} {
-                continue
-            }
-            set next $depth
-            if {![regexp {^(BUF|INV)} [$master getName]]} {
-                incr next -1
-            }
-            if {$next < 0} {
-                continue
-            }
-            if {$forward} {
-                foreach output [node_outputs $inst] {
-                    lappend queue [list $output $next]
-                }
-            } else {
-                foreach pin [$inst getITerms] {
-                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                        lappend queue [list [$pin getNet] $next]
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
-
 # Top registers on the paths of the matching ports and of the partitions' signal pins
 proc port_register_sets {patterns partition_master clock_port} {
     set block [ord::get_db_block]
@@ -347,20 +274,6 @@ proc port_register_sets {patterns partition_master clock_port} {
         }
     }
     return [list [lsort -unique $ports] [lsort -unique $boundary]]
-}
-
-# Clock pins of named registers
-proc clock_pins_of {names} {
-    set pins {}
-    foreach name $names {
-        set inst [[ord::get_db_block] findInst $name]
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pins "$name/CLK"
-            }
-        }
-    }
-    return $pins
 }
 
 # Arrival at the partition pins against the top's register mean, and the gap that the partition's own
@@ -594,78 +507,6 @@ proc net_driver_place {net} {
     }
     set box [[lindex [$net getBTerms] 0] getBBox]
     return [list [to_microns [$box xMax]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Move each leaf buffer whose registers come late one net up its region's tree, and pad the input of
-# each one whose registers come early with a buffer, in rounds, until they lie within the tolerance of
-# the mean. A leaf never climbs past a clock gate or into the H-tree, and a move that overshoots is
-# taken back.
-proc even_leaves {registers corner tolerance master rounds} {
-    set block [ord::get_db_block]
-    set groups [dict create]
-    foreach name $registers {
-        set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            dict lappend groups [[$driver getInst] getName] $name
-        }
-    }
-    set moved 0
-    set padded 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        set arrival [dict create]
-        foreach name $registers {
-            dict set arrival $name [clock_arrival $name $corner]
-        }
-        set mean [mean_of [dict values $arrival]]
-
-        # Move or pad every leaf outside the tolerance
-        set climbs {}
-        set pads 0
-        dict for {driver_name pins} $groups {
-            set inst [$block findInst $driver_name]
-            if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* $driver_name]} {
-                continue
-            }
-            set offset [expr {[mean_of [lmap name $pins {dict get $arrival $name}]] - $mean}]
-            set input [$inst findITerm A]
-            if {$offset > $tolerance} {
-                set above [[[$input getNet] getFirstOutput] getInst]
-                if {[string match BUF* [[$above getMaster] getName]] && ![string match clock_* [$above getName]]} {
-                    set from [$input getNet]
-                    $input disconnect
-                    $input connect [[$above findITerm A] getNet]
-                    lappend climbs [list $input $from $pins $offset]
-                }
-            } elseif {$offset < -$tolerance} {
-                insert_delay NULL $master 1 clock_leaf_delay_${round}_$pads [get_pins $driver_name/A]
-                incr pads
-            }
-        }
-        if {[llength $climbs] == 0 && $pads == 0} {
-            break
-        }
-        estimate_parasitics -placement
-
-        # Take back the moves that overshoot
-        set back 0
-        foreach climb $climbs {
-            lassign $climb input from pins offset
-            set now [expr {[mean_of [lmap name $pins {clock_arrival $name $corner}]] - $mean}]
-            if {abs($now) > abs($offset)} {
-                $input disconnect
-                $input connect $from
-                incr back
-            }
-        }
-        if {$back > 0} {
-            estimate_parasitics -placement
-        }
-        incr moved [expr {[llength $climbs] - $back}]
-        incr padded $pads
-        puts [format "clock: %s round %d, mean %.1f ps, %d leaves moved up, %d taken back, %d padded" \
-            $corner $round $mean [llength $climbs] $back $pads]
-    }
-    puts "clock: $moved leaf moves and $padded leaf buffers in all at $corner"
 }
 
 # Figures by corner, as text

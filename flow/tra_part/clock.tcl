@@ -19,8 +19,14 @@ set hold_margin 6
 set clock_port core_clk
 set macro_clock_pins {clk rclk wclk}
 
-# Port input registers whose clock arrival is reported against the mean
-set input_ports {tap_*}
+# Data ports whose registers must sit within the skew limit of the mean
+set port_patterns {tap_* cfg_* rec_* lane_* stat_* scan_in* scan_out*}
+
+# Balance the port registers' leaves to a third of the skew bound at SS
+# Extraction moved the earliest port register 12.6 ps further from the mean than the placement estimate
+# (run R8, balanced to half the bound), so the rest of the bound is kept for that.
+set port_tolerance [expr {$clock_skew_limit / 3.0}]
+set delay_buffer BUFx4_ASAP7_75t_SL
 
 # Buffers of the scan enable's tree
 set enable_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
