@@ -536,6 +536,126 @@ record in this folder, named in the last column by its title.
      - 4,235
      - 31,381
      - Top sign-off
+   * - R8
+     - tra_part
+     - final (GDS)
+     - +36.8
+     - 0.0
+     - +6.4
+     - 0
+     - 0
+     - 11,272
+     - Partition port-register skew
+   * - R9
+     - tra_part
+     - final (GDS)
+     - +27.4
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 11,304
+     - Partition port-register skew
+   * - T23
+     - tra_top
+     - place
+     - +41.3
+     - 0.0
+     - not timed
+     - 0
+     - not run
+     - 30,032
+     - Top merge crowding and the crossbar's padding
+   * - T24, T25
+     - tra_top
+     - place
+     - -88.0
+     - -6,824.5
+     - not timed
+     - not read
+     - not run
+     - 30,799
+     - Top merge crowding and the crossbar's padding
+   * - T26
+     - tra_top
+     - place
+     - -174.7
+     - -75,358.9
+     - not timed
+     - not read
+     - not run
+     - 31,337
+     - Top merge crowding and the crossbar's padding
+   * - T27
+     - tra_top
+     - place
+     - -138.9
+     - -34,573.4
+     - not timed
+     - not read
+     - not run
+     - 30,270
+     - Top merge crowding and the crossbar's padding
+   * - T28
+     - tra_top
+     - place
+     - +23.4
+     - 0.0
+     - not timed
+     - 0
+     - not run
+     - 30,109
+     - Top merge crowding and the crossbar's padding
+   * - T29
+     - tra_top
+     - place
+     - +9.8
+     - 0.0
+     - not timed
+     - 0
+     - not run
+     - 31,025
+     - Top merge crowding and the crossbar's padding
+   * - T30
+     - tra_top
+     - route
+     - -71.9
+     - -19,778.4
+     - +1.7
+     - 0
+     - 0
+     - 33,133
+     - Top merge crowding and the crossbar's padding
+   * - T31
+     - tra_top
+     - place
+     - -5.7
+     - -18.0
+     - not timed
+     - 0
+     - not run
+     - 31,008
+     - Top merge crowding and the crossbar's padding
+   * - T32
+     - tra_top
+     - clock tree
+     - -61.4
+     - -17,339.9
+     - -20.1
+     - not read
+     - not run
+     - 32,913
+     - Top merge crowding and the crossbar's padding
+   * - T33
+     - tra_top
+     - final (GDS)
+     - -41.7
+     - -5,987.3
+     - +1.0
+     - 0
+     - 0
+     - 33,716
+     - Top sign-off
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -613,4 +733,32 @@ shorts, and extraction refused the layout (RCX-0577), so the routing stage's
 slack is not timed, the shift-hold stage did not run and the final stage
 filled the routed database as it stood. It had the top's first whole
 sign-off run.
+
+R8 and R9 rebuild the partition from R7's placement with the leaves of its
+port registers balanced in the clock tree stage, to within 15 ps of the
+mean at SS in R8 and 10 ps in R9. Each had a sign-off run of the clocks,
+slack and electrical checks alone. Both were built with the provisional
+layer table of commit 3d54928, before the fitted one.
+
+T23 to T32 ran in scratch folders on R7's views, with a buffer at every top
+port and the scan wires repaired, to find why the merge did not route (see
+the record). T30, with the crossbar's select logic padded by three sites,
+is the top's first layout that detailed routing closes: no violation after
+routing and repair. Its setup misses only at the trace ready inputs (-71.9
+ps) and on paths between the control registers and the statistics counters
+(-46.1 ps). With its extraction read through a SPEF file, the partitions'
+registers sit 16 to 21 ps ahead of the strip's mean at SS and 18 to 22 ps
+at FF, against the 35 ps that the tree aimed at, and the trace registers
+within 18 ps of it. T32 is T30's placement with clock gates of up to 24
+close registers driving them without a tree of their own. Their clocks then
+come later and the ready paths gain 15 ps, but the trace registers spread to
+34.6 ps at FF, so the flow does not keep it.
+
+T33 is the top as committed at b0dc2df with the flow's thread counts, on
+R9's views, in a scratch folder: 0 router violations after routing and
+repair, setup -41.7 ps at the trace ready inputs and -33.2 ps from the
+control registers to the statistics counters, hold +1.0 ps, and shift hold
++6.1 ps after the shift-hold stage (-134.1 ps before). Its final database
+and GDS, with R9's, were copied into the build folder for the top's second
+whole sign-off run.
 
