@@ -103,3 +103,27 @@ the tap contract rules out) and mutant 105 (a register-file read enabled
 when its result is never loaded) change nothing at the ports, and the
 activate form of mutant 20 is equivalent too. The mutation check has not
 been run again with the new runs.
+
+The fifth whole run read layout R9, whose tree balances the port
+registers' leaves (runs/part-port-skew.rst), built with the layer table of
+commit 3d54928 and run with the configuration of commit 5913784 (``signoff
+run signoff/tra_part.toml -j 8 --record``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+      port_skew/func/SS/core_clk: 0.022344 ns (at most 0.037), 0 of 4248 port registers over
+    PASS  ir           2 of 2 items passed
+      drop/VDD: 0.85757 % (at most 1), 6 mV at g_pc[2].u_tracker.u_state.u_macro
+    PASS  mutants      2 of 2 items passed
+      all: 30 of 30 caught; control: 17 of 20 caught
+    figures: setup_slack_ns=0.029889 hold_slack_ns=0.001879 power_mw=168.61 cell_area_um2=11177
+    SIGNOFF PASS tra_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the partition's first SIGNOFF PASS. Its figures stand in
+runs/signoff.csv. The control sample of the mutation check still has three
+survivors (91, 104 and 105): 104 and 105 are the equivalent ones named
+above, and 91, a stuck-at on the reset value of a channel's burst credit
+count, survives in this sample although ``bursts`` caught its form in the
+fourth run. It needs a directed run of its own, and the check passes with
+it (85% against 70%). The design's own bench alone catches 93.3% of all
+mutants, the share that binds at a release.
