@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-9 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-11 are weaknesses found by reasoning, by the runs and by the
 tests since, which are still open.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -168,7 +168,8 @@ First round
      - The flow derives the partition core from its netlist at 66% with an
        allowance for repair, and the die from the 2:1 rule.
      - Utilization of the routed partition (66% +/- 2)
-     - 65.8% after routing (R7, ``make tra_part-routed``), 66.7% in R4.
+     - 64.9% after routing (R9, ``make tra_part-routed``), 65.8% in R7 and
+       66.7% in R4.
    * - DR-13
      - minor
      - SRAM inputs need 50 ps of hold plus 8 ps of uncertainty against 31 to
@@ -178,8 +179,9 @@ First round
        rest on the SRAM views are marked as estimates.
      - Hold at FF in the sign-off of each level, with the hold-buffer count
      - Partition: hold met in sign-off at every corner in both modes, worst
-       +1.5 ps, with 12,453 hold buffers in the routed layout (fourth
-       sign-off run, R7). Estimate: it rests on the SRAMs' typical views.
+       +1.9 ps, with 11,651 hold buffers in the routed layout (fifth
+       sign-off run, R9; 12,453 in R7). Estimate: it rests on the SRAMs'
+       typical views.
        Top: not yet signed off.
 
 One case was not taken. It computed tap hold with the whole clock insertion
@@ -481,3 +483,24 @@ Open weaknesses
      - None. The testbenches and ``tests/xprop`` simulate the RTL without
        wire delay.
      - Not tested.
+   * - W-10
+     - serious
+     - A trace ready input has 400 ps outside the block, and its budget
+       counts from the top's mean clock arrival, so the 5% derates act on
+       the whole 640 ps of insertion delay. The slice's clock gate also
+       asks for 70 ps of setup at SS and is clocked about 70 ps ahead of its
+       registers. That leaves about 105 ps for the ready to reach the
+       gates, against 150 to 180 ps of port, buffer and enable logic.
+     - None yet. A shorter top tree, or a slice whose ready reaches no
+       clock gate, would close it (runs/top-port-window.rst).
+     - Runs T17 to T21, T30 and T33, and the top's sign-off
+     - Open: -41.7 ps after routing in T33.
+   * - W-11
+     - minor
+     - In the partition's fifth sign-off run, mutant 91 of the control
+       sample (a stuck-at on the reset value of a channel's burst credit
+       count) survives, although ``bursts`` caught its form in the fourth
+       run.
+     - A directed run aimed at the burst credit count after a reset.
+     - Sign-off's mutants check
+     - Open. The check passes with 17 of 20 control mutants caught.
