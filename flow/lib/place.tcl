@@ -64,7 +64,9 @@ buffer_ports -inputs -outputs
 
 # Repair slews, loads and setup
 # Free the scan enable for the design repair, because its functional value of 0 leaves the scan
-# wires constant and unseen, and sign-off holds them to the slew limits all the same.
+# wires constant and unseen, and sign-off holds them to the slew limits all the same. The wires to
+# the partitions' scan pins read no length in this estimate, so the shift-hold stage repairs them
+# on their routes.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
 repair_design

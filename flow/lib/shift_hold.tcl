@@ -24,15 +24,17 @@ if {!$extracted} {
 set before [sta::worst_slack -min]
 puts [format "shift_hold: hold %.1f ps before repair" $before]
 
-# Repair and route the new buffers, only where shift hold fails
-# The repair is the placer's own command.
-if {$extracted && $before < $hold_margin && [info exists ::env(PNR_HOOKS)]} {
+# Repair and route the new buffers
+# Only shift makes the gated scan wires switch, so their slews are repaired here too. The repair is
+# the placer's own command.
+if {$extracted && [info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)/shift_hold.tcl
     puts "shift_hold: [detailed_route_num_drvs] violations after repair"
     time_extracted shift_hold
 }
 puts [format "shift_hold: hold %.1f ps, setup %.1f ps in shift" [sta::worst_slack -min] [sta::worst_slack -max]]
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/shift_hold_hold.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/reports/shift_hold_limits.rpt
 
 # Save the stage
 write_db $build/shift_hold.odb
