@@ -457,7 +457,7 @@ proc branch_divider {clock_pin divided core master corner tolerance} {
     # Climb or pad until the divided clock's registers reach the mean
     set added 0
     set gain 0
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 16} {incr round} {
         estimate_parasitics -placement
         set arrival [mean_of [lmap name $divided {clock_arrival $name $corner}]]
         if {$added > 0 && $gain == 0} {
@@ -488,6 +488,10 @@ proc branch_divider {clock_pin divided core master corner tolerance} {
     }
     puts [format "clock: divider branch from %s with %d delay buffers, %s registers %.1f ps against the core mean %.1f ps at %s" \
         [$source getName] $added [llength $divided] $arrival $target $corner]
+    if {abs($target - $arrival) > $tolerance} {
+        puts [format "clock: divider branch misses the core mean by %.1f ps, more than %.1f ps" \
+            [expr {$target - $arrival}] $tolerance]
+    }
 }
 
 # Arrival at the driver of a tree net, or at its port
