@@ -50,3 +50,53 @@ and 34.9 ps at FF about their common mean, against 30 ps. Trace setup
 (+39.3 ps) and trace hold (+25.2 ps) pass at SS. Inside each partition the
 port registers reach 45.7 ps after the mean, the partition's own clocks
 miss.
+
+Second run
+----------
+
+The second whole run read layout T33, the first top that detailed routing
+closes (runs/top-crossbar-padding.rst), with the partition's R9 inside
+(``signoff run signoff/tra_top.toml -j 12 --record``, configuration of
+commit 5913784)::
+
+    PASS  bench, coverage, equiv, gatesim, mutants, rtl, structure, grid,
+          placement, corners
+    FAIL  drc          3 of 4 items passed
+      fail pending/*: nothing fails under the pending row tra_top:drc: remove the row
+    FAIL  lvs          7 of 8 items passed
+      fail pending/*: nothing fails under the pending row tra_top:lvs: remove the row
+    FAIL  parasitics   3 of 4 items passed
+      fail pending/*: nothing fails under the pending row tra_top:parasitics: remove the row
+    FAIL  crossings    2 of 4 items passed
+      fail reset/core_rst_n: core_rst_n reaches u_part0.core_rst_n, which is no flip-flop ...
+    OPEN  electrical   7 of 13 items passed
+      fail slew/func/SS: 21 pins over; worst u_part2/scan_in[11] 0.7946 ns (at most 0.3171)
+    OPEN  slack        35 of 36 items passed
+      fail setup/func/SS: -0.10066 ns (at least 0), u_counters.carry[39]$_DFF_P_/QN to
+        u_csr.s_axil_rdata[30]$_DFFE_PP_/D; 490 of 78572 endpoints miss
+
+DRC, LVS and parasitics are clean, and their rows are gone from
+signoff/pending. Hold passes at every corner in both modes, tap hold
+included, and every port now meets a buffer.
+
+The crossings failure names the partitions' reset pins, which are no
+flip-flops at this level: each partition synchronizes the reset inside,
+where its own sign-off checks it. The configuration now lists those pins as
+a crossing of their own, and drops the shift-mode entry, which matched
+nothing since sign-off does not search the shift mode. A crossings run
+alone on T33 with that configuration passes (4 of 4).
+
+The setup miss runs from the statistics counters, on the core clock, to the
+AXI read data register, on the control clock. The divider's clock branch
+had stopped after six rounds with the control registers 84 ps ahead of the
+core registers (557.3 against 641.8 ps at SS in the tree stage), and with
+derates sign-off puts them 143 ps ahead. With sixteen rounds the branch
+ends 3.3 ps from the mean (run T35). The other misses are the trace ready
+inputs (-49.2 ps, W-10 in doc/design_review.rst), the merge queues
+(-19.4 ps) and the counter index (-13.1 ps). The slew misses are gated scan
+wires to the partitions of up to 389 um, which the placement estimate
+reads as no wire; the shift-hold stage now repairs them in shift mode
+(runs T34 and T35). Neither fix has been read by sign-off yet.
+
+Routing, power, IR drop, clocks, macros, SDC, constraints and exceptions
+had not ended when this record was written.
