@@ -396,6 +396,11 @@ def check_chains(design, settings, failures):
             if not pin.startswith("scan_out["):
                 continue
             owner, port_pin = source.get(net_of.get(("PIN", pin)), ("", ""))
+            # Look through the port buffer
+            for _ in range(2):
+                if owner in ("", "PIN") or not components[owner]["master"].startswith("BUF"):
+                    break
+                owner, port_pin = source.get(net_of.get((owner, "A")), ("", ""))
             gated = (owner not in ("", "PIN") and components[owner]["master"] == settings["scan_out_gate"]
                      and net_of.get((owner, "B")) in enable_nets)
             if not gated:
