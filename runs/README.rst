@@ -656,6 +656,26 @@ record in this folder, named in the last column by its title.
      - 0
      - 33,716
      - Top sign-off
+   * - T34
+     - tra_top
+     - final (GDS)
+     - -41.7
+     - -5,987.3
+     - +1.0
+     - 0
+     - 0
+     - not read
+     - Top sign-off
+   * - T35
+     - tra_top
+     - final (GDS)
+     - -39.1
+     - -6,059.4
+     - +4.0
+     - 0
+     - 0
+     - 33,591 (route)
+     - Top sign-off
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -761,4 +781,15 @@ control registers to the statistics counters, hold +1.0 ps, and shift hold
 +6.1 ps after the shift-hold stage (-134.1 ps before). Its final database
 and GDS, with R9's, were copied into the build folder for the top's second
 whole sign-off run.
+
+T34 is T33's routed database through the shift-hold stage that also
+repairs slews in shift: 1,155 buffers on 1,026 nets, no slew or
+capacitance violator left in shift, and shift hold +6.1 ps. T35 rebuilds
+the top from T33's placement with the divider's branch given sixteen
+rounds: the control registers end 3.3 ps from the core mean at SS (84 ps
+ahead in T33), routing closes with 0 violations, and the worst routed
+setup is -39.1 ps at the trace ready inputs, the control-to-counter paths
+no longer among them. Its shift-hold stage went from -112.5 to +6.6 ps of
+shift hold with 12,827 buffers, since the 6 ps margin pads every scan path
+below it. Neither has had a sign-off run; their figures are the flow's.
 
