@@ -774,7 +774,7 @@ close registers driving them without a tree of their own. Their clocks then
 come later and the ready paths gain 15 ps, but the trace registers spread to
 34.6 ps at FF, so the flow does not keep it.
 
-T33 is the top as committed at b0dc2df with the flow's thread counts, on
+T33 is the top as committed at d7e0941 with the flow's thread counts, on
 R9's views, in a scratch folder: 0 router violations after routing and
 repair, setup -41.7 ps at the trace ready inputs and -33.2 ps from the
 control registers to the statistics counters, hold +1.0 ps, and shift hold
