@@ -98,5 +98,11 @@ wires to the partitions of up to 389 um, which the placement estimate
 reads as no wire; the shift-hold stage now repairs them in shift mode
 (runs T34 and T35). Neither fix has been read by sign-off yet.
 
-Routing, power, IR drop, clocks, macros, SDC, constraints and exceptions
-had not ended when this record was written.
+The run was stopped after 2 h 30 min in the audit of its SDC, which takes
+the top's 17,104 port bits one at a time: it had written 933 of them after
+62 minutes. So sdc, constrained and exceptions have no verdict from a whole
+run, and they stand in signoff/pending as rows of the tool. The early run
+on T33's placement (``signoff run --early``, ideal clocks) passes all three
+(sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, in 28 minutes).
+Routing, power, IR drop, clocks and macros were started again in a run of
+their own (``--only``) and had not ended at this landing.
