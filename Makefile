@@ -239,7 +239,7 @@ check-tests:
 signoff: $(BUILD)/tra_part/final.gds $(ABSTRACT_VIEWS) $(BUILD)/tra_top/final.gds
 	status=0; \
 	for design in $(DESIGNS); do signoff run signoff/$$design.toml --record || status=1; done; \
-	$(MAKE) -k routed rc-fit margins flat-timing test-scan test-xprop || status=1; \
+	$(MAKE) -k routed rc-fit margins flat-timing sdc-check test-scan test-xprop || status=1; \
 	exit $$status
 
 # Scan shift and four-state reset checks

@@ -84,3 +84,20 @@ flat-timing:
 
 flat-timing-cases:
 	$(PYTHON) scripts/flat_timing_cases.py --work $(FLAT_WORK)/cases -- $(FLAT_INPUTS)
+
+# Constraint check of the routed top, standing in for sign-off's constraint audit, which takes the
+# top's port bits one at a time and cannot end within a session (signoff/pending). It reads the
+# netlist and SPEF that sign-off wrote, and the partitions by their slow timing view.
+SDC_CHECK_INPUTS = --top tra_top --netlist $(SIGNOFF_OUT_tra_top)/layout/final.v \
+	--spef '$(SIGNOFF_OUT_tra_top)/parasitics/{corner}.spef' --libs '$(PLATFORM)/lib_{corner}.txt' \
+	--macro-libs $(KIT)/lib/NLDM/fakeram_256x128.lib '$(ABSTRACT)/tra_part_{corner}.lib' --corner SS \
+	--pnr "$(PNR_SESSION)"
+
+.PHONY: sdc-check sdc-check-cases
+sdc-check:
+	$(PYTHON) scripts/sdc_check.py $(SDC_CHECK_INPUTS) --mode func $(SDC_tra_top) \
+		--mode shift $(SHIFT_SDC_tra_top) --work $(CHECKS_WORK)/sdc_check
+
+sdc-check-cases:
+	$(PYTHON) scripts/sdc_check_cases.py --work $(CHECKS_WORK)/sdc_check_cases -- $(SDC_CHECK_INPUTS) \
+		--mode func $(SDC_tra_top)
