@@ -25,13 +25,11 @@ module trace_out #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             accept;
-  logic             skid_load;
 
   // Take input only while the skid register is empty
   assign in_ready = !skid_valid;
   assign accept = in_valid && !skid_valid;
   assign out_load = advance && (skid_valid || accept);
-  assign skid_load = !advance && accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,6 +47,8 @@ module trace_out #(
   // One gate for a whole lane sat above a subtree about 110 ps ahead of its registers, and a pin
   // ready arriving 400 ps into the cycle could not meet the gate's enable setup. A gate that
   // clocks 16 registers directly is nearly as late as they are.
+  // The skid register takes every accepted entry, so that its gates do not wait for the pin ready.
+  // It is read only while skid_valid is set, and that is set only in a cycle in which it loads.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int LOW = g * GROUP_WIDTH;
     localparam int HIGH = (LOW + GROUP_WIDTH < WIDTH) ? LOW + GROUP_WIDTH : WIDTH;
@@ -57,7 +57,7 @@ module trace_out #(
 
     clock_gate u_skid_gate (
       .clk     (clk),
-      .enable  (skid_load),
+      .enable  (accept),
       .scan_en (scan_en),
       .gclk    (skid_clk)
     );
