@@ -183,6 +183,9 @@ endef
 $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 
 # Clock tree and routing of each level, timed at the slow and fast corners
+# The top's routed database first gets hold repair across its clock crossings at the fast corner alone.
+SHIFT_FROM_tra_part := route
+SHIFT_FROM_tra_top := fast_hold
 CTS_SCRIPT_tra_part := flow/lib/cts.tcl flow/lib/tree.tcl flow/lib/scan_tree.tcl
 CTS_SCRIPT_tra_top := flow/lib/cts_top.tcl flow/lib/tree.tcl flow/lib/htree.tcl
 CTS_VIEWS_tra_top = $(ABSTRACT_VIEWS)
@@ -204,15 +207,23 @@ $(BUILD)/$(1)/route.stamp: FORCE $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
 
-$(BUILD)/$(1)/shift_hold.stamp: FORCE $(BUILD)/$(1)/route.odb
-	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/route.odb $(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
+$(BUILD)/$(1)/shift_hold.stamp: FORCE $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb
+	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb $(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
 		flow/$(1)/clock.tcl flow/$(1)/setup.tcl tools/hooks/shift_hold.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
 $(BUILD)/$(1)/shift_hold.odb: $(BUILD)/$(1)/shift_hold.stamp
-	SHIFT_SDC=$(SHIFT_SDC_$(1)) $(call run_pnr,$(1),$(BIG_THREADS),flow/lib/shift_hold.tcl,shift_hold,SS FF)
+	SHIFT_SDC=$(SHIFT_SDC_$(1)) SHIFT_FROM=$(SHIFT_FROM_$(1)) \
+		$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/shift_hold.tcl,shift_hold,SS FF)
 endef
 $(foreach design,$(DESIGNS),$(eval $(call tree_rules,$(design))))
 cts: $(addsuffix -cts,$(DESIGNS))
 route: $(addsuffix -route,$(DESIGNS))
+
+# Hold across the top's clock crossings, with the fast corner alone loaded
+$(BUILD)/tra_top/fast_hold.stamp: FORCE $(BUILD)/tra_top/route.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/route.odb $(SDC_tra_top) $(FLOW_LIB) flow/lib/fast_hold.tcl \
+		flow/tra_top/clock.tcl flow/tra_top/setup.tcl tools/hooks/fast_hold.tcl $(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
+$(BUILD)/tra_top/fast_hold.odb: $(BUILD)/tra_top/fast_hold.stamp
+	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/fast_hold.tcl,fast_hold,FF)
 
 # Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)

@@ -112,6 +112,11 @@ puts "clock: region delay buffers [join [lmap {region count} $region_delays {for
 # Bring late and early leaves to the mean
 even_leaves $core_registers [lindex $::corners 0] [expr {$clock_skew_limit / 3.0}] $delay_buffer 3
 
+# Clock the small gates late
+# Behind its tree of one to four buffers a trace slice's gate sat about 90 ps ahead of its registers,
+# and the ready inputs that reach its enable lost that much (design review W-10).
+late_gates $gate_direct_fanout $gate_direct_cell $delay_buffer [lindex $::corners 0] [expr {$clock_skew_limit / 3.0}]
+
 # Balance the partitions against the strip registers
 # The partition pins must lead the strip's registers by the partition's own insertion delay. Buffers
 # go on each riser, or ahead of each partition pin, one first and then as many as the worse corner
@@ -230,6 +235,7 @@ set tree_cells [expr {[llength [$block getInsts]] - $start_cells}]
 # Repair setup, then hold at every corner
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [$block getInsts]]
+skip_crossing_hold
 repair_timing -hold -hold_margin $hold_margin
 puts "clock: $tree_cells cells in the tree, [expr {[llength [$block getInsts]] - $before_hold}] added by hold repair"
 detailed_placement

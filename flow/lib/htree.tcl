@@ -517,3 +517,126 @@ proc net_driver_place {net} {
 proc format_corners {values} {
     return [join [lmap {corner value} $values {format "%s %.1f ps" $corner $value}] ", "]
 }
+
+# Registers behind a clock gate, through the buffers of its tree, and those buffers
+proc gate_subtree {gate} {
+    set registers {}
+    set buffers {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend registers $iterm
+            }
+        }
+    }
+    return [list $registers $buffers]
+}
+
+# Mean clock arrival of a gate's registers, from the first and the last of them
+proc gate_arrival {pins corner} {
+    mean_of [lmap pin [list [lindex $pins 0] [lindex $pins end]] {clock_arrival $pin $corner}]
+}
+
+# Move the delay of each small gate's tree ahead of the gate
+# Each clock gate that clocks at most fanout registers drives them itself, as the given cell, and its
+# clock input is padded with buffers until its registers come back to where the balanced tree put them.
+# The registers keep their arrival, and the gate's own clock comes that much later.
+proc late_gates {fanout cell master corner tolerance} {
+    set block [ord::get_db_block]
+    set direct [[ord::get_db] findMaster $cell]
+    if {$direct eq "NULL"} {
+        error "clock: no cell $cell"
+    }
+
+    # Record each small gate's registers and their arrival
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [gate_subtree $inst] registers buffers
+        if {[llength $registers] == 0 || [llength $registers] > $fanout} {
+            continue
+        }
+        set pins [lmap iterm $registers {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        lappend gates [dict create gate $inst pins $pins buffers $buffers target [gate_arrival $pins $corner]]
+    }
+
+    # Take the buffers out from behind the gates
+    set removed 0
+    foreach entry $gates {
+        set gate [dict get $entry gate]
+        set gated_net [[$gate findITerm GCLK] getNet]
+        foreach pin [dict get $entry pins] {
+            set iterm [$block findITerm $pin]
+            if {[$iterm getNet] ne $gated_net} {
+                $iterm disconnect
+                $iterm connect $gated_net
+            }
+        }
+        foreach buffer [lreverse [dict get $entry buffers]] {
+            set output [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {[llength [$output getITerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        }
+        $gate swapMaster $direct
+    }
+    estimate_parasitics -placement
+
+    # Pad each gate's clock input, one buffer first to learn its delay, then as many as the rest asks for
+    set padded 0
+    foreach round {0 1 2} {
+        set added 0
+        set index 0
+        foreach entry $gates {
+            set gate [dict get $entry gate]
+            set early [expr {[dict get $entry target] - [gate_arrival [dict get $entry pins] $corner]}]
+            dict set entry early $early
+            set count 0
+            if {$round == 0} {
+                set count [expr {$early > $tolerance ? 1 : 0}]
+            } elseif {[dict exists $entry step] && [dict get $entry step] > 1.0} {
+                set count [expr {max(0, int(round($early / [dict get $entry step])))}]
+            }
+            if {$count > 0} {
+                insert_delay NULL $master $count clock_gate_pad_${round}_$index [get_pins [$gate getName]/CLK]
+                incr added $count
+            }
+            dict set entry added $count
+            lset gates $index $entry
+            incr index
+        }
+        incr padded $added
+        puts "clock: gate pads round $round, $added buffers"
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        if {$round == 0} {
+            set index 0
+            foreach entry $gates {
+                if {[dict get $entry added] > 0} {
+                    set now [expr {[dict get $entry target] - [gate_arrival [dict get $entry pins] $corner]}]
+                    dict set entry step [expr {[dict get $entry early] - $now}]
+                    lset gates $index $entry
+                }
+                incr index
+            }
+        }
+    }
+    set offsets [lmap entry $gates {expr {[gate_arrival [dict get $entry pins] $corner] - [dict get $entry target]}}]
+    puts [format "clock: %d small gates drive their registers directly, %d buffers moved ahead of them as %d pads, registers %.1f to %.1f ps from before" \
+        [llength $gates] $removed $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}

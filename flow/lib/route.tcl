@@ -5,6 +5,7 @@ set from cts
 source $lib_dir/setup.tcl
 source $lib_dir/report.tcl
 source $block_dir/clock.tcl
+skip_crossing_hold
 
 # Keep signals and clocks in the level's layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -21,6 +21,22 @@ proc time_extracted {name} {
     read_spef $build/$name.spef
 }
 
+# Leave the level's clock crossings out of hold repair while several corners are loaded
+# This bounds only the repair of the flow, never the sign-off's timing.
+proc skip_crossing_hold {} {
+    if {![info exists ::hold_crossing_clocks] || [llength $::corners] < 2} {
+        return
+    }
+    foreach launch $::hold_crossing_clocks {
+        foreach capture $::hold_crossing_clocks {
+            if {$launch ne $capture && [llength [get_clocks -quiet $launch]] > 0 && [llength [get_clocks -quiet $capture]] > 0} {
+                set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+                puts "setup: no hold repair from $launch to $capture with corners $::corners"
+            }
+        }
+    }
+}
+
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set block_dir $::env(FLOW_DIR)/$design

@@ -5,7 +5,7 @@
 # through the clock mux, so the scan paths into them need hold buffers of their own. Each mode is
 # timed in a session of its own, as sign-off does.
 set lib_dir [file dirname [file normalize [info script]]]
-set from route
+set from $::env(SHIFT_FROM)
 set ::env(SDC) $::env(SHIFT_SDC)
 source $lib_dir/setup.tcl
 source $block_dir/clock.tcl

@@ -15,6 +15,14 @@ set clock_skew_limit 30
 # Leave 6 ps of hold in hand, as in the partition
 set hold_margin 6
 
+# Repair hold between the core and control clocks at the fast corner alone
+# With the slow and fast corners loaded together, the divided control clock takes the slow corner's
+# latency up to its divider at the fast corner too. Hold repair then buffered core-to-control paths
+# that hold at the fast corner (run T36: -329 ps of setup at SS behind them) and left real
+# control-to-core misses. The stages with both corners leave these crossings out of hold repair, and
+# the fast-hold stage repairs them with the fast corner alone, as sign-off times it.
+set hold_crossing_clocks {core_clk ctrl_clk}
+
 # Tree root, partitions and the pins that join the staging memories to the register tree
 set clock_port core_clk
 set partition_master tra_part
@@ -39,6 +47,11 @@ foreach corner $::corners {
     close $handle
 }
 set delay_buffer BUFx4_ASAP7_75t_SL
+
+# Clock gates of at most 16 registers (the trace slices' groups) drive them directly, as ICGx4: its
+# enable asks for 36 to 41 ps of setup at SS and it drives 16 registers within the clock slew limit.
+set gate_direct_fanout 16
+set gate_direct_cell ICGx4_ASAP7_75t_SL
 
 # Clock the partitions' registers 35 ps ahead of the strip's mean
 # Tap inputs are timed from the top's mean on the early-derated trunk against the partition's clock
