@@ -497,10 +497,14 @@ Open weaknesses
      - Open: -41.7 ps after routing in T33.
    * - W-11
      - minor
-     - In the partition's fifth sign-off run, mutant 91 of the control
-       sample (a stuck-at on the reset value of a channel's burst credit
-       count) survives, although ``bursts`` caught its form in the fourth
-       run.
-     - A directed run aimed at the burst credit count after a reset.
-     - Sign-off's mutants check
-     - Open. The check passes with 17 of 20 control mutants caught.
+     - In the partition's fifth and sixth sign-off runs, mutant 91 of the
+       control sample survives. It holds the enable of the reset write to
+       channel 1's burst credit count at 1. The count write comes after it
+       and wins out of reset, so no output changes, but sign-off's prover
+       does not settle it on a design of this size.
+     - None in the RTL. The directed run ``burst_credits`` checks each
+       PC's burst credits exactly, and fails on copies whose reset value is
+       65, 63 or 0.
+     - ``tra_part_tb +test=burst_credits``, and sign-off's mutants check
+     - Survives as an equivalent mutant. The check passes with 17 of 20
+       control mutants caught (runs/part-signoff.rst, sixth run).

@@ -127,3 +127,69 @@ count, survives in this sample although ``bursts`` caught its form in the
 fourth run. It needs a directed run of its own, and the check passes with
 it (85% against 70%). The design's own bench alone catches 93.3% of all
 mutants, the share that binds at a release.
+
+Sixth whole run
+---------------
+
+The sixth whole run read layout R11, the partition rebuilt with the
+fitted layer table (doc/correlation.rst) and with the DC clock gates barred
+from the platform (commit 0e7ac22), whose enable setup at SS is 58 to 72 ps
+against 34 to 41 ps for the other gates. R11 was built twice from the same
+commits, and both builds gave a final DEF with the same SHA-256 (29b81f4b...).
+The run used the configuration of this commit with the ``burst_credits``
+run among the extra bench runs (``signoff run signoff/tra_part.toml -j 6
+--record``, 42 minutes)::
+
+    PASS  slack        36 of 36 items passed
+      setup/func/SS: 0.017932 ns (at least 0), scan_in[3] to g_pc[0].u_tap.data[67]$_DFF_P_/SI
+      hold/func/FF: 0.005519 ns (at least 0), g_pc[0].u_tracker.lookup_time[9]$_DFF_P_/QN to ...
+    PASS  clocks       10 of 10 items passed
+      port_skew/func/SS/core_clk: 0.022388 ns (at most 0.037), 0 of 4248 port registers over
+    PASS  ir           2 of 2 items passed
+      drop/VDD: 0.85757 % (at most 1), 6 mV at g_pc[2].u_tracker.u_state.u_macro (58.843, 28.08)
+    PASS  mutants      2 of 2 items passed
+      control: 85 % (at least 70), 17 of 20 caught
+    figures: ... cell_area_um2=11088 power_mw=167.74 setup_slack_ns=0.017932 hold_slack_ns=0.005519
+    SIGNOFF PASS tra_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+R11 replaces R9 as the signed-off partition and as the source of the top's
+views. Against R9 it has 89.5 um2 less cell area, 12 ps less setup slack
+and 3.6 ps more hold slack. The project's own checks on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R11
+   * - Routed SLVT share
+     - 6.2% of 72,832 logic cells (pass)
+   * - Routed utilization
+     - 64.4% (pass)
+   * - Stage margins
+     - CTS, global route and route pass (7.6, 5.9 and 8.6 ps below
+       sign-off); placement fails, 22.8 ps with its 35 ps margin against
+       17.9 ps
+   * - Flow's route stage
+     - WNS +14.3 ps, hold +6.5 ps, 0 router violations
+
+The placement margin is listed in signoff/pending. R11's placement read
+57.8 ps against sign-off's 17.9 ps, so the next build of the partition
+needs a placement margin of at least 40 ps, and with it a new sign-off run.
+
+Mutant 91 still survives, and it changes nothing at the ports. Sign-off
+reads ``bursts`` as a memory of two words, and the mutant holds the enable
+of its reset write at 1 in channel 1's credit control. Out of reset the
+count write comes after it and wins, and in reset 64 is written as before,
+so the partition behaves the same for any inputs. Sign-off's prover did not
+settle it ("the design is too large"), and its own repeat of the mutant's
+last run (``+test=burst_credits +signoff_mutant=91``) passes. The fourth
+run's note that ``bursts`` catches mutant 91 rested on a hand-mutated copy
+that changed the reset value, which is not the change that sign-off draws.
+
+The directed run ``burst_credits`` stays among the extra bench runs. It
+exhausts every PC's 64 burst credits twice with the lanes stalled and
+checks which transaction of each PC is lost, from the credit rules of
+doc/interface.rst. It fails on hand-mutated copies with a reset value of
+65, 63 or 0, in every channel or in channel 1 alone, and passes on the RTL
+and on a copy with the mutant's own form. A run with a core reset while
+credits are out is still missing.

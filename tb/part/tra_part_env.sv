@@ -225,6 +225,9 @@ module tra_part_env (
   int         outstanding [4];
   int         d_loss [4], d_start_loss [4], d_drop [4], d_row_par [4];
   int         skipped [4];
+  bit         doomed_check;
+  longint     doomed [8][$];
+  int         lost_pc [8];
   bit         flush;
   int         errors;
   longint     matched, matched_burst, lost_total;
@@ -343,6 +346,7 @@ module tra_part_env (
     loss_from = '{-1, -1, -1, -1};
     loss_to = '{-1, -1, -1, -1};
     priority_check = '{0, 0, 0, 0};
+    doomed_check = 0;
     max_cycles = 12000;
   endfunction
 
@@ -391,6 +395,10 @@ module tra_part_env (
       prev_lane_valid[c] = 0;
       prev_lane_ready[c] = 0;
       prev_lane_data[c] = '0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      doomed[p].delete();
+      lost_pc[p] = 0;
     end
     for (int i = 0; i < COV_COUNT; i++)
       cov[i] = 0;
@@ -518,6 +526,44 @@ module tra_part_env (
     place_col_at(c, 1'b1, op, 1'b0, 6'd15, stop - 9, stop - 9, 1);
     burst_ring[2*c + 1][ring(stop - 9 + lat + 1)] = make_burst();
     place_col_at(c, 1'b1, op, 1'b0, 6'd15, stop + 1, stop - 1, 1);
+  endfunction
+
+  // Stimulus: count[p] reads with bursts on PC p, one a slot from slot j + late[p], with a pause of
+  // pause[p] slots from slot j + 8, into stalled lanes; lost[p] gives how many must be lost
+  // Each PC keeps 64 bursts on credit, and one more for each of its bursts among the first two of its
+  // channel, which the lane's output register and skid take, returning their credits.
+  function automatic void plan_credit_round(longint j, int count [8], int pause [8], int late [8],
+                                            output int lost [8]);
+    int     sent [8];
+    int     kept [8];
+    int     taken [4];
+    longint slot;
+    for (int p = 0; p < 8; p++) begin
+      sent[p] = 0;
+      kept[p] = 64;
+      lost[p] = 0;
+    end
+    for (int c = 0; c < 4; c++)
+      taken[c] = 0;
+
+    // Plan slot by slot and PC 0 first, which is the order of the channel's records
+    for (int k = 0; k < 100; k++)
+      for (int p = 0; p < 8; p++)
+        if (sent[p] < count[p] && k >= late[p] && !(k >= 8 && k < 8 + pause[p])) begin
+          slot = j + k;
+          if (!place_col(p / 2, p[0], COL_RD, slot, 0, 0))
+            bench_error($sformatf("stimulus: column bus full for PC %0d slot %0d", p, slot));
+          burst_ring[p][ring(2*slot)] = make_burst();
+          if (taken[p / 2] < 2) begin
+            taken[p / 2]++;
+            kept[p]++;
+          end
+          if (sent[p] >= kept[p]) begin
+            doomed[p].push_back(2*slot);
+            lost[p]++;
+          end
+          sent[p]++;
+        end
   endfunction
 
   // Stimulus: one row command on every bank of every PC, PC 0 on even clocks from an even time
@@ -1222,6 +1268,18 @@ module tra_part_env (
       end
   endfunction
 
+  // Checker: a lost transaction must be the next one that its PC has no burst credit for
+  function automatic void check_doomed(int pcg, longint t);
+    lost_pc[pcg]++;
+    if (doomed[pcg].size() == 0)
+      bench_error($sformatf("PC %0d: transaction at time %0d lost, none more expected", pcg, t));
+    else if (doomed[pcg][0] != t)
+      bench_error($sformatf("PC %0d: transaction at time %0d lost, expected the one at %0d", pcg, t,
+                            doomed[pcg][0]));
+    else
+      void'(doomed[pcg].pop_front());
+  endfunction
+
   // Checker: records against the model
   function automatic void match_channel(int c);
     got_t    g;
@@ -1270,6 +1328,8 @@ module tra_part_env (
       else if (e.tap_cycle >= loss_from[c] && e.tap_cycle <= loss_to[c] && !flush) begin
         skipped[c]++;
         lost_total++;
+        if (doomed_check)
+          check_doomed(2*c + int'(e.pc), e.time64);
         if (!e.pc)
           lost_pc0_time[c] = e.time64;
         else if (got_pc0_time[c] == e.time64)
@@ -1520,6 +1580,13 @@ module tra_part_env (
     longint tx;
     longint ty;
     longint tz;
+    int     sent [8];
+    int     pause [8];
+    int     late [8];
+    int     lost [8];
+    int     lose [8];
+    int     loss_base [4];
+    string  line;
 
     set_defaults();
     clear_state();
@@ -1941,6 +2008,70 @@ module tra_part_env (
         for (int c = 0; c < 4; c++)
           if (skipped[c] != 10)
             bench_error($sformatf("channel %0d: %0d records missing, expected 10", c, skipped[c]));
+      end
+
+      "burst_credits": begin
+        max_cycles = 3000;
+        doomed_check = 1;
+        bring_up(1000, 1);
+        for (int c = 0; c < 4; c++) begin
+          loss_from[c] = cycle;
+          loss_to[c] = 64'd1 << 40;
+        end
+        for (int p = 0; p < 8; p++)
+          lose[p] = 0;
+
+        // Exhaust every PC twice with the lanes stalled: PC p sends 66 + p reads, then 73 - p. One PC of each
+        // channel pauses, PC 1 in the first round and PC 0 in the second, and in the second PC 1 starts a
+        // slot late, so that the lane holds two bursts of PC 0.
+        tx = 1200;
+        for (int round = 1; round <= 2; round++) begin
+          for (int p = 0; p < 8; p++) begin
+            sent[p] = (round == 1) ? 66 + p : 73 - p;
+            pause[p] = (p % 2 == round % 2) ? 3 + p / 2 : 0;
+            late[p] = (round == 2 && p % 2 == 1) ? 1 : 0;
+          end
+          wait_time(tx - 100);
+          for (int c = 0; c < 4; c++)
+            if (lane_valid[c] || lane_expq[c].size() != 0)
+              bench_error($sformatf("stimulus: lane %0d still busy before round %0d", c, round));
+          lane_mode = '{2, 2, 2, 2};
+          for (int c = 0; c < 4; c++)
+            loss_base[c] = d_loss[c];
+          plan_credit_round(tx / 2, sent, pause, late, lost);
+          line = "";
+          for (int p = 0; p < 8; p++) begin
+            lose[p] += lost[p];
+            line = {line, $sformatf(" %0d/%0d", sent[p], lost[p])};
+          end
+          $display("cycle %0d: round %0d, every lane stalled, reads from time %0d, reads/losses by PC%s", cycle,
+                   round, tx, line);
+
+          // Check the channel loss counts before the lanes drain
+          wait_time(tx + 2*80 + 60);
+          for (int c = 0; c < 4; c++)
+            if (d_loss[c] - loss_base[c] != lost[2*c] + lost[2*c + 1])
+              bench_error($sformatf("channel %0d: %0d transactions lost in round %0d, expected %0d", c,
+                                    d_loss[c] - loss_base[c], round, lost[2*c] + lost[2*c + 1]));
+          $display("cycle %0d: round %0d, channel losses %0d %0d %0d %0d, lanes ready again", cycle, round,
+                   d_loss[0] - loss_base[0], d_loss[1] - loss_base[1], d_loss[2] - loss_base[2],
+                   d_loss[3] - loss_base[3]);
+          lane_mode = '{0, 0, 0, 0};
+          tx += 500;
+        end
+
+        // Full load with every credit back, where nothing may be lost
+        for (int c = 0; c < 4; c++)
+          loss_to[c] = cycle;
+        traffic_from = tx / 2;
+        traffic_to = traffic_from + 60;
+        $display("cycle %0d: full load without loss from time %0d", cycle, tx);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+        for (int p = 0; p < 8; p++) begin
+          $display("PC %0d: %0d transactions lost, expected %0d", p, lost_pc[p], lose[p]);
+          if (lost_pc[p] != lose[p] || doomed[p].size() != 0)
+            bench_error($sformatf("PC %0d: %0d transactions lost, expected %0d", p, lost_pc[p], lose[p]));
+        end
       end
 
       default: begin
