@@ -240,8 +240,40 @@ provisional table:
      - The router's own extraction read +0.4 ps where sign-off read
        -3.5 ps on an earlier run.
 
-The stages have not been run with the fitted table, so these margins stand
-as measured until the next full pass. With the fitted table, the placement
-estimate gives vias their resistance and the global route estimate reads
-+9.1% on R7 in place of +44.2%. You must measure both stages again before you
-change their margins.
+Layout R11 is the first partition built with the fitted table. Its sixth
+sign-off run read +17.9 ps at SS, and ``make tra_part-margins`` read the
+stages as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Margin (ps)
+     - Less margin, against sign-off
+   * - Placement
+     - +57.8
+     - 35
+     - 4.9 ps better (miss)
+   * - Clock tree
+     - +20.3
+     - 10
+     - 7.6 ps below
+   * - Global route
+     - +17.0
+     - 5
+     - 5.9 ps below
+   * - Route
+     - +14.3
+     - 5
+     - 8.6 ps below
+
+With the fitted table the global route stage now reads within 6 ps of
+sign-off. Placement still reads 39.9 ps better than sign-off, so its margin
+must rise to at least 40 ps. That changes the placement, and so the layout
+that sign-off passed, and it waits for the partition's next build.
+
+On R11 the fitted table gives -13.7% of the extracted wire capacitance in
+the placement estimate and +10.6% in the global route estimate, with 2,368
+and 2,705 of 8,962 nets over 20 um within 10% of their extracted delay
+(``make tra_part-rc-fit``, on the sixth sign-off run's extraction).
