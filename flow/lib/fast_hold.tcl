@@ -29,6 +29,14 @@ foreach launch $hold_crossing_clocks {
     }
 }
 
+# Keep the repair to the crossings
+# This session cannot see setup at SS, and a repair of every path here (run T40) buffered the core
+# reset and the merge for hold and slews at FF, and cost up to 314 ps of setup at SS. Paths within one
+# clock were repaired with both corners loaded, so here they are left out of hold repair.
+foreach clock $hold_crossing_clocks {
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+
 # Repair hold and route the new buffers, by the placer's own command
 set start_cells [llength [[ord::get_db_block] getInsts]]
 if {[info exists ::env(PNR_HOOKS)]} {
