@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-11 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-13 are weaknesses found by reasoning, by the runs and by the
 tests since, which are still open.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -508,3 +508,27 @@ Open weaknesses
      - ``tra_part_tb +test=burst_credits``, and sign-off's mutants check
      - Survives as an equivalent mutant. The check passes with 17 of 20
        control mutants caught (runs/part-signoff.rst, sixth run).
+   * - W-12
+     - serious
+     - The layout stages time SS and FF in one session, where the divided
+       control clock takes the slow corner's latency up to its divider at
+       FF too. Hold repair then buffered core-to-control paths that hold at
+       FF (run T36: -329 ps of setup at SS behind them) and left a real
+       control-to-core miss (-5.8 ps at FF).
+     - The stages with both corners leave the core and control crossings
+       out of hold repair, and the fast-hold stage repairs them on the
+       routed top with FF alone. It repairs no other path, since it cannot
+       see setup at SS (run T40).
+     - Runs T36, T40 and T41, and the top's sign-off
+     - See runs/top-crossing-hold.rst.
+   * - W-13
+     - serious
+     - The top's static IR drop in T40 is 42.9% on VDD and 34.0% on VSS
+       against 1%. Each bump feeds a 1.6 um M9 strap (0.4 ohm a square in
+       sign-off), and the M8 straps ran 17 um from the bump rows, so each
+       bump's current ran that far along M9 (40 mA in one strap).
+     - M8 straps under the middle of each bump row and halfway between
+       rows (run T42). Not yet enough is known to say whether the lower
+       layers of the strip's grid meet 1%.
+     - Sign-off's ir check on T40 and T42
+     - Open.

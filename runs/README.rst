@@ -556,6 +556,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 11,304
      - Partition port-register skew
+   * - R11
+     - tra_part
+     - final (GDS)
+     - +14.3
+     - 0.0
+     - +6.5
+     - 0
+     - 0
+     - 11,214
+     - Partition sign-off
    * - T23
      - tra_top
      - place
@@ -676,6 +686,66 @@ record in this folder, named in the last column by its title.
      - 0
      - 33,591 (route)
      - Top sign-off
+   * - T36
+     - tra_top
+     - final (GDS)
+     - -39.2
+     - not kept
+     - +6.0
+     - not kept
+     - 0
+     - not kept
+     - Top crossing hold
+   * - T37
+     - tra_top
+     - cts (scratch)
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - Top crossing hold
+   * - T38
+     - tra_top
+     - cts (scratch)
+     - -33.2
+     - not kept
+     - +5.7
+     - not run
+     - not run
+     - not kept
+     - Top crossing hold
+   * - T39
+     - tra_top
+     - stopped with the machine
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - Top crossing hold
+   * - T40
+     - tra_top
+     - final (GDS)
+     - -11.6
+     - -905.9
+     - +1.9
+     - 0
+     - 0
+     - 32,821 (route)
+     - Top crossing hold
+   * - T41
+     - tra_top
+     - final (GDS)
+     - -11.6
+     - -905.9
+     - +6.8 (FF alone)
+     - 0
+     - 0
+     - 32,821 (route)
+     - Top crossing hold
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -792,4 +862,19 @@ setup is -39.1 ps at the trace ready inputs, the control-to-counter paths
 no longer among them. Its shift-hold stage went from -112.5 to +6.6 ps of
 shift hold with 12,827 buffers, since the 6 ps margin pads every scan path
 below it. Neither has had a sign-off run; their figures are the flow's.
+
+R11 is the partition rebuilt with the fitted layer table and with the DC
+clock gates barred, and its sixth whole sign-off run passes
+(runs/part-signoff.rst). Two builds of R11 from the same commits gave the
+same final DEF. T36 to T41 are the top on R11's views. Their record is
+runs/top-crossing-hold.rst. T36 is the top as committed before the trace
+gates were clocked late. T37 and T38 tried two ways of clocking the trace
+slices' gates late on T36's placement, in a scratch folder, through the
+clock tree stage only: T37 balanced each small gate's subtree again and
+left the port registers -25 to +85 ps from their mean, and T38 (the one
+kept) moved each small gate's tree ahead of its clock pin. T39 was the
+first full build with it and stopped when its machine was shut down. T40
+adds the skid gate's enable change and the fast-hold stage, and T41 is T40's
+routed database through the corrected fast-hold stage. For T41 the hold
+column gives the fast-hold stage's figure at FF with the crossings timed.
 

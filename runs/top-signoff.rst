@@ -106,3 +106,42 @@ on T33's placement (``signoff run --early``, ideal clocks) passes all three
 (sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, in 28 minutes).
 Routing, power, IR drop, clocks and macros were started again in a run of
 their own (``--only``) and had not ended at this landing.
+
+Third run, on T40 (stopped)
+---------------------------
+
+Layout T40 is the top on R11's views, with the trace gates clocked late,
+the skid gates enabled on every accepted entry and the first form of the
+fast-hold stage (runs/top-crossing-hold.rst). The run left out the SDC
+audit (``signoff run signoff/tra_top.toml --only`` every other check ``--out
+build/signoff/tra_top.t40 -j 10``), beside a run of the audit alone (see
+signoff/pending). It was stopped after 83 minutes, once its slack had shown
+the fast-hold stage's fault, before clocks, macros, routing, levels and
+goals had ended::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl,
+          placement, crossings, power, drc, lvs, grid, parasitics, corners
+    FAIL  ir           0 of 2 items passed
+      fail drop/VDD: 42.859 % (at most 1), 300 mV at u_part2 (494.289, 93.777)
+      fail drop/VSS: 33.962 % (at most 1), 238 mV at u_part2 (494.289, 93.393)
+    FAIL  electrical   13 of 14 items passed
+      fail pending/*: nothing fails under the pending row tra_top:electrical: remove the row
+    OPEN  slack        33 of 36 items passed
+      fail setup/func/SS: -0.31376 ns (at least 0), u_reset.u_core_sync.sync_n$_DFF_P_/QN to
+        g_record_lane[13].u_stage.room$_DFF_P_/D; 1154 of 78572 endpoints miss
+      fail output_setup/func/SS: -0.039396 ns, g_record_lane[5].u_out.pin_data[32]$_DFF_P_/QN to trace_rec[352]
+      fail setup/func/TT: -0.04842 ns, trace_data_ready[15] to
+        g_data_lane[15].u_out.g_group[13].u_out_gate.u_icg/ENA
+
+The scan pins' slews are now within their limits, so the electrical row is
+gone from signoff/pending. The top's power is 904 mW, with each partition
+counted at its own run's 167.7 mW. Hold passes at every corner in both
+modes (+0.4 ps at FF in the functional mode).
+
+The IR drop is a new and large miss (design review W-13). Sign-off feeds the
+grid at three points across each bump on its M9 strap, and M9 has 0.4 ohm a
+square. The M8 straps ran 17 um from the bump rows, so each bump's current
+ran that far along its 1.6 um M9 strap before it could go down (40 mA in one
+strap segment by the run's current report). The strip's rails read 50 to
+90 mV below the supply, and the four partitions, each drawing about 240 mA,
+300 mV below it. Run T42 moves the M8 straps under the bump rows.
