@@ -38,9 +38,12 @@ set pdn_straps {
     {M5 0.12 0.072 5.4 0.300}
     {M6 0.288 0.096 5.4 0.513}
     {M7 0.544 1.0 21.6 2.0}
-    {M8 1.6 2.0 43.2 4.0}
+    {M8 1.6 2.0 21.6 19.0}
     {M9 1.6 2.0 43.2 4.0}
 }
+# M8 pairs run under the middle of each bump row, and halfway between rows, so that a bump's current
+# goes down at its pad. With M8 at a 43.2 um pitch 17 um from the bumps (run T40), each bump's current
+# ran that far along the thin M9 and the partitions sat 42.9% below the supply.
 # Space the M6 to M7 and M8 to M9 via cuts wider than the grid builder would, as the kit's rules ask
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 # Stop the strip's straps a halo short of the macros, because the partitions' own M5 and M6 straps
