@@ -528,7 +528,7 @@ Open weaknesses
        sign-off), and the M8 straps ran 17 um from the bump rows, so each
        bump's current ran that far along M9 (40 mA in one strap).
      - M8 straps under the middle of each bump row and halfway between
-       rows (run T42). Not yet enough is known to say whether the lower
-       layers of the strip's grid meet 1%.
+       rows (run T42). The partitions' feed through the M7 straps over them
+       is next.
      - Sign-off's ir check on T40 and T42
-     - Open.
+     - Open: 13.1% on VDD and 15.2% on VSS in T42.

@@ -746,6 +746,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,821 (route)
      - Top crossing hold
+   * - T42
+     - tra_top
+     - final (GDS)
+     - -8.2
+     - -29.3
+     - +6.1 (+7.0 FF alone)
+     - 0
+     - 0
+     - 32,369 (route)
+     - Top sign-off
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -877,4 +887,9 @@ first full build with it and stopped when its machine was shut down. T40
 adds the skid gate's enable change and the fast-hold stage, and T41 is T40's
 routed database through the corrected fast-hold stage. For T41 the hold
 column gives the fast-hold stage's figure at FF with the crossings timed.
+
+T42 rebuilds the top from its floorplan with the M8 straps under the bump
+rows (commit c15eb35). Sign-off's power and IR checks alone on it read
+13.065% of drop on VDD and 15.237% on VSS, against 42.9% and 34.0% on T40
+(runs/top-signoff.rst).
 

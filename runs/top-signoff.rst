@@ -145,3 +145,20 @@ ran that far along its 1.6 um M9 strap before it could go down (40 mA in one
 strap segment by the run's current report). The strip's rails read 50 to
 90 mV below the supply, and the four partitions, each drawing about 240 mA,
 300 mV below it. Run T42 moves the M8 straps under the bump rows.
+
+Run T42 rebuilt the top with M8 pairs under the middle of each bump row and
+halfway between rows. Sign-off's power and IR checks alone on it
+(``--only power,ir``, in a separate checkout of the same commit)::
+
+    PASS  power        3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+      fail drop/VDD: 13.065 % (at most 1), 91.5 mV at u_part1 (294.705, 93.777)
+      fail drop/VSS: 15.237 % (at most 1), 107 mV at u_part2 (494.289, 93.393)
+
+The strip's rails now sit 2 to 25 mV below the supply, worst along the
+north edge, and the partitions 81 to 91 mV below it. The largest currents
+(25 mA) now run along M8 beside the bumps. The partitions draw their
+current through the M7 straps over them and the vias to their own M6
+straps, which is where most of the remaining drop lies. No other check has
+been run on T42.
+
