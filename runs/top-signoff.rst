@@ -162,3 +162,38 @@ current through the M7 straps over them and the vias to their own M6
 straps, which is where most of the remaining drop lies. No other check has
 been run on T42.
 
+
+Fourth run, on T41
+------------------
+
+Layout T41 is T40's routed database through the corrected fast-hold stage
+and the shift-hold stage, copied into the build folder with R11 (``signoff
+run signoff/tra_top.toml --only`` every check but the SDC audit ``--out
+build/signoff/tra_top.t41 -j 10``). Its first start was stopped by the
+machine's memory limit after 12 minutes, beside other runs, and the run
+was started again alone::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, gatesim, crossings,
+          mutants, rtl, grid, macros, drc, lvs, parasitics, corners
+    OPEN  electrical   11 of 13 items passed
+      fail slew/func/SS: 34 pins over; worst g_data_lane[6].u_out.pin_data[155]$_DFF_P_/SE
+        0.3388 ns (at most 0.32)
+    OPEN  slack        31 of 36 items passed
+      fail setup/func/SS: -0.37328 ns (at least 0), trace_rec_ready[14] to
+        g_record_lane[14].u_out.skid_valid$_DFFE_PP_/D; 1122 of 78572 endpoints miss
+      fail output_setup/func/SS: -0.16762 ns, g_record_lane[5].u_out.pin_data[32]$_DFF_P_/QN to trace_rec[352]
+      fail setup/func/FF: -0.03764 ns, trace_rec_ready[14] to
+        g_record_lane[14].u_out.g_group[0].u_out_gate.u_icg/ENA
+
+Hold passes at every corner in both modes, so the crossing fix holds. The
+setup misses sit behind the shift-hold stage. The routing stage read
+-11.6 ps, and the fast-hold stage added only 25 cells, but the shift-hold
+stage, which times the scan shift mode alone, inserted 1,238 buffers for
+slew, capacitance and wire length and 541 hold buffers. Among them is a
+string of twelve (``wire223138`` to ``load_slew220774``, about 330 ps) on
+``trace_rec_ready[14]`` between its port and its input buffer. The stage
+cannot see functional setup, so its repair must be kept to the scan nets,
+as the fast-hold stage's now is to the crossings. The output misses at
+``trace_rec`` come from the same stage. The slew misses are scan-enable
+pins, which the router's repair passes over while case analysis holds
+``scan_en``.
