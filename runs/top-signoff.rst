@@ -197,3 +197,11 @@ as the fast-hold stage's now is to the crossings. The output misses at
 ``trace_rec`` come from the same stage. The slew misses are scan-enable
 pins, which the router's repair passes over while case analysis holds
 ``scan_en``.
+
+Placement, routing, power, IR drop, clocks, levels and goals had not ended
+at this landing, so T41 has no verdict on them. A form of the shift-hold
+stage that leaves the functional ports' nets out of its repair (run T43,
+from T41's fast-hold database) closed shift hold at +6.1 ps with 0 router
+violations, but its sign-off slack run had not ended either, and it is not
+in the flow yet.
+
