@@ -14,6 +14,19 @@ source $block_dir/clock.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
 
+# Keep the repair off the nets of the functional ports
+# Timed in shift alone, the repair cannot see functional setup, and in run T41 it put about 330 ps of
+# slew buffers between a trace ready port and its input buffer. Scan and test ports stay in its reach.
+set kept_ports 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && ![string match scan_* [$port getName]] && [$port getName] ne "test_mode"} {
+        $net setDoNotTouch 1
+        incr kept_ports
+    }
+}
+puts "shift_hold: $kept_ports functional port nets left out of the repair"
+
 # Time the routed wires in shift
 # Shorts keep extraction from running, and the stage then saves the routed database unrepaired.
 set extracted [expr {![catch {time_extracted shift_hold} message]}]
@@ -36,6 +49,12 @@ puts [format "shift_hold: hold %.1f ps, setup %.1f ps in shift" [sta::worst_slac
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/shift_hold_hold.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/reports/shift_hold_limits.rpt
 
-# Save the stage
+# Save the stage, with the port nets open to later stages again
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+    }
+}
 write_db $build/shift_hold.odb
 write_def $build/shift_hold.def
