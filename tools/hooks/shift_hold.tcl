@@ -3,3 +3,12 @@
 # Repair hold and the slews of the scan wires, routing each round again
 repair_routed_timing -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Repair the slews of the scan enable's own tree
+# Shift holds the enable at 1 by case analysis, so the timer gives its tree no slews and the pass
+# above leaves them (sign-off read 338.8 ps against 320 ps at 34 enable pins of run T41). The enable
+# still switches between shift and capture. With the case lifted, this pass repairs limits and
+# setup alone, which the 10 ns shift clock meets; hold stays as the pass above left it.
+unset_case_analysis [get_ports $scan_enable]
+repair_routed_timing -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set_case_analysis 1 [get_ports $scan_enable]
