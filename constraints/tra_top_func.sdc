@@ -47,9 +47,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "directio
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ctrl_rst_n scan_in scan_en test_mode}]
 set_load 12 [get_ports {s_axil_* ctrl_clk_out core_rst_n ctrl_rst_n scan_in scan_out scan_en test_mode}]
 
-# Count budgets from the mean clock arrival
+# Count budgets from the mean clock arrival of this level's registers
+# Flat timing across the hierarchy, where the partitions' registers would move the mean to theirs,
+# names the register that the top alone chooses.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
+if {[info exists ::level_reference_pin(core_clk)]} {
+    set core [list -clock core_clk -reference_pin [get_pins $::level_reference_pin(core_clk)]]
+} else {
+    set core [at_mean_arrival core_clk]
+}
 
 # Time the taps
 set_input_delay {*}$core -max 300 [get_ports tap_*]

@@ -72,6 +72,7 @@ FLAT_INPUTS = --netlist $(SIGNOFF_OUT_tra_part)/layout/final.v $(SIGNOFF_OUT_tra
 	--block-spef '$(SIGNOFF_OUT_tra_part)/parasitics/{corner}.spef' --blocks u_part0 u_part1 u_part2 u_part3 \
 	--sdc $(SDC_tra_top) --libs '$(PLATFORM)/lib_{corner}.txt' \
 	--macro-libs $(KIT)/lib/NLDM/fakeram_256x128.lib $(PART_MACRO_LIBS) --pending signoff/pending \
+	--level-netlist $(SIGNOFF_OUT_tra_top)/layout/final.v --level-views '$(ABSTRACT)/tra_part_{corner}.lib' \
 	--pnr "$(PNR_SESSION)"
 
 # The partition's clock report comes first, because it stays useful when flat timing fails

@@ -12,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/flat_timing.tcl"
+REFERENCE_SCRIPT = ROOT / "scripts/level_reference.tcl"
 PENDING_KEYS = ("flat_timing_setup", "flat_timing_hold", "flat_timing_spread")
 
 # Drop the condition on the clock gates' falling-only arc. With it, a gate that case analysis holds
@@ -119,6 +120,7 @@ class Corner:
                    FLAT_NETLISTS=" ".join(map(str, args.netlist)), FLAT_SPEF=spef, FLAT_BLOCK_SPEF=block_spef,
                    FLAT_SDC=str(args.sdc), FLAT_SLACK="0" if args.clocks_only else "1", FLAT_TRIAL="1" if args.trial else "0",
                    FLAT_RESULTS=str(results), FLAT_PATHS=str(self.work / "paths.rpt"))
+        env["FLAT_REFERENCE"] = self.reference(env) if args.level_netlist else ""
         log = self.work / "timing.log"
         print(f"flat timing: {self.name}: timing {args.top}, log {log}", flush=True)
         try:
@@ -139,6 +141,34 @@ class Corner:
         if "done" not in found or run.returncode != 0:
             raise CannotRun(f"the timing session ended early (exit {run.returncode}); see {log}")
         self.found = found
+
+    def reference(self, env):
+        """The register that the top's constraints count port budgets from, with the blocks as views."""
+        args = self.args
+        views = [str(path).format(corner=self.name) for path in args.level_views]
+        missing = [path for path in [str(args.level_netlist), *views] if not Path(path).is_file()]
+        if missing:
+            raise CannotRun("missing " + ", ".join(missing))
+        result = self.work / "reference.tsv"
+        result.unlink(missing_ok=True)
+        log = self.work / "reference.log"
+        env = dict(env, LEVEL_NETLIST=str(args.level_netlist), LEVEL_VIEWS=" ".join(map(str, args.macro_libs + views)),
+                   LEVEL_RESULT=str(result), LEVEL_VARIABLE=args.level_variable)
+        print(f"flat timing: {self.name}: reference register of {args.top} alone, log {log}", flush=True)
+        try:
+            subprocess.run(shlex.split(args.pnr) + ["-log", str(log), str(REFERENCE_SCRIPT)], stdout=subprocess.DEVNULL,
+                           stderr=subprocess.STDOUT, env=env, timeout=args.timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"the reference session ran over {args.timeout} s; see {log}") from None
+        except OSError as error:
+            raise CannotRun(f"the reference session did not start: {error}") from None
+        if not result.exists():
+            raise CannotRun(f"the reference session wrote no result; see {log}")
+        words = result.read_text().rstrip("\n").split("\t")
+        if words[0] != "reference" or len(words) != 3:
+            raise CannotRun(f"the reference session stopped: {' '.join(words[1:])}; see {log}")
+        self.notes.append(f"port budgets count from {words[2]}, which {args.top} alone chooses")
+        return words[2]
 
     def section(self, key, label=None):
         rows = [words for words in self.found.get(key, []) if label is None or (words and words[0] == label)]
@@ -276,6 +306,12 @@ def main():
     parser.add_argument("--trial", action="store_true",
                         help="for a layout without routing: parasitics optional, unannotated nets allowed")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each corner")
+    parser.add_argument("--level-netlist", type=Path,
+                        help="the top's own netlist, linked with the blocks' views to find its port budgets' reference register")
+    parser.add_argument("--level-variable", default="core",
+                        help="variable in which the top's constraints keep the words of that reference")
+    parser.add_argument("--level-views", nargs="*", default=[],
+                        help="the blocks' timing views for that session; {corner} is replaced")
     parser.add_argument("--pnr", required=True, help="command that runs a layout session on a Tcl script")
     args = parser.parse_args()
 

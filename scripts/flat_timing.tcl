@@ -272,7 +272,13 @@ foreach cell $macro_cells {
 }
 
 # Read the constraints with the tree built, so that port budgets count from the mean arrival
+# With the reference register that the top alone chooses, when one is given, since across the
+# hierarchy the partitions' registers would move the mean to theirs.
 set ::clock_tree_built 1
+if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} {
+    set ::level_reference_pin($clock_name) $::env(FLAT_REFERENCE)
+    put reference $clock_name $::env(FLAT_REFERENCE)
+}
 read_sdc $::env(FLAT_SDC)
 foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} {

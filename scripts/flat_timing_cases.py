@@ -75,7 +75,8 @@ def main():
     passed = failed = skipped = 0
     baselines = {}
     generators = sorted(CASES.glob("*.py"))
-    cases = [(path.stem, path) for path in generators] + [("missing_block_spef", None), ("no_block_netlist", None)]
+    cases = [(path.stem, path) for path in generators] + [("missing_block_spef", None), ("no_block_netlist", None),
+                                                            ("no_reference_words", None)]
     for name, generator in cases:
         work = args.work / name
         work.mkdir(parents=True, exist_ok=True)
@@ -89,6 +90,10 @@ def main():
             expected = ["unlinked instances"]
             corners = inputs.corners[:1]
             arguments = replace(arguments, "--netlist", [path for path in inputs.netlist if Path(path) != part[0]])
+        elif name == "no_reference_words":
+            expected = ["the constraints set no variable absent_reference"]
+            corners = inputs.corners[:1]
+            arguments = replace(arguments, "--level-variable", ["absent_reference"])
         else:
             module = load(generator)
             expected = module.EXPECTED
