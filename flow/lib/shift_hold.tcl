@@ -14,18 +14,53 @@ source $block_dir/clock.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
 
-# Keep the repair off the nets of the functional ports
-# Timed in shift alone, the repair cannot see functional setup, and in run T41 it put about 330 ps of
-# slew buffers between a trace ready port and its input buffer. Scan and test ports stay in its reach.
-set kept_ports 0
-foreach port [[ord::get_db_block] getBTerms] {
-    set net [$port getNet]
-    if {$net ne "NULL" && ![string match scan_* [$port getName]] && [$port getName] ne "test_mode"} {
-        $net setDoNotTouch 1
-        incr kept_ports
+# Keep the repair to the scan paths
+# Timed in shift alone, the repair cannot see functional setup. In run T41 it put about 330 ps of
+# slew buffers on a trace ready input; in run T44, with the port nets kept, about 230 ps of long-wire
+# buffers on a net of the merge's rank register, where sign-off read -205.4 ps. So only the nets that
+# shift uses stay in its reach: those of the scan and test ports, of the scan enable's tree, and
+# those into a scan input or scan enable pin, or into a block's scan pin. Every cell that was placed
+# before the stage keeps its size, except the buffers of the scan enable's tree.
+source $lib_dir/scan_tree.tcl
+set block [ord::get_db_block]
+set open_nets [dict create]
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getNet] ne "NULL" && ([string match scan_* $name] || $name eq "test_mode")} {
+        dict set open_nets [$port getNet] 1
     }
 }
-puts "shift_hold: $kept_ports functional port nets left out of the repair"
+lassign [enable_fanout [[$block findBTerm $scan_enable] getNet]] enable_loads enable_cells
+set open_cells [dict create]
+foreach cell $enable_cells {
+    dict set open_cells $cell 1
+    dict set open_nets [[$cell findITerm A] getNet] 1
+    dict set open_nets [[$cell findITerm Y] getNet] 1
+}
+foreach net [$block getNets] {
+    foreach pin [$net getITerms] {
+        set term [[$pin getMTerm] getName]
+        if {$term in {SI SE} || ([[[$pin getInst] getMaster] isBlock] && [string match scan_* $term])} {
+            dict set open_nets $net 1
+            break
+        }
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $open_nets $net] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $open_cells $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_cells $inst
+    }
+}
+puts "shift_hold: [dict size $open_nets] scan nets in the repair's reach, [llength $kept_nets] nets and [llength $kept_cells] cells kept"
 
 # Time the routed wires in shift
 # Shorts keep extraction from running, and the stage then saves the routed database unrepaired.
@@ -49,12 +84,12 @@ puts [format "shift_hold: hold %.1f ps, setup %.1f ps in shift" [sta::worst_slac
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/shift_hold_hold.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/reports/shift_hold_limits.rpt
 
-# Save the stage, with the port nets open to later stages again
-foreach port [[ord::get_db_block] getBTerms] {
-    set net [$port getNet]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 0
-    }
+# Save the stage, with the kept nets and cells open to later stages again
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $kept_cells {
+    $inst setDoNotTouch 0
 }
 write_db $build/shift_hold.odb
 write_def $build/shift_hold.def
