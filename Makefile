@@ -186,6 +186,9 @@ $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 # The top's routed database first gets hold repair across its clock crossings at the fast corner alone.
 SHIFT_FROM_tra_part := route
 SHIFT_FROM_tra_top := fast_hold
+# Slew margin (%) of the top's scan nets in the shift-hold repair: sign-off read 373.6 ps against
+# 320 ps on the scan net into u_part0/scan_in[5] of run T44, where the flow read 313 ps
+SHIFT_SLEW_MARGIN_tra_top := 25
 CTS_SCRIPT_tra_part := flow/lib/cts.tcl flow/lib/tree.tcl flow/lib/scan_tree.tcl
 CTS_SCRIPT_tra_top := flow/lib/cts_top.tcl flow/lib/tree.tcl flow/lib/htree.tcl
 CTS_VIEWS_tra_top = $(ABSTRACT_VIEWS)
@@ -208,10 +211,11 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/route.tcl,route,SS FF)
 
 $(BUILD)/$(1)/shift_hold.stamp: FORCE $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb
-	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb $(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
+	@$(PYTHON) scripts/stamp.py $$@ --setting slew_margin=$(SHIFT_SLEW_MARGIN_$(1)) $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb \
+		$(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
 		flow/$(1)/clock.tcl flow/$(1)/setup.tcl tools/hooks/shift_hold.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
 $(BUILD)/$(1)/shift_hold.odb: $(BUILD)/$(1)/shift_hold.stamp
-	SHIFT_SDC=$(SHIFT_SDC_$(1)) SHIFT_FROM=$(SHIFT_FROM_$(1)) \
+	SHIFT_SDC=$(SHIFT_SDC_$(1)) SHIFT_FROM=$(SHIFT_FROM_$(1)) SHIFT_SLEW_MARGIN=$(SHIFT_SLEW_MARGIN_$(1)) \
 		$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/shift_hold.tcl,shift_hold,SS FF)
 endef
 $(foreach design,$(DESIGNS),$(eval $(call tree_rules,$(design))))
@@ -228,14 +232,19 @@ $(BUILD)/tra_top/fast_hold.odb: $(BUILD)/tra_top/fast_hold.stamp
 # Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)
 
+# Length of the pieces of the partition's supply pins in its abstract: its M5 strap pitch, so that the
+# top's IR drop analysis draws the partition's current where its own straps take it down
+PIN_PIECE_tra_part := 2.7
+
 # Partition abstract from the final database: one session for each corner, from constraints without driving cells
 $(BUILD)/tra_part/abstract.stamp: FORCE $(BUILD)/tra_part/final.odb
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_part/final.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/abstract.tcl \
-		flow/tra_part/setup.tcl $(KIT)/rcx_patterns.rules
+	@$(PYTHON) scripts/stamp.py $@ --setting piece=$(PIN_PIECE_tra_part) $(BUILD)/tra_part/final.odb $(SDC_tra_part) $(FLOW_LIB) flow/lib/abstract.tcl \
+		flow/tra_part/setup.tcl $(KIT)/rcx_patterns.rules scripts/split_power_pins.py
 $(ABSTRACT_VIEWS) &: $(BUILD)/tra_part/abstract.stamp
 	mkdir -p $(ABSTRACT)
 	grep -v set_driving_cell $(SDC_tra_part) > $(ABSTRACT)/views.sdc
 	$(foreach corner,SS TT FF,$(call run_view,tra_part,$(corner)))
+	$(PYTHON) scripts/split_power_pins.py --lef $(ABSTRACT)/tra_part.lef --length $(PIN_PIECE_tra_part)
 
 # Small copy of the routed top's picture for the README (flow/lib/picture.tcl on the final DEF)
 doc/figures/tra_top_small.png: doc/figures/tra_top_final.png

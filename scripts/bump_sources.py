@@ -62,6 +62,15 @@ def main():
     if len(power) != len(ground):
         sys.exit(f"bump_sources: {len(power)} {args.power} stripes against {len(ground)} {args.ground}")
 
+    # Keep the stripe pairs that lie under a bump column, one every pitch from the first, where the
+    # grid has more stripes than bump columns
+    step = power[1][0] - power[0][0] if len(power) > 1 else args.pitch
+    every = round(args.pitch / step)
+    if every < 1 or abs(every * step - args.pitch) > 0.01:
+        sys.exit(f"bump_sources: {args.layer} stripes {step:.3f} um apart do not divide the bump pitch {args.pitch} um")
+    power = power[::every]
+    ground = ground[::every]
+
     # Lay bumps on a square grid, power and ground alternating like a checkerboard
     # Each bump feeds its stripe at three points across the pad, since one point reads the drop of
     # a pad far too high on the thin top layer.

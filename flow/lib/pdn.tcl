@@ -29,10 +29,11 @@ foreach rail $pdn_rail_layers {
 }
 add_straps core $pdn_straps $pdn_connects
 
-# Land straps on each macro
+# Land straps on each macro, with the level's halo unless the macro's grid names its own
 foreach {pattern grid} $pdn_macro_grids {
     set name "macro_[regsub -all {[^A-Za-z0-9]} $pattern _]"
-    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $pattern -halo $pdn_macro_halo
+    set halo [expr {[dict exists $grid halo] ? [dict get $grid halo] : $pdn_macro_halo}]
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $pattern -halo $halo
     add_straps $name [dict get $grid straps] [dict get $grid connects]
 }
 

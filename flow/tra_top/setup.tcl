@@ -35,22 +35,29 @@ set pdn_pin_layers {M9}
 set pdn_rail_layers {M1 M2}
 set pdn_rail_width 0.018
 set pdn_straps {
-    {M5 0.12 0.072 5.4 0.300}
+    {M5 0.12 0.072 2.7 0.300}
     {M6 0.288 0.096 5.4 0.513}
-    {M7 0.544 1.0 21.6 2.0}
-    {M8 1.6 2.0 21.6 19.0}
-    {M9 1.6 2.0 43.2 4.0}
+    {M7 0.544 1.0 10.8 2.0}
+    {M8 1.6 1.1 5.4 3.25}
+    {M9 1.8 1.8 10.8 3.9}
 }
-# M8 pairs run under the middle of each bump row, and halfway between rows, so that a bump's current
-# goes down at its pad. With M8 at a 43.2 um pitch 17 um from the bumps (run T40), each bump's current
-# ran that far along the thin M9 and the partitions sat 42.9% below the supply.
+# M8 and M9 carry no signals, so they are filled densely: on M8 a pair every 5.4 um, on M9 every
+# 10.8 um, with the bumps on every fourth M9 pair (43.2 um). M5 runs every 2.7 um and M7 every
+# 10.8 um, as over the partitions. With the M9 stripes 1.6 um wide at a 43.2 um pitch and M8 at
+# 21.6 um (runs T40 and T42), a bump's current ran along the thin top layers and the strip's cells
+# sat 2 to 3% below the supply. Trial analyses of T42's layout with this grid rebuilt read about
+# 1.2% at the north edge's trace registers, against 3.1% with T42's grid (runs/README.rst, T45).
 # Space the M6 to M7 and M8 to M9 via cuts wider than the grid builder would, as the kit's rules ask
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
-# Stop the strip's straps a halo short of the macros, because the partitions' own M5 and M6 straps
-# reach their edges
+# Stop the strip's straps a halo short of the partitions, because their own M5 and M6 straps reach
+# their edges. The staging memories take the strip's straps up to their edges, as the partition's
+# memories do: with the halo, the first rail of the trace band above each memory got no via over
+# its width (PDN-0257 in run T45's floorplan), and the trace registers on it were the strip's worst
+# for drop.
 set pdn_macro_halo $macro_halo
 set pdn_macro_grids {
     {fakeram_256x128} {
+        halo 0
         straps {{M5 0.12 0.072 5.4 0.300}}
         connects {{M4 M5} {M5 M6} {M6 M7 0.078}}
     }
