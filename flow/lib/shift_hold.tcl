@@ -17,10 +17,12 @@ set_propagated_clock [all_clocks]
 # Keep the repair to the scan paths
 # Timed in shift alone, the repair cannot see functional setup. In run T41 it put about 330 ps of
 # slew buffers on a trace ready input; in run T44, with the port nets kept, about 230 ps of long-wire
-# buffers on a net of the merge's rank register, where sign-off read -205.4 ps. So only the nets that
-# shift uses stay in its reach: those of the scan and test ports, of the scan enable's tree, and
-# those into a scan input or scan enable pin, or into a block's scan pin. Every cell that was placed
-# before the stage keeps its size, except the buffers of the scan enable's tree.
+# buffers on a net of the merge's rank register, where sign-off read -205.4 ps. So every cell placed
+# before the stage keeps its size, except the buffers of the scan enable's tree, and the repair of
+# slews and wires (keep_functional_nets 1) reaches only the nets that shift uses: those of the scan
+# and test ports, of the scan enable's tree, and those into a scan input or scan enable pin, or into
+# a block's scan pin. Hold buffers may go on any net, since shift also times the data pins of the
+# registers that the clock mux clocks late (run T45 read -85.4 ps there with every other net kept).
 source $lib_dir/scan_tree.tcl
 set block [ord::get_db_block]
 set open_nets [dict create]
@@ -46,13 +48,6 @@ foreach net [$block getNets] {
         }
     }
 }
-set kept_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $open_nets $net] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend kept_nets $net
-    }
-}
 set kept_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $open_cells $inst] && ![$inst isDoNotTouch]} {
@@ -60,7 +55,20 @@ foreach inst [$block getInsts] {
         lappend kept_cells $inst
     }
 }
-puts "shift_hold: [dict size $open_nets] scan nets in the repair's reach, [llength $kept_nets] nets and [llength $kept_cells] cells kept"
+set ::kept_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $open_nets $net] && ![$net isDoNotTouch]} {
+        lappend ::kept_nets $net
+    }
+}
+puts "shift_hold: [dict size $open_nets] scan nets in reach of the slew repair, [llength $::kept_nets] nets and [llength $kept_cells] cells kept"
+
+# Keep the functional nets from the repair (1), or give them back (0)
+proc keep_functional_nets {keep} {
+    foreach net $::kept_nets {
+        $net setDoNotTouch $keep
+    }
+}
 
 # Time the routed wires in shift
 # Shorts keep extraction from running, and the stage then saves the routed database unrepaired.
@@ -85,9 +93,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/sh
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/reports/shift_hold_limits.rpt
 
 # Save the stage, with the kept nets and cells open to later stages again
-foreach net $kept_nets {
-    $net setDoNotTouch 0
-}
+keep_functional_nets 0
 foreach inst $kept_cells {
     $inst setDoNotTouch 0
 }
