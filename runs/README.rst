@@ -756,6 +756,36 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,369 (route)
      - Top sign-off
+   * - T43
+     - tra_top
+     - final (scratch)
+     - not kept
+     - not kept
+     - +6.1 (shift)
+     - 0
+     - 0
+     - not kept
+     - Top sign-off
+   * - T44
+     - tra_top
+     - final (GDS)
+     - -8.2
+     - -29.3
+     - +6.1 (+7.0 FF alone, +6.1 shift)
+     - 0
+     - 0
+     - 32,369 (route)
+     - Top sign-off
+   * - T45
+     - tra_top
+     - final (GDS)
+     - +6.0
+     - 0.0
+     - +6.1 (+6.2 FF alone, +5.4 shift)
+     - 0
+     - 0
+     - 32,695 (route)
+     - Top sign-off, runs/top-ir-trials.rst
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -892,4 +922,19 @@ T42 rebuilds the top from its floorplan with the M8 straps under the bump
 rows (commit c15eb35). Sign-off's power and IR checks alone on it read
 13.065% of drop on VDD and 15.237% on VSS, against 42.9% and 34.0% on T40
 (runs/top-signoff.rst).
+
+T43 ran the shift-hold stage on T41's fast-hold database, in a scratch
+folder, with the functional ports' nets kept out of its repair; its
+sign-off slack run did not end. T44 is the top rebuilt from commit 9babbcc
+with that form of the stage and a second shift-hold pass for the scan
+enable's slews: through routing it is T42 again (same figures). Sign-off's
+slack, electrical and clock checks alone on it (``--only
+slack,electrical,clocks``, in a separate checkout) ended the first two
+before the run was stopped (runs/top-signoff.rst). T45 is the top rebuilt
+from its floorplan with the partition's supply pins cut into pieces, the
+filled grid above M6 and the staging memories' grids without a halo
+(commit 66f4e45), and with the shift-hold stage of commits ec8a90f and
+97da0cf, which repairs hold on any net with every placed cell kept at its
+size, then the scan wires' slews, with a 25% margin, with the functional
+nets kept. It is the build of commit 97da0cf.
 

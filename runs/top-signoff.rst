@@ -205,3 +205,33 @@ from T41's fast-hold database) closed shift hold at +6.1 ps with 0 router
 violations, but its sign-off slack run had not ended either, and it is not
 in the flow yet.
 
+
+
+Fifth run, on T44 (slack, electrical and clocks alone)
+------------------------------------------------------
+
+Layout T44, copied into a separate checkout (``signoff run
+signoff/tra_top.toml --only slack,electrical,clocks -j 6``). Slack and
+electrical ended after 58 minutes; the clocks check had not ended after
+another 47 and was stopped for the run on T45::
+
+    OPEN  electrical   11 of 13 items passed
+      fail slew/func/SS: 1 pins over; worst u_part0/scan_in[5] 0.3736 ns (at most 0.3199)
+      fail slew/shift/SS: the same pin
+    OPEN  slack        34 of 36 items passed
+      fail setup/func/SS: -0.20541 ns (at least 0), u_merge.u_rank.second_half$_DFF_P_/QN to
+        u_merge.u_crossbar.g_lane[11].entry[9]$_DFF_P_/D; 374 of 78572 endpoints miss
+      fail hold/func/FF: -0.00188 ns (at least 0), u_csr.counter_data[11]$_DFFE_PP_/QN to
+        u_counters.g_counter[0].high_count[11]$_DFF_P_/D; 9 of 78565 endpoints miss
+
+The trace ready inputs no longer miss, and the scan enable's pins meet
+their slew limit, so both fixes of the shift-hold stage did what they were
+for. The setup miss has the same cause by another route: the stage's
+shift-mode repair strung three BUFx2 long-wire buffers (``load_slew217664``
+to ``217666``, about 230 ps) on a functional net behind the rank register.
+The stage now keeps every functional net out of its slew and wire repair
+and every placed cell at its size (commit ec8a90f). The one slew miss is the
+scan net into a partition scan pin, where the flow read 313 ps; the stage's
+scan-net repair now keeps a 25% slew margin at the top (commit 9b153b8).
+The hold miss (-1.9 ps, nine endpoints from the control registers to the
+counters at FF) is new against T41 and was not looked into further.
