@@ -528,7 +528,13 @@ Open weaknesses
        sign-off), and the M8 straps ran 17 um from the bump rows, so each
        bump's current ran that far along M9 (40 mA in one strap).
      - M8 straps under the middle of each bump row and halfway between
-       rows (run T42). The partitions' feed through the M7 straps over them
-       is next.
-     - Sign-off's ir check on T40 and T42
-     - Open: 13.1% on VDD and 15.2% on VSS in T42.
+       rows (run T42). Then (run T45) the partition's supply pins cut into
+       2.7 um pieces in its abstract, since the analysis drew each
+       partition's current at the centres of its 33 full-width pins; M8 and
+       M9 filled, M5 every 2.7 um and M7 every 10.8 um in the strip; and
+       the strip's straps taken to the staging memories' edges, which gives
+       the trace band's first rail over each memory its vias.
+     - Sign-off's ir check on T40, T42 and T45; trials on T42's layout
+       (runs/top-ir-trials.rst)
+     - Open: VDD 1.36% in T45 (13.1% in T42), worst beside the staging
+       memories near the north edge.

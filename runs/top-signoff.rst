@@ -235,3 +235,43 @@ scan net into a partition scan pin, where the flow read 313 ps; the stage's
 scan-net repair now keeps a 25% slew margin at the top (commit 9b153b8).
 The hold miss (-1.9 ps, nine endpoints from the control registers to the
 counters at FF) is new against T41 and was not looked into further.
+
+
+Sixth run, on T45
+-----------------
+
+Layout T45, the build of commit 97da0cf, in the build folder with R11
+(``signoff run signoff/tra_top.toml --only`` every check but the SDC audit,
+mutants and coverage ``--out build/signoff/tra_top.t45 -j 12``). Mutants
+and coverage judge the RTL, which is unchanged since the fourth run passed
+them. Results as they stood at this landing::
+
+    PASS  lock, size, design, structure, bench, equiv, gatesim, grid, rtl, crossings,
+          drc, placement, power, lvs, macros, parasitics, corners
+    N/A   frozen, rebuilt, antenna
+    FAIL  electrical   13 of 14 items passed
+      fail pending/*: nothing fails under the pending row tra_top:electrical: remove the row
+    OPEN  slack        34 of 36 items passed
+      fail setup/func/SS: -0.044036 ns (at least 0), u_counters.carry[53]$_DFF_P_/QN to
+        u_csr.s_axil_rdata[22]$_DFFE_PP_/D; 54 of 78572 endpoints miss
+      fail hold/func/FF: -0.00058 ns (at least 0), u_csr.counter_data[5]$_DFFE_PP_/QN to
+        u_counters.carry[56]$_DFF_P_/D; 4 of 78565 endpoints miss
+    ir (VDD and VSS logs):
+      VDD 1.36 % (9.52 mV) at clkbuf_1_1_0_clock_tap_1_1_1_clk (310.5, 377.7)
+      VSS 1.38 % (9.69 mV)
+
+Every slew, capacitance and fanout limit is met in both modes at every
+corner, so the electrical row is taken out of signoff/pending. Setup in
+shift and hold in shift pass; the shift-hold stage no longer touches
+functional setup. The setup miss lies on core-to-control crossings, behind
+six hold buffers (``hold206187`` to ``hold206192``, about 170 ps) that
+hold repair at FF put there: in T45's tree the control registers sit 11 ps
+before the core mean at SS and 61 ps before it at FF, since the divider
+branch's delay buffers balance it at SS alone. The hold miss (-0.6 ps) is
+on the reverse crossing at FF. Flat timing on R11 and T45 at SS reads
+-41.8 ps on the same path, and trace setup +18.8 ps.
+
+The drop is 10 times lower than T42's and no longer at the partitions,
+whose pins now read 0.1 to 0.2 mV: the analysis joins each partition's pin
+pieces as one node, so the partition's own 0.858% comes on top. The worst
+cells are beside the staging memories near the north edge.
