@@ -256,9 +256,12 @@ them. Results as they stood at this landing::
         u_csr.s_axil_rdata[22]$_DFFE_PP_/D; 54 of 78572 endpoints miss
       fail hold/func/FF: -0.00058 ns (at least 0), u_csr.counter_data[5]$_DFFE_PP_/QN to
         u_counters.carry[56]$_DFF_P_/D; 4 of 78565 endpoints miss
-    ir (VDD and VSS logs):
-      VDD 1.36 % (9.52 mV) at clkbuf_1_1_0_clock_tap_1_1_1_clk (310.5, 377.7)
-      VSS 1.38 % (9.69 mV)
+    FAIL  ir           0 of 2 items passed
+      fail drop/VDD: 1.3607 % (at most 1), 9.53 mV at clkbuf_1_1_0_clock_tap_1_1_1_clk (310.5, 377.73)
+      fail drop/VSS: 1.384 % (at most 1), 9.69 mV at clkbuf_leaf_10_clock_tap_1_1_1_clk (358.83, 377.46)
+
+The ir check failed rather than stood open because the run read
+signoff/pending before its tra_top:ir row was written; the row now stands.
 
 Every slew, capacitance and fanout limit is met in both modes at every
 corner, so the electrical row is taken out of signoff/pending. Setup in
