@@ -278,3 +278,12 @@ The drop is 10 times lower than T42's and no longer at the partitions,
 whose pins now read 0.1 to 0.2 mV: the analysis joins each partition's pin
 pieces as one node, so the partition's own 0.858% comes on top. The worst
 cells are beside the staging memories near the north edge.
+
+Clocks, routing, levels, goals, faults and record had not ended at this
+landing, so T45 has no verdict on them. The clocks check was then running
+sign-off's constraint audit of the shift mode at SS (127,095 lines of its
+table written after 17 minutes), as the same check on T44 had not ended
+after 47 minutes. The flow's clock-tree report on T45 puts the port
+registers -22.6 to +34.3 ps from their mean at SS and -18.3 to +21.8 ps at
+FF, within 37 ps; that figure is the flow's, not sign-off's.
+
