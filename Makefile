@@ -183,9 +183,10 @@ endef
 $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 
 # Clock tree and routing of each level, timed at the slow and fast corners
-# The top's routed database first gets hold repair across its clock crossings at the fast corner alone.
+# The top's routed database first gets hold repair across its clock crossings at the fast corner alone,
+# then its clock mux's test input moved onto the divider's branch.
 SHIFT_FROM_tra_part := route
-SHIFT_FROM_tra_top := fast_hold
+SHIFT_FROM_tra_top := test_clock
 # Slew margin (%) of the top's scan nets in the shift-hold repair: sign-off read 373.6 ps against
 # 320 ps on the scan net into u_part0/scan_in[5] of run T44, where the flow read 313 ps
 SHIFT_SLEW_MARGIN_tra_top := 25
@@ -213,7 +214,8 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 $(BUILD)/$(1)/shift_hold.stamp: FORCE $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb
 	@$(PYTHON) scripts/stamp.py $$@ --setting slew_margin=$(SHIFT_SLEW_MARGIN_$(1)) $(BUILD)/$(1)/$(SHIFT_FROM_$(1)).odb \
 		$(SHIFT_SDC_$(1)) $(FLOW_LIB) flow/lib/shift_hold.tcl \
-		flow/$(1)/clock.tcl flow/$(1)/setup.tcl tools/hooks/shift_hold.tcl $(PLATFORM_FILES) $(CTS_VIEWS_$(1))
+		flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/eco.tcl) tools/hooks/shift_hold.tcl $(PLATFORM_FILES) \
+		$(CTS_VIEWS_$(1))
 $(BUILD)/$(1)/shift_hold.odb: $(BUILD)/$(1)/shift_hold.stamp
 	SHIFT_SDC=$(SHIFT_SDC_$(1)) SHIFT_FROM=$(SHIFT_FROM_$(1)) SHIFT_SLEW_MARGIN=$(SHIFT_SLEW_MARGIN_$(1)) \
 		$(call run_pnr,$(1),$(BIG_THREADS),flow/lib/shift_hold.tcl,shift_hold,SS FF)
@@ -225,9 +227,18 @@ route: $(addsuffix -route,$(DESIGNS))
 # Hold across the top's clock crossings, with the fast corner alone loaded
 $(BUILD)/tra_top/fast_hold.stamp: FORCE $(BUILD)/tra_top/route.odb
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/route.odb $(SDC_tra_top) $(FLOW_LIB) flow/lib/fast_hold.tcl \
-		flow/tra_top/clock.tcl flow/tra_top/setup.tcl tools/hooks/fast_hold.tcl $(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
+		flow/tra_top/clock.tcl flow/tra_top/setup.tcl flow/tra_top/eco.tcl tools/hooks/fast_hold.tcl $(PLATFORM_FILES) \
+		$(CTS_VIEWS_tra_top)
 $(BUILD)/tra_top/fast_hold.odb: $(BUILD)/tra_top/fast_hold.stamp
 	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/fast_hold.tcl,fast_hold,FF)
+
+# The clock mux's test input moved onto the divider's branch, on the routed database
+$(BUILD)/tra_top/test_clock.stamp: FORCE $(BUILD)/tra_top/fast_hold.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/fast_hold.odb $(SDC_tra_top) $(FLOW_LIB) flow/lib/test_clock.tcl \
+		flow/lib/tree.tcl flow/tra_top/clock.tcl flow/tra_top/setup.tcl flow/tra_top/eco.tcl tools/hooks/test_clock.tcl \
+		$(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
+$(BUILD)/tra_top/test_clock.odb: $(BUILD)/tra_top/test_clock.stamp
+	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/test_clock.tcl,test_clock,SS FF)
 
 # Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)

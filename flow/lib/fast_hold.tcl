@@ -37,6 +37,10 @@ foreach clock $hold_crossing_clocks {
     set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
 }
 
+# Repair the crossings to their own margin
+source $block_dir/eco.tcl
+set hold_margin $crossing_hold_margin
+
 # Repair hold and route the new buffers, by the placer's own command
 set start_cells [llength [[ord::get_db_block] getInsts]]
 if {[info exists ::env(PNR_HOOKS)]} {

@@ -19,10 +19,11 @@ set_propagated_clock [all_clocks]
 # slew buffers on a trace ready input; in run T44, with the port nets kept, about 230 ps of long-wire
 # buffers on a net of the merge's rank register, where sign-off read -205.4 ps. So every cell placed
 # before the stage keeps its size, except the buffers of the scan enable's tree, and the repair of
-# slews and wires (keep_functional_nets 1) reaches only the nets that shift uses: those of the scan
-# and test ports, of the scan enable's tree, and those into a scan input or scan enable pin, or into
-# a block's scan pin. Hold buffers may go on any net, since shift also times the data pins of the
-# registers that the clock mux clocks late (run T45 read -85.4 ps there with every other net kept).
+# slews and wires (keep_functional_nets 1) reaches only the nets that shift alone uses: those of the
+# scan and test ports, of the scan enable's tree, and those into a scan input or scan enable pin, or
+# into a block's scan pin (at the top, only those whose loads are all such pins). Hold buffers may go
+# on any net, since shift also times the registers' data pins (run T45 read -85.4 ps there, before
+# the test clock stage).
 source $lib_dir/scan_tree.tcl
 set block [ord::get_db_block]
 set open_nets [dict create]
@@ -39,13 +40,37 @@ foreach cell $enable_cells {
     dict set open_nets [[$cell findITerm A] getNet] 1
     dict set open_nets [[$cell findITerm Y] getNet] 1
 }
+# With shift_scan_nets_only, a net that also has a functional load stays kept: it switches in
+# functional mode too, where routing has repaired its slews. In run T46 the repair put a 53 ps
+# long-wire buffer on a merge queue register's output, which fed the next scan input beside its
+# functional loads, and that path then missed setup at SS by 33 ps.
+if {[file exists $block_dir/eco.tcl]} {
+    source $block_dir/eco.tcl
+}
+if {![info exists shift_scan_nets_only]} {
+    set shift_scan_nets_only 0
+}
 foreach net [$block getNets] {
+    set scan_loads 0
+    set other_loads 0
     foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
         set term [[$pin getMTerm] getName]
         if {$term in {SI SE} || ([[[$pin getInst] getMaster] isBlock] && [string match scan_* $term])} {
-            dict set open_nets $net 1
-            break
+            incr scan_loads
+        } else {
+            incr other_loads
         }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT" && ![string match scan_* [$port getName]]} {
+            incr other_loads
+        }
+    }
+    if {$scan_loads > 0 && ($other_loads == 0 || !$shift_scan_nets_only)} {
+        dict set open_nets $net 1
     }
 }
 set kept_cells {}

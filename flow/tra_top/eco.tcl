@@ -1,0 +1,15 @@
+# Top settings of the stages after routing
+
+# Repair the clock crossings to 14 ps of hold at FF
+# Sign-off's extraction read the control-to-core paths 7.4 ps worse at FF than the flow's own did
+# (T45: -0.6 ps against +6.8 ps from u_csr.counter_data[5] to u_counters.carry[56]).
+set crossing_hold_margin 14
+
+# Clock mux inputs: the divided clock in functional mode, the core clock in test modes
+set functional_clock_pin u_ctrl_clock.u_mux/A1
+set test_clock_pin u_ctrl_clock.u_mux/B1
+
+# Repair slews in shift only on nets whose loads are all scan pins
+# The partition's signed-off layout was built with the wider rule, which also opens nets that feed a
+# scan input beside functional loads.
+set shift_scan_nets_only 1
