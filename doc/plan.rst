@@ -462,7 +462,13 @@ Clocks
 defined on the output ``Y`` of the kit cell ``u_mux`` inside the clock mux
 instance ``u_ctrl_clock``, not on the divider flop, because the clock tree
 builder stops on a clock defined at a register output. In shift mode the mux
-passes the port clock, and the control domain shifts on ``scan_clk``.
+passes the port clock, and the control domain shifts on ``scan_clk``. The
+mux's test input takes that clock from the divider's own branch of the tree,
+delayed by about the divider's clock-to-output, so the control registers are
+clocked with the core registers in both modes. Hung on a leaf of the core
+tree, as the tree builder leaves it, the test input clocked them about 170 ps
+late in shift, and shift-mode hold repair then slowed functional paths into
+them (runs/top-signoff.rst, seventh run).
 ``ctrl_clk_out`` is a generated clock on its output port with ``ctrl_clk`` as
 its master, so the AXI4-Lite budgets count from the clock that the master
 receives.
@@ -933,9 +939,10 @@ Power
 The requirement of 2% static drop is split evenly, because a partition's drop
 adds to the top's at its supply pins. M5 straps cross the macros and meet
 their M4 supply stripes. Partitions route signals on M2 to M6 and the top on
-M2 to M7. At the top, M8 (1.6 um pairs every 5.4 um) and M9 (1.8 um
-pairs every 10.8 um) carry only supply, fed from bumps on a 43.2 um pitch
-in both directions, power and ground alternating; M5 runs every 2.7 um
+M2 to M7. At the top, M8 (1.6 um pairs every 5.4 um) and M9 (1.7 um
+pairs every 5.4 um) carry only supply, fed from bumps on a 43.2 um pitch
+in both directions, power and ground alternating, each bump's 16 um pad
+on the three M9 stripes of its net below it. M5 runs every 2.7 um
 and M7 every 10.8 um in the strip. The partition's abstract gives its M6
 supply pins in 2.7 um pieces, so that the top's analysis draws its current
 over its area. Measured drops are in the README and runs/. The macro powers (2.5 mW per

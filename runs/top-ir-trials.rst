@@ -98,3 +98,115 @@ the strip's straps stopped a 1 um halo short of the memories. That row is
 the one the trials found worst. T45 lets the strip's straps reach the
 memories' edges, as the partition's memories already do; no trial was run
 on that change, and sign-off's run on T45 gives its figure.
+
+Layer shares on T45
+-------------------
+
+Sign-off's IR check on T45 read 9.54 mV (1.36%) on VDD. The drop is not a
+spot: the whole band above the staging memories reads 7.5 to 9.5 mV, the
+cells beside the partitions 7 to 8 mV, and the middle of the strip only 1.3
+to 2.4 mV. To see which layers carry it, sign-off's own script for T45 (from
+a run of its power and ir checks alone on T45, with its power per instance
+and the bump points of signoff/tra_top.toml) was run again with the sheet or
+cut resistance of some layers set to 0.0001 ohm, so that the drop left is
+that of the other layers. These trials ran in a scratch folder and are not
+sign-off figures; their scripts are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers taken as ideal
+     - VDD drop (mV)
+     - Less than T45 (mV)
+   * - none (sign-off on T45)
+     - 9.54
+     -
+   * - M8, M9 and their vias
+     - 4.15
+     - 5.39
+   * - M5 to M7 and their vias
+     - 4.37
+     - 5.17
+   * - M1 to M4 and their vias
+     - 8.48
+     - 1.06
+   * - M9
+     - 4.84
+     - 4.70
+   * - M8
+     - 5.31
+     - 4.23
+   * - M7 and V7
+     - 6.29
+     - 3.25
+   * - M6
+     - 7.71
+     - 1.83
+   * - M5 and V5
+     - 8.03
+     - 1.51
+   * - V8
+     - 9.14
+     - 0.40
+   * - V6
+     - 9.43
+     - 0.11
+
+The two top layers carry the largest share, M9 most of all. A second set
+scaled the sheet resistance by the conductance of wider straps instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - VDD drop (mV)
+   * - M9 2.44 times as conductive (4.4 um straps at 10.8 um)
+     - 8.04
+   * - as above, with M8 1.37 times as conductive
+     - 7.50
+   * - as above, with M7 twice as conductive
+     - 7.37
+
+The kit's DRC deck bars M8 and M9 wider than 2 um (M8.W.5, M9.W.5), so the
+first two rows are bounds rather than grids that could be drawn. Conductance
+alone does not reach 7 mV: each bump feeds one M9 stripe at three points,
+and the current crowds there.
+
+Denser M9 on the placed top
+---------------------------
+
+M9 pairs every 5.4 um (1.7 um straps, 1.0 um apart) put three stripes of a
+bump's net under its 16 um pad, where the 10.8 um pitch put one, and nearly
+double the layer's conductance. The grid changes no signal layer, so the
+placement is T45's to the cell. The same script, with sign-off's T45 powers
+per instance, was run on the placed design (no clock tree or hold buffers,
+so it reads lower than the routed layout), with each bump feeding every
+stripe of its net under the pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed top
+     - Feed points
+     - VDD drop (mV)
+     - VSS drop (mV)
+   * - T45 grid
+     - 3 on one stripe a bump
+     - 8.61 (partition 2), 8.39 at the north edge
+     - 8.24
+   * - M9 every 5.4 um
+     - 3 on each of three stripes
+     - 6.05
+     - 6.51
+   * - M9 every 5.4 um
+     - every 2 um on each of three stripes
+     - 5.72
+     - 6.42
+
+On T45 the routed layout read 1.15 mV (VDD) and 1.45 mV (VSS) more at the
+north edge than its placement did, from the clock tree's buffers there. The
+same step on the denser grid would give about 6.9 mV (0.98%) on VDD and 7.9 mV
+(1.12%) on VSS, so VSS was expected to stay over 1% at the north edge, where
+its nearest bumps stand 35 to 43 um away. The flow now lays this grid, and
+signoff/tra_top.toml feeds each bump's stripes every 2 um along the pad
+(run T47, sign-off in runs/top-signoff.rst).

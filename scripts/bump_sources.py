@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--pitch", type=float, default=43.2, help="bump pitch in both directions, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad size along the stripe, um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a stripe, um")
     args = parser.parse_args()
 
     # Pair each power stripe with the ground stripe to its right
@@ -59,6 +60,7 @@ def main():
             sys.exit(f"bump_sources: no vertical {args.layer} stripes of {net} in {args.layout}")
     power = sorted(found[args.power])
     ground = sorted(found[args.ground])
+    every_stripe = {args.power: power, args.ground: ground}
     if len(power) != len(ground):
         sys.exit(f"bump_sources: {len(power)} {args.power} stripes against {len(ground)} {args.ground}")
 
@@ -72,9 +74,10 @@ def main():
     ground = ground[::every]
 
     # Lay bumps on a square grid, power and ground alternating like a checkerboard
-    # Each bump feeds its stripe at three points across the pad, since one point reads the drop of
-    # a pad far too high on the thin top layer.
+    # Each bump feeds every stripe of its net under the pad, at points along the whole pad, as the
+    # pad's vias do. One point a bump reads the drop of a pad far too high on the thin top layer.
     points = {args.power: [], args.ground: []}
+    bumps = {args.power: 0, args.ground: 0}
     for column, (vdd, vss) in enumerate(zip(power, ground)):
         bottom = max(vdd[1], vss[1])
         top = min(vdd[2], vss[2])
@@ -82,12 +85,17 @@ def main():
         y = bottom + args.pitch / 2
         while y + args.pad / 2 <= top:
             net, stripe = (args.power, vdd) if (column + row) % 2 == 0 else (args.ground, vss)
-            for offset in (-args.pad / 2, 0.0, args.pad / 2):
-                points[net].append((stripe[0], round(y + offset, 3)))
+            bumps[net] += 1
+            for under in every_stripe[net]:
+                if abs(under[0] - stripe[0]) > args.pad / 2 or under[1] > y - args.pad / 2 or under[2] < y + args.pad / 2:
+                    continue
+                count = round(args.pad / args.step)
+                for index in range(count + 1):
+                    points[net].append((under[0], round(y - args.pad / 2 + index * args.pad / count, 3)))
             row += 1
             y += args.pitch
     for net, values in points.items():
-        print(f"bump_sources: {net} {len(values) // 3} bumps on {args.layer}")
+        print(f"bump_sources: {net} {bumps[net]} bumps, {len(values)} points on {args.layer}")
 
     block = [BEGIN, "[power]"]
     for net, values in points.items():
