@@ -786,6 +786,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,695 (route)
      - Top sign-off, runs/top-ir-trials.rst
+   * - T46
+     - tra_top
+     - final (GDS)
+     - +6.0
+     - 0.0
+     - +6.1 (+14.3 FF alone, +6.1 shift)
+     - 0
+     - 0
+     - 32,695 (route)
+     - Top sign-off, runs/top-ir-trials.rst
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -937,4 +947,23 @@ filled grid above M6 and the staging memories' grids without a halo
 97da0cf, which repairs hold on any net with every placed cell kept at its
 size, then the scan wires' slews, with a 25% margin, with the functional
 nets kept. It is the build of commit 97da0cf.
+
+T46 is T45 up to routing (the same databases), followed by the fast-hold
+stage at a 14 ps margin (78 cells), the new test clock stage, which moves the
+clock mux's test input onto the divider's branch behind four delay buffers,
+and the shift-hold stage, which at the top now opens only the 4,636 nets
+whose loads are all scan pins. It is the build of commit b956c89. Two trial
+builds came before it, in a separate checkout. The first moved the test
+input inside the clock tree stage; the tree and every stage after it then
+came out differently: routing ended at -29.3 ps, and its final database had
+559 failing endpoints at SS, on the trace gates' enables and in the merge. The move therefore became
+a stage of its own on the routed database. In the second, the shift-hold
+stage's slew repair put a 53 ps long-wire buffer (``max_length207039``) on a
+merge queue register's output that also fed the next scan input, and 80
+endpoints of ``u_merge.u_rank.rank`` missed by up to 33.3 ps at SS, so that
+stage now leaves nets with functional loads alone. In the flow's own timing of
+T46's final database on its extracted wires, no endpoint misses setup at SS,
+the core-to-control crossing has +122.9 ps (-41.8 ps in T45), the
+control-to-core crossing +26.5 ps, and hold at FF is +6.1 ps overall and
++15.2 ps on the crossings.
 
