@@ -533,9 +533,10 @@ Open weaknesses
        partition's current at the centres of its 33 full-width pins; M8 and
        M9 filled, M5 every 2.7 um and M7 every 10.8 um in the strip; and
        the strip's straps taken to the staging memories' edges, which gives
-       the trace band's first rail over each memory its vias. Then (run
-       T47) M9 pairs every 5.4 um instead of 10.8 um, so that each bump's
-       pad covers three stripes of its net.
+       the trace band's first rail over each memory its vias. Each bump
+       now feeds its stripe every 2 um along the pad. M9 pairs every
+       5.4 um, under which each pad covers three stripes of its net, were
+       tried in run T47 and are not in the flow (runs/top-ir-trials.rst).
      - Sign-off's ir check on T40, T42 and T45; trials on T42's layout
        (runs/top-ir-trials.rst)
      - Open: VDD 1.36% in T45 (13.1% in T42), worst beside the staging

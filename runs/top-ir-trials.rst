@@ -207,6 +207,16 @@ On T45 the routed layout read 1.15 mV (VDD) and 1.45 mV (VSS) more at the
 north edge than its placement did, from the clock tree's buffers there. The
 same step on the denser grid would give about 6.9 mV (0.98%) on VDD and 7.9 mV
 (1.12%) on VSS, so VSS was expected to stay over 1% at the north edge, where
-its nearest bumps stand 35 to 43 um away. The flow now lays this grid, and
-signoff/tra_top.toml feeds each bump's stripes every 2 um along the pad
-(run T47, sign-off in runs/top-signoff.rst).
+its nearest bumps stand 35 to 43 um away.
+
+Run T47 built the top with this grid, in a separate checkout. It placed
+exactly as T45 and its clock tree stage gave the same figures, but the
+router's repair, which moves cells off the rails that sag most by its own
+analysis of the grid, then took another course: global routing read
+-104.6 ps against T45's -83.2 ps, and routing ended at -90.5 ps (TNS
+-2,611 ps) with 3 router violations left. The grid is therefore not in the
+flow, and T46 went to sign-off with T45's grid. signoff/tra_top.toml keeps
+the finer pad model, one point every 2 um along the pad on the stripe under
+it (9 a bump, where there were 3), since the pad's vias run its whole length.
+The denser M9 stays the next step for the top's drop, together with the
+router's timing after it.

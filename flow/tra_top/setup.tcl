@@ -39,14 +39,14 @@ set pdn_straps {
     {M6 0.288 0.096 5.4 0.513}
     {M7 0.544 1.0 10.8 2.0}
     {M8 1.6 1.1 5.4 3.25}
-    {M9 1.7 1.0 5.4 3.9}
+    {M9 1.8 1.8 10.8 3.9}
 }
-# M8 and M9 carry no signals, so they are filled densely: a pair every 5.4 um on each, M9 as wide
-# as the 1 um wide-metal spacing allows at that pitch (the kit bars straps over 2 um), with the
-# bumps on every eighth M9 pair (43.2 um). Each bump's pad then covers three stripes of its net. M5 runs every 2.7 um and M7
-# every 10.8 um, as over the partitions. With M9 at 10.8 um (T45), the two top layers carried most
-# of sign-off's 1.36% drop at the north edge, M9 the largest share (runs/top-ir-trials.rst); trial
-# analyses of the placed top read 0.86% with this M9 against 1.23% with T45's.
+# M8 and M9 carry no signals, so they are filled densely: on M8 a pair every 5.4 um, on M9 every
+# 10.8 um, with the bumps on every fourth M9 pair (43.2 um). M5 runs every 2.7 um and M7 every
+# 10.8 um, as over the partitions. With the M9 stripes 1.6 um wide at a 43.2 um pitch and M8 at
+# 21.6 um (runs T40 and T42), a bump's current ran along the thin top layers and the strip's cells
+# sat 2 to 3% below the supply. Trial analyses of T42's layout with this grid rebuilt read about
+# 1.2% at the north edge's trace registers, against 3.1% with T42's grid (runs/README.rst, T45).
 # Space the M6 to M7 and M8 to M9 via cuts wider than the grid builder would, as the kit's rules ask
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 # Stop the strip's straps a halo short of the partitions, because their own M5 and M6 straps reach
