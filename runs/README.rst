@@ -796,6 +796,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,695 (route)
      - Top sign-off, runs/top-ir-trials.rst
+   * - T47
+     - tra_top
+     - route (stopped in the shift-hold stage)
+     - -90.5
+     - -2,611.3
+     - +0.2
+     - 0
+     - 3
+     - 32,572 (route)
+     - runs/top-ir-trials.rst
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -966,4 +976,9 @@ T46's final database on its extracted wires, no endpoint misses setup at SS,
 the core-to-control crossing has +122.9 ps (-41.8 ps in T45), the
 control-to-core crossing +26.5 ps, and hold at FF is +6.1 ps overall and
 +15.2 ps on the crossings.
+
+T47 is T46's flow with M9 pairs every 5.4 um, built in a separate checkout
+and stopped after routing. It placed exactly as T46 and its clock tree stage
+gave the same figures, but routing took another course (runs/top-ir-trials.rst),
+so the grid was taken back out of the flow.
 
