@@ -13,3 +13,8 @@ set test_clock_pin u_ctrl_clock.u_mux/B1
 # The partition's signed-off layout was built with the wider rule, which also opens nets that feed a
 # scan input beside functional loads.
 set shift_scan_nets_only 1
+
+# Repair setup on the routed top to 12 ps
+# Sign-off read the trace ready inputs into the record gates' enables 6.6 ps worse at SS than the
+# flow (T46), and the routing stage aims at 5 ps.
+set eco_setup_margin 12
