@@ -541,3 +541,18 @@ Open weaknesses
        (runs/top-ir-trials.rst)
      - Open: VDD 1.36% in T45 (13.1% in T42), worst beside the staging
        memories near the north edge.
+   * - W-14
+     - serious
+     - In shift mode the control registers take the core clock through the
+       clock mux's test input, which the tree builder hung on a leaf of the
+       core tree, so they were clocked about 170 ps late. Shift mode also
+       times the registers' data pins, and shift-mode hold repair put 172 ps
+       of buffers on a core-to-control path (T45: -44.0 ps of setup at SS in
+       sign-off).
+     - The test clock stage moves the test input onto the divider's clock
+       net behind delay buffers, within 7 ps of the functional input, on the
+       routed top (run T46). The top's shift-mode slew repair opens only
+       nets whose loads are all scan pins.
+     - Runs T45 and T46, and the top's sign-off (runs/top-signoff.rst,
+       seventh and eighth runs)
+     - See the top's sign-off runs.

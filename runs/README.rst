@@ -806,6 +806,16 @@ record in this folder, named in the last column by its title.
      - 3
      - 32,572 (route)
      - runs/top-ir-trials.rst
+   * - T48
+     - tra_top
+     - final (GDS)
+     - +13.0 (setup ECO)
+     - 0.0
+     - +6.1 (+14.3 FF alone, +6.1 shift)
+     - 0
+     - 0
+     - 32,695 (route)
+     - Top sign-off
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -981,4 +991,10 @@ T47 is T46's flow with M9 pairs every 5.4 um, built in a separate checkout
 and stopped after routing. It placed exactly as T46 and its clock tree stage
 gave the same figures, but routing took another course (runs/top-ir-trials.rst),
 so the grid was taken back out of the flow.
+
+T48 is T46 with the setup ECO stage after the test clock stage: sign-off on
+T46 read -0.6 ps at SS on three record gates' enables behind
+``trace_rec_ready[13]``, which the flow read at +6.0 ps, and the stage
+repaired setup to 12 ps with 11 cells (+13.0 ps in the flow, hold +6.1 ps,
+no router violation). It is the build of commit f87310a.
 

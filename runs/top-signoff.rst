@@ -287,3 +287,45 @@ after 47 minutes. The flow's clock-tree report on T45 puts the port
 registers -22.6 to +34.3 ps from their mean at SS and -18.3 to +21.8 ps at
 FF, within 37 ps; that figure is the flow's, not sign-off's.
 
+
+
+Seventh run, on T46 (stopped)
+-----------------------------
+
+The setup miss of T45 was not the divider's branch, as the sixth run's
+record supposed. The six hold buffers in front of ``u_csr.s_axil_rdata[22]``
+came from the shift-hold stage, not the fast-hold stage. In shift mode the
+control registers take the core clock through the clock mux's test input,
+and the tree builder had hung that input on a leaf of the core tree, so they
+were clocked about 170 ps after the core registers. Shift mode also times the
+registers' data pins, since the timer does not apply the scan cell's
+condition on them, and the stage repaired hold on those core-to-control
+paths (-49.7 ps at FF in shift before repair on T45's fast-hold database). The six
+buffers cost 172 ps of functional setup at SS. The control clock's
+functional branch was 11 ps early at SS and 61 ps early at FF, and the
+fast-hold stage's 48 buffers at FF on the reverse crossing cost no setup
+that sign-off missed.
+
+T46 adds a stage on the routed database that moves the test input onto the
+divider's clock net behind four delay buffers, within 7 ps of the functional
+input; the crossing hold margin goes to 14 ps; and the top's shift-mode slew
+repair leaves alone nets that also have functional loads (runs/README.rst,
+T46). The run (``--only`` every check but sdc, constrained, exceptions and
+clocks, ``--out build/signoff/tra_top.t46 -j 10``) was started beside a
+retry of the SDC audit (``--only sdc,constrained,exceptions,clocks -j 3``);
+the machine's memory limit killed it after its first 8 checks had passed,
+the audit's retry was stopped 20 minutes in, before its audit of the ports
+had begun, and the run was started again alone. It was stopped after 56
+minutes, once its timing at SS had shown the setup miss below and the ECO
+stage of T48 had been built for it::
+
+    PASS  lock, size, design, structure, bench, placement, coverage, equiv, grid,
+          gatesim, crossings, mutants, rtl, macros, lvs
+    setup/func/SS  -0.6 ps  trace_rec_ready[13] to g_record_lane[13].u_out.g_group[1].u_out_gate.u_icg/ENA
+                   -0.3 ps  ... g_group[2] ...;  -0.2 ps  ... g_group[3] ...  (3 endpoints)
+    hold/func/SS   +6.4 ps
+
+The core-to-control crossing that missed by 44.0 ps in T45 no longer shows
+among the worst paths. The three misses are the record gates' enables of
+design review W-10, which the flow's own extraction read at +6.0 ps against
+the routing stage's 5 ps margin.
