@@ -193,3 +193,20 @@ doc/interface.rst. It fails on hand-mutated copies with a reset value of
 65, 63 or 0, in every channel or in channel 1 alone, and passes on the RTL
 and on a copy with the mutant's own form. A run with a core reset while
 credits are out is still missing.
+
+Seventh whole run
+-----------------
+
+The build folder was rebuilt from the committed files on a fresh machine,
+and R11 came out bit-identical (final DEF 29b81f4b). The seventh whole run
+(``signoff run signoff/tra_part.toml -j 6``, 45 minutes) read it so that the
+top's levels check has a whole run of the partition on this GDS::
+
+    PASS  lock, placement, size, grid, design, structure, crossings, equiv, lvs,
+          parasitics, electrical, corners, slack, macros, coverage, rtl, bench,
+          power, ir, routing, gatesim, drc, mutants, exceptions, clocks,
+          constrained, sdc, goals, record
+    SIGNOFF PASS tra_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the sixth run's (setup +17.9 ps, hold +5.5 ps, 167.7 mW),
+which the record check confirms against runs/signoff.csv.

@@ -391,6 +391,10 @@ proc port_registers {inputs outputs} {
             }
         }
     }
+    # A forwarded clock's port is fed by the clock network, not by data, so its divider is no port register
+    set outputs [lmap pin $outputs {
+        expr {[get_ports -quiet [get_full_name $pin]] ne "" && [sta::is_clock_src [sta::get_port_pin $pin]] ? [continue] : $pin}
+    }]
     if {[llength $outputs]} {
         foreach start [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled] {
             if {[$start is_top_level_port]} {
