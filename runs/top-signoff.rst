@@ -329,3 +329,29 @@ The core-to-control crossing that missed by 44.0 ps in T45 no longer shows
 among the worst paths. The three misses are the record gates' enables of
 design review W-10, which the flow's own extraction read at +6.0 ps against
 the routing stage's 5 ps margin.
+
+
+Eighth run, on T48
+------------------
+
+Layout T48, the build of commit f87310a, in the build folder with R11 and
+the partition's seventh whole run (``signoff run signoff/tra_top.toml
+--only`` every check but sdc, constrained, exceptions and clocks,
+``--record --out build/signoff/tra_top.t48 -j 12``), alone on the machine.
+Results as they stood at this landing::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, gatesim, mutants,
+          rtl, grid, drc
+    N/A   frozen, rebuilt, antenna
+
+Its timing reports, read before the slack check had printed its verdict::
+
+    setup  func  SS +3.3 ps   TT +89.4 ps   FF +126.0 ps
+           shift SS +607.2 ps
+    hold   func  SS +6.4 ps   TT +10.1 ps   FF +4.8 ps
+           shift SS +6.4 ps
+    max slew and capacitance met (func SS, FF)
+
+The ECO stage's 11 cells took the record gates' enables from -0.6 ps to
+above the SS worst of +3.3 ps, the core-to-control crossing holds, and the
+control-to-core hold at FF, -0.6 ps in T45, passes with the 14 ps margin.
