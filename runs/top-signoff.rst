@@ -347,10 +347,10 @@ Results as they stood at this landing::
 Its timing reports, read before the slack check had printed its verdict::
 
     setup  func  SS +3.3 ps   TT +89.4 ps   FF +126.0 ps
-           shift SS +607.2 ps
+           shift SS +607.2 ps                FF +1074.6 ps
     hold   func  SS +6.4 ps   TT +10.1 ps   FF +4.8 ps
-           shift SS +6.4 ps
-    max slew and capacitance met (func SS, FF)
+           shift SS +6.4 ps                  FF +4.8 ps
+    max slew and capacitance met (func and shift, SS and FF)
 
 The ECO stage's 11 cells took the record gates' enables from -0.6 ps to
 above the SS worst of +3.3 ps, the core-to-control crossing holds, and the
