@@ -341,10 +341,15 @@ the partition's seventh whole run (``signoff run signoff/tra_top.toml
 Results as they stood at this landing::
 
     PASS  lock, size, design, structure, bench, coverage, equiv, gatesim, mutants,
-          rtl, grid, drc
+          rtl, grid, drc, lvs, placement, crossings, parasitics, electrical,
+          corners
+    PASS  slack        36 of 36 items passed
     N/A   frozen, rebuilt, antenna
 
-Its timing reports, read before the slack check had printed its verdict::
+Macros, routing, power, ir, levels, goals, faults and record had not ended
+at this landing, after 100 minutes, so T48 has no verdict on them and the
+run wrote no report.json; the top's stage margins therefore stay unjudged.
+The timing, from the run's own reports::
 
     setup  func  SS +3.3 ps   TT +89.4 ps   FF +126.0 ps
            shift SS +607.2 ps                FF +1074.6 ps
