@@ -345,14 +345,15 @@ Results as they stood at this landing::
           corners
     PASS  slack        36 of 36 items passed
     PASS  power, macros
+    OPEN  ir           0 of 2 items passed (VDD 1.24%, VSS 1.34%, at most 1)
     N/A   frozen, rebuilt, antenna
 
-Routing, ir, levels, goals, faults and record had not ended at this
-landing, after 115 minutes, so T48 has no verdict on them and the run wrote
+Routing, levels, goals, faults and record had not ended at this landing,
+after 123 minutes, so T48 has no verdict on them and the run wrote
 no report.json; the top's stage margins therefore stay unjudged. The ir
-check's VDD analysis had ended: 1.24% (8.68 mV) at
-``clkbuf_1_1_0_clock_tap_1_1_1_clk`` (310.5, 377.7), the same cell as in T45
-(1.36%), with each bump now fed every 2 um along its pad; VSS was running.
+check read 1.24% (8.68 mV) on VDD at ``clkbuf_1_1_0_clock_tap_1_1_1_clk``
+(310.5, 377.7), the same cell as in T45 (1.36%), and 1.34% (9.41 mV) on
+VSS, with each bump now fed every 2 um along its pad.
 The timing, from the run's own reports::
 
     setup  func  SS +3.3 ps   TT +89.4 ps   FF +126.0 ps
