@@ -72,7 +72,7 @@ PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants coverage routed-slack \
+.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants coverage routed-slack tra_top-grid-eco \
 	test-scan test-xprop signoff ci ci-function ci-layout ci-tests clean FORCE
 .DELETE_ON_ERROR:
 
@@ -274,9 +274,20 @@ doc/figures/tra_top_small.png: doc/figures/tra_top_final.png
 check-tests:
 	$(PYTHON) scripts/check_floorplan_cases.py
 
+# The top's M9 laid again on the finished layout, denser, with its vias to M8
+$(BUILD)/tra_top/grid_eco.stamp: FORCE $(BUILD)/tra_top/final.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/final.odb $(FLOW_LIB) flow/lib/grid_eco.tcl flow/tra_top/grid.tcl \
+		flow/tra_top/setup.tcl $(PLATFORM_FILES)
+$(BUILD)/tra_top/grid_eco.odb: $(BUILD)/tra_top/grid_eco.stamp
+	$(call run_pnr,tra_top,$(THREADS),flow/lib/grid_eco.tcl,grid_eco)
+$(BUILD)/tra_top/grid_eco.gds: $(BUILD)/tra_top/grid_eco.odb scripts/gds_merge.py $(LEF_LIST) $(MACRO_LEFS_tra_top) $(BLOCK_GDS_tra_top)
+	$(PYTHON) scripts/gds_merge.py --def $(BUILD)/tra_top/grid_eco.def --tech $(KLAYOUT_TECH) --lef-list $(LEF_LIST) \
+		--lef $(MACRO_LEFS_tra_top) --gds $(CELL_GDS) --block $(BLOCK_GDS_tra_top) --allow-empty 'fake.*' --out $@
+tra_top-grid-eco: $(BUILD)/tra_top/grid_eco.gds
+
 # Sign-off: both levels built to GDS, the sign-off command on each in turn, then the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: $(BUILD)/tra_part/final.gds $(ABSTRACT_VIEWS) $(BUILD)/tra_top/final.gds
+signoff: $(BUILD)/tra_part/final.gds $(ABSTRACT_VIEWS) $(BUILD)/tra_top/grid_eco.gds
 	status=0; \
 	for design in $(DESIGNS); do signoff run signoff/$$design.toml --record || status=1; done; \
 	$(MAKE) -k routed rc-fit margins flat-timing sdc-check test-scan test-xprop || status=1; \

@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
-    parser.add_argument("--pitch", type=float, default=43.2, help="bump pitch in both directions, um")
+    parser.add_argument("--pitch", type=float, default=32.4, help="bump pitch in both directions, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad size along the stripe, um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a stripe, um")
     args = parser.parse_args()

@@ -7,6 +7,8 @@ space := $(empty) $(empty)
 SIGNOFF_OUT_tra_part ?= $(BUILD)/signoff/tra_part
 SIGNOFF_OUT_tra_top ?= $(BUILD)/signoff/tra_top
 ROUTED_STAGES ?= route final
+# Layout that sign-off reads, where a stage follows the final one
+SIGNED_LAYOUT_tra_top := grid_eco
 CHECKS_WORK ?= $(BUILD)/checks
 CHECK_CASES_WORK ?= $(CHECKS_WORK)/cases
 
@@ -41,7 +43,7 @@ $(1)-rc-fit:
 $(1)-margins:
 	$(PYTHON) scripts/check_margins.py --design $(1) --reports $(BUILD)/$(1)/reports \
 		--stage $(call margin_stages,$(1)) --signoff $(SIGNOFF_OUT_$(1))/report.json \
-		--layout $(BUILD)/$(1)/final.def --pending signoff/pending
+		--layout $(BUILD)/$(1)/$(or $(SIGNED_LAYOUT_$(1)),final).def --pending signoff/pending
 
 $(1)-routed:
 	$(foreach stage,$(ROUTED_STAGES),$(PYTHON) scripts/check_routed.py --design $(1) \
