@@ -72,7 +72,7 @@ PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants coverage routed-slack tra_top-grid-eco \
+.PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants coverage routed-slack tra_top-grid-eco handoff \
 	test-scan test-xprop signoff ci ci-function ci-layout ci-tests clean FORCE
 .DELETE_ON_ERROR:
 
@@ -265,6 +265,29 @@ $(ABSTRACT_VIEWS) &: $(BUILD)/tra_part/abstract.stamp
 	grep -v set_driving_cell $(SDC_tra_part) > $(ABSTRACT)/views.sdc
 	$(foreach corner,SS TT FF,$(call run_view,tra_part,$(corner)))
 	$(PYTHON) scripts/split_power_pins.py --lef $(ABSTRACT)/tra_part.lef --length $(PIN_PIECE_tra_part)
+
+# Top's views for the chip, from the grid ECO layout: LEF, and Liberty and SPEF at each corner, each
+# corner in a session of its own, from constraints without driving cells
+TOP_VIEWS := $(BUILD)/tra_top/abstract
+TOP_VIEW_FILES := $(TOP_VIEWS)/tra_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/tra_top_$(corner).lib)
+$(BUILD)/tra_top/abstract.stamp: FORCE $(BUILD)/tra_top/grid_eco.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/grid_eco.odb $(SDC_tra_top) $(FLOW_LIB) flow/lib/abstract.tcl \
+		flow/tra_top/setup.tcl $(KIT)/rcx_patterns.rules $(ABSTRACT_VIEWS)
+$(TOP_VIEW_FILES) &: $(BUILD)/tra_top/abstract.stamp
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(SDC_tra_top) > $(TOP_VIEWS)/views.sdc
+	$(foreach corner,SS TT FF,VIEW_FROM=grid_eco $(call run_view,tra_top,$(corner)))
+
+# Hand-off of the top: GDS, DEF, netlist, constraints by mode, LEF, and Liberty and SPEF by corner
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/tra_top/grid_eco.gds $(TOP_VIEW_FILES)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/tra_top/grid_eco.gds $(HANDOFF)/tra_top.gds
+	cp $(BUILD)/tra_top/grid_eco.def $(HANDOFF)/tra_top.def
+	cp $(BUILD)/tra_top/final.v $(HANDOFF)/tra_top.v
+	cp constraints/tra_top_func.sdc constraints/tra_top_shift.sdc $(TOP_VIEW_FILES) $(HANDOFF)/
+	$(foreach corner,SS TT FF,cp $(TOP_VIEWS)/$(corner).spef $(HANDOFF)/tra_top_$(corner).spef &&) true
+	@echo "handoff: views of tra_top in $(HANDOFF)"
 
 # Small copy of the routed top's picture for the README (flow/lib/picture.tcl on the final DEF)
 doc/figures/tra_top_small.png: doc/figures/tra_top_final.png

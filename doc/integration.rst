@@ -134,48 +134,59 @@ functional mode nothing switches on the scan ports. Scan is full and the clock
 gates' test enables are tied to ``scan_en``. The project writes no test
 patterns.
 
+Power
+-----
+
+The block takes VDD and VSS as M9 pins, one for each M9 stripe: 1.7 um
+pairs every 5.4 um over the whole die, ground first, the first ground stripe
+4.13 um from the west edge. You must place power bumps of 16 um pads on a
+32.4 um grid over the block, power and ground alternating in both
+directions, each pad over the stripes of its net (every sixth pair). The
+block's IR drop of at most 1.0% is measured with that bump model, and the
+partitions' own drop comes on top of it at their pins. A coarser bump grid
+does not hold the limit: at 43.2 um the drop reached 1.10% on VSS
+(runs/top-ir-trials.rst). The block draws about 0.90 W at 1.35 GHz on the
+full-load workload (sign-off's power check on T48, an estimate with the
+SRAM powers of the requirements), most of it in the partitions.
+
 Hand-off views
 --------------
 
-``make`` builds each level through placement in ``build/``. The views below
-exist now, from placed layouts.
+``make handoff`` builds both levels to GDS and writes the views below into
+``build/handoff/``. The Liberty views and the LEF are written from the grid
+ECO layout, each corner in a session of its own, from constraints without
+driving cells, as the partition's views for the top are.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - View
-     - Where
+     - File
+   * - Layout, with the partitions and M9 grid
+     - ``tra_top.gds``, ``tra_top.def``
+   * - Netlist, without fill, decap and tap cells
+     - ``tra_top.v``
    * - Constraints by mode
-     - ``constraints/tra_top_func.sdc``, ``tra_top_shift.sdc``, and the same
-       for ``tra_part``
-   * - Synthesized netlist
-     - ``build/NAME/synth.v``
-   * - Floorplan and placed database and DEF
-     - ``build/NAME/floorplan.*`` and ``build/NAME/place.*``
-   * - Partition's LEF and Liberty (SS, TT, FF), as the top reads them
-     - ``build/tra_part/abstract/``
-   * - Partition with a trial clock tree
-     - ``build/tra_part/cts.*`` (``make tra_part-cts``)
-   * - Picture of each placed level
-     - ``doc/figures/NAME_place.png``
+     - ``tra_top_func.sdc``, ``tra_top_shift.sdc``
+   * - Abstract
+     - ``tra_top.lef``
+   * - Timing by corner (SS, TT, FF), functional mode
+     - ``tra_top_SS.lib``, ``tra_top_TT.lib``, ``tra_top_FF.lib``
+   * - Parasitics by corner, the top level only
+     - ``tra_top_SS.spef``, ``tra_top_TT.spef``, ``tra_top_FF.spef``
 
-The routed GDS, the SPEF, the final netlist and the top's LEF and Liberty at
-every corner do not exist yet. They come with the first full pass of both
-levels through routing. The partition's Liberty views are written from its
-placed layout with estimated wires, so they stand in for the routed ones only
-until then.
+The block's registers see the clock a mean of 523.7 ps after ``core_clk``
+at SS, 419.2 ps at TT and 364.2 ps at FF (the view sessions of T49), and the
+Liberty views carry that insertion delay in their arcs. The SRAMs' timing
+views are typical only, so every figure that rests on them in these views is
+an estimate.
 
 Known limits
 ------------
 
-* The block is not signed off. Placed setup at SS misses by 17 to 40 ps in
-  the partition (``lane_ready`` to the lane output flops) and by 108.4 ps at
-  the top in a trial placement of the current RTL. Neither level has a routed
-  layout, and the top has no clock tree.
-* The block places at about 455,700 cells against the planned 325,000, and
-  the top synthesizes above what sign-off fits in one level (see the plan,
-  section Sizes). The die size of 746 x 373 um is provisional.
+* The block is not signed off. Its open items are listed in the README with
+  their figures.
 * Latencies above 23 bus clocks are refused at depth 12.
 * The stream order is exact only while records wait less than 2^21 bus
   clocks, which a record lane held stalled for 1.5 ms can break.

@@ -1,9 +1,9 @@
-# Partition views for the top
+# Views of a hardened level
 
 # Read the constraints as after the tree, so that port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 set lib_dir [file dirname [file normalize [info script]]]
-set from final
+set from [expr {[info exists ::env(VIEW_FROM)] ? $::env(VIEW_FROM) : "final"}]
 source $lib_dir/setup.tcl
 source $lib_dir/tree.tcl
 
