@@ -939,11 +939,16 @@ Power
 The requirement of 2% static drop is split evenly, because a partition's drop
 adds to the top's at its supply pins. M5 straps cross the macros and meet
 their M4 supply stripes. Partitions route signals on M2 to M6 and the top on
-M2 to M7. At the top, M8 (1.6 um pairs every 5.4 um) and M9 (1.8 um
-pairs every 10.8 um) carry only supply, fed from bumps on a 43.2 um pitch
-in both directions, power and ground alternating, each bump's 16 um pad
-feeding the M9 stripe of its net below it; M5 runs every 2.7 um and M7
-every 10.8 um in the strip. The partition's abstract gives its M6
+M2 to M7. At the top, M8 and M9 carry only supply, each with pairs every
+5.4 um (1.6 um straps on M8, 1.7 um on M9), fed from bumps on a 32.4 um
+pitch in both directions, power and ground alternating, each bump's 16 um
+pad feeding the M9 stripes of its net below it. The floorplan lays M9 pairs
+every 10.8 um, and the grid ECO stage lays them again every 5.4 um on the
+finished layout, so that the routing is the one that was timed. M5 runs
+every 2.7 um and M7 every 10.8 um in the strip. Because the kit's M8 and M9
+are as thin as M7, the bump pitch is set by the drop at the north edge,
+where the trace band's clock and long-wire buffers sit beside the staging
+memories with bumps on one side only (runs/top-ir-trials.rst). The partition's abstract gives its M6
 supply pins in 2.7 um pieces, so that the top's analysis draws its current
 over its area. Measured drops are in the README and runs/. The macro powers (2.5 mW per
 64x256, 0.8 mW per 64x64, 1.6 mW per 256x128) are estimates, and

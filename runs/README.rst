@@ -816,6 +816,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,695 (route)
      - Top sign-off
+   * - T49
+     - tra_top
+     - grid ECO (GDS)
+     - +13.0 (setup ECO)
+     - 0.0
+     - +6.1 (+14.3 FF alone, +6.1 shift)
+     - 0
+     - 0
+     - 32,695 (route)
+     - Top sign-off, runs/top-ir-trials.rst
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -997,4 +1007,14 @@ T46 read -0.6 ps at SS on three record gates' enables behind
 ``trace_rec_ready[13]``, which the flow read at +6.0 ps, and the stage
 repaired setup to 12 ps with 11 cells (+13.0 ps in the flow, hold +6.1 ps,
 no router violation). It is the build of commit f87310a.
+
+T49 is T48 with the grid ECO stage after the final one, which lays M9 again
+as 1.7 um pairs every 5.4 um with their via arrays to M8, in place of the
+floorplan's 1.8 um pairs every 10.8 um (146 stripes and 10,585 vias taken
+off, 290 stripes and 21,025 vias laid), with the bump model at a 32.4 um
+pitch (runs/top-ir-trials.rst). Every stage up to the final one is T48's:
+the flow of commit dd1a763, rebuilt from synthesis in a separate build
+folder, gave T48's final DEF to the byte (0bcb8924), and so T48's timing,
+area and router figures. Its grid ECO DEF is 2ab53db9. It is the build of
+commit dd1a763.
 

@@ -220,3 +220,87 @@ the finer pad model, one point every 2 um along the pad on the stripe under
 it (9 a bump, where there were 3), since the pad's vias run its whole length.
 The denser M9 stays the next step for the top's drop, together with the
 router's timing after it.
+
+Grid ECO and bump pitch on T48
+------------------------------
+
+Sign-off's ir check on T48 read 8.68 mV (1.24%) on VDD and 9.41 mV (1.34%)
+on VSS. Of its 828,399 supply pins, only 1,048 on VDD and 782 on VSS lie
+over 7 mV, all between the staging memories in the top 19 um of the die. The
+worst are clock buffers of the strip's tree and long-wire buffers at the
+right-hand ends of the rows beside the left (pin) edges of memories 6 and 7:
+a 12 by 12 um square there draws 0.47 to 0.49 mW, about 3.3 W/mm2, against
+0.15 to 0.27 W/mm2 elsewhere along that band. The nearest bumps of each net
+stand 43 um away along the row, with nothing to the north.
+
+These trials ran sign-off's own IR script of T48 (its power per instance,
+its layer resistances) in a scratch folder, with other feed points or
+another layout; they are not sign-off figures, and their scripts are not
+committed. The layouts are T48's final database, T47's routed database
+(denser M9 from the floorplan, its own routing, T48's powers by instance
+name) and T49's grid ECO DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - M9
+     - Bumps
+     - VDD drop
+     - VSS drop
+   * - T48 (sign-off)
+     - 1.8 um pairs every 10.8 um
+     - 43.2 um
+     - 1.24%
+     - 1.34%
+   * - T48
+     - as T48
+     - 43.2 um, rows 8 um further north
+     - 1.14%
+     - 1.30%
+   * - T48
+     - as T48, stripes widened to 2.0 um
+     - 32.4 um
+     - 0.84%
+     - 1.01%
+   * - T48
+     - as T48
+     - 32.4 um
+     - 0.85%
+     - 1.01%
+   * - T47
+     - 1.7 um pairs every 5.4 um
+     - 43.2 um
+     - 0.99%
+     - 1.19%
+   * - T47
+     - 1.7 um pairs every 5.4 um
+     - 32.4 um
+     - 0.68%
+     - 0.96%
+   * - T49
+     - 1.7 um pairs every 5.4 um (grid ECO)
+     - 43.2 um
+     - 0.96%
+     - 1.10%
+   * - T49
+     - 1.7 um pairs every 5.4 um (grid ECO)
+     - 32.4 um
+     - 0.69%
+     - 0.88%
+
+Neither change closes the drop alone. The flow therefore lays the denser M9
+on the finished layout, in the grid ECO stage (flow/lib/grid_eco.tcl), since
+M9 carries no signal and the same pairs in the floorplan took the router on
+another course in T47. The bump model goes to a 32.4 um pitch, power and
+ground alternating, so that each net has a bump every 45.8 um on the
+diagonal. The kit's M8 and M9 have the sheet resistance of M7 (0.4 ohm a
+square in sign-off), where a production stack would have thick top metal,
+so the bumps must stand closer than they would over thick metal; 32.4 um
+lies within the range of fine-pitch micro-bumps, and it is a requirement on
+the package (doc/integration.rst). Before T49's sign-off run, a scratch run
+of sign-off's DRC deck on the north-east corner of T49's GDS (48.8 by 54.5
+um) found nothing on M8, V8 or M9 but the V7.M8.AUX.2 markers that T48's
+passing run shows as well. Three more windows were started beside it and
+were stopped by the machine's memory limit before they ended, so sign-off's
+drc check on T49 is the first to read the whole grid.
