@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-13 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-16 are weaknesses found by reasoning, by the runs and by the
 tests since, which are still open.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -534,11 +534,12 @@ Open weaknesses
        M9 filled, M5 every 2.7 um and M7 every 10.8 um in the strip; and
        the strip's straps taken to the staging memories' edges, which gives
        the trace band's first rail over each memory its vias. Each bump
-       now feeds its stripe every 2 um along the pad. M9 pairs every
-       5.4 um, under which each pad covers three stripes of its net, were
-       tried in run T47 and are not in the flow (runs/top-ir-trials.rst).
-     - Sign-off's ir check on T40, T42 and T45; trials on T42's layout
-       (runs/top-ir-trials.rst)
+       now feeds its stripe every 2 um along the pad. In run T49 the grid
+       ECO stage lays M9 again as 1.7 um pairs every 5.4 um on the
+       finished layout (in the floorplan, run T47, they changed the
+       routing), and the bumps stand on a 32.4 um grid.
+     - Sign-off's ir check on T40, T42, T45, T48 and T49; trials on T42's,
+       T48's and T49's layouts (runs/top-ir-trials.rst)
      - Open: VDD 1.36% in T45 (13.1% in T42), worst beside the staging
        memories near the north edge.
    * - W-14
@@ -556,3 +557,30 @@ Open weaknesses
      - Runs T45 and T46, and the top's sign-off (runs/top-signoff.rst,
        seventh and eighth runs)
      - See the top's sign-off runs.
+   * - W-15
+     - minor
+     - Sign-off's mutants check at the top leaves mutant 99 alive:
+       ``write_strobe`` held at 1 for counter 37 (``START_LOSS[9]``), so
+       that counter takes the written value in every cycle while it is the
+       last counter written. No top test writes a counter and then counts
+       into it while no other counter is written after it, except
+       ``ROW_PARITY[2]`` and ``ROW_PARITY[7]`` in ``csr``.
+     - None yet. The test that kills it writes each counter in turn and
+       then makes it count (parity errors, second bursts, start-up loss and
+       credit loss on the counter's channel) before the next write.
+     - The top's sign-off mutants check (runs/top-signoff.rst, ninth run)
+     - Open. The check passes with the survivor, which stands as a listed
+       miss.
+   * - W-16
+     - minor
+     - Mutant 97 survives too: the load enable of the second held entry of
+       a channel's record order (``chan_order``) inverted where two entries
+       are held. It changes the output only if a record arrives while two
+       are held. Two entries are held only after both PCs sent records in
+       two cycles in a row, the second of them the first cycle of a slot;
+       by the slot rule (one record per PC a slot of two bus clocks)
+       neither PC sends in that slot's second cycle, and one entry has left
+       by the next slot.
+     - None: the mutant is equivalent under the tap contract.
+     - The top's sign-off mutants check (runs/top-signoff.rst, ninth run)
+     - Closed by reasoning. No assertion checks the invariant yet.

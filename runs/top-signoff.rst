@@ -365,3 +365,75 @@ The timing, from the run's own reports::
 The ECO stage's 11 cells took the record gates' enables from -0.6 ps to
 above the SS worst of +3.3 ps, the core-to-control crossing holds, and the
 control-to-core hold at FF, -0.6 ps in T45, passes with the 14 ps margin.
+
+
+Ninth run, on T49
+-----------------
+
+Layout T49 is T48 with the grid ECO stage, which lays the top's M9 again
+as 1.7 um pairs every 5.4 um on the finished layout, and the bumps on a
+32.4 um grid (runs/README.rst, T49; runs/top-ir-trials.rst). Its signal
+wiring is T48's. The run (``signoff run signoff/tra_top.toml --only`` every
+check but sdc, constrained, exceptions and clocks, ``--record --out
+build/signoff/tra_top.t49 -j 12``) ran alone on the machine after a first
+start beside other work had been stopped by the memory limit. It took 143
+minutes and passed every check that it ran::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, gatesim, mutants,
+          crossings, rtl, drc, placement, lvs, power, grid, parasitics,
+          electrical, slack, corners, macros, ir, routing, levels, goals
+    N/A   frozen, antenna, rebuilt, faults, record
+    SIGNOFF PARTIAL tra_top (not signed off): 25 passed; ...
+          not run: clocks, sdc, constrained, exceptions
+
+The four checks left out are the audit of the top's SDC that cannot end
+within a session (signoff/pending). The ir check, open since T40, passes::
+
+    drop/VDD  0.68786 % (at most 1), 4.81 mV at clkbuf_leaf_10_clock_tap_1_1_1_clk (358.83, 377.73)
+    drop/VSS  0.87757 % (at most 1), 6.14 mV at clkbuf_leaf_10_clock_tap_1_1_1_clk (358.83, 377.46)
+
+The trial on T49's layout with sign-off's own analysis had given 0.69% and
+0.88%. Timing, from the run's slack check::
+
+    setup  func  SS +3.6 ps   TT +88.3 ps   FF +126.7 ps
+           shift SS +607.1 ps               FF +1074.5 ps
+    hold   func  SS +6.1 ps   TT +10.1 ps   FF +4.8 ps
+           shift SS +6.1 ps                 FF +4.8 ps
+    output setup at SS +73.8 ps, output hold at FF +50.0 ps
+
+Routing passes with 0 opens, shorts and rule violations on 263,431 signal
+nets and 3,257,401 um of wire, nothing above M7 and no supply above M9. The
+drc check ran its deck on 632 of the die's 3,160 windows with no judged
+marker. Power is 902.1 mW at TT on the workload (an estimate: 756.8 mW of
+it is the SRAMs' and partitions' stated power). The mutants check caught
+30 of 30 mutants and 18 of 20 in control logic. Its survivors are 97, the
+load enable of a channel's second held record (design review W-16), and 99,
+the strobe of counter 37 held at 1 (W-15), the same two as in the eighth
+run.
+
+With this run's report the top's stage margins could be judged for the first
+time (``make tra_top-margins SIGNOFF_OUT_tra_top=build/signoff/tra_top.t49``)::
+
+    place         WNS +17.5 ps, margin 35 ps  ->  -17.5 ps, 21.1 ps below sign-off (pass)
+    cts           WNS -27.0 ps, margin 10 ps  ->  -37.0 ps, 40.6 ps below sign-off (over 37)
+    global_route  WNS -83.2 ps, margin  5 ps  ->  -88.2 ps, 91.8 ps below sign-off (over 37)
+    route         WNS  +6.0 ps, margin  5 ps  ->   +1.0 ps,  2.6 ps below sign-off (pass; margin without a reason)
+
+The top repairs most of its setup after detailed routing. Its global route
+stage leaves repair to the routed wires (an earlier repair against the
+global routes put 240,703 buffers on 211,233 nets), and its clock tree stage's repair
+was taken back by the placer as worse in full timing. After detailed routing
+the routing stage started from -211.4 ps on extracted wires and repaired to
++6.0 ps. The stage_margin.tra_top row in signoff/pending holds these
+figures.
+
+Flat timing on this run's extraction with the partition's seventh run
+(``make flat-timing``) passes setup (+4.6 ps at SS), hold (+6.4 and +4.8 ps),
+tap hold (at least +41.3 ps at SS and +7.9 ps at FF) and trace setup
+(+23.4 ps). The tap and trace registers still spread 34.8 ps from their
+common mean at SS. A listing of the trace registers' arrivals showed the
+cause: the data registers behind the slices' clock gates lie within
+-17.2 and +26.0 ps, and the earliest are the ungated valid, skid and epoch
+registers of lanes 12 to 14 (-33.3 to -34.8 ps) and 9 to 11 (-21.0 to
+-25.0 ps) on four leaves of the strip's east taps. That led to the port
+clock stage of T50.
