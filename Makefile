@@ -184,10 +184,10 @@ $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 
 # Clock tree and routing of each level, timed at the slow and fast corners
 # The top's routed database first gets hold repair across its clock crossings at the fast corner alone,
-# then its clock mux's test input moved onto the divider's branch and its setup repaired again to the
-# ECO margin.
+# then its clock mux's test input moved onto the divider's branch, its setup repaired again to the
+# ECO margin, and its early port registers clocked behind delay buffers.
 SHIFT_FROM_tra_part := route
-SHIFT_FROM_tra_top := setup_eco
+SHIFT_FROM_tra_top := port_clock
 # Slew margin (%) of the top's scan nets in the shift-hold repair: sign-off read 373.6 ps against
 # 320 ps on the scan net into u_part0/scan_in[5] of run T44, where the flow read 313 ps
 SHIFT_SLEW_MARGIN_tra_top := 25
@@ -248,6 +248,14 @@ $(BUILD)/tra_top/setup_eco.stamp: FORCE $(BUILD)/tra_top/test_clock.odb
 		$(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
 $(BUILD)/tra_top/setup_eco.odb: $(BUILD)/tra_top/setup_eco.stamp
 	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/setup_eco.tcl,setup_eco,SS FF)
+
+# Early port registers clocked behind delay buffers on the routed top
+$(BUILD)/tra_top/port_clock.stamp: FORCE $(BUILD)/tra_top/setup_eco.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/setup_eco.odb $(SDC_tra_top) $(FLOW_LIB) flow/lib/port_clock.tcl \
+		flow/lib/tree.tcl flow/lib/htree.tcl flow/tra_top/clock.tcl flow/tra_top/setup.tcl flow/tra_top/eco.tcl \
+		tools/hooks/port_clock.tcl $(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
+$(BUILD)/tra_top/port_clock.odb: $(BUILD)/tra_top/port_clock.stamp
+	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/port_clock.tcl,port_clock,SS FF)
 
 # Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)

@@ -826,6 +826,17 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,695 (route)
      - Top sign-off, runs/top-ir-trials.rst
+   * - T50
+     - tra_top
+     - grid ECO (GDS)
+     - +13.0 (port clock)
+     - 0.0
+     - +6.1 (+14.3 FF alone, +6.2 shift)
+     - 0
+     - 0
+     - 32,695 (route)
+     - Top sign-off
+
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
 differ in a few places, so the 3.5 ps between P4 and P6 is the spread to
@@ -1018,3 +1029,18 @@ folder, gave T48's final DEF to the byte (0bcb8924), and so T48's timing,
 area and router figures. Its grid ECO DEF is 2ab53db9. It is the build of
 commit dd1a763.
 
+T50 is T49 with the port clock stage after the setup ECO stage. On T49's
+sign-off extraction the ungated valid, skid and epoch registers of lanes 12
+to 14 came 31.8 ps before the top's mean at SS, against the 30 ps window of
+port registers (runs/top-signoff.rst, ninth run). The stage extracts the
+routed top, reads the trace registers against the mean of the 31,681 core
+registers, and puts each leaf's registers that lie over 15 ps ahead at
+either corner behind one delay buffer of their own. On the flow's
+extraction it moved 13 registers on five leaves behind five BUFx4 and took
+the port registers from -27.2 to +30.1 ps to -12.9 to +30.1 ps at SS, and
+from -21.0 to +15.0 ps to -13.7 to +15.0 ps at FF. The edit cost hold
+(-7.4 ps at the skid register of data lane 12), which the stage's routed
+repair restored to +6.1 ps with 7 hold buffers and 9 resized cells, and 2
+buffers kept setup at +13.0 ps. The stages before it gave T49's databases to
+the byte (fast hold, test clock and setup ECO DEFs compared), since only
+comments and the new stage's setting changed in their inputs. Its final DEF is 00a7cd08 and its grid ECO DEF 565a2511.

@@ -74,5 +74,6 @@ set clock_slew_limit 60
 set clock_strong_buffer BUFx12f_ASAP7_75t_SL
 
 # Setup margin of the clock tree stage
-# The top has no sign-off run yet, so it keeps the partition's 10 ps.
+# The partition's 10 ps is kept. On T49 the stage's repair was taken back and left -27.0 ps, which
+# the stages after routing repaired to +3.6 ps at sign-off.
 set setup_margin 10

@@ -18,3 +18,8 @@ set shift_scan_nets_only 1
 # Sign-off read the trace ready inputs into the record gates' enables 6.6 ps worse at SS than the
 # flow (T46), and the routing stage aims at 5 ps.
 set eco_setup_margin 12
+
+# Delay the port registers that come over 15 ps ahead of the mean
+# A delay buffer adds 12 to 20 ps at SS, which takes the earliest registers of T49 (-31.8 ps) to about
+# half the 30 ps window and none of those it moves past the mean by more than that.
+set port_clock_tolerance 15

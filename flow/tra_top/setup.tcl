@@ -101,8 +101,8 @@ set place_padding {u_merge.* 2}
 set place_cone_padding {u_merge.u_crossbar.g_lane* 3}
 
 # Setup margin of placement
-# The partition's placement read 29.2 ps better than its sign-off, and the top's has no sign-off
-# run to compare with yet, so the top keeps the partition's 35 ps.
+# The partition's placement read 29.2 ps better than its sign-off, so the top keeps the partition's
+# 35 ps. The top's own placement read +17.5 ps on T49, 13.9 ps better than its sign-off (+3.6 ps).
 set setup_margin 35
 
 # Global routing: share of each layer's tracks kept back from the global router
@@ -114,7 +114,12 @@ set route_adjustments {}
 # incremental route then overflowed beside the staging memories (GRT-0232).
 set global_route_repair 0
 
-# Setup margins of global and detailed routing
-# The top has no sign-off run yet, so both keep the partition's 5 ps.
+# Setup margin of global routing
+# With the repair above off, it only counts where the stage's WNS is held against sign-off's. The
+# partition's 5 ps is kept.
 set global_route_setup_margin 5
+
+# Setup margin of detailed routing
+# The stage's own extraction read T49 at +6.0 ps and sign-off at +3.6 ps, and the ECO stage repairs
+# to its wider margin afterwards, so the partition's 5 ps is kept.
 set route_setup_margin 5

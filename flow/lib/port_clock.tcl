@@ -1,0 +1,101 @@
+# Port clock stage
+
+# Delay the clocks of the early port registers on the routed database
+# The lanes' valid, skid and epoch registers hang on ungated leaves of the strip's tree, while their
+# data registers sit behind the slices' clock gates. On extracted wires the valid registers of lanes
+# 12 to 14 came 31.8 ps before the top's mean at SS (T49), against the 30 ps window of port
+# registers, though the tree stage's estimate had them at -22.6 ps. Each leaf's early port registers
+# move behind one delay buffer of their own, and setup and hold are repaired again after routing.
+set lib_dir [file dirname [file normalize [info script]]]
+set from setup_eco
+source $lib_dir/setup.tcl
+source $lib_dir/report.tcl
+source $lib_dir/tree.tcl
+source $lib_dir/htree.tcl
+source $block_dir/clock.tcl
+source $block_dir/eco.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+skip_crossing_hold
+set block [ord::get_db_block]
+set start_cells [llength [$block getInsts]]
+if {![info exists ::env(PNR_HOOKS)]} {
+    error "port_clock: no router hooks to route the edit"
+}
+source $::env(PNR_HOOKS)/port_clock.tcl
+
+# Core registers of the top, without the divider and the control registers
+lassign [register_groups] free gated
+set top_registers [dict create]
+foreach name [concat $free $gated] {
+    dict set top_registers $name 1
+}
+foreach pin [all_registers -clock ctrl_clk -clock_pins] {
+    dict unset top_registers [get_full_name $pin]
+}
+set core_registers {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name ne $divider_clock_pin && [dict exists $top_registers $name]} {
+        lappend core_registers $name
+    }
+}
+lassign [port_register_sets $port_patterns $partition_master $clock_port] port_names
+set port_pins [clock_pins_of $port_names]
+
+# Offset of each port register from the core registers' mean, by corner
+proc port_offsets {core_registers port_pins} {
+    set offsets [dict create]
+    foreach corner $::corners {
+        set mean [mean_of [lmap name $core_registers {clock_arrival $name $corner}]]
+        foreach pin $port_pins {
+            dict set offsets $pin $corner [expr {[clock_arrival $pin $corner] - $mean}]
+        }
+        set values [lmap pin $port_pins {dict get $offsets $pin $corner}]
+        puts [format "port_clock: %s port registers %.1f to %.1f ps from the mean of %d core registers (%d)" \
+            $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $core_registers] \
+            [llength $port_pins]]
+    }
+    return $offsets
+}
+
+# Time the routed wires
+time_extracted port_clock
+puts [format "port_clock: setup %.1f ps, hold %.1f ps before the edit" [sta::worst_slack -max] [sta::worst_slack -min]]
+set offsets [port_offsets $core_registers $port_pins]
+
+# Group the early port registers by the leaf net that clocks them
+set early [dict create]
+foreach pin $port_pins {
+    set worst [tcl::mathfunc::min {*}[dict values [dict get $offsets $pin]]]
+    if {$worst < -$port_clock_tolerance} {
+        set net [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+        dict lappend early $net $pin
+    }
+}
+
+# Put one delay buffer ahead of each group
+begin_edit
+set added 0
+dict for {net pins} $early {
+    insert_delay NULL $delay_buffer 1 clock_port_delay_$added [get_pins $pins]
+    puts "port_clock: [llength $pins] port registers on $net behind clock_port_delay_${added}_1"
+    incr added
+}
+
+# Route the edit and repair what it moved
+puts "port_clock: [route_edit] violations after routing $added delay buffers"
+time_extracted port_clock
+puts [format "port_clock: setup %.1f ps, hold %.1f ps after the edit" [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_edit
+puts "port_clock: [detailed_route_num_drvs] violations after repair"
+time_extracted port_clock
+set offsets [port_offsets $core_registers $port_pins]
+puts [format "port_clock: setup %.1f ps, hold %.1f ps, %d cells added" [sta::worst_slack -max] \
+    [sta::worst_slack -min] [expr {[llength [$block getInsts]] - $start_cells}]]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $build/reports/port_clock_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/port_clock_hold.rpt
+
+# Save the stage
+write_db $build/port_clock.odb
+write_def $build/port_clock.def
