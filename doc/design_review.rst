@@ -565,12 +565,20 @@ Open weaknesses
        last counter written. No top test writes a counter and then counts
        into it while no other counter is written after it, except
        ``ROW_PARITY[2]`` and ``ROW_PARITY[7]`` in ``csr``.
-     - None yet. The test that kills it writes each counter in turn and
-       then makes it count (parity errors, second bursts, start-up loss and
-       credit loss on the counter's channel) before the next write.
-     - The top's sign-off mutants check (runs/top-signoff.rst, ninth run)
-     - Open. The check passes with the survivor, which stands as a listed
-       miss.
+     - The csr run now goes on with ``test_counters``, which writes each
+       of the 64 counters in turn, makes it count (row parity errors,
+       bursts without command after a capture enable or disable, second
+       bursts, and credit loss behind a stalled data lane on the counter's
+       channel) and reads it back before the next write. The sign-off
+       design check allows twelve bench runs, so it joins the csr run
+       rather than taking a run of its own. With the mutant put on each of
+       the 64 counters in turn, the test fails at that counter.
+     - ``tra_top_tb +test=csr``; the top's sign-off mutants check
+       (runs/top-signoff.rst)
+     - Closed. Sign-off's bench, coverage, gate-level simulation and
+       mutants checks with the new test, on T49's netlists: 30 of 30
+       mutants and 19 of 20 in control logic caught, 99 among them, with
+       97 (W-16) the only survivor.
    * - W-16
      - minor
      - Mutant 97 survives too: the load enable of the second held entry of

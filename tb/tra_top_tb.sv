@@ -27,7 +27,7 @@ module tra_top_tb;
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
-  localparam int MAX_WINDOWS = 8;
+  localparam int MAX_WINDOWS = 24;
   localparam int PENDING_DEPTH = 12;
   localparam int PARTITIONS = 4;
 
@@ -542,6 +542,14 @@ module tra_top_tb;
     slot_used[entry_key(pc, burst_time)] = 1;
     burst_plan[{5'(pc), burst_time}] = 2'd1;
     directed_columns[{4'(pc / 2), t}] = command;
+  endfunction
+
+  // Place a burst without command at tap time t
+  function automatic void place_burst(int pc, bit [31:0] t);
+    if (slot_used.exists(entry_key(pc, t)))
+      fail($sformatf("bench could not place a burst for PC %0d at %h", pc, t));
+    slot_used[entry_key(pc, t)] = 1;
+    burst_plan[{5'(pc), t}] = 2'd1;
   endfunction
 
   function automatic void place_activate(int pc, bit [5:0] bank, bit [14:0] row, bit [31:0] t);
@@ -1489,6 +1497,16 @@ module tra_top_tb;
                      name, channel, value, $signed(count), counter_base[4 * channel + kind], low, high));
   endtask
 
+  // Write one counter two counts below a carry out of its low six bits and read it back, so that
+  // the write has taken effect before the counter's events begin
+  task automatic preset_counter(int kind, int channel);
+    bit [31:0] value;
+    value = {6'((4 * channel + kind) ^ 6'h15), 20'hFFFFF, 6'd62};
+    write_expect(counter_address(kind, channel), value, RESP_OKAY);
+    read_expect(counter_address(kind, channel), value, RESP_OKAY);
+    counter_base[4 * channel + kind] = value;
+  endtask
+
   // Write every counter two counts below a carry out of its low six bits, with a high part whose
   // low twenty bits are all ones, so that the epoch's increments carry through the high part.
   // Increments must be idle, because the cycle in which a write takes effect is not known here.
@@ -2021,6 +2039,132 @@ module tra_top_tb;
     end
   endtask
 
+  // Each counter in turn is written, made to count and read back before the next counter write.
+  // A counter that kept taking its last write would read back the written value alone.
+  task automatic test_counters();
+    bit [31:0] first;
+    bit [31:0] last;
+    bit [31:0] command_time;
+    int        placed;
+    int        start_cycle;
+    int        issued [2];
+    int        lost [2];
+    int        total;
+    entry_t    entry;
+    power_on(32'h0F00_0000);
+    configure(8, 8, 12);
+
+    // Row parity errors, capture disabled
+    note("ROW_PARITY: row commands with bad parity on one channel at a time");
+    for (int c = 0; c < CHANNELS; c++) begin
+      preset_counter(COUNT_ROW_PARITY, c);
+      expected_row_parity[c] = 0;
+      bad_row_channels[c] = 1;
+      wait_cycles(3 + c % 4);
+      bad_row_channels[c] = 0;
+      wait_cycles(20);
+      if (expected_row_parity[c] == 0) fail($sformatf("no row command with bad parity sent on channel %0d", c));
+      check_counter(COUNT_ROW_PARITY, c, expected_row_parity[c], expected_row_parity[c], "ROW_PARITY");
+      note($sformatf("ROW_PARITY[%0d] counted %0d row commands with bad parity", c, expected_row_parity[c]));
+    end
+
+    // Start-up loss on even channels, stop loss on odd ones
+    // One capture window per channel. The 2 x D slots start no earlier than the tap time at which
+    // the CTRL write began, and the bursts end 8 clocks before they can close. Stop loss starts
+    // min(RL, WL) - 2 after the first disabled clock, which is no later than the window's close.
+    note("START_LOSS: bursts without command after a capture enable or disable, one channel at a time");
+    for (int c = 0; c < CHANNELS; c++) begin
+      preset_counter(COUNT_START_LOSS, c);
+      if (c % 2 == 0) begin
+        enable_capture();
+        first = tap_now + 32'd4;
+      end else begin
+        disable_capture();
+        first = window_close_tap[window_id] + 32'(min_latency() - 2);
+        if (earlier(first, tap_now + 32'd4)) first = tap_now + 32'd4;
+      end
+      last = window_open_tap[window_id] + 32'(4 * PENDING_DEPTH - 8);
+
+      // Place one burst a slot on each PC, PC 0 in even clocks
+      placed = 0;
+      for (bit [31:0] t = first; !earlier(last, t); t++) begin
+        place_burst(2 * c + int'(t[0]), t);
+        placed++;
+      end
+      if (placed == 0) fail($sformatf("no room for a burst in the capture window of channel %0d", c));
+
+      // Wait until the window has closed
+      while (earlier(tap_now, window_close_tap[window_id] + 32'(4 * PENDING_DEPTH + 8))) wait_cycles(1);
+      check_counter(COUNT_START_LOSS, c, placed, placed, "START_LOSS");
+      note($sformatf("START_LOSS[%0d] counted %0d bursts without command after a capture %s",
+                     c, placed, c % 2 == 0 ? "enable" : "disable"));
+      if (c % 2 == 1) begin
+        burst_capture = CAP_NO;
+        stopping_active = 0;
+      end
+    end
+
+    // Second bursts, capture enabled
+    configure(20, 17, 12);
+    enable_capture();
+
+    // Wait out the start-up window
+    wait_cycles(4 * PENDING_DEPTH);
+    note("DROP: a second burst after a burst without command on PC 0 and after a read on PC 1");
+    for (int c = 0; c < CHANNELS; c++) begin
+      preset_counter(COUNT_DROP, c);
+      expected_drop[c] = 0;
+      command_time = (tap_now + 32'd4) & ~32'd1;
+      place_column(2 * c + 1, 0, 0, 6'(c), command_time);
+      burst_plan[{5'(2 * c + 1), command_time + 32'(plan_rl) + 32'd1}] = 2'd2;
+      place_burst(2 * c, command_time + 32'(plan_rl));
+      burst_plan[{5'(2 * c), command_time + 32'(plan_rl) + 32'd1}] = 2'd2;
+      wait_cycles(plan_rl + 30);
+      if (expected_drop[c] != 2) fail($sformatf("%0d second bursts sent on channel %0d, expected 2", expected_drop[c], c));
+      check_counter(COUNT_DROP, c, 2, 2, "DROP");
+      note($sformatf("DROP[%0d] counted 2 second bursts", c));
+    end
+
+    // Credit loss, one channel at a time
+    // Its data lane is stalled, so the 64 burst credits of each PC run out and later transactions
+    // are lost. A transaction whose record never comes is a lost one.
+    note("LOSS: full load on one channel at a time with its data lane stalled");
+    pattern_aligned();
+    latency_check = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      preset_counter(COUNT_LOSS, c);
+      start_cycle = cycle;
+      channel_held = ~(16'd1 << c);
+      data_stall[c] = 1;
+      start_traffic();
+      wait_cycles(240);
+      traffic_on = 0;
+      data_stall[c] = 0;
+      drain();
+
+      // Count the transactions and their records
+      issued = '{0, 0};
+      lost = '{0, 0};
+      foreach (entries[key]) begin
+        entry = entries[key];
+        if (key[35:31] / 2 != c || !entry.has_command || entry.command_cycle < start_cycle) continue;
+        issued[key[31]]++;
+        if (!entry.received) lost[key[31]]++;
+      end
+      total = lost[0] + lost[1];
+      for (int p = 0; p < 2; p++)
+        if (lost[p] == 0 || lost[p] > issued[p] - 64)
+          fail($sformatf("channel %0d PC %0d lost %0d of %0d transactions with 64 burst credits",
+                         c, p, lost[p], issued[p]));
+      check_counter(COUNT_LOSS, c, total, total, "LOSS");
+      note($sformatf("LOSS[%0d] counted %0d lost of %0d transactions", c, total, issued[0] + issued[1]));
+    end
+    channel_held = '0;
+
+    // Audit the epoch with the written values as the counters' bases
+    finish_epoch(1);
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -2055,7 +2199,11 @@ module tra_top_tb;
       "capture": test_capture();
       "ctrl_reset": test_ctrl_reset();
       "errors": test_errors();
-      "csr": test_csr();
+      "csr": begin
+        test_csr();
+        test_counters();
+      end
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
