@@ -911,12 +911,22 @@ the first estimate (634 x 317 um), and the strip is much taller than its
 cells need, because the 2:1 rule sets its height. The top was not rebuilt
 with the shorter partition of depth 12.
 
-The core clock enters on the west edge. The top's clock tree has not been
-built. It is to be buffered to the die centre and fan out with matched
-branches to each partition's clock pin and the strip's register regions, so
-that each level holds its port registers within 30 ps of its own mean
-arrival. The partition's trial tree has a latency of 276.7 to 292.4 ps and
-15.7 ps of skew (run C1).
+The core clock enters on the west edge. A trunk of buffers at most 100 um
+apart takes it to the die centre, where an H-tree with matched branches
+feeds the four partitions' clock pins and eight strip regions, one column
+over each partition cut into two rows, each with its own local tree. The
+partition pins lead the strip's registers by the partition's own insertion
+delay and 35 ps more, for the tap inputs' hold at FF, on the placement
+estimate. On the routed wires the partitions' registers come 1 to 8 ps
+after the top's mean instead, and the tap inputs hold with at least 7.9 ps
+at FF (flat timing on T49). The clock tree stage evens the regions and the leaves to within 10 ps of the mean of
+the strip's registers at SS on the placement estimate. After routing, the
+port clock stage puts the trace registers that come over 15 ps ahead of the
+mean on the routed wires behind delay buffers of their own, since the
+estimate put the earliest of them 9 ps later than extraction did (T49),
+so that each level holds its port registers within 30 ps of its own mean
+arrival. The top's insertion delay to its registers is about 552 ps at SS
+and 382 ps at FF (flat timing on T49).
 
 Power
 -----
