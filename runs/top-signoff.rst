@@ -437,3 +437,24 @@ cause: the data registers behind the slices' clock gates lie within
 registers of lanes 12 to 14 (-33.3 to -34.8 ps) and 9 to 11 (-21.0 to
 -25.0 ps) on four leaves of the strip's east taps. That led to the port
 clock stage of T50.
+
+
+SDC audit retried on T49
+------------------------
+
+The four checks that rest on the audit of the top's SDC (sdc, constrained,
+exceptions and clocks) were run again with signoff 1.6d on T49
+(``--only sdc,constrained,exceptions,clocks --out
+build/signoff/tra_top.sdc49 -j 4``), beside the T50 layout runs. Timing of
+both modes at the three corners took 59 minutes. The audit of the
+functional mode at SS then takes the port bits one at a time and writes a
+``before-port`` line for each to ``timing/func/SS/audit.tsv``::
+
+    16:29:39   63 port bits   (s_axil_* ports)
+    16:31:36   94 port bits
+    16:41:11  162 port bits   (tap_col_cmd[128])
+
+That is 5 port bits a minute over its first 30 minutes, about 15 a minute
+on the AXI4-Lite ports and 7 on the tap ports, against 17,104 port bits in
+each mode. The run was stopped there, so that the tenth run could have the
+machine. The four rows stay in signoff/pending as rows of the tool.
