@@ -146,7 +146,7 @@ block's IR drop of at most 1.0% is measured with that bump model, and the
 partitions' own drop comes on top of it at their pins. A coarser bump grid
 does not hold the limit: at 43.2 um the drop reached 1.10% on VSS
 (runs/top-ir-trials.rst). The block draws about 0.90 W at 1.35 GHz on the
-full-load workload (sign-off's power check on T48, an estimate with the
+full-load workload (sign-off's power check on T50, an estimate with the
 SRAM powers of the requirements), most of it in the partitions.
 
 Hand-off views
@@ -177,7 +177,7 @@ driving cells, as the partition's views for the top are.
      - ``tra_top_SS.spef``, ``tra_top_TT.spef``, ``tra_top_FF.spef``
 
 The block's registers see the clock a mean of 523.7 ps after ``core_clk``
-at SS, 419.2 ps at TT and 364.2 ps at FF (the view sessions of T49), and the
+at SS, 419.2 ps at TT and 364.2 ps at FF (the view sessions of T50), and the
 Liberty views carry that insertion delay in their arcs. The SRAMs' timing
 views are typical only, so every figure that rests on them in these views is
 an estimate.

@@ -210,3 +210,21 @@ top's levels check has a whole run of the partition on this GDS::
 
 Its figures equal the sixth run's (setup +17.9 ps, hold +5.5 ps, 167.7 mW),
 which the record check confirms against runs/signoff.csv.
+
+Eighth whole run
+----------------
+
+The machine was replaced again, and R11 was rebuilt from the committed
+files with the same final DEF (29b81f4b). The eighth whole run (``signoff
+run signoff/tra_part.toml --record -j 8``) read it after the top's tenth
+run, so that the top's levels check again has a run of the partition on
+this GDS. It shared the machine with a top layout run and took 55 minutes::
+
+    PASS  lock, placement, size, grid, design, structure, crossings, lvs, bench,
+          equiv, macros, rtl, coverage, parasitics, electrical, slack, corners,
+          power, routing, ir, gatesim, drc, mutants, exceptions, constrained,
+          clocks, sdc, goals
+    SIGNOFF PASS tra_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the seventh run's (setup +17.9 ps, hold +5.5 ps,
+167.7 mW), and runs/signoff.csv is unchanged by its record.

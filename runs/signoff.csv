@@ -17,12 +17,12 @@ tra_part,timed_endpoints,78592
 tra_part,wire_length_um,757633
 tra_top,bench_max_latency,14
 tra_top,bench_pairs_per_cycle,16
-tra_top,cell_area_um2,32054.2
+tra_top,cell_area_um2,32055.9
 tra_top,core_area_um2,308598
 tra_top,die_area_um2,311149
 tra_top,hold_slack_ns,0.004823
 tra_top,period_ns,0.74
-tra_top,power_mw,902.123
-tra_top,setup_slack_ns,0.003573
+tra_top,power_mw,902.147
+tra_top,setup_slack_ns,0.004777
 tra_top,synth_cells,133496
-tra_top,wire_length_um,3.2574e+06
+tra_top,wire_length_um,3.25752e+06

@@ -458,3 +458,89 @@ That is 5 port bits a minute over its first 30 minutes, about 15 a minute
 on the AXI4-Lite ports and 7 on the tap ports, against 17,104 port bits in
 each mode. The run was stopped there, so that the tenth run could have the
 machine. The four rows stay in signoff/pending as rows of the tool.
+
+
+Tenth run, on T50
+-----------------
+
+Layout T50 is T49 with the port clock stage (runs/README.rst, T50). The
+machine had been replaced, so the build folder was rebuilt from the
+committed files first (``make build/tra_top/grid_eco.gds``, 40 minutes):
+the partition's final DEF came out as 29b81f4b and the top's grid ECO DEF
+as 565a2511, both equal to the earlier builds. The run (``signoff run
+signoff/tra_top.toml --only`` every check but sdc, constrained, exceptions
+and clocks, ``--record --out build/signoff/tra_top.t50 -j 12``) ran alone
+on the machine, took 161 minutes and peaked at 34 GB::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, placement,
+          gatesim, mutants, rtl, drc, power, parasitics, electrical, slack,
+          corners, crossings, grid, lvs, macros, ir, routing, goals
+    FAIL  levels       0 of 1 items passed
+      fail tra_part: no run of its own has judged this GDS
+    SIGNOFF FAIL tra_top (not signed off): 24 passed; failed: levels; ...
+          not run: clocks, sdc, constrained, exceptions
+
+The levels check failed because the new build folder held no run of the
+partition yet, and for the same reason the power check counted the
+partitions only by their Liberty views (231.2 mW). Both are taken up in
+the follow-up below. Timing, from the slack check::
+
+    setup  func  SS +4.8 ps   TT +89.1 ps   FF +127.5 ps
+           shift SS +607.4 ps               FF +1074.6 ps
+    hold   func  SS +6.1 ps   TT +10.1 ps   FF +4.8 ps
+           shift SS +6.1 ps                 FF +4.8 ps
+    output setup at SS +72.6 ps, output hold at FF +49.1 ps
+
+The worst setup path is now ``trace_rec_ready[13]`` into the enable of a
+record lane's output gate (+4.8 ps), where T49's was +3.6 ps. IR drop is
+0.688% on VDD and 0.878% on VSS, as on T49. Routing passes with 0 opens,
+shorts and rule violations on 263,449 signal nets and 3,257,517 um of wire.
+The drc check ran its deck on 632 of the die's 3,160 windows with no judged
+marker, and lvs traced all 263,451 nets with no open or short. Coverage is
+100% of 778 lines and 322 branches. The mutants check caught 30 of 30
+mutants and 19 of 20 in control logic; mutant 99 is now caught by the
+counter test of the csr run (design review W-15), and 97 survives as the
+equivalent mutant of W-16.
+
+The partition's eighth whole run followed (runs/part-signoff.rst). A run of
+the two checks that rest on it (``--only levels,power --record --out
+build/signoff/tra_top.t50b -j 8``) then passed both::
+
+    PASS  power        3 of 3 items passed
+            note: each tra_part counts with the 167.7 mW of its own run
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PARTIAL tra_top (not signed off): 2 passed; ...
+
+Power is 902.1 mW at TT on the workload, as on T49 (an estimate, since the
+staging memories count only with their stated power). Between the two runs
+every check of the top but the four of the SDC audit has passed on T50.
+
+Flat timing on the two runs' extraction (``make flat-timing
+SIGNOFF_OUT_tra_top=build/signoff/tra_top.t50``) passes setup (+5.0 ps at
+SS, +127.2 ps at FF), hold (+6.4 and +4.8 ps), tap hold (at least +41.8 ps
+at SS and +7.7 ps at FF) and trace setup (+22.0 ps), but the tap and trace
+registers still spread 37.9 ps from their common mean at SS. A listing of
+the trace registers' arrivals shows a single register behind it::
+
+    g_data_lane[14].u_out.skid_valid   -37.9 ps
+    g_data_lane[15].u_out.pin_valid    -17.4 ps   (next earliest of 5,200)
+
+The port clock stage had moved the lane's valid and epoch registers behind
+a delay buffer, and left the skid register alone on leaf 46 of the strip's
+east tap. The stage collects port registers through buffers only (5,194),
+while flat timing takes every register on a timed path from or to a trace
+port (5,200), and the data lane's ready input reaches the skid register
+through logic (design review W-17). The stage margins on this run
+(``make tra_top-margins SIGNOFF_OUT_tra_top=build/signoff/tra_top.t50``)::
+
+    place         WNS +17.5 ps, margin 35 ps  ->  22.3 ps below sign-off (pass)
+    cts           WNS -27.0 ps, margin 10 ps  ->  41.8 ps below sign-off (over 37)
+    global_route  WNS -83.2 ps, margin  5 ps  ->  93.0 ps below sign-off (over 37)
+    route         WNS  +6.0 ps, margin  5 ps  ->   3.8 ps below sign-off (pass)
+
+``make sdc-check SIGNOFF_OUT_tra_top=build/signoff/tra_top.t50``, which
+stands in for the SDC audit, passes in both modes with 0 findings (3 clocks
+in func and 2 in shift, 31,870 registers, 11,810 input and 5,294 output
+ports). The audit itself was started again on T50 beside this work
+(``--only sdc,constrained,exceptions,clocks --out
+build/signoff/tra_top.sdc50 -j 4``).
