@@ -277,3 +277,47 @@ On R11 the fitted table gives -13.7% of the extracted wire capacitance in
 the placement estimate and +10.6% in the global route estimate, with 2,368
 and 2,705 of 8,962 nets over 20 um within 10% of their extracted delay
 (``make tra_part-rc-fit``, on the sixth sign-off run's extraction).
+
+The top was first judged on T49, and again on T50, whose tenth sign-off
+run read +4.8 ps at SS (``make tra_top-margins``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Margin (ps)
+     - Less margin, against sign-off
+   * - Placement
+     - +17.5
+     - 35
+     - 22.3 ps below
+   * - Clock tree
+     - -27.0
+     - 10
+     - 41.8 ps below (miss)
+   * - Global route
+     - -83.2
+     - 5
+     - 93.0 ps below (miss)
+   * - Route
+     - +6.0
+     - 5
+     - 3.8 ps below
+
+The top's estimates are not the cause of its two misses. Its global route
+stage does no repair, because a repair against the global routes of the
+provisional table buffered 211,233 nets, and its clock tree stage's repair
+was taken back by the placer as worse in full timing. On the routed wires
+the routing stage started from -211.4 ps, worse than either estimate, and
+its repair and the ECO stages after it brought setup to +13.0 ps in the flow
+and +4.8 ps at sign-off. The two stages therefore read where the layout
+stands before the repair that closes it.
+
+Two trials on T50's clock tree database tried repair at global route with
+the fitted table (runs/README.rst, T51a and T51b). The full repair of the
+partition's flow (design rules, setup, then hold) buffered 41,349 nets for
+long wires and slew, which took setup to -968 ps before its setup repair,
+and hold repair then cost over 100 ps of setup, so the stage ended at
+-102.8 ps. Setup repair alone took the stage from -83.2 to +3.5 ps with 63
+cells more, which would read 6.3 ps below T50's sign-off.

@@ -6,8 +6,8 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-16 are weaknesses found by reasoning, by the runs and by the
-tests since, which are still open.
+M-5, and W-1 to W-17 are weaknesses found by reasoning, by the runs and by the
+tests since, each with its state in the last column.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
 ``tra_top_tb +test=NAME``, both through sign-off's bench check. The results
@@ -377,8 +377,8 @@ counterexamples`` keeps each one failing.
        command on one bank in one cycle)
      - Pass.
 
-Open weaknesses
----------------
+Weaknesses found since
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +540,8 @@ Open weaknesses
        routing), and the bumps stand on a 32.4 um grid.
      - Sign-off's ir check on T40, T42, T45, T48 and T49; trials on T42's,
        T48's and T49's layouts (runs/top-ir-trials.rst)
-     - Open: VDD 1.36% in T45 (13.1% in T42), worst beside the staging
-       memories near the north edge.
+     - Closed: the ninth sign-off run (T49) reads 0.69% on VDD and 0.88%
+       on VSS (1.36% on VDD in T45, 13.1% in T42).
    * - W-14
      - serious
      - In shift mode the control registers take the core clock through the
@@ -592,3 +592,14 @@ Open weaknesses
      - None: the mutant is equivalent under the tap contract.
      - The top's sign-off mutants check (runs/top-signoff.rst, ninth run)
      - Closed by reasoning. No assertion checks the invariant yet.
+   * - W-17
+     - minor
+     - The port clock stage collects the top's port registers through
+       buffers only, while flat timing takes every register on a timed
+       path from or to a trace port. On T50 the stage therefore left the
+       skid valid register of data lane 14 alone on its leaf, 37.9 ps
+       before the common mean of the tap and trace registers at SS.
+     - Take the registers from the timed paths in the stage. Tried in T51,
+       which moved that register too; T51 is not signed off.
+     - ``make flat-timing`` on the tenth top sign-off run
+     - Open (signoff/pending, flat_timing_spread).

@@ -918,15 +918,18 @@ over each partition cut into two rows, each with its own local tree. The
 partition pins lead the strip's registers by the partition's own insertion
 delay and 35 ps more, for the tap inputs' hold at FF, on the placement
 estimate. On the routed wires the partitions' registers come 1 to 8 ps
-after the top's mean instead, and the tap inputs hold with at least 7.9 ps
-at FF (flat timing on T49). The clock tree stage evens the regions and the leaves to within 10 ps of the mean of
+after the top's mean at SS instead, and the tap inputs hold with at least
+7.7 ps at FF (flat timing on T50). The clock tree stage evens the regions and the leaves to within 10 ps of the mean of
 the strip's registers at SS on the placement estimate. After routing, the
 port clock stage puts the trace registers that come over 15 ps ahead of the
 mean on the routed wires behind delay buffers of their own, since the
 estimate put the earliest of them 9 ps later than extraction did (T49),
 so that each level holds its port registers within 30 ps of its own mean
-arrival. The top's insertion delay to its registers is about 552 ps at SS
-and 382 ps at FF (flat timing on T49).
+arrival. On T50 it still left one register 34.9 ps early at SS, a skid
+register that its ready input reaches through logic, because the stage
+followed buffers only when it collected the port registers (runs/README.rst,
+T51). The top's insertion delay to its registers is about 552 ps at SS and
+382 ps at FF (flat timing on T50).
 
 Power
 -----

@@ -836,6 +836,36 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,695 (route)
      - Top sign-off
+   * - T51a
+     - tra_top
+     - global route (scratch)
+     - -102.8
+     - -23,167.0
+     - +0.3
+     - 0 (initial route)
+     - not run
+     - 33,382
+     - Top global route repair
+   * - T51b
+     - tra_top
+     - global route (scratch)
+     - +3.5
+     - 0.0
+     - -17.5
+     - 0 (initial route)
+     - not run
+     - 32,944
+     - Top global route repair
+   * - T51
+     - tra_top
+     - grid ECO (GDS, separate checkout)
+     - +2.4 (port clock)
+     - 0.0
+     - +2.8 (port clock), +6.3 shift
+     - 0
+     - 0
+     - 33,501 (route)
+     - Top global route repair
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1044,3 +1074,33 @@ repair restored to +6.1 ps with 7 hold buffers and 9 resized cells, and 2
 buffers kept setup at +13.0 ps. The stages before it gave T49's databases to
 the byte (fast hold, test clock and setup ECO DEFs compared), since only
 comments and the new stage's setting changed in their inputs. Its final DEF is 00a7cd08 and its grid ECO DEF 565a2511.
+
+T51a, T51b and T51 try repair at global route on the top, whose clock tree
+and global route stages read 41.8 and 93.0 ps below T50's sign-off
+(doc/correlation.rst). Both trials start from T50's clock tree database and
+stop after the global route stage, in scratch folders. T51a runs the
+partition's repair there (design rules, setup, then hold): repair_design
+found 12,539 long wires and buffered 41,349 nets, after which the setup
+repair started from -968.3 ps, reached -19.3 ps, and lost it again to the
+hold repair (-136.2 ps), so the stage ended at -102.8 ps with about 28,000
+cells more. T51b runs setup repair alone::
+
+    global_route  WNS -83.2 ps (T50, no repair)  ->  +3.5 ps (T51b), 63 cells added, 5 gcell edges one track over
+
+T51 is the whole top built with T51b's global route repair and with the
+port clock stage taking its port registers from the timed paths to and
+from the trace ports (5,200 registers, as flat timing counts them, against
+5,194 through buffers alone). It was built in a separate checkout and is
+not in the committed flow. Its floorplan, placement and clock tree DEFs
+equal T50's. After detailed routing, setup on extracted wires read +17.6 ps
+where T50 read -211.4 ps, and the routing stage ended at +6.9 ps with 0
+violations, so its global route stage (+3.5 ps with its 5 ps margin) would
+sit 6.3 ps below T50's sign-off. The port clock stage moved 14 registers on
+five leaves, the skid register of data lane 14 among them, to -12.6 to
++32.8 ps at SS. The ECO stages ended worse than T50's, though: the setup ECO
+stage stopped at +2.4 ps (T50: +13.0 ps) on the ready inputs into the data
+lanes' clock gate enables, judging further steps not worth their area, and
+SLVT rose to 27.6% of logic cells (19.8% in T50) from the global route
+repair's Vt swaps. T51 has not been signed off, so T50 stays the signed
+layout. Its final DEF is 745afe5f and its grid ECO DEF 2717f04a.
+
