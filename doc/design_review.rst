@@ -594,12 +594,15 @@ Weaknesses found since
      - Closed by reasoning. No assertion checks the invariant yet.
    * - W-17
      - minor
-     - The port clock stage collects the top's port registers through
+     - The port clock stage collected the top's port registers through
        buffers only, while flat timing takes every register on a timed
        path from or to a trace port. On T50 the stage therefore left the
        skid valid register of data lane 14 alone on its leaf, 37.9 ps
        before the common mean of the tap and trace registers at SS.
-     - Take the registers from the timed paths in the stage. Tried in T51,
-       which moved that register too; T51 is not signed off.
-     - ``make flat-timing`` on the tenth top sign-off run
-     - Open (signoff/pending, flat_timing_spread).
+     - The stage takes every register on a timed path from or to a trace
+       port (T52).
+     - ``make flat-timing`` on the tenth top sign-off run, and on T52's
+       extraction
+     - Fixed in the flow: on T52 the trace registers lie within -17.5 and
+       +26.0 ps at SS. The row flat_timing_spread stays in signoff/pending
+       until T52 has a whole sign-off run.

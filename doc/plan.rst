@@ -925,10 +925,10 @@ port clock stage puts the trace registers that come over 15 ps ahead of the
 mean on the routed wires behind delay buffers of their own, since the
 estimate put the earliest of them 9 ps later than extraction did (T49),
 so that each level holds its port registers within 30 ps of its own mean
-arrival. On T50 it still left one register 34.9 ps early at SS, a skid
-register that its ready input reaches through logic, because the stage
-followed buffers only when it collected the port registers (runs/README.rst,
-T51). The top's insertion delay to its registers is about 552 ps at SS and
+arrival. It takes as port registers every register on a timed path from
+or to a trace port, since on T50, when it followed buffers only, it left a
+skid register that its ready input reaches through logic 34.9 ps early at
+SS (runs/README.rst, T52). The top's insertion delay to its registers is about 552 ps at SS and
 382 ps at FF (flat timing on T50).
 
 Power

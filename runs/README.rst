@@ -866,6 +866,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 33,501 (route)
      - Top global route repair
+   * - T52
+     - tra_top
+     - grid ECO (GDS)
+     - +13.0 (port clock)
+     - 0.0
+     - +6.1 (+6.2 shift)
+     - 0
+     - 0
+     - 32,695 (route)
+     - Top port clock registers
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1103,4 +1113,29 @@ lanes' clock gate enables, judging further steps not worth their area, and
 SLVT rose to 27.6% of logic cells (19.8% in T50) from the global route
 repair's Vt swaps. T51 has not been signed off, so T50 stays the signed
 layout. Its final DEF is 745afe5f and its grid ECO DEF 2717f04a.
+
+T52 is T50 with the port clock stage taking its port registers from the
+timed paths to and from the trace ports, as T51's did, and nothing else.
+Every stage before it was kept from T50's build, since only the stage's
+script changed. The stage moved 14 registers on the same five leaves, now with the
+skid register of data lane 14 behind its leaf's delay buffer, and ended as
+T50's did (setup +13.0 ps, hold +6.1 ps, port registers -12.9 to +30.1 ps
+at SS over 5,200 registers). A sign-off run of the parasitics check alone
+(``--only parasitics --out build/signoff/tra_top.t52p``) wrote its
+extraction; the check's own verdict, which times every mode and corner, had
+not come when this record was written. Flat timing on that extraction with
+the partition's eighth run reads every net annotated and passes with no
+spread miss::
+
+                         T50             T52
+    trace registers SS   -37.9 .. +26.0  -17.5 .. +26.0 ps  (limit 30)
+    trace registers FF   -26.2 .. +16.0  -16.7 .. +16.0 ps
+    setup SS / FF        +5.0 / +127.2   +3.9 / +127.2 ps
+    hold SS / FF         +6.4 / +4.8     +6.4 / +4.8 ps
+    tap hold FF          +7.7            +7.7 ps
+    trace setup SS       +22.0           +20.9 ps
+
+T52 is what the committed flow now builds. Its whole sign-off has not been
+run, so the sign-off figures in the README stay T50's. Its final DEF is
+88b93a85 and its grid ECO DEF 869b0a1f.
 

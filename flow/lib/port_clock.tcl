@@ -40,8 +40,47 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
         lappend core_registers $name
     }
 }
-lassign [port_register_sets $port_patterns $partition_master $clock_port] port_names
-set port_pins [clock_pins_of $port_names]
+
+# Registers on timed paths from and to the trace ports, through logic as well as buffers
+# The tree stage's set follows buffers only, and so left out the skid register of data lane 14, which
+# its ready input reaches through logic: flat timing on T50 read it 37.9 ps early, alone on its leaf.
+proc timed_port_registers {patterns core_registers} {
+    set registers [dict create]
+    foreach pin $core_registers {
+        dict set registers [file dirname $pin] 1
+    }
+    set inputs {}
+    set outputs {}
+    foreach pattern $patterns {
+        lappend inputs {*}[get_ports -quiet -filter "direction == input" $pattern]
+        lappend outputs {*}[get_ports -quiet -filter "direction == output" $pattern]
+    }
+    set found [dict create]
+    if {[llength $inputs]} {
+        foreach end [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+            if {[$end is_top_level_port]} {
+                continue
+            }
+            set name [get_full_name [$end instance]]
+            if {[dict exists $registers $name]} {
+                dict set found $name 1
+            }
+        }
+    }
+    if {[llength $outputs]} {
+        foreach start [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled] {
+            if {[$start is_top_level_port]} {
+                continue
+            }
+            set name [get_full_name [$start instance]]
+            if {[dict exists $registers $name]} {
+                dict set found $name 1
+            }
+        }
+    }
+    return [lsort [dict keys $found]]
+}
+set port_pins [clock_pins_of [timed_port_registers $port_patterns $core_registers]]
 
 # Offset of each port register from the core registers' mean, by corner
 proc port_offsets {core_registers port_pins} {
