@@ -544,3 +544,11 @@ in func and 2 in shift, 31,870 registers, 11,810 input and 5,294 output
 ports). The audit itself was started again on T50 beside this work
 (``--only sdc,constrained,exceptions,clocks --out
 build/signoff/tra_top.sdc50 -j 4``).
+
+The SDC audit on T50 ran with signoff 1.6d at ``-j 4``, beside the T52
+build and its parasitics run. Timing of both modes at the three corners
+took 58 minutes, as on T49. The audit of the functional mode at SS then
+first wrote the SDC's commands and the timed data pins to its
+``audit.tsv`` (126,821 lines in its first 7 minutes) and had not reached
+its search from the port bits when the run was left at this landing, so
+the four rows stay rows of the tool.
