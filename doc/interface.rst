@@ -285,7 +285,9 @@ capture is enabled.
 * A second burst in one slot of a PC is counted in ``DROP`` only. It gives no
   record, also inside the start-up and stop windows.
 * The slot in which capture changes counts as the first of the 2 x D
-  slots.
+  slots. After a core reset that ends with capture enabled, the first of
+  them is the slot of the bus-clock time one core cycle before the first tap
+  word that the reset lets in.
 
 ``RD_LATENCY``, ``WR_LATENCY`` and ``TRCD`` are loaded into the core when
 capture is enabled. A value written while capture is enabled takes effect at
@@ -370,7 +372,8 @@ equals its time.
 
 A time marker (kind 7) is sent in a cycle in which no record is ready to
 leave, when the bus-clock time has crossed a multiple of 2^20 since the last
-record or marker left. Its time is the time of the records that become ready
+record or marker left. In a new epoch the count starts when the core reset
+ends. Its time is the time of the records that become ready
 to leave in that cycle. Consecutive entries of the stream are therefore less
 than 2^21 bus clocks apart, and you extend the 22-bit time field to the full
 count by taking the nearest value after the previous entry. Records that wait
@@ -420,8 +423,10 @@ Release ``core_rst_n`` while the taps are idle if that matters.
      - Effect
    * - Core alone
      - Empties every core pipeline, the trackers, the merge and the record
-       staging, restores all credits and clears the counters. Trace valids are
-       low while it is asserted, and taps are ignored. The epoch toggles as it
+       staging, restores all credits and clears the counters. A transfer can
+       still take place at the two rising edges after the one that first
+       samples ``core_rst_n`` low. From the next edge the trace valids are low
+       until the reset ends, and taps are ignored. The epoch toggles as it
        ends. The CSRs, the core's copy of the configuration and the AXI port
        keep working, and an AXI access in flight completes.
    * - Control alone
@@ -438,9 +443,9 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. ``s_axil_wstrb`` is
-ignored: every write sets the whole register. A write to a read-only or
-unmapped address, or a value out of range, is refused with SLVERR and changes
-nothing. A read of an unmapped address returns 0 with SLVERR.
+ignored: every write sets the whole register. An address that is not a
+multiple of 4 is unmapped. A write to a read-only or unmapped address, or a
+value out of range, is refused with SLVERR and changes nothing. A read of an unmapped address returns 0 with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +465,7 @@ nothing. A read of an unmapped address returns 0 with SLVERR.
      - ``CTRL``
      - RW
      - 0
-     - Bit 0: capture enable. Other bits read 0.
+     - Bit 0: capture enable. A write ignores the other bits, which read 0.
    * - 0x0008
      - ``RD_LATENCY``
      - RW
@@ -507,8 +512,11 @@ AXI4-Lite behaviour
 
 The slave accepts one write and one read at a time. A write is taken when
 address and data are both present, in either order. ``bresp`` and ``rresp``
-are OKAY (0) or SLVERR (2). When a read and a write of one register complete
-in the same cycle, the read returns the old value.
+are OKAY (0) or SLVERR (2). A write takes effect in the cycle after the later
+of its address and data handshakes, and a read samples the register in the
+cycle after its address handshake. A read whose address is taken in the same
+cycle as the later of a write's address and data returns the old value, and
+one taken later returns the new value.
 
 Partition ports
 ---------------
@@ -630,7 +638,9 @@ Where requests meet
        With one record credit left, PC 0 takes it and PC 1's transaction is
        lost.
    * - An AXI write and read of one register in one cycle
-     - The read returns the old value.
+     - A read whose address is taken in the same cycle as the later of a
+       write's address and data returns the old value. One taken later
+       returns the new value.
    * - A CSR write against a counter increment
      - The counter takes the written value plus that cycle's increment.
    * - Row and column command on one bank in one cycle
