@@ -267,13 +267,14 @@ wrongly. Refresh closes every bank far sooner.
 Capture, start-up and stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Row commands update the bank state whenever the core is out of reset,
-whatever ``CTRL.capture``. Column commands and bursts are captured only while
-capture is enabled.
+Row commands, and the auto-precharge of column commands, update the bank
+state whenever the core is out of reset, whatever ``CTRL.capture``. Column
+commands and bursts are captured only while capture is enabled.
 
 * For the first 2 x D slots after capture is enabled, or after a core reset
-  ends with capture enabled, a burst that finds no command gives no record
-  and is counted in ``START_LOSS``. Commands are captured from the first
+  ends with capture enabled, also when capture is disabled within them, a
+  burst that finds no command gives no record and is counted in
+  ``START_LOSS``. Commands are captured from the first
   cycle.
 * When capture is disabled, column commands stop at once. Pairing goes on for
   2 x D slots, so commands already taken still give their records. Let t be
@@ -297,7 +298,9 @@ Loss
 ~~~~
 
 Loss is decided once, at pairing, for a record and its burst together. Each
-channel holds 12 record credits and each PC 64 burst credits. A record takes
+channel holds 14 record credits and each PC 64 burst credits, one for each
+word of its beat buffer. A burst credit returns when the burst moves on from
+the buffer to its two-entry prefetch. A record takes
 one record credit, and a record with a burst (kinds 0, 1 and 4) also takes one
 burst credit of its PC. When either is missing, the whole transaction is lost
 and counted in ``LOSS``. When both PCs of a channel pair in one core cycle and
@@ -503,7 +506,8 @@ value out of range, is refused with SLVERR and changes nothing. A read of an unm
      - Row commands of channel c refused for parity
 
 The counters are 32 bits wide and wrap. They live in the core domain and are
-cleared by a core reset, not by a control reset. A write sets a counter to
+cleared by a core reset, not by a control reset. A write to a counter while
+the core is in reset is refused with SLVERR. A write sets a counter to
 the written value, and increments in the core cycle in which the write takes
 effect are added to it, so none is lost.
 
@@ -592,9 +596,9 @@ every output comes straight from one.
      - in
      - As at the top
 
-The partition holds 12 record credits per channel after reset and emits at
+The partition holds 14 record credits per channel after reset and emits at
 most one record per channel per cycle, in (time, PC) order within the
-channel. The top holds room for 12 records per channel and returns one credit
+channel. The top holds room for 14 records per channel and returns one credit
 for each record that the merge releases, up to two per channel per cycle.
 
 Without backpressure a record leaves on ``rec_valid`` 4 core cycles after its
@@ -653,6 +657,7 @@ Where requests meet
      - All four records leave in (time, PC) order, one a cycle, none lost or
        reordered.
    * - A core reset during an AXI access
-     - The access completes normally.
+     - The access completes normally. A counter write while the core is in
+       reset is refused with SLVERR.
    * - A control reset during traffic
      - Capture is disabled and the core drains as for a disable.

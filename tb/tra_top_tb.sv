@@ -2126,8 +2126,8 @@ module tra_top_tb;
     end
 
     // Credit loss, one channel at a time
-    // Its data lane is stalled, so the 64 burst credits of each PC run out and later transactions
-    // are lost. A transaction whose record never comes is a lost one.
+    // Its data lane is stalled, so the 64 burst credits of each PC run out once its prefetch is full,
+    // and later transactions are lost. A transaction whose record never comes is a lost one.
     note("LOSS: full load on one channel at a time with its data lane stalled");
     pattern_aligned();
     latency_check = 0;
@@ -2153,8 +2153,8 @@ module tra_top_tb;
       end
       total = lost[0] + lost[1];
       for (int p = 0; p < 2; p++)
-        if (lost[p] == 0 || lost[p] > issued[p] - 64)
-          fail($sformatf("channel %0d PC %0d lost %0d of %0d transactions with 64 burst credits",
+        if (lost[p] == 0 || lost[p] > issued[p] - 66)
+          fail($sformatf("channel %0d PC %0d lost %0d of %0d transactions with 64 burst credits and a prefetch of 2",
                          c, p, lost[p], issued[p]));
       check_counter(COUNT_LOSS, c, total, total, "LOSS");
       note($sformatf("LOSS[%0d] counted %0d lost of %0d transactions", c, total, issued[0] + issued[1]));

@@ -7,6 +7,7 @@ module beat_buffer (
   input  logic         write,
   input  logic [255:0] write_data,
   input  logic         pop,
+  output logic         read,
   output logic         head_valid,
   output logic [255:0] head_data
 );
@@ -14,7 +15,6 @@ module beat_buffer (
   logic [5:0]   write_addr;
   logic [5:0]   read_addr;
   logic [6:0]   stored;
-  logic         read;
   logic         in_flight;
   logic [255:0] read_data;
   logic [255:0] prefetch [2];
@@ -24,8 +24,8 @@ module beat_buffer (
   logic [1:0]   prefetch_load;
 
   // Read in cycles that no burst can claim
-  // The tap valid, not the grant, blocks the read, to keep the grant off the
-  // address path. A burst that is then dropped or lost costs one read slot.
+  // A paired burst, not the grant, blocks the read, to keep the credit check
+  // off the address path. A burst that is then lost costs one read slot.
   assign read = ~burst_pending & (stored != 7'd0) & (({1'b0, prefetch_count} + {2'b00, in_flight} < 3'd2) | pop);
 
   sram_sp64x256 u_memory (

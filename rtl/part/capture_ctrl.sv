@@ -33,6 +33,9 @@ module capture_ctrl #(
   logic [6:0] window;
   logic [6:0] window_now;
   logic       window_open;
+  logic [6:0] startup;
+  logic [6:0] startup_now;
+  logic       startup_open;
   logic [6:0] elapsed;
   logic [6:0] elapsed_now;
   logic [5:0] min_latency;
@@ -83,6 +86,21 @@ module capture_ctrl #(
   end
 
   assign window_open = window_now != 7'd0;
+
+  // Count the start-up window on through a disable
+  // The commands of bursts early in the window can precede the enable, and a
+  // disable does not change that.
+  always_comb begin
+    if (capture_rise) begin
+      startup_now = WINDOW;
+    end else if (slot_advance && startup != 7'd0) begin
+      startup_now = startup - 7'd1;
+    end else begin
+      startup_now = startup;
+    end
+  end
+
+  assign startup_open = startup_now != 7'd0;
   assign running_now = capture_rise | (running & ~capture_fall);
   assign draining_now = capture_fall | (draining & ~capture_rise);
 
@@ -104,18 +122,20 @@ module capture_ctrl #(
   // may arrive from min_latency - 2 on.
   assign pair_active = running_now | (draining_now & window_open);
   assign stop_reached = (elapsed_now + 7'd2) >= {1'b0, min_latency};
-  assign lone_burst_lost = (running_now & window_open) | (draining_now & stop_reached);
+  assign lone_burst_lost = ((running_now | draining_now) & startup_open) | (draining_now & stop_reached);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       draining <= 1'b0;
       window <= '0;
+      startup <= '0;
       elapsed <= '0;
     end else begin
       running <= running_now;
       draining <= draining_now & window_open;
       window <= window_now;
+      startup <= startup_now;
       elapsed <= elapsed_now;
     end
   end

@@ -20,8 +20,8 @@ module chan_decode (
   output logic [31:0] row_time,
   output logic        row_parity_error,
   output logic [1:0]  col_valid,
+  output logic [1:0]  col_close,
   output logic        col_write,
-  output logic        col_autoprecharge,
   output logic [5:0]  col_bank,
   output logic [5:0]  col_column,
   output logic        col_parity_error,
@@ -40,6 +40,7 @@ module chan_decode (
   logic [3:0]  row_opcode;
   logic [1:0]  row_pc;
   logic [1:0]  col_opcode;
+  logic        col_access;
   logic        col_taken;
   logic [1:0]  col_pc;
 
@@ -96,11 +97,14 @@ module chan_decode (
 
   // Decode the column command
   assign col_opcode = col_cmd_q[15:14];
-  assign col_taken = col_valid_q & capture & (col_opcode == 2'd1 || col_opcode == 2'd2);
+  assign col_access = col_valid_q & (col_opcode == 2'd1 || col_opcode == 2'd2);
+  assign col_taken = col_access & capture;
   assign col_pc = col_cmd_q[12] ? 2'b10 : 2'b01;
   assign col_valid = col_taken ? col_pc : 2'b00;
+
+  // Close the bank of an auto-precharge whether or not capture is on
+  assign col_close = (col_access && col_cmd_q[13]) ? col_pc : 2'b00;
   assign col_write = col_opcode[1];
-  assign col_autoprecharge = col_cmd_q[13];
   assign col_bank = col_cmd_q[11:6];
   assign col_column = col_cmd_q[5:0];
   assign col_parity_error = ^{col_cmd_q, col_par_q};

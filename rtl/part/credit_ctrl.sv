@@ -10,7 +10,7 @@ module credit_ctrl (
   output logic [1:0] lost
 );
 
-  localparam logic [4:0] RECORD_CREDITS = 5'd12;
+  localparam logic [4:0] RECORD_CREDITS = 5'd14;
 
   logic [1:0] returned;
   logic [4:0] records;
@@ -39,8 +39,8 @@ module credit_ctrl (
   assign lost = request & ~grant;
 
   // Count the credits
-  // A burst credit comes back when the lane takes the burst, not when the
-  // buffer reads it, so the lane's 128-entry order queue never overflows.
+  // A burst credit comes back when the buffer moves the burst into its
+  // prefetch, so the credits cover the 64 words of the memory alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       records <= RECORD_CREDITS;

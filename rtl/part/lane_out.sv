@@ -13,10 +13,13 @@ module lane_out (
   output logic [255:0] lane_data
 );
 
-  logic [127:0] order_q;
-  logic [6:0]   order_write;
-  logic [6:0]   order_read;
-  logic [6:0]   order_after;
+  localparam int ORDER_DEPTH = 132;
+
+  logic [ORDER_DEPTH-1:0] order_q;
+  logic [7:0]   order_write;
+  logic [7:0]   order_second;
+  logic [7:0]   order_read;
+  logic [7:0]   order_after;
   logic [7:0]   order_count;
   logic [7:0]   order_left;
   logic [1:0]   push_count;
@@ -39,29 +42,38 @@ module lane_out (
   logic         out_clk;
   logic         skid_clk;
 
+  // Step a queue index, wrapping at the depth
+  function automatic logic [7:0] order_step(input logic [7:0] index, input logic [1:0] count);
+    logic [8:0] sum;
+    sum = {1'b0, index} + {7'd0, count};
+    return (sum >= 9'(ORDER_DEPTH)) ? 8'(sum - 9'(ORDER_DEPTH)) : sum[7:0];
+  endfunction
+
   // Queue the PC of every record with a burst
+  // The queue holds a channel's burst credits and its two prefetches.
   assign push_count = {1'b0, order_push[0]} + {1'b0, order_push[1]};
   assign first_pc = ~order_push[0];
+  assign order_second = order_step(order_write, 2'd1);
 
   always_ff @(posedge clk) begin
     if (order_push[0]) begin
       order_q[order_write] <= 1'b0;
     end
     if (order_push[1]) begin
-      order_q[order_write + {6'd0, order_push[0]}] <= 1'b1;
+      order_q[order_push[0] ? order_second : order_write] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       order_write <= '0;
-      order_read <= 7'd0;
-      order_after <= 7'd1;
+      order_read <= 8'd0;
+      order_after <= 8'd1;
       order_count <= '0;
     end else begin
-      order_write <= order_write + {5'd0, push_count};
-      order_read <= order_read + {6'd0, take};
-      order_after <= order_after + {6'd0, take};
+      order_write <= order_step(order_write, push_count);
+      order_read <= order_step(order_read, {1'b0, take});
+      order_after <= order_step(order_after, {1'b0, take});
       order_count <= order_count + {6'd0, push_count} - {7'd0, take};
     end
   end

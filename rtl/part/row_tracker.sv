@@ -10,8 +10,8 @@ module row_tracker (
   input  logic [14:0] row_row,
   input  logic [31:0] row_time,
   input  logic        col_valid,
+  input  logic        col_close,
   input  logic        col_write,
-  input  logic        col_autoprecharge,
   input  logic [5:0]  col_bank,
   input  logic [5:0]  col_column,
   input  logic        col_parity_error,
@@ -40,7 +40,8 @@ module row_tracker (
   logic        bypass_clk;
   logic        lookup_valid;
   logic        lookup_write;
-  logic        lookup_autoprecharge;
+  logic        close_valid;
+  logic [5:0]  close_bank;
   logic [5:0]  lookup_bank;
   logic [5:0]  lookup_column;
   logic        lookup_parity_error;
@@ -113,7 +114,6 @@ module row_tracker (
 
   always_ff @(posedge lookup_clk) begin
     lookup_write <= col_write;
-    lookup_autoprecharge <= col_autoprecharge;
     lookup_bank <= col_bank;
     lookup_column <= col_column;
     lookup_parity_error <= col_parity_error;
@@ -134,13 +134,28 @@ module row_tracker (
   // Add the latency to the stamp
   assign lookup_due = lookup_time[7:0] + {2'b00, lookup_write ? wr_latency : rd_latency};
 
+  // Register every auto-precharge, captured or not
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= col_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_close) begin
+      close_bank <= col_bank;
+    end
+  end
+
   // Update open flags, row command last
   // Auto-precharge closes the bank one cycle after its column command was
   // taken, behind a row command of that earlier cycle and ahead of this one's.
   always_comb begin
     open_next = open_q;
-    if (lookup_valid && lookup_autoprecharge) begin
-      open_next[lookup_bank] = 1'b0;
+    if (close_valid) begin
+      open_next[close_bank] = 1'b0;
     end
     if (precharge_all) begin
       open_next = '0;

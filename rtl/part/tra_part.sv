@@ -66,8 +66,8 @@ module tra_part #(
   logic [31:0] row_time [4];
   logic [3:0]  row_parity_error;
   logic [1:0]  col_valid [4];
+  logic [1:0]  col_close [4];
   logic [3:0]  col_write;
-  logic [3:0]  col_autoprecharge;
   logic [5:0]  col_bank [4];
   logic [5:0]  col_column [4];
   logic [3:0]  col_parity_error;
@@ -76,6 +76,7 @@ module tra_part #(
   logic [1:0]  lost [4];
   logic [1:0]  order_push [4];
   logic [1:0]  pop [4];
+  logic [1:0]  buffer_read [4];
 
   // Per PC
   logic [7:0]   burst_valid;
@@ -168,8 +169,8 @@ module tra_part #(
       .row_time          (row_time[channel]),
       .row_parity_error  (row_parity_error[channel]),
       .col_valid         (col_valid[channel]),
+      .col_close         (col_close[channel]),
       .col_write         (col_write[channel]),
-      .col_autoprecharge (col_autoprecharge[channel]),
       .col_bank          (col_bank[channel]),
       .col_column        (col_column[channel]),
       .col_parity_error  (col_parity_error[channel]),
@@ -217,8 +218,8 @@ module tra_part #(
       .row_row           (row_row[CHANNEL]),
       .row_time          (row_time[CHANNEL]),
       .col_valid         (col_valid[CHANNEL][SIDE]),
+      .col_close         (col_close[CHANNEL][SIDE]),
       .col_write         (col_write[CHANNEL]),
-      .col_autoprecharge (col_autoprecharge[CHANNEL]),
       .col_bank          (col_bank[CHANNEL]),
       .col_column        (col_column[CHANNEL]),
       .col_parity_error  (col_parity_error[CHANNEL]),
@@ -271,10 +272,11 @@ module tra_part #(
       .clk           (core_clk),
       .rst           (rst),
       .scan_en       (scan_en),
-      .burst_pending (burst_valid[pc]),
+      .burst_pending (has_burst[pc]),
       .write         (grant[CHANNEL][SIDE] & has_burst[pc]),
       .write_data    (burst_data[pc]),
       .pop           (pop[CHANNEL][SIDE]),
+      .read          (buffer_read[CHANNEL][SIDE]),
       .head_valid    (head_valid[pc]),
       .head_data     (head_data[pc])
     );
@@ -308,7 +310,7 @@ module tra_part #(
       .rec_credit   (rec_credit[2*channel +: 2]),
       .request      (request[2*channel +: 2]),
       .has_burst    (has_burst[2*channel +: 2]),
-      .burst_return (pop[channel]),
+      .burst_return (buffer_read[channel]),
       .grant        (grant[channel]),
       .lost         (lost[channel])
     );

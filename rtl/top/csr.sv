@@ -4,6 +4,7 @@ module csr #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                counter_rst,
   input  logic [15:0]         s_axil_awaddr,
   input  logic                s_axil_awvalid,
   output logic                s_axil_awready,
@@ -55,6 +56,7 @@ module csr #(
   logic        rvalid_next;
   logic        write_ok;
   logic        write_counter;
+  logic        counter_ok;
   logic        read_hit;
   logic [31:0] read_value;
 
@@ -106,7 +108,10 @@ module csr #(
   end
 
   // Check the write against the map and ranges
+  // A counter write is refused while the counters are in the core reset,
+  // which would clear it.
   assign write_counter = (aw_addr[15:8] == 8'h01) && (aw_addr[1:0] == 2'd0);
+  assign counter_ok = write_counter && !counter_rst;
 
   always_comb begin
     case (aw_addr)
@@ -114,7 +119,7 @@ module csr #(
       16'h0008: write_ok = (w_data >= LATENCY_MIN) && (w_data <= LATENCY_MAX);
       16'h000C: write_ok = (w_data >= LATENCY_MIN) && (w_data <= LATENCY_MAX);
       16'h0010: write_ok = (w_data <= 32'd63);
-      default:  write_ok = write_counter;
+      default:  write_ok = counter_ok;
     endcase
   end
 
@@ -149,12 +154,12 @@ module csr #(
     if (rst) begin
       counter_write <= 1'b0;
     end else begin
-      counter_write <= write_now && write_counter;
+      counter_write <= write_now && counter_ok;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_now && write_counter) begin
+    if (write_now && counter_ok) begin
       counter_index <= aw_addr[7:2];
       counter_data <= w_data;
     end

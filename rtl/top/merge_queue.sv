@@ -1,6 +1,6 @@
 // Merge queue of one channel
 module merge_queue #(
-  parameter int DEPTH = 12,
+  parameter int DEPTH = 14,
   parameter int KEY_BITS = 6
 ) (
   input  logic                     clk,
@@ -89,8 +89,10 @@ module merge_queue #(
       assign write_after[shift] = push && (COUNT_BITS'(e + shift) == count);
       if (shift == 0) begin : g_still
         assign enable_after[shift] = write_after[shift];
-      end else begin : g_moved
+      end else if (e + shift < DEPTH) begin : g_moved
         assign enable_after[shift] = write_after[shift] || (COUNT_BITS'(e + shift) < count);
+      end else begin : g_beyond
+        assign enable_after[shift] = write_after[shift];
       end
     end
 

@@ -21,8 +21,7 @@ module merge_rank #(
 );
 
   logic                              go;
-  logic [5:0]                        mature_count;
-  logic                              over;
+  logic [5:0]                        release_count;
   logic [CHANNELS-1:0][1:0][4:0]     rank_now;
   logic                              marker_now;
   logic [1:0]                        stream_top;
@@ -42,18 +41,17 @@ module merge_rank #(
     assign head_mature[c] = mature[c][0];
   end
 
-  // Bound the releases by the mature candidates; more than 16 take two crossbar cycles
-  // The bound leaves the channel compare out of the count, which is too slow
-  // otherwise. A decision of at most 16 releases can then also skip the next
-  // one, which costs a cycle and nothing else.
+  // Hold a decision of more than 16 releases for its second crossbar cycle
+  // The releases are counted from the decision's register in the cycle after
+  // it, which keeps the count off the channel compare.
   always_comb begin
-    mature_count = '0;
+    release_count = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      mature_count = mature_count + 6'(mature[c][0]) + 6'(mature[c][1]);
+      release_count = release_count + 6'(released[c][0]) + 6'(released[c][1]);
     end
   end
 
-  assign over = go && (mature_count > 6'd16);
+  assign hold = (release_count > 6'd16) && !second_half;
 
   // Rank each candidate by the candidates before it
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rank
@@ -98,11 +96,9 @@ module merge_rank #(
   always_ff @(posedge clk) begin
     if (rst) begin
       released <= '0;
-      hold <= 1'b0;
       second_half <= 1'b0;
       marker <= 1'b0;
     end else begin
-      hold <= over;
       second_half <= hold;
       marker <= marker_now;
       if (!hold) begin

@@ -55,7 +55,7 @@ module tra_top (
   localparam int PENDING_DEPTH = tra_config::PENDING_DEPTH;
 
   // Records the top can hold per channel, the partition's credits
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 14;
 
   // Tap pins to the compare of the latest record of one time: partition 4,
   // channel order 2, transport 1, queue push 1, first key 1
@@ -146,6 +146,7 @@ module tra_top (
   ) u_csr (
     .clk            (ctrl_clk),
     .rst            (ctrl_rst),
+    .counter_rst    (counter_rst),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

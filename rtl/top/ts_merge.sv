@@ -1,7 +1,7 @@
 // Timestamp merge
 module ts_merge #(
   parameter int CHANNELS = 16,
-  parameter int QUEUE_DEPTH = 12,
+  parameter int QUEUE_DEPTH = 14,
   parameter int KEY_BITS = 6,
   parameter int HORIZON_DELAY = 10
 ) (

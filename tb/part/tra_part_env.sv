@@ -43,7 +43,7 @@ module tra_part_env (
   localparam int RING      = 1024;
   localparam int SLOTS     = 512;
   localparam int LOOKAHEAD = 96;
-  localparam int CREDITS   = 12;
+  localparam int CREDITS   = 14;
   localparam int MAX_ERRORS = 40;
 
   // Row and column opcodes
@@ -530,8 +530,8 @@ module tra_part_env (
 
   // Stimulus: count[p] reads with bursts on PC p, one a slot from slot j + late[p], with a pause of
   // pause[p] slots from slot j + 8, into stalled lanes; lost[p] gives how many must be lost
-  // Each PC keeps 64 bursts on credit, and one more for each of its bursts among the first two of its
-  // channel, which the lane's output register and skid take, returning their credits.
+  // Each PC keeps 64 bursts on credit and 2 in its prefetch, and one more for each of its bursts among
+  // the first two of its channel, which the lane's output register and skid take.
   function automatic void plan_credit_round(longint j, int count [8], int pause [8], int late [8],
                                             output int lost [8]);
     int     sent [8];
@@ -540,7 +540,7 @@ module tra_part_env (
     longint slot;
     for (int p = 0; p < 8; p++) begin
       sent[p] = 0;
-      kept[p] = 64;
+      kept[p] = 66;
       lost[p] = 0;
     end
     for (int c = 0; c < 4; c++)
@@ -1705,7 +1705,9 @@ module tra_part_env (
             loss_to[3] = cycle + 16;
           end
         join
-        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+
+        // Lane 2 still holds the backlog of its stall, up to 136 bursts, when the traffic ends
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 180);
         require(COV_PRIORITY, "PC 0 takes the last credit");
       end
 
@@ -1992,12 +1994,13 @@ module tra_part_env (
         end
         $display("cycle %0d: every lane stalled, 70 bursts a PC from time %0d", cycle, 2*traffic_from);
 
-        // Each PC keeps 64 bursts on credit and one more in the lane's output register or skid, whose
-        // credit came back when the lane took it, so the last 5 of each PC's 70 must be lost
+        // Each PC keeps 64 bursts on credit, 2 in its prefetch and one more in the lane's output
+        // register or skid, whose credits came back when they left the buffer, so the last 3 of each
+        // PC's 70 must be lost
         wait_time(2*quiet_from + 60);
         for (int c = 0; c < 4; c++)
-          if (d_loss[c] != 10)
-            bench_error($sformatf("channel %0d: %0d transactions lost with the lane stalled, expected 10", c,
+          if (d_loss[c] != 6)
+            bench_error($sformatf("channel %0d: %0d transactions lost with the lane stalled, expected 6", c,
                                   d_loss[c]));
         lane_mode = '{0, 0, 0, 0};
         for (int c = 0; c < 4; c++)
@@ -2006,8 +2009,8 @@ module tra_part_env (
 
         finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         for (int c = 0; c < 4; c++)
-          if (skipped[c] != 10)
-            bench_error($sformatf("channel %0d: %0d records missing, expected 10", c, skipped[c]));
+          if (skipped[c] != 6)
+            bench_error($sformatf("channel %0d: %0d records missing, expected 6", c, skipped[c]));
       end
 
       "burst_credits": begin
