@@ -79,12 +79,19 @@ set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max 150 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
-# Both resets are asynchronous and enter two-flop synchronizers. The wire from the west pins to
-# partition 3 is about 700 um, so each first stage is bounded at two core periods. The five core
-# synchronizers can then release one cycle apart, which the design tolerates: records and credits
-# cross between the levels only several cycles after either side leaves reset.
-set_max_delay -ignore_clock_latency 1480 -from [get_ports {core_rst_n ctrl_rst_n}]
-# Each partition synchronizes its own core reset, so the wire to its pin is bounded alike.
-set_max_delay -ignore_clock_latency 1480 -to [get_pins *u_part*/core_rst_n]
+# Bound the resets, which are asynchronous and enter two-flop synchronizers
+# The six synchronizers of core_rst_n (one in each partition, u_reset.u_core_sync and u_counter_sync)
+# must see a release within one cycle of each other, and nothing bounds the reset from below. So every
+# first stage is reached, its setup included, within the 740 ps period less 30 ps of clock spread
+# between them and 22 ps of setup uncertainty.
+set_max_delay -ignore_clock_latency 688 -from [get_ports core_rst_n]
+# The partition keeps 250 ps of the 688 ps behind its pin, so the wire to each pin gets 438 ps.
+# The timer reads the pin through the partition's view, whose setup arc takes off the partition's
+# clock insertion delay, so this check admits about 95 to 160 ps more at SS. Flat timing of both
+# levels holds the whole path to 688 ps by the bound above.
+set_max_delay -ignore_clock_latency 438 -from [get_ports core_rst_n] -to [get_pins *u_part*/core_rst_n]
+# The control reset enters one synchronizer, u_reset.u_ctrl_request_sync, so no other stage has to
+# keep in step with it, and two periods bound its wire.
+set_max_delay -ignore_clock_latency 1480 -from [get_ports ctrl_rst_n]
 # The synchronizers resolve the release, so the raw resets have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]

@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-17 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-18 are weaknesses found by reasoning, by the runs and by the
 tests since, each with its state in the last column.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -473,16 +473,26 @@ Weaknesses found since
      - ``tra_top_tb +test=loss`` at the default seed and seeds 1 and 9
      - Failed before the fix, pass after it.
    * - W-9
-     - minor
-     - ``core_rst_n`` may take up to 1480 ps to reach the synchronizer of
-       partition 3, so the six core synchronizers can leave reset in
-       different cycles. The first tap word let in is then not the same in
-       every partition.
-     - None. Records and credits cross between the levels only several
-       cycles after either side leaves reset.
-     - None. The testbenches and ``tests/xprop`` simulate the RTL without
-       wire delay.
-     - Not tested.
+     - serious
+     - The reset bounds (1480 ps to each partition pin, 250 ps inside the
+       partition, nothing from below) let the six core synchronizers see a
+       release up to about 2.3 periods apart, where the interface promises
+       one cycle. On assertion the levels kept a common edge in reset only
+       because of the minimum reset width of 4 core cycles, which nothing
+       recorded.
+     - The bounds hold one period less the clock spread and the setup
+       uncertainty: 688 ps from ``core_rst_n`` to every first stage, split
+       into 438 ps for the top's wire to each partition pin and the
+       partition's 250 ps, in both modes. The plan, section Resets,
+       derives them and records the width dependency, which now leaves at
+       least two common edges in reset.
+     - Both levels' SDCs read by the timer on the synthesized netlists,
+       the top's with the partition's slow view and flat with the
+       partition's netlist. No layout has been built with them.
+     - Open until the next top build. The wire to partition 3 needs repair
+       on routed wires to meet 438 ps (estimate in the plan), and the top's
+       own check at the pins is looser (W-18). The testbenches and
+       ``tests/xprop`` simulate the RTL without wire delay.
    * - W-10
      - serious
      - A trace ready input has 400 ps outside the block, and its budget
@@ -606,3 +616,20 @@ Weaknesses found since
      - Fixed in the flow: on T52 the trace registers lie within -17.5 and
        +26.0 ps at SS. The row flat_timing_spread stays in signoff/pending
        until T52 has a whole sign-off run.
+   * - W-18
+     - serious
+     - At the top the bound to a partition's ``core_rst_n`` pin is checked
+       against the partition's timing view, whose setup arc on that pin
+       subtracts the partition's clock insertion delay.
+       ``-ignore_clock_latency`` does not add it back, so the top's timing,
+       sign-off's included, admits about 95 to 160 ps more than 438 ps at SS
+       (139 ps on a placed top), and the top's repair aims at the looser
+       figure.
+     - None in the constraints. Flat timing of both levels times the whole
+       path to each partition's first stage against 688 ps.
+     - The arc read from the partition's slow view, and a timer case of a
+       written view (a port, a buffer and a flop behind 195 ps of clock
+       tree), where the top's check added 151.7 ps back
+     - Open. Only ``make flat-timing`` judges the whole path. With the
+       view read, the looser figure of about 577 ps still keeps the whole
+       path within 688 ps, because the partition's own path takes 78 ps.

@@ -41,9 +41,9 @@ Resets
 ------
 
 Both resets are active low and asynchronous, and the block synchronizes each
-one on assertion and release. Inside the block the wire from the west pins to
-the far partition is bounded at 1480 ps, so the partitions may leave a core
-reset in different cycles.
+one on assertion and release. Inside the block ``core_rst_n`` is bounded at
+688 ps to the first stage of every core synchronizer, so the partitions and
+the top leave a core reset at most one cycle apart.
 
 .. list-table::
    :header-rows: 1

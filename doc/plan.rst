@@ -633,13 +633,16 @@ Exceptions
    * - ``scan_en`` = 1, ``test_mode`` = 1 (case analysis)
      - shift
      - every chain shifts, and the control domain runs on the port clock
-   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` and
-       ``ctrl_rst_n`` and to each ``u_part*/core_rst_n``: 1480 ps at the top
-       in func, 468 ps at the top in shift, 250 ps in the partition
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n``: 688 ps
+       at the top to every first stage, 438 ps from it to each
+       ``u_part*/core_rst_n``, 250 ps in the partition
      - func, shift
-     - the resets are asynchronous and each enters a two-flop synchronizer.
-       The top's wire from the west pins to partition 3 is about 700 um, so
-       in the functional mode the first stages are bounded at two periods
+     - the reset is asynchronous, and its six synchronizers must see a
+       release within one cycle of each other (section Resets)
+   * - ``set_max_delay -ignore_clock_latency`` from ``ctrl_rst_n``: 1480 ps
+     - func, shift
+     - the reset is asynchronous and enters one synchronizer, which has no
+       other stage to keep in step with, so two periods bound its wire
    * - ``set_false_path -hold`` from the resets
      - func, shift
      - the synchronizer resolves the release, so the raw reset has no hold
@@ -682,11 +685,98 @@ release.
      - ``ctrl_rst_req``
      - the control domain
 
-With the 1480 ps bound, the six synchronizers of ``core_rst_n`` can release in
-different cycles. The design tolerates this, because records and credits
-cross between the levels only several cycles after either side leaves reset.
 The configuration copies are cleared by the control reset request, not by the
 core reset.
+
+The interface lets the levels leave a core reset up to one cycle apart. The
+design tolerates that, because records and credits cross between the levels
+only several cycles after either side leaves reset, but the first stages of
+the six synchronizers of ``core_rst_n`` must then all sample a release within
+one period. Nothing bounds the reset from below, and the top's own
+synchronizers may sit a few micrometres from the west pins, so the whole
+spread must fit under the latest arrival. The bound from ``core_rst_n`` to
+every first stage is derived below. The timer checks it with the flop's own
+setup, about 28 to 40 ps at SS. A rising D has a negative hold at SS, so the
+earliest stage's sampling window is counted as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period of ``core_clk`` in the constraints
+     - 740
+   * - Clock spread between the synchronizers, the tree's skew bound
+     - -30
+   * - Setup uncertainty
+     - -22
+   * - Bound to every first stage, setup included
+     - 688
+
+The bound is split at each partition pin. The partition keeps 250 ps, its
+share of a boundary path, for the driver outside its pin, its port buffer and
+the first stage's setup. The routed partition built by the committed flow
+takes 125.6 ps there at SS, of which 47.5 ps is the modelled driver that the
+top's own last repeater stands for. A smaller share would do, but it changes
+the partition's synthesis (49,216 cells at 150 ps against 49,188), and so its
+signed layout. The top gets the other 438 ps for its wire from the west pin to
+each partition pin, and its own two first stages take the whole 688 ps. The
+shift mode has the same bounds, because it times the same wires.
+
+At the top the timer reads a partition pin through the partition's timing
+view. The view's setup arc on ``core_rst_n`` is the partition's own path and
+setup less its clock insertion delay, -157 to -94 ps at SS against a mean
+insertion of 232.6 ps, and ``-ignore_clock_latency`` does not add the
+insertion back. The top's check at a pin therefore admits about 95 to 160 ps
+more than 438 ps (139 ps on the placed top below), and the top's repair aims
+at that. Only flat timing of both levels (``make flat-timing``) holds the
+whole path to each partition's first stage to 688 ps, because there the pin is
+no endpoint and the bound from ``core_rst_n`` applies through it (design
+review W-18).
+
+Partition 3's pin lies about 700 um from the west pins. On a top placed by the
+committed flow under the former bound of 1480 ps, the net reached it over 836
+um of wire through 27 buffers inserted for slew and arrived at 1447 ps, since
+nothing asked for less. An early floorplan run missed 468 ps there by 158 ps
+before any repair (run T2, record *Top partitions on a common track grid*). A
+timer trial of an optimally repeated wire at SS (SLVT ``BUFx12f`` buffers, the
+port's driver and the 5% late derate) gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire values
+     - 700 um
+     - 836 um
+   * - Placement estimate
+     - 554 ps
+     - 644 ps
+   * - Fitted M4 and M5
+     - 414 ps
+     - 477 ps
+   * - Fitted M6 and M7
+     - 385 ps
+     - 438 ps
+
+Repair can therefore meet 438 ps on routed wires over a direct route of about
+700 um, with 24 to 53 ps in hand, but not reliably over the 836 um that the
+placed net took (438 to 477 ps), and not on the placement estimate. The top's
+own check at the pins asks only for about 577 ps, 139 ps more (W-18). The
+whole path holds if the top's wire takes at most 610 ps, since the partition's
+own path without the modelled driver takes 78 ps, so a top that passes its own
+check at that arc also passes flat timing. The next build of the top will show
+whether repair gets there.
+
+On assertion the same bound holds the falling edge, and the minimum reset
+width of 4 core cycles gives every level a common edge in reset. Every first
+stage sees the reset low from at most 688 ps after the port falls until at
+least the port's rise, so all six see it low together for at least 2275 ps
+(four periods of 740.7 ps less 688 ps). After the clock spread and the flops'
+sampling windows this holds at least two common edges. Under the former bounds
+(1480 ps to each partition pin and 250 ps inside it) the common window was
+about 1230 ps and held only one. A reset shorter than 4 cycles can leave one
+level without an edge in reset while another has one.
 
 Control reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~
