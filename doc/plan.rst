@@ -842,6 +842,19 @@ In test mode ``clock_mux`` feeds the control domain from ``core_clk``, so shift
 runs on one clock. Clock gates are ICG cells behind the ``clock_gate``
 wrapper, with their test enable tied to ``scan_en``.
 
+The technology set-up removes only the xp33 cells and the delay cells of all
+three Vt, and limits clock nets to clock gates and x4-and-up buffers and
+inverters. Each level's flow settings also keep repair off the DC clock gates
+(ICGx2p67DC to ICGx8DC), whose enable asks for 58 to 72 ps of setup at SS
+against 34 to 41 ps for ICGx1 to ICGx5. At the top, repair had sized the trace
+slices' gates, whose enables come from the ready inputs, to ICGx8DC, and
+barring it took their gate setup at the tree stage from 69.9 to 42.8 ps. The
+partition's clock tree stage sizes its 196 ICGx2 gates up to ICGx5, and its
+signed layout R11 was built with the DC gates barred, so they stay barred
+there until a partition build with them free is signed off. Synthesis keeps
+the instantiated gates as written and infers none, so the bar does not act
+there, and both levels synthesize to the same netlist with and without it.
+
 Scan is full. The flow swaps in scan flops after the floorplan and stitches
 the chains by location after global placement, each chain at most 2,000 flops
 long and none ending on a synchronizer's first stage.

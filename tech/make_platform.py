@@ -53,15 +53,11 @@ def drive(name):
 
 def is_dont_use(name):
     # xp33 drive strength and the hold (delay) buffers HB1..HB4
-    # The DC clock gates (ICGx2p67DC to ICGx8DC) ask for 58 to 72 ps of enable setup at SS with
-    # fast slews, against 34 to 41 ps for ICGx1 to ICGx5 (the kit's SLVT SS Liberty); the resizer
-    # chose ICGx8DC for the top's trace slices, whose enables come from ready inputs.
-    return ("xp33_" in name or re.match(r"^(HB\d|DLY)", name) is not None
-            or re.match(r"^ICGx\d+(p\d+)?DC_", name) is not None)
+    return "xp33_" in name or re.match(r"^(HB\d|DLY)", name) is not None
 
 
 def is_clock_cell(name):
-    if name.startswith("ICG") and not is_dont_use(name):
+    if name.startswith("ICG"):
         return True
     strength = drive(name)
     return strength is not None and strength >= 4

@@ -88,3 +88,8 @@ set_dont_use [read_list $::env(DONT_USE)]
 
 # Bar flops that have no scan twin
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# Bar the level's own cells
+if {[info exists dont_use_cells]} {
+    set_dont_use $dont_use_cells
+}

@@ -84,6 +84,13 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set sync_first_stages {*.meta_n*}
 set async_inputs {core_rst_n ctrl_rst_n}
 
+# Cells kept from repair
+# The DC clock gates (ICGx2p67DC to ICGx8DC) ask for 58 to 72 ps of enable setup at SS with fast
+# slews, against 34 to 41 ps for ICGx1 to ICGx5. Repair had sized the trace slices' gates, whose
+# enables come from the ready inputs, to ICGx8DC, and barring it took their gate setup at the tree
+# stage from 69.9 to 42.8 ps.
+set dont_use_cells {ICGx*DC_*}
+
 # Placement
 # The strip's cells fill 13% of it, so the placer's density leaves room for the repair buffers too.
 set place_density 0.50
