@@ -287,15 +287,19 @@ $(TOP_VIEW_FILES) &: $(BUILD)/tra_top/abstract.stamp
 	$(foreach corner,SS TT FF,VIEW_FROM=grid_eco $(call run_view,tra_top,$(corner)))
 
 # Hand-off of the top: GDS, DEF, netlist, constraints by mode, LEF, and Liberty and SPEF by corner
+# The top's netlist leaves the partition as a black box, so the partition's netlist and its SPEF by
+# corner go with it, from the final layout that its view sessions extract.
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/tra_top/grid_eco.gds $(TOP_VIEW_FILES)
+handoff: $(BUILD)/tra_top/grid_eco.gds $(TOP_VIEW_FILES) $(ABSTRACT_VIEWS)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/tra_top/grid_eco.gds $(HANDOFF)/tra_top.gds
 	cp $(BUILD)/tra_top/grid_eco.def $(HANDOFF)/tra_top.def
 	cp $(BUILD)/tra_top/final.v $(HANDOFF)/tra_top.v
+	cp $(BUILD)/tra_part/final.v $(HANDOFF)/tra_part.v
 	cp constraints/tra_top_func.sdc constraints/tra_top_shift.sdc $(TOP_VIEW_FILES) $(HANDOFF)/
 	$(foreach corner,SS TT FF,cp $(TOP_VIEWS)/$(corner).spef $(HANDOFF)/tra_top_$(corner).spef &&) true
-	@echo "handoff: views of tra_top in $(HANDOFF)"
+	$(foreach corner,SS TT FF,cp $(ABSTRACT)/$(corner).spef $(HANDOFF)/tra_part_$(corner).spef &&) true
+	@echo "handoff: views of tra_top and the netlist and parasitics of tra_part in $(HANDOFF)"
 
 # Pictures of each level's signed layout, and a small copy of the top's for the README
 SIGNED_DEF_tra_part = $(BUILD)/tra_part/final.def

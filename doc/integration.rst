@@ -155,7 +155,11 @@ Hand-off views
 ``make handoff`` builds both levels to GDS and writes the views below into
 ``build/handoff/``. The Liberty views and the LEF are written from the grid
 ECO layout, each corner in a session of its own, from constraints without
-driving cells, as the partition's views for the top are.
+driving cells, as the partition's views for the top are. The top's netlist
+instantiates the partition ``tra_part`` four times without defining it, so
+the partition's netlist and its parasitics by corner come with it. They are
+taken from the partition's final layout, extracted in the same sessions that
+write its views for the top.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +171,9 @@ driving cells, as the partition's views for the top are.
      - ``tra_top.gds``, ``tra_top.def``
    * - Netlist, without fill, decap and tap cells
      - ``tra_top.v``
+   * - Partition netlist (module ``tra_part``), without fill, decap and tap
+       cells
+     - ``tra_part.v``
    * - Constraints by mode
      - ``tra_top_func.sdc``, ``tra_top_shift.sdc``
    * - Abstract
@@ -175,6 +182,15 @@ driving cells, as the partition's views for the top are.
      - ``tra_top_SS.lib``, ``tra_top_TT.lib``, ``tra_top_FF.lib``
    * - Parasitics by corner, the top level only
      - ``tra_top_SS.spef``, ``tra_top_TT.spef``, ``tra_top_FF.spef``
+   * - Partition parasitics by corner, read once for each of ``u_part0`` to
+       ``u_part3``
+     - ``tra_part_SS.spef``, ``tra_part_TT.spef``, ``tra_part_FF.spef``
+
+To time the block flat, read ``tra_part.v`` with ``tra_top.v``, the top's
+SPEF first and then the partition's SPEF for each instance. The bound in the
+top's constraints from ``core_rst_n`` to the ``u_part*/core_rst_n`` pins then
+names no endpoint, and the timer warns of it, while the bound from
+``core_rst_n`` holds the whole path to each partition's synchronizer.
 
 The block's registers see the clock a mean of 523.7 ps after ``core_clk``
 at SS, 419.2 ps at TT and 364.2 ps at FF (the view sessions of T50), and the
