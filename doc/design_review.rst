@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-18 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-24 are weaknesses found by reasoning, by the runs and by the
 tests since, each with its state in the last column.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -219,7 +219,8 @@ Second round
        10.7 records a cycle when channels differed in phase.
      - The merge ranks 32 candidates, up to two per channel, and releases
        only records earlier than every channel's third record.
-     - ``tra_top_tb +test=workload`` with channels in mixed phases
+     - ``tra_top_tb +test=workload`` with channels in mixed phases, and
+       ``+test=mixed_phase`` with random phases (W-18)
      - Pass. 16.000 pairs per cycle.
    * - R2-3
      - serious
@@ -491,7 +492,7 @@ Weaknesses found since
        partition's netlist. No layout has been built with them.
      - Open until the next top build. The wire to partition 3 needs repair
        on routed wires to meet 438 ps (estimate in the plan), and the top's
-       own check at the pins is looser (W-18). The testbenches and
+       own check at the pins is looser (W-24). The testbenches and
        ``tests/xprop`` simulate the RTL without wire delay.
    * - W-10
      - serious
@@ -617,6 +618,62 @@ Weaknesses found since
        +26.0 ps at SS. The row flat_timing_spread stays in signoff/pending
        until T52 has a whole sign-off run.
    * - W-18
+     - serious
+     - At full load with each PC's burst in either bus clock of its slot at
+       random, one bus clock brought more than 16 records to maturity. That
+       decision took two crossbar cycles and skipped the next, so each later
+       decision released what two cycles brought and the backlog never
+       drained. Records waited longer than the 12 record credits allowed,
+       and 64 to 1,109 of 9,800 transactions were lost. The skip also
+       followed the mature candidates, not the releases. R2-2 had been
+       closed on one fixed phase pattern.
+     - 14 record credits and 14 merge queue entries per channel. The merge
+       holds a decision only when it released more than 16 records.
+     - ``tra_top_tb +test=mixed_phase``
+     - TEST_W18
+   * - W-19
+     - serious
+     - A data lane stalled for 128 cycles at full load lost 4 transactions,
+       because the burst credits came back only when the lane took a burst,
+       so the bursts between pairing and the lane held credits when the
+       stall began.
+     - A burst credit returns when the burst moves from the beat buffer's
+       memory to its prefetch, and the lane's order queue holds 132
+       entries.
+     - ``tra_top_tb +test=lane_stall``, ``tra_part_tb +test=lane_stall``
+     - TEST_W19
+   * - W-20
+     - serious
+     - A second burst in a slot, and a burst taken while capture was off or
+       counted as start-up loss, blocked the beat buffer's read. With a
+       burst in every cycle PC 0's buffer never read, and about 130 first
+       bursts were lost.
+     - Only a burst that pairing writes blocks the read.
+     - ``tra_top_tb +test=second_burst``
+     - TEST_W20
+   * - W-21
+     - minor
+     - Capture disabled inside its start-up window restarted the window
+       count and ended the start-up rule, so bursts without command gave
+       kind-4 records.
+     - The start-up window has its own count, which runs on through a
+       disable.
+     - ``tra_top_tb +test=startup_stop``
+     - TEST_W21
+   * - W-22
+     - minor
+     - An auto-precharge while capture was off left its bank open in the
+       tracker, because the decoder passed only captured column commands.
+     - Every column command's auto-precharge reaches the tracker.
+     - ``tra_top_tb +test=autoprecharge``
+     - TEST_W22
+   * - W-23
+     - minor
+     - A counter write during a core reset was answered OKAY and lost.
+     - It is refused with SLVERR while the counters are in reset.
+     - ``tra_top_tb +test=counter_reset``
+     - TEST_W23
+   * - W-24
      - serious
      - At the top the bound to a partition's ``core_rst_n`` pin is checked
        against the partition's timing view, whose setup arc on that pin

@@ -49,7 +49,7 @@ the trace outputs, control and clocking.
    * - tra_part
      - credits (``credit_ctrl``)
      - 4
-     - 12 record credits, 64 burst credits per PC
+     - 14 record credits, 64 burst credits per PC
    * - tra_part
      - record build (``rec_build``)
      - 8
@@ -294,7 +294,7 @@ an idle cycle, so neither adds a cycle at full load.
 Merge
 -----
 
-Each channel has a merge queue of 12 records in flops, one per record credit,
+Each channel has a merge queue of 14 records in flops, one per record credit,
 so it cannot overflow. An assertion in ``merge_queue`` fails on a push into a
 full queue that pops nothing.
 
@@ -318,9 +318,11 @@ of each channel. A candidate is releasable when it is mature and earlier, in
 (time, PC, channel) order, than every other channel's third record. The
 releasable set is the longest such prefix of the order, up to two records per
 channel. Released record k goes to record lane (rotation + k) mod 16, and the
-rotation restarts at 0 at a core reset. When more than 16 records are
-releasable, all of them are popped, the crossbar places them over two cycles,
-and the next decision is skipped. The merge releases nothing while any record
+rotation restarts at 0 at a core reset. When a decision releases more than
+16 records, all of them are popped, the crossbar places them over two cycles,
+and the next decision waits one cycle. The releases are counted from the
+decision's register in the cycle after it, which keeps the count off the
+compare. The merge releases nothing while any record
 lane lacks room, and it returns one record credit per released record, up to
 two per channel per cycle.
 
@@ -335,8 +337,8 @@ Loss is decided once, at pairing, for a record and its burst together. A
 transaction that lacks a credit is lost whole and counted, and nothing is
 dropped after pairing.
 
-Each channel holds 12 record credits. A credit is out of circulation for 11
-cycles:
+Each channel holds 14 record credits. Without a backlog in the merge a credit
+is out of circulation for 11 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +357,24 @@ cycles:
      - 12
 
 At full load a channel pairs one record per core cycle on average, and
-sometimes two in one cycle. The credit count was set by measurement, not by
-this count. Trial simulations of the top at full load with the maturity delay
-raised by one cycle lost 84 transactions (phase-mixed load, 15.78 records a
-cycle) and 736 (both PCs at 2j + 1 and 2j + 2), and nothing at the delay as
-built. The loop therefore has no spare cycle, and one more stage between
-pairing and release costs loss at full load.
+sometimes two in one cycle. When the PCs' bursts fall in either bus clock of
+their slots at random, one bus clock can bring more than 16 records to
+maturity. That decision takes two crossbar cycles and the next one waits, so
+from then on each decision releases what two cycles brought, 32 records at
+most, which is exactly the load. The backlog then does not drain, and records
+wait one or two cycles longer in the merge. The two credits above the 12 of
+the loop cover those cycles. The count was set by measurement with the top
+testbench's phase-mixed run (``+test=mixed_phase``), RECORD_FIGURES.
 
-Burst credits (64 per PC) equal the words of the beat buffer. A credit returns
-when ``lane_out`` takes the burst from the prefetch, so a buffer never
-overflows and the order queue of a channel never holds more than its 128
-entries. At full load a stalled data lane is absorbed for 128 cycles before
-loss starts.
+Burst credits (64 per PC) equal the words of the beat buffer's memory. A
+credit returns when the burst moves on from the memory to the buffer's
+two-entry prefetch, so the memory never overflows. The order queue of a
+channel holds 132 entries, one for each burst in the two memories and
+prefetches. When a data lane stalls at full load, the channel's bursts fill
+the two memories and prefetches (132), ``lane_out``'s output register and skid
+(2) and the top's two-entry slice (2), 136 bursts in all. About 8 of them are
+already in flight when the stall begins, so the lane absorbs 128 cycles of
+stall before loss starts, with no cycle to spare. STALL_FIGURES
 
 Each record lane stages its records in a 256x128 SRAM, two records a word,
 and counts up to 513 records in its SRAM and pair register, with up to two

@@ -21,7 +21,7 @@ module merge_rank #(
 );
 
   logic                              go;
-  logic [5:0]                        release_count;
+  logic [CHANNELS-1:0][1:0]          beyond_lanes;
   logic [CHANNELS-1:0][1:0][4:0]     rank_now;
   logic                              marker_now;
   logic [1:0]                        stream_top;
@@ -42,16 +42,15 @@ module merge_rank #(
   end
 
   // Hold a decision of more than 16 releases for its second crossbar cycle
-  // The releases are counted from the decision's register in the cycle after
-  // it, which keeps the count off the channel compare.
-  always_comb begin
-    release_count = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      release_count = release_count + 6'(released[c][0]) + 6'(released[c][1]);
-    end
+  // A release ranked 16 or later marks such a decision. It is found from the
+  // decision's registers in the cycle after it, which keeps it off the
+  // channel compare.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_beyond
+    assign beyond_lanes[c][0] = released[c][0] && rank[c][0][4];
+    assign beyond_lanes[c][1] = released[c][1] && rank[c][1][4];
   end
 
-  assign hold = (release_count > 6'd16) && !second_half;
+  assign hold = (|beyond_lanes) && !second_half;
 
   // Rank each candidate by the candidates before it
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rank
