@@ -69,13 +69,6 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set sync_first_stages {*.meta_n*}
 set async_inputs {core_rst_n}
 
-# Cells kept from repair
-# The clock tree stage sizes the partition's 196 ICGx2 gates up to ICGx5, and R11, the signed
-# partition behind the top's views, was built with the DC gates barred. They stay barred until a
-# partition build with them free has been signed off, since their enable asks for 58 to 72 ps of
-# setup at SS against 34 to 41 ps for ICGx1 to ICGx5.
-set dont_use_cells {ICGx*DC_*}
-
 # Placement
 set place_density 0.72
 
