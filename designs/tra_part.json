@@ -57,7 +57,10 @@
       "+test=stop",
       "+test=storm",
       "+test=tracker",
-      "+test=reset"
+      "+test=reset",
+      "+test=lane_stall",
+      "+test=second_burst",
+      "+test=startup_stop"
     ]
   },
   "spec": "doc/interface.rst",

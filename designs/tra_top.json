@@ -80,7 +80,13 @@
       "+test=capture",
       "+test=ctrl_reset",
       "+test=errors",
-      "+test=csr"
+      "+test=csr",
+      "+test=mixed_phase",
+      "+test=lane_stall",
+      "+test=second_burst",
+      "+test=startup_stop",
+      "+test=autoprecharge",
+      "+test=counter_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -262,6 +262,7 @@ module tra_top_tb;
     bit [1:0]   burst_flags;
     bit         received;
     bit [2:0]   received_kind;
+    bit [63:0]  received_record;
   } entry_t;
 
   entry_t    entries [bit [35:0]];
@@ -317,6 +318,8 @@ module tra_top_tb;
   int        pairs_window_start = 32'h7fffffff;
   int        pairs_window_end = 32'h7fffffff;
   int        pairs_in_window = 0;
+  int        burst_records_in_window = 0;
+  int        data_ready_low [CHANNELS] = '{default: 0};
   int        records_total = 0;
 
   // Audit results
@@ -620,6 +623,9 @@ module tra_top_tb;
       tap_col_par[c] = (^word) ^ command.bad_parity;
       tap_col_time[32*c +: 32] = command.stamp;
       if (live && command_capture != CAP_NO) model_command(command);
+
+      // Close the bank on auto-precharge also while capture is off
+      if (live && command_capture == CAP_NO && command.auto_precharge) bank_open[command.pc][command.bank] = 0;
     end
   endfunction
 
@@ -811,6 +817,7 @@ module tra_top_tb;
     end
     entry.received = 1;
     entry.received_kind = kind;
+    entry.received_record = record;
     entries[key] = entry;
 
     expected = '0;
@@ -873,6 +880,8 @@ module tra_top_tb;
 
     if (kind <= 3'd1 && item.transfer_cycle >= pairs_window_start && item.transfer_cycle < pairs_window_end)
       pairs_in_window++;
+    if ((kind <= 3'd1 || kind == 3'd4) && item.transfer_cycle >= pairs_window_start && item.transfer_cycle < pairs_window_end)
+      burst_records_in_window++;
 
     if (kind == 3'd0 || kind == 3'd1 || kind == 3'd4) record_bursts[channel].push_back('{entry.burst_data, key});
   endfunction
@@ -969,6 +978,7 @@ module tra_top_tb;
     // Data lanes
     for (int c = 0; c < CHANNELS; c++) begin
       data_ready_now[c] = !data_stall[c] && !chance(data_backpressure_pct);
+      if (!data_ready_now[c]) data_ready_low[c]++;
       data = trace_data[256*c +: 256];
       if (data_valid_before[c] && !data_ready_before[c] && !reset_since && core_rst_n) begin
         if (!trace_data_valid[c]) fail($sformatf("data lane %0d dropped valid before the transfer", c));
@@ -2165,6 +2175,334 @@ module tra_top_tb;
     finish_epoch(1);
   endtask
 
+  task automatic read_counter(int kind, int channel, output bit [31:0] value);
+    bit [1:0] response;
+    axi_read(counter_address(kind, channel), value, response);
+    if (response != RESP_OKAY) fail($sformatf("counter %0d of channel %0d read answered %0d", kind, channel, response));
+  endtask
+
+  // Wait out the start-up window of the last enable and return an even tap time soon after
+  task automatic after_startup(output bit [31:0] first);
+    wait_cycles(4 * PENDING_DEPTH + 8);
+    first = (tap_now + 32'd16) & ~32'd1;
+  endtask
+
+  function automatic int total_lost();
+    int sum;
+    sum = 0;
+    for (int c = 0; c < CHANNELS; c++) sum += audit_lost[c];
+    return sum;
+  endfunction
+
+  task automatic test_mixed_phase();
+    bit [31:0] first;
+    int        slots;
+    int        window_cycles;
+    int        due;
+    int        lost;
+    real       rate;
+    entry_t    entry;
+    bit        odd [PCS][300];
+    bit [31:0] word;
+    slots = 300;
+
+    // Draw the phases before any traffic, so that the draw rests on the seed alone
+    for (int pc = 0; pc < PCS; pc++)
+      for (int j = 0; j < slots; j++) begin
+        word = random_word();
+        odd[pc][j] = word[8];
+      end
+    power_on(32'h1500_0000);
+    configure(20, 16, 12);
+    enable_capture();
+    after_startup(first);
+
+    // Place one burst without command per PC and slot, in a random half of the slot
+    for (int pc = 0; pc < PCS; pc++)
+      for (int j = 0; j < slots; j++)
+        place_burst(pc, first + 32'(2 * j + odd[pc][j]));
+    note($sformatf("%0d slots of bursts without command on every PC from %h, random phases", slots, first));
+
+    // Count records with bursts over the middle of the load
+    while (earlier(tap_now, first + 32'd40)) wait_cycles(1);
+    pairs_window_start = cycle;
+    while (earlier(tap_now, first + 32'(2 * slots))) wait_cycles(1);
+    pairs_window_end = cycle;
+    drain();
+    finish_epoch(1);
+
+    // A record leaves 0 to 16 cycles after its burst, so every burst early enough in the window is counted in it
+    window_cycles = pairs_window_end - pairs_window_start;
+    due = 0;
+    foreach (entries[key]) begin
+      entry = entries[key];
+      if (entry.has_burst && entry.burst_cycle >= pairs_window_start && entry.burst_cycle < pairs_window_end - LATENCY_LIMIT)
+        due++;
+    end
+    rate = real'(burst_records_in_window) / real'(window_cycles);
+    lost = total_lost();
+    for (int c = 0; c < CHANNELS; c++)
+      if (audit_lost[c] != 0) note($sformatf("channel %0d lost %0d", c, audit_lost[c]));
+    note($sformatf("%0d of %0d transactions lost, %0d records in %0d cycles (%0.3f a cycle, at least %0d due), largest latency %0d",
+                   lost, slots * PCS, burst_records_in_window, window_cycles, rate, due, max_latency));
+    if (lost != 0) fail($sformatf("%0d transactions lost at full load with mixed burst phases", lost));
+    if (burst_records_in_window < due)
+      fail($sformatf("%0d records left in the window, %0d bursts were due in it", burst_records_in_window, due));
+    $display("FIGURE lost %0d", lost);
+    $display("FIGURE records_per_cycle %0.3f", rate);
+    $display("FIGURE max_latency %0d", max_latency);
+  endtask
+
+  task automatic test_lane_stall();
+    bit [31:0] first;
+    bit [31:0] value;
+    int        stall;
+    int        lane;
+    int        slots;
+    int        lost;
+    stall = 128;
+    lane = 5;
+    slots = 220;
+    void'($value$plusargs("stall=%d", stall));
+    power_on(32'h1700_0000);
+    configure(20, 16, 12);
+    enable_capture();
+    after_startup(first);
+    latency_check = 0;
+
+    // Place one burst a slot on every PC, even PCs in even clocks
+    for (int j = 0; j < slots; j++)
+      for (int pc = 0; pc < PCS; pc++)
+        place_burst(pc, first + 32'(2 * j + pc % 2));
+    note($sformatf("%0d slots of bursts without command on every PC from %h, PC p in clock 2j + p mod 2", slots, first));
+
+    // Stall one data lane after 100 cycles of load
+    while (earlier(tap_now, first + 32'd100)) wait_cycles(1);
+    data_ready_low[lane] = 0;
+    data_stall[lane] = 1;
+    wait_cycles(stall);
+    data_stall[lane] = 0;
+    wait_cycles(2);
+    note($sformatf("trace_data_ready[%0d] held low for %0d cycles", lane, data_ready_low[lane]));
+    if (data_ready_low[lane] != stall) fail($sformatf("data lane %0d stalled %0d cycles, planned %0d", lane, data_ready_low[lane], stall));
+    drain();
+    finish_epoch(1);
+    read_counter(COUNT_LOSS, lane, value);
+    lost = total_lost();
+    note($sformatf("%0d transactions lost at full load with data lane %0d stalled %0d cycles, LOSS[%0d] = %0d",
+                   lost, lane, stall, lane, value));
+    if (lost != 0) fail($sformatf("%0d transactions lost behind a data lane stall of %0d cycles", lost, stall));
+    $display("FIGURE lost %0d", lost);
+  endtask
+
+  task automatic test_second_burst();
+    bit [31:0] first;
+    bit [31:0] drop;
+    bit [31:0] loss;
+    int        slots;
+    int        records;
+    entry_t    entry;
+    slots = 200;
+    power_on(32'h1900_0000);
+    configure(20, 16, 12);
+    enable_capture();
+    after_startup(first);
+
+    // Place a burst in every clock on PC 0, the odd clock's burst second in its slot
+    for (int j = 0; j < slots; j++) begin
+      place_burst(0, first + 32'(2 * j));
+      burst_plan[{5'd0, first + 32'(2 * j + 1)}] = 2'd2;
+    end
+    note($sformatf("bursts on PC 0 in %0d consecutive clocks from %h", 2 * slots, first));
+    while (earlier(tap_now, first + 32'(2 * slots))) wait_cycles(1);
+    drain();
+    finish_epoch(1);
+
+    // Count the kind-4 records of PC 0
+    records = 0;
+    foreach (entries[key]) begin
+      entry = entries[key];
+      if (key[35:31] == 5'd0 && entry.received && entry.received_kind == 3'd4) records++;
+    end
+    read_counter(COUNT_DROP, 0, drop);
+    read_counter(COUNT_LOSS, 0, loss);
+    note($sformatf("PC 0: %0d records of kind 4 for %0d slots, DROP[0] = %0d, LOSS[0] = %0d", records, slots, drop, loss));
+    if (records != slots) fail($sformatf("%0d records of kind 4 for %0d first bursts", records, slots));
+    if (drop != slots) fail($sformatf("DROP[0] = %0d for %0d second bursts", drop, slots));
+    if (loss != 0) fail($sformatf("LOSS[0] = %0d with every ready high", loss));
+    $display("FIGURE lost %0d", loss);
+  endtask
+
+  // The delay from a CTRL write to the core is not specified. An edge takes effect between the start
+  // of its write and 12 cycles after the response, so the bursts near each edge are judged either way.
+  task automatic test_startup_stop();
+    bit [31:0] first;
+    bit [31:0] enable_low;
+    bit [31:0] enable_high;
+    bit [31:0] disable_low;
+    bit [31:0] disable_high;
+    bit [31:0] burst_time;
+    bit [31:0] start_loss;
+    bit [31:0] value;
+    int        slots;
+    int        margin;
+    int        certain;
+    int        possible;
+    int        records;
+    bit        first_record;
+    entry_t    entry;
+    slots = 70;
+    power_on(32'h1B00_0000);
+    configure(20, 16, 12);
+    core_rl = csr_rl;
+    core_wl = csr_wl;
+    core_trcd = csr_trcd;
+    margin = min_latency() - 2;
+
+    // Place one burst without command on PC 0 in the even clock of every slot, from before the enable
+    first = (tap_now + 32'd8) & ~32'd1;
+    for (int j = 0; j < slots; j++) place_burst(0, first + 32'(2 * j));
+    burst_capture = CAP_MAYBE;
+    note($sformatf("bursts without command on PC 0 in clock 2j of %0d slots from %h", slots, first));
+
+    // Enable, then disable at once
+    while (earlier(tap_now, first + 32'd10)) wait_cycles(1);
+    enable_low = tap_now;
+    write_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
+    enable_high = tap_now + 32'd12;
+    disable_low = tap_now;
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    disable_high = tap_now + 32'd12;
+    note($sformatf("capture enabled between %h and %h, disabled between %h and %h", enable_low, enable_high, disable_low, disable_high));
+
+    // The start-up window must still be open where stop loss begins for certain
+    if ((disable_high + 32'(margin)) >> 1 >= (enable_low >> 1) + 32'(2 * PENDING_DEPTH))
+      fail("disable too late: its stop loss may begin after the start-up window");
+    while (earlier(tap_now, first + 32'(2 * slots + 32))) wait_cycles(1);
+    burst_capture = CAP_NO;
+
+    // Judge every burst: start-up loss, stop loss, not captured, or either of two
+    certain = 0;
+    possible = 0;
+    records = 0;
+    first_record = 1;
+    for (int j = 0; j < slots; j++) begin
+      burst_time = first + 32'(2 * j);
+      if (earlier(burst_time, enable_low)) begin
+      end else if (!earlier(enable_high, burst_time)) begin
+        possible++;
+      end else if ((burst_time >> 1) < (enable_low >> 1) + 32'(2 * PENDING_DEPTH)) begin
+        certain++;
+      end else if (!earlier(burst_time, disable_high + 32'(margin))
+                   && (burst_time >> 1) < (disable_low >> 1) + 32'(2 * PENDING_DEPTH)) begin
+        certain++;
+      end else if ((burst_time >> 1) < (disable_high >> 1) + 32'(2 * PENDING_DEPTH)) begin
+        possible++;
+      end
+      if (!entries.exists(entry_key(0, burst_time))) continue;
+      entry = entries[entry_key(0, burst_time)];
+      if (!entry.received) continue;
+      records++;
+      if (first_record)
+        fail($sformatf("burst at %h, %0d clocks after the disable began, gave a record of kind %0d",
+                       burst_time, $signed(burst_time - disable_low), entry.received_kind));
+      first_record = 0;
+    end
+    read_counter(COUNT_START_LOSS, 0, start_loss);
+    note($sformatf("%0d records from %0d bursts, START_LOSS[0] = %0d, expected %0d to %0d",
+                   records, slots, start_loss, certain, certain + possible));
+    if (records != 0) fail($sformatf("%0d bursts without command gave records after a disable inside the start-up window", records));
+    if (start_loss < certain || start_loss > certain + possible)
+      fail($sformatf("START_LOSS[0] = %0d, expected %0d to %0d", start_loss, certain, certain + possible));
+    read_counter(COUNT_LOSS, 0, value);
+    if (value != 0) fail($sformatf("LOSS[0] = %0d", value));
+    read_counter(COUNT_DROP, 0, value);
+    if (value != 0) fail($sformatf("DROP[0] = %0d", value));
+    $display("FIGURE records %0d", records);
+  endtask
+
+  task automatic test_autoprecharge();
+    bit [31:0] t;
+    bit [35:0] read_key;
+    bit [63:0] record;
+    entry_t    entry;
+    power_on(32'h1D00_0000);
+    configure(20, 16, 12);
+    enable_capture();
+    disable_capture();
+
+    // Wait out the stop window
+    wait_cycles(4 * PENDING_DEPTH + 16);
+    burst_capture = CAP_NO;
+    stopping_active = 0;
+
+    // Open bank 0 of PC 0 and close it by auto-precharge while capture is off
+    t = tap_now + 32'd8;
+    place_activate(0, 6'd0, 15'd77, t);
+    place_column(0, 0, 1, 6'd0, t + 32'd14);
+    note($sformatf("activate of row 77 and read with auto-precharge on PC 0 bank 0 at %h, capture off", t));
+    while (earlier(tap_now, t + 32'd14 + 32'(plan_rl) + 32'd4)) wait_cycles(1);
+
+    // Read the bank with capture on
+    enable_capture();
+    t = tap_now + 32'd8;
+    place_column(0, 0, 0, 6'd0, t);
+    read_key = entry_key(0, t + 32'(plan_rl));
+    wait_cycles(plan_rl + 40);
+    if (!entries.exists(read_key) || !entries[read_key].received) begin
+      fail("read after the auto-precharge gave no record");
+    end else begin
+      entry = entries[read_key];
+      record = entry.received_record;
+      note($sformatf("read after the auto-precharge: kind %0d row %0d flags %b", record[35:33], record[26:12], record[5:0]));
+      if (record[35:33] != 3'd0 || record[26:12] != 15'd0 || !record[1])
+        fail($sformatf("read of a bank closed by auto-precharge gave kind %0d row %0d flags %b, expected row 0 and flag 1",
+                       record[35:33], record[26:12], record[5:0]));
+    end
+    drain();
+    finish_epoch(0);
+  endtask
+
+  task automatic test_counter_reset();
+    bit [31:0] value;
+    bit [1:0]  response;
+    int        assert_cycle;
+    int        answer_cycle;
+    int        changes_before;
+    int        waited;
+    power_on(32'h1F00_0000);
+
+    // Write a counter while the core is held in reset
+    changes_before = epoch_changes;
+    core_reset_request = 1;
+    assert_cycle = cycle;
+    wait_cycles(8);
+    axi_write(counter_address(COUNT_LOSS, 4), 32'h1234_5678, response);
+    answer_cycle = cycle;
+    note($sformatf("LOSS[4] write %0d cycles into the core reset answered %0d", answer_cycle - assert_cycle, response));
+    if (response != RESP_SLVERR) fail($sformatf("counter write during a core reset answered %0d, expected SLVERR", response));
+    if (answer_cycle - assert_cycle >= 50) fail("counter write was not answered while the core reset was asserted");
+    wait_cycles(assert_cycle + 50 - cycle);
+    core_reset_request = 0;
+
+    // Write another counter as soon as the epoch shows the core out of reset
+    waited = 0;
+    while (epoch_changes == changes_before && waited < 20) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (epoch_changes == changes_before) fail("epoch did not change after the core reset");
+    axi_write(counter_address(COUNT_DROP, 4), 32'h8765_4321, response);
+    note($sformatf("DROP[4] write %0d cycles after the release answered %0d", cycle - core_release_cycle, response));
+    if (response != RESP_OKAY) fail($sformatf("counter write after the core reset answered %0d", response));
+    read_counter(COUNT_LOSS, 4, value);
+    note($sformatf("LOSS[4] reads %h after the reset", value));
+    if (value != 0) fail($sformatf("LOSS[4] reads %h after a refused write, expected 0", value));
+    read_counter(COUNT_DROP, 4, value);
+    note($sformatf("DROP[4] reads %h", value));
+    if (value != 32'h8765_4321) fail($sformatf("DROP[4] reads %h after writing 87654321", value));
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -2204,6 +2542,12 @@ module tra_top_tb;
         test_counters();
       end
       "counters": test_counters();
+      "mixed_phase": test_mixed_phase();
+      "lane_stall": test_lane_stall();
+      "second_burst": test_second_burst();
+      "startup_stop": test_startup_stop();
+      "autoprecharge": test_autoprecharge();
+      "counter_reset": test_counter_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

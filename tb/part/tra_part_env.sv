@@ -240,6 +240,7 @@ module tra_part_env (
   bit [255:0] prev_lane_data [4];
   longint     window_from, window_to;
   longint     window_pairs;
+  int         ready_low [4];
 
   // ECC positions of the 64 data bits
   bit [6:0]   ecc_pos [64];
@@ -395,6 +396,7 @@ module tra_part_env (
       prev_lane_valid[c] = 0;
       prev_lane_ready[c] = 0;
       prev_lane_data[c] = '0;
+      ready_low[c] = 0;
     end
     for (int p = 0; p < 8; p++) begin
       doomed[p].delete();
@@ -834,6 +836,8 @@ module tra_part_env (
         1: lane_ready[c] = chance(lane_ready_permil);
         default: lane_ready[c] = 1'b0;
       endcase
+      if (!lane_ready[c])
+        ready_low[c]++;
     end
   endfunction
 
@@ -1066,6 +1070,10 @@ module tra_part_env (
       margin = ((m_rl < m_wl) ? m_rl : m_wl) - 2;
       loss = m_time - m_stop_time >= longint'(margin);
       lag_band = loss && m_time - m_stop_time <= longint'(margin) + 2;
+
+      // The start-up rule still holds when the disable falls inside its window
+      if (m_start_valid && j - (m_start_time >> 1) < 2*PENDING_DEPTH)
+        loss = 1;
     end
     else
       return;
@@ -1587,6 +1595,8 @@ module tra_part_env (
     int     lose [8];
     int     loss_base [4];
     string  line;
+    int     stall;
+    int     offset;
 
     set_defaults();
     clear_state();
@@ -2072,6 +2082,88 @@ module tra_part_env (
           if (lost_pc[p] != lose[p] || doomed[p].size() != 0)
             bench_error($sformatf("PC %0d: %0d transactions lost, expected %0d", p, lost_pc[p], lose[p]));
         end
+      end
+
+      "lane_stall": begin
+        max_cycles = 3000;
+        clean_loose = 0;
+        check_latency = 0;
+        phase_mode = '{0, 1, 0, 1, 0, 1, 0, 1};
+        p_orphan = 1000;
+        stall = 124;
+        void'($value$plusargs("stall=%d", stall));
+        bring_up(1000, 1);
+        traffic_from = (1000 + 200) / 2;
+        traffic_to = traffic_from + 400;
+        $display("bursts without command on every PC from time %0d, PC p in clock 2j + p mod 2", 2*traffic_from);
+
+        // Stall lane 1 after 100 cycles of load, and count what is lost from then on
+        offset = 100;
+        void'($value$plusargs("offset=%d", offset));
+        wait_time(2*traffic_from + offset);
+        for (int c = 0; c < 4; c++)
+          loss_from[c] = cycle;
+        loss_to = '{64'd1 << 40, 64'd1 << 40, 64'd1 << 40, 64'd1 << 40};
+        ready_low[1] = 0;
+        lane_mode[1] = 2;
+        wait_cycles(stall);
+        lane_mode[1] = 0;
+        wait_cycles(2);
+        $display("cycle %0d: lane_ready[1] held low for %0d cycles", cycle, ready_low[1]);
+        if (ready_low[1] != stall)
+          bench_error($sformatf("lane 1 stalled %0d cycles, planned %0d", ready_low[1], stall));
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+        $display("%0d transactions lost at full load with lane 1 stalled %0d cycles", lost_total, stall);
+        if (lost_total != 0)
+          bench_error($sformatf("%0d transactions lost behind a lane stall of %0d cycles", lost_total, stall));
+      end
+
+      "second_burst": begin
+        max_cycles = 3000;
+        clean_loose = 0;
+        bring_up(1000, 1);
+
+        // Place a burst on PC 0 in each of 400 clocks, so that every slot holds a second burst
+        t0 = 1200;
+        for (longint t = t0; t < t0 + 400; t++)
+          burst_ring[0][ring(t)] = make_burst();
+        for (int c = 0; c < 4; c++)
+          loss_from[c] = cycle;
+        loss_to = '{64'd1 << 40, 64'd1 << 40, 64'd1 << 40, 64'd1 << 40};
+        $display("bursts on PC 0 in 400 consecutive clocks from time %0d", t0);
+        finish_run(t0 + 400 + 4*PENDING_DEPTH + 40);
+        $display("PC 0: %0d records, drop %0d, loss %0d", matched, d_drop[0], d_loss[0]);
+        if (matched != 200 || d_drop[0] != 200 || d_loss[0] != 0)
+          bench_error($sformatf("%0d records, %0d drops and %0d losses for 200 slots with two bursts", matched,
+                                d_drop[0], d_loss[0]));
+      end
+
+      "startup_stop": begin
+        max_cycles = 3000;
+        clean_loose = 0;
+        bring_up(1000, 0);
+
+        // Enable, disable ten clocks later, and place one burst without command on PC 0 in clock 2j of every
+        // slot around them, except within two slots of the stop window's end
+        tx = 1200;
+        ty = tx + 10;
+        for (longint j = tx / 2 - 8; j < tx / 2 + 62; j++)
+          if (j - (ty + 1) / 2 < 2*PENDING_DEPTH - 2 || j - (ty + 1) / 2 > 2*PENDING_DEPTH + 2)
+            burst_ring[0][ring(2*j)] = make_burst();
+        $display("bursts without command on PC 0 in clock 2j from time %0d", tx - 16);
+
+        // Give the run one record to check, a read on channel 1 taken while capture is on
+        place_col_at(1, 1'b0, COL_RD, 1'b0, 6'd3, tx + 4, tx + 4, 1);
+        wait_time(tx);
+        req_capture = 1;
+        wait_time(ty);
+        req_capture = 0;
+        wait_cycles(1);
+        $display("cycle %0d: capture enabled at time %0d and disabled at time %0d", cycle, m_start_time, m_stop_time);
+        if (m_start_time != tx + 1 || m_stop_time != ty + 1)
+          bench_error("capture changed at unplanned times");
+        finish_run(tx + 124 + 4*PENDING_DEPTH + 40);
+        $display("channel 0: %0d records, start loss %0d, expected %0d", gotq[0].size(), d_start_loss[0], m_start_loss[0]);
       end
 
       default: begin
