@@ -73,7 +73,7 @@ PNR_ENV = FLOW_DIR=flow LEF_LIST=$(LEF_LIST) LIB_LIST_SS=$(LIB_LIST_SS) LIB_LIST
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts abstract picture check check-tests placed early equiv bench mutants coverage routed-slack tra_top-grid-eco handoff \
-	test-scan test-xprop signoff ci ci-function ci-layout ci-tests clean FORCE
+	test-scan test-xprop test-part signoff ci ci-function ci-layout ci-tests clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -335,8 +335,12 @@ tra_top-grid-eco: $(BUILD)/tra_top/grid_eco.gds
 signoff: $(BUILD)/tra_part/final.gds $(ABSTRACT_VIEWS) $(BUILD)/tra_top/grid_eco.gds
 	status=0; \
 	for design in $(DESIGNS); do signoff run signoff/$$design.toml --record || status=1; done; \
-	$(MAKE) -k routed rc-fit margins flat-timing sdc-check test-scan test-xprop || status=1; \
+	$(MAKE) -k routed rc-fit margins flat-timing sdc-check test-scan test-xprop test-part || status=1; \
 	exit $$status
+
+# Partition bench runs beyond the sign-off bench's twelve
+test-part:
+	$(MAKE) -C tests/sim/part
 
 # Scan shift and four-state reset checks
 test-scan: place
@@ -363,7 +367,7 @@ ci-layout:
 	$(MAKE) -j 2 tra_top-early ci-tests
 
 ci-tests:
-	$(MAKE) -j 1 tra_part-early test-scan test-xprop equiv
+	$(MAKE) -j 1 tra_part-early test-scan test-xprop test-part equiv
 
 clean:
 	rm -rf $(BUILD)/tra_part $(BUILD)/tra_top

@@ -57,10 +57,7 @@
       "+test=stop",
       "+test=storm",
       "+test=tracker",
-      "+test=reset",
-      "+test=lane_stall",
-      "+test=second_burst",
-      "+test=startup_stop"
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,19 +74,13 @@
       "+test=ratio43",
       "+test=ratio54",
       "+test=ratio21",
-      "+test=loss",
+      "+test=loss,lane_stall,second_burst",
       "+test=reset_record",
       "+test=reset_data",
-      "+test=capture",
+      "+test=capture,startup_stop,autoprecharge",
       "+test=ctrl_reset",
-      "+test=errors",
-      "+test=csr",
-      "+test=mixed_phase",
-      "+test=lane_stall",
-      "+test=second_burst",
-      "+test=startup_stop",
-      "+test=autoprecharge",
-      "+test=counter_reset"
+      "+test=mixed_phase,errors",
+      "+test=csr,counter_reset"
     ]
   },
   "spec": "doc/interface.rst",

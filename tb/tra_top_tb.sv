@@ -920,7 +920,9 @@ module tra_top_tb;
     if (cycle == 8 && epoch_bit != 0) fail("epoch is not 0 while both resets are asserted");
     if (cycle > 8 && epoch_bit != epoch_seen) begin
       epoch_changes++;
-      if (!(cycle >= core_release_cycle + 1 && cycle <= core_release_cycle + 4))
+      // The epoch goes to 0 while both resets are asserted, as at the power-on of each chained test
+      if (!(cycle >= core_release_cycle + 1 && cycle <= core_release_cycle + 4) &&
+          !(epoch_bit == 0 && !core_rst_n && !ctrl_rst_n))
         fail($sformatf("epoch changed outside the end of a core reset (release at %0d)", core_release_cycle));
       writer_new_epoch();
     end
@@ -2518,14 +2520,8 @@ module tra_top_tb;
     $finish;
   endfunction
 
-  initial begin
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed)) random_state = seed;
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
-    void'($value$plusargs("max_errors=%d", max_errors));
-    note($sformatf("test %s", test_name));
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "wrap": test_wrap();
       "ratio43": test_ratio(4, 3, 1);
@@ -2548,8 +2544,31 @@ module tra_top_tb;
       "startup_stop": test_startup_stop();
       "autoprecharge": test_autoprecharge();
       "counter_reset": test_counter_reset();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int    seed;
+    string name;
+    string tests [$];
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) random_state = seed;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    note($sformatf("test %s", test_name));
+
+    // Run the tests of a comma-separated list in turn, each from its own power-on
+    name = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.substr(i, i) == ",") begin
+        tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(i, i)};
+      end
+    end
+    foreach (tests[k]) run_test(tests[k]);
     finish_run();
   end
 

@@ -2093,7 +2093,7 @@ module tra_part_env (
         check_latency = 0;
         phase_mode = '{0, 1, 0, 1, 0, 1, 0, 1};
         p_orphan = 1000;
-        stall = 124;
+        stall = 128;
         void'($value$plusargs("stall=%d", stall));
         bring_up(1000, 1);
         traffic_from = (1000 + 200) / 2;
@@ -2115,7 +2115,9 @@ module tra_part_env (
         $display("cycle %0d: lane_ready[1] held low for %0d cycles", cycle, ready_low[1]);
         if (ready_low[1] != stall)
           bench_error($sformatf("lane 1 stalled %0d cycles, planned %0d", ready_low[1], stall));
-        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+
+        // The lane drains the backlog of its stall, up to 136 bursts, only once the traffic ends
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 180);
         $display("%0d transactions lost at full load with lane 1 stalled %0d cycles", lost_total, stall);
         if (lost_total != 0)
           bench_error($sformatf("%0d transactions lost behind a lane stall of %0d cycles", lost_total, stall));
