@@ -54,6 +54,26 @@ if {[info exists place_cone_padding]} {
 # Place with timing
 global_placement -density $place_density -skip_io -timing_driven
 
+# Move the cells that the level keeps at the die centre, for detailed placement to settle
+if {[info exists place_at_centre]} {
+    set die [[ord::get_db_block] getDieArea]
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach pattern $place_at_centre {
+        set moved 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setLocation $centre_x $centre_y
+                incr moved
+            }
+        }
+        if {$moved == 0} {
+            error "place: no cell matches $pattern"
+        }
+        puts "place: $moved cells of $pattern moved to the die centre"
+    }
+}
+
 # Stitch the scan chains by location
 # Stitching after the only global placement keeps the chains' wires from pulling flops away from
 # their ports: a second placement after stitching cost 29 ps at the partition's output registers.

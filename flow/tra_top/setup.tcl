@@ -80,6 +80,13 @@ set scan_pin_layers {M4 M6}
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# Keep the core reset synchronizer at the die centre
+# Its second stage resets every register of the top within one cycle, from the partitions' pins in
+# the west to the data lanes in the east, and the 688 ps bound from core_rst_n reaches its first
+# stage there too. Placed by timing alone, both stages sat by the west reset pin, 700 um from the
+# east lanes (-133.5 ps at placement).
+set place_at_centre {u_reset.u_core_sync.*}
+
 # Find synchronizer first stages by name too, since the control domain's takes a register, not a port
 set sync_first_stages {*.meta_n*}
 set async_inputs {core_rst_n ctrl_rst_n}
