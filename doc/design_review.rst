@@ -629,8 +629,11 @@ Weaknesses found since
        closed on one fixed phase pattern.
      - 14 record credits and 14 merge queue entries per channel. The merge
        holds a decision only when it released more than 16 records.
-     - ``tra_top_tb +test=mixed_phase``
-     - TEST_W18
+     - ``tra_top_tb +test=mixed_phase``, first in the run
+       ``mixed_phase,errors``
+     - Failed before the fix (1,054 of 9,600 lost at the default seed),
+       passes after it at seeds 1 to 8. The fault shows on about half of
+       the phase draws (11 of 20 seeds before the fix).
    * - W-19
      - serious
      - A data lane stalled for 128 cycles at full load lost 4 transactions,
@@ -640,8 +643,10 @@ Weaknesses found since
      - A burst credit returns when the burst moves from the beat buffer's
        memory to its prefetch, and the lane's order queue holds 132
        entries.
-     - ``tra_top_tb +test=lane_stall``, ``tra_part_tb +test=lane_stall``
-     - TEST_W19
+     - ``tra_top_tb +test=lane_stall`` (run ``loss,lane_stall,second_burst``),
+       ``tra_part_tb +test=lane_stall`` (``make test-part``)
+     - Failed before the fix (4 lost), passes after it. One cycle more
+       loses 2 at the top, two more at the partition.
    * - W-20
      - serious
      - A second burst in a slot, and a burst taken while capture was off or
@@ -649,8 +654,10 @@ Weaknesses found since
        burst in every cycle PC 0's buffer never read, and about 130 first
        bursts were lost.
      - Only a burst that pairing writes blocks the read.
-     - ``tra_top_tb +test=second_burst``
-     - TEST_W20
+     - ``tra_top_tb +test=second_burst`` (run ``loss,lane_stall,second_burst``),
+       ``tra_part_tb +test=second_burst`` (``make test-part``)
+     - Failed before the fix (64 records, ``LOSS[0]`` = 136), passes after
+       it.
    * - W-21
      - minor
      - Capture disabled inside its start-up window restarted the window
@@ -658,21 +665,27 @@ Weaknesses found since
        kind-4 records.
      - The start-up window has its own count, which runs on through a
        disable.
-     - ``tra_top_tb +test=startup_stop``
-     - TEST_W21
+     - ``tra_top_tb +test=startup_stop`` (run
+       ``capture,startup_stop,autoprecharge``), ``tra_part_tb
+       +test=startup_stop`` (``make test-part``)
+     - Failed before the fix (7 kind-4 records), passes after it.
    * - W-22
      - minor
      - An auto-precharge while capture was off left its bank open in the
        tracker, because the decoder passed only captured column commands.
      - Every column command's auto-precharge reaches the tracker.
-     - ``tra_top_tb +test=autoprecharge``
-     - TEST_W22
+     - ``tra_top_tb +test=autoprecharge`` (run
+       ``capture,startup_stop,autoprecharge``)
+     - Failed before the fix (row 77, no flag 1), passes after it. The
+       bench's model does not follow an auto-precharge across a capture
+       change, so only this run checks it.
    * - W-23
      - minor
      - A counter write during a core reset was answered OKAY and lost.
      - It is refused with SLVERR while the counters are in reset.
-     - ``tra_top_tb +test=counter_reset``
-     - TEST_W23
+     - ``tra_top_tb +test=counter_reset`` (run ``csr,counter_reset``)
+     - Failed before the fix (OKAY), passes after it, with a write just
+       after the reset answered OKAY.
    * - W-24
      - serious
      - At the top the bound to a partition's ``core_rst_n`` pin is checked

@@ -206,7 +206,8 @@ Known limits
 * Latencies above 23 bus clocks are refused at depth 12.
 * The stream order is exact only while records wait less than 2^21 bus
   clocks, which a record lane held stalled for 1.5 ms can break.
-* The record credit loop has no spare cycle at full load.
+* The record credit loop has two spare cycles at full load, and a data lane
+  absorbs exactly 128 cycles of stall, with none to spare.
 * Every figure that rests on the SRAM views is an estimate, because the kit
   gives them at the typical corner only.
 * The open weaknesses of the design review apply until they are closed.

@@ -364,7 +364,10 @@ from then on each decision releases what two cycles brought, 32 records at
 most, which is exactly the load. The backlog then does not drain, and records
 wait one or two cycles longer in the merge. The two credits above the 12 of
 the loop cover those cycles. The count was set by measurement with the top
-testbench's phase-mixed run (``+test=mixed_phase``), RECORD_FIGURES.
+testbench's phase-mixed run (``+test=mixed_phase``): with 14 credits it lost
+nothing at seeds 1 to 8, with a largest latency of 15 or 16 cycles, and with
+13 credits and queue entries it lost at three of the eight seeds (1, 2 and
+468 transactions of 9,600).
 
 Burst credits (64 per PC) equal the words of the beat buffer's memory. A
 credit returns when the burst moves on from the memory to the buffer's
@@ -374,7 +377,9 @@ prefetches. When a data lane stalls at full load, the channel's bursts fill
 the two memories and prefetches (132), ``lane_out``'s output register and skid
 (2) and the top's two-entry slice (2), 136 bursts in all. About 8 of them are
 already in flight when the stall begins, so the lane absorbs 128 cycles of
-stall before loss starts, with no cycle to spare. STALL_FIGURES
+stall before loss starts, with no cycle to spare. The top testbench's
+``lane_stall`` run loses nothing at 128 cycles and 2 transactions at 129, and
+the partition's loses nothing at 128 and 2 at 130.
 
 Each record lane stages its records in a 256x128 SRAM, two records a word,
 and counts up to 513 records in its SRAM and pair register, with up to two
@@ -741,7 +746,7 @@ more than 438 ps (139 ps on the placed top below), and the top's repair aims
 at that. Only flat timing of both levels (``make flat-timing``) holds the
 whole path to each partition's first stage to 688 ps, because there the pin is
 no endpoint and the bound from ``core_rst_n`` applies through it (design
-review W-18).
+review W-24).
 
 Partition 3's pin lies about 700 um from the west pins. On a top placed by the
 committed flow under the former bound of 1480 ps, the net reached it over 836
@@ -770,7 +775,7 @@ port's driver and the 5% late derate) gives the following.
 Repair can therefore meet 438 ps on routed wires over a direct route of about
 700 um, with 24 to 53 ps in hand, but not reliably over the 836 um that the
 placed net took (438 to 477 ps), and not on the placement estimate. The top's
-own check at the pins asks only for about 577 ps, 139 ps more (W-18). The
+own check at the pins asks only for about 577 ps, 139 ps more (W-24). The
 whole path holds if the top's wire takes at most 610 ps, since the partition's
 own path without the modelled driver takes 78 ps, so a top that passes its own
 check at that arc also passes flat timing. The next build of the top will show
@@ -852,16 +857,13 @@ wrapper, with their test enable tied to ``scan_en``.
 
 The technology set-up removes only the xp33 cells and the delay cells of all
 three Vt, and limits clock nets to clock gates and x4-and-up buffers and
-inverters. Each level's flow settings also keep repair off the DC clock gates
+inverters. The top's flow settings also keep repair off the DC clock gates
 (ICGx2p67DC to ICGx8DC), whose enable asks for 58 to 72 ps of setup at SS
-against 34 to 41 ps for ICGx1 to ICGx5. At the top, repair had sized the trace
-slices' gates, whose enables come from the ready inputs, to ICGx8DC, and
-barring it took their gate setup at the tree stage from 69.9 to 42.8 ps. The
-partition's clock tree stage sizes its 196 ICGx2 gates up to ICGx5, and its
-signed layout R11 was built with the DC gates barred, so they stay barred
-there until a partition build with them free is signed off. Synthesis keeps
-the instantiated gates as written and infers none, so the bar does not act
-there, and both levels synthesize to the same netlist with and without it.
+against 34 to 41 ps for ICGx1 to ICGx5. Repair had sized the trace slices'
+gates, whose enables come from the ready inputs, to ICGx8DC, and barring it
+took their gate setup at the tree stage from 69.9 to 42.8 ps. The partition
+has no such bar. Synthesis keeps the instantiated gates as written and infers
+none, so the bar does not act there.
 
 Scan is full. The flow swaps in scan flops after the floorplan and stitches
 the chains by location after global placement, each chain at most 2,000 flops
