@@ -70,9 +70,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # Bound the core reset, which is asynchronous and enters a two-flop synchronizer
 # The block's six core synchronizers must see a release within one cycle, which leaves 688 ps from the
-# top's pin to every first stage. The partition keeps 250 ps of it for the driver outside its pin, its
-# port buffer and the first stage's setup, which take about 126 ps at SS. A smaller bound changes the
-# partition's synthesis and so its signed layout. The top's wire to the pin gets the other 438 ps.
-set_max_delay -ignore_clock_latency 250 -from [get_ports core_rst_n]
+# top's pin to every first stage. The partition keeps 150 ps of it for the driver outside its pin, its
+# port buffer and the first stage's setup, which took 126 ps at SS with a looser bound. The top's wire
+# of 700 um or more to the pin gets the other 538 ps.
+set_max_delay -ignore_clock_latency 150 -from [get_ports core_rst_n]
 # The synchronizer resolves the release, so the raw reset has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -78,11 +78,11 @@ set_output_delay -clock ctrl_clk_out -min 0 [get_ports -filter "direction == out
 # first stage is reached, its setup included, within the 740 ps period less 30 ps of clock spread
 # between them and 22 ps of setup uncertainty.
 set_max_delay -ignore_clock_latency 688 -from [get_ports core_rst_n]
-# The partition keeps 250 ps of the 688 ps behind its pin, so the wire to each pin gets 438 ps.
+# The partition keeps 150 ps of the 688 ps behind its pin, so the wire to each pin gets 538 ps.
 # The timer reads the pin through the partition's view, whose setup arc takes off the partition's
 # clock insertion delay, so this check admits about 95 to 160 ps more at SS. Flat timing of both
 # levels holds the whole path to 688 ps by the bound above.
-set_max_delay -ignore_clock_latency 438 -from [get_ports core_rst_n] -to [get_pins *u_part*/core_rst_n]
+set_max_delay -ignore_clock_latency 538 -from [get_ports core_rst_n] -to [get_pins *u_part*/core_rst_n]
 # The control reset enters one synchronizer, u_reset.u_ctrl_request_sync, so no other stage has to
 # keep in step with it, and two periods bound its wire.
 set_max_delay -ignore_clock_latency 1480 -from [get_ports ctrl_rst_n]

@@ -483,17 +483,15 @@ Weaknesses found since
        recorded.
      - The bounds hold one period less the clock spread and the setup
        uncertainty: 688 ps from ``core_rst_n`` to every first stage, split
-       into 438 ps for the top's wire to each partition pin and the
-       partition's 250 ps, in both modes. The plan, section Resets,
+       into 538 ps for the top's wire to each partition pin and the
+       partition's 150 ps, in both modes. The plan, section Resets,
        derives them and records the width dependency, which now leaves at
        least two common edges in reset.
-     - Both levels' SDCs read by the timer on the synthesized netlists,
-       the top's with the partition's slow view and flat with the
-       partition's netlist. No layout has been built with them.
-     - Open until the next top build. The wire to partition 3 needs repair
-       on routed wires to meet 438 ps (estimate in the plan), and the top's
-       own check at the pins is looser (W-24). The testbenches and
-       ``tests/xprop`` simulate the RTL without wire delay.
+     - Both levels' SDCs read by the timer on the synthesized netlists;
+       the layouts of R12 and T53, with ``make flat-timing`` on the whole
+       path
+     - RESULT_W9 The testbenches and ``tests/xprop`` simulate the RTL
+       without wire delay.
    * - W-10
      - serious
      - A trace ready input has 400 ps outside the block, and its budget
@@ -692,14 +690,14 @@ Weaknesses found since
        against the partition's timing view, whose setup arc on that pin
        subtracts the partition's clock insertion delay.
        ``-ignore_clock_latency`` does not add it back, so the top's timing,
-       sign-off's included, admits about 95 to 160 ps more than 438 ps at SS
-       (139 ps on a placed top), and the top's repair aims at the looser
-       figure.
+       sign-off's included, admits about 95 to 170 ps more than 538 ps at SS
+       (171 ps at partition 3 on a placed top), and the top's repair aims
+       at the looser figure.
      - None in the constraints. Flat timing of both levels times the whole
        path to each partition's first stage against 688 ps.
      - The arc read from the partition's slow view, and a timer case of a
        written view (a port, a buffer and a flop behind 195 ps of clock
        tree), where the top's check added 151.7 ps back
-     - Open. Only ``make flat-timing`` judges the whole path. With the
-       view read, the looser figure of about 577 ps still keeps the whole
-       path within 688 ps, because the partition's own path takes 78 ps.
+     - Open. Only ``make flat-timing`` judges the whole path, in which the
+       top's wire may take at most about 610 ps, because the partition's
+       own path takes 78 ps. The top's own check does not hold it there.

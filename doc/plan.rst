@@ -647,8 +647,8 @@ Exceptions
      - shift
      - every chain shifts, and the control domain runs on the port clock
    * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n``: 688 ps
-       at the top to every first stage, 438 ps from it to each
-       ``u_part*/core_rst_n``, 250 ps in the partition
+       at the top to every first stage, 538 ps from it to each
+       ``u_part*/core_rst_n``, 150 ps in the partition
      - func, shift
      - the reset is asynchronous, and its six synchronizers must see a
        release within one cycle of each other (section Resets)
@@ -727,23 +727,22 @@ earliest stage's sampling window is counted as zero.
    * - Bound to every first stage, setup included
      - 688
 
-The bound is split at each partition pin. The partition keeps 250 ps, its
-share of a boundary path, for the driver outside its pin, its port buffer and
-the first stage's setup. The routed partition built by the committed flow
-takes 125.6 ps there at SS, of which 47.5 ps is the modelled driver that the
-top's own last repeater stands for. A smaller share would do, but it changes
-the partition's synthesis (49,216 cells at 150 ps against 49,188), and so its
-signed layout. The top gets the other 438 ps for its wire from the west pin to
-each partition pin, and its own two first stages take the whole 688 ps. The
-shift mode has the same bounds, because it times the same wires.
+The bound is split at each partition pin by the length of wire on each side.
+The partition keeps 150 ps for the driver outside its pin, its port buffer and
+the first stage's setup, which took 125.6 ps at SS in a partition routed
+under a looser bound, 47.5 ps of it the modelled driver that the top's own
+last repeater stands for. The top gets the other 538 ps for its wire of 700
+um or more from the west pin to each partition pin, and its own two first
+stages take the whole 688 ps. The shift mode has the same bounds, because it
+times the same wires.
 
 At the top the timer reads a partition pin through the partition's timing
 view. The view's setup arc on ``core_rst_n`` is the partition's own path and
 setup less its clock insertion delay, -157 to -94 ps at SS against a mean
 insertion of 232.6 ps, and ``-ignore_clock_latency`` does not add the
 insertion back. The top's check at a pin therefore admits about 95 to 160 ps
-more than 438 ps (139 ps on the placed top below), and the top's repair aims
-at that. Only flat timing of both levels (``make flat-timing``) holds the
+more than 538 ps (171 ps at partition 3 on a placed top), and the top's
+repair aims at that. Only flat timing of both levels (``make flat-timing``) holds the
 whole path to each partition's first stage to 688 ps, because there the pin is
 no endpoint and the bound from ``core_rst_n`` applies through it (design
 review W-24).
@@ -772,14 +771,14 @@ port's driver and the 5% late derate) gives the following.
      - 385 ps
      - 438 ps
 
-Repair can therefore meet 438 ps on routed wires over a direct route of about
-700 um, with 24 to 53 ps in hand, but not reliably over the 836 um that the
-placed net took (438 to 477 ps), and not on the placement estimate. The top's
-own check at the pins asks only for about 577 ps, 139 ps more (W-24). The
-whole path holds if the top's wire takes at most 610 ps, since the partition's
-own path without the modelled driver takes 78 ps, so a top that passes its own
-check at that arc also passes flat timing. The next build of the top will show
-whether repair gets there.
+A first split gave the top 438 ps and the partition 250 ps. On the top placed
+under it (trial T53b, runs/repairs.rst) the net to partition 3 ran 853 um
+through 24 repeaters and arrived at 711 ps on the placement estimate, against
+the 609 ps that the top's check allowed there. The repair of the placement
+and tree stages then aimed at that one path and left others, so the split
+moved to 538 ps and 150 ps. Routed, the repeated wire takes 385 to 477 ps
+(table). The whole path holds if the top's wire takes at most 610 ps, since the
+partition's own path without the modelled driver takes 78 ps (W-24).
 
 On assertion the same bound holds the falling edge, and the minimum reset
 width of 4 core cycles gives every level a common edge in reset. Every first

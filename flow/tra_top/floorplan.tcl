@@ -153,6 +153,19 @@ for {set lane 0} {$lane < [llength $staging]} {incr lane} {
     place_macro -macro_name [[lindex $staging $lane] getName] -location [list $x $staging_y] -orientation R0
 }
 
+# Keep global placement off a strip beside each staging memory's pins
+# Every pin is on the memory's west edge. The tree stage puts chains of hold buffers on the inputs
+# there, and with the channels filled by the data lanes' repeaters, legalizing them failed (196 sites
+# short). The strip is soft, so repair and legalization may still use it.
+set pin_strip 3.0
+foreach memory $staging {
+    set box [$memory getBBox]
+    set strip [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {[$box xMin] - round($pin_strip * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
+    $strip setSoft
+}
+puts [format "floorplan: soft strips of %.1f um beside %d staging memories' pins" $pin_strip [llength $staging]]
+
 # Put each tap pin straight below the partition pin that it feeds
 set tap_count 0
 foreach port [get_ports tap_*] {
