@@ -269,14 +269,44 @@ stages as follows:
      - 8.6 ps below
 
 With the fitted table the global route stage now reads within 6 ps of
-sign-off. Placement still reads 39.9 ps better than sign-off, so its margin
-must rise to at least 40 ps. That changes the placement, and so the layout
-that sign-off passed, and it waits for the partition's next build.
+sign-off. Placement still read 39.9 ps better than sign-off on R11.
+
+Layout R12, the partition built from the repaired RTL with the core reset
+bounded at 150 ps inside it, read +36.9 ps in its ninth sign-off run. The
+worst path is now that reset's wire to its synchronizer's first stage, which
+the stages time alike, and every stage meets its margin with the same
+settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Margin (ps)
+     - Less margin, against sign-off
+   * - Placement
+     - +43.1
+     - 35
+     - 28.8 ps below
+   * - Clock tree
+     - +20.4
+     - 10
+     - 26.5 ps below
+   * - Global route
+     - +21.9
+     - 5
+     - 20.0 ps below
+   * - Route
+     - +12.1
+     - 5
+     - 29.8 ps below
 
 On R11 the fitted table gives -13.7% of the extracted wire capacitance in
 the placement estimate and +10.6% in the global route estimate, with 2,368
 and 2,705 of 8,962 nets over 20 um within 10% of their extracted delay
-(``make tra_part-rc-fit``, on the sixth sign-off run's extraction).
+(``make tra_part-rc-fit``, on the sixth sign-off run's extraction). On R12
+it gives -13.7% and +10.7%, with 2,320 and 2,637 of 8,874 nets within 10%
+(ninth run's extraction).
 
 The top was first judged on T49, and again on T50, whose tenth sign-off
 run read +4.8 ps at SS (``make tra_top-margins``):
@@ -321,3 +351,9 @@ long wires and slew, which took setup to -968 ps before its setup repair,
 and hold repair then cost over 100 ps of setup, so the stage ended at
 -102.8 ps. Setup repair alone took the stage from -83.2 to +3.5 ps with 63
 cells more, which would read 6.3 ps below T50's sign-off.
+
+T53, the top built from the repaired RTL, has no sign-off run, so its stages
+are not judged against one. Its stages read -19.2 ps at placement, -59.6 ps
+after the tree, -103.9 ps at global route and -95.8 ps after routing. Unlike
+T50's, its routing stage's repair on extracted wires gained nothing, because
+the router found the wires too crowded for its rounds (runs/repairs.rst).

@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-24 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-26 are weaknesses found by reasoning, by the runs and by the
 tests since, each with its state in the last column.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -490,7 +490,12 @@ Weaknesses found since
      - Both levels' SDCs read by the timer on the synthesized netlists;
        the layouts of R12 and T53, with ``make flat-timing`` on the whole
        path
-     - RESULT_W9 The testbenches and ``tests/xprop`` simulate the RTL
+     - Met in each level's own timing: inside R12 the path to the first
+       stage has 36.9 ps in hand at sign-off, and on T53 the wire to
+       partition 3 arrives at 588.6 ps, 124.3 ps inside the 538 ps bound
+       read through the view, and the top's own first stage has 334.7 ps
+       in hand (flow timing). Flat timing of the whole path has not been
+       run on T53. The testbenches and ``tests/xprop`` simulate the RTL
        without wire delay.
    * - W-10
      - serious
@@ -701,3 +706,24 @@ Weaknesses found since
      - Open. Only ``make flat-timing`` judges the whole path, in which the
        top's wire may take at most about 610 ps, because the partition's
        own path takes 78 ps. The top's own check does not hold it there.
+   * - W-25
+     - minor
+     - Sign-off's mutants check at the partition leaves mutant 91 alive:
+       the reload of channel 1's burst credit counter held on, so that its
+       burst credits never run out. The partition bench exhausts burst
+       credits on channel 2 only, and the partition's ``lane_stall`` run
+       stalls channel 1 for exactly the 128 cycles that its credits cover.
+     - None yet. A run that stalls each channel's data lane past its
+       credits would catch it.
+     - The partition's sign-off mutants check (runs/part-signoff.rst,
+       ninth run)
+     - Open. The check passes with 17 of 20 control mutants.
+   * - W-26
+     - minor
+     - Sign-off's mutants check at the top leaves mutant 100 alive: bit 6
+       of the start-up window count held at 0. At depth 12 the count starts
+       at 24 and never sets bit 6, which only depth 32 (64 slots) needs.
+     - None: the mutant is equivalent at the depth that is built.
+     - The top's sign-off mutants check on T53 (runs/top-signoff.rst)
+     - Closed by reasoning. The check passes with 18 of 20 control
+       mutants.

@@ -876,6 +876,56 @@ record in this folder, named in the last column by its title.
      - 0
      - 32,695 (route)
      - Top port clock registers
+   * - R12
+     - tra_part
+     - final (GDS)
+     - +12.1 (route)
+     - 0.0
+     - +6.0
+     - 2
+     - 0
+     - 11,459
+     - Repairs laid out at both levels
+   * - T53a
+     - tra_top
+     - place
+     - -97.9
+     - -86,296.9
+     - not run
+     - not read
+     - not run
+     - 32,152 (place)
+     - Repairs laid out at both levels
+   * - T53b
+     - tra_top
+     - clock tree (failed legalizing)
+     - -133.5 (place)
+     - -42,106.5
+     - not run
+     - not read
+     - not run
+     - 31,276 (place)
+     - Repairs laid out at both levels
+   * - T53c
+     - tra_top
+     - clock tree (failed legalizing)
+     - -101.8 (place)
+     - -10,544.0
+     - not run
+     - not read
+     - not run
+     - 31,422 (place)
+     - Repairs laid out at both levels
+   * - T53
+     - tra_top
+     - grid ECO (GDS)
+     - -95.8 (port clock)
+     - -19,564.8 (route)
+     - +4.8 (+6.2 shift)
+     - 12
+     - 0
+     - 33,783 (route)
+     - Repairs laid out at both levels
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1138,4 +1188,10 @@ spread miss::
 T52 is what the committed flow now builds. Its whole sign-off has not been
 run, so the sign-off figures in the README stay T50's. Its final DEF is
 88b93a85 and its grid ECO DEF 869b0a1f.
+
+R12 and T53 lay out the repaired RTL of commits 112fb77 and b991135 with the
+core reset bounds of commit f46d8ee, the partition with the DC clock gates
+free and the top with them barred, as the flow of commit f46d8ee builds them.
+T53a to T53c are the trials before T53. Their record is *Repairs laid out at
+both levels*.
 

@@ -228,3 +228,53 @@ this GDS. It shared the machine with a top layout run and took 55 minutes::
 
 Its figures equal the seventh run's (setup +17.9 ps, hold +5.5 ps,
 167.7 mW), and runs/signoff.csv is unchanged by its record.
+
+Ninth whole run
+---------------
+
+R12 is the partition laid out anew with the repaired RTL, the DC clock gates
+free and the core reset bounded at 150 ps inside it (runs/repairs.rst). The
+ninth whole run (``signoff run signoff/tra_part.toml --record -j 6``, 58
+minutes, beside the top's layout run) read it::
+
+    PASS  lock, placement, size, grid, structure, design, crossings, equiv, lvs,
+          macros, parasitics, electrical, slack, corners, routing, bench,
+          coverage, rtl, power, gatesim, drc, ir, mutants, exceptions,
+          constrained, clocks, sdc, goals
+    SIGNOFF PASS tra_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11 (eighth run)
+     - R12 (ninth run)
+   * - Setup at SS
+     - +17.9 ps
+     - +36.9 ps, ``core_rst_n`` to its synchronizer's first stage
+   * - Hold at FF
+     - +5.5 ps
+     - +1.2 ps, ``scan_in[12]`` to a prefetch register's scan input
+   * - Port-register skew at SS
+     - 22.4 ps
+     - 18.9 ps
+   * - IR drop, VDD and VSS
+     - 0.858%
+     - 0.843% and 0.848%
+   * - Power at TT (estimate)
+     - 167.7 mW
+     - 169.8 mW
+   * - Synthesized cells
+     - 49,172
+     - 50,204
+   * - Control mutants caught
+     - 17 of 20
+     - 17 of 20
+
+Mutant 91 survives: the reload of channel 1's burst credit counter held on,
+so that channel's burst credits never run out. The bench's runs exhaust burst
+credits on channel 2 only, in the credit run, and the partition's
+``lane_stall`` run of ``make test-part`` stalls channel 1 for exactly the 128
+cycles that its credits cover, so no run shows the difference (design review
+W-25). Mutants 103 (a held entry's load enable in ``chan_order``) and 104
+(the register file model's read enable) were not examined in this session.

@@ -552,3 +552,25 @@ first wrote the SDC's commands and the timed data pins to its
 ``audit.tsv`` (126,821 lines in its first 7 minutes) and had not reached
 its search from the port bits when the run was left at this landing, so
 the four rows stay rows of the tool.
+
+Function checks on T53
+----------------------
+
+T53 is the top laid out from the repaired RTL (runs/repairs.rst). It misses
+setup by 95.8 ps in the flow's timing, so it had no whole run. A run of the
+checks that read the RTL, the benches and the netlists (``signoff run
+signoff/tra_top.toml --only
+lock,design,bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings
+--out build/signoff/tra_top.t53f -j 8``, 19 minutes) passed every one::
+
+    PASS  lock, design, structure, equiv, bench, coverage, crossings, gatesim,
+          mutants, rtl
+    SIGNOFF PARTIAL tra_top (not signed off): 10 passed
+
+The bench's twelve runs include the six new tests within existing runs.
+Coverage is 793 of 793 lines and 333 of 333 branches. The mutants check
+caught 30 of 30 mutants and 18 of 20 in control logic. Survivor 97 is the
+held entry's load enable in ``chan_order`` (design review W-16). Survivor 100
+holds bit 6 of the new start-up window count at 0, which depth 12 never sets,
+since the count starts at 24 (W-26). The slack, electrical, IR, DRC, LVS,
+power and levels checks did not read T53.

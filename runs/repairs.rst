@@ -1,0 +1,105 @@
+Repairs laid out at both levels (R12, T53)
+==========================================
+
+Six faults seen at the ports of the RTL of commit 1f194a9 were repaired in
+the RTL (design review W-18 to W-23), and three in the constraints and flow:
+the core reset bounds (W-9), the technology set-up's bar on the DC clock
+gates, and the hand-off views. Both levels were laid out again from
+synthesis. The partition's new layout is R12 and the top's T53. T53a to T53c
+are the trials that led to T53, each stopped at the stage that failed.
+
+Trials
+------
+
+T53a was the first build with the repaired RTL, with the merge's hold decided
+by a count of the registered releases (a 32-input population count). The
+partition routed at +9.3 ps. The top's placement ended at -97.9 ps with
+-86,297 ps of TNS: before repair the worst paths ran from
+``u_merge.u_rank.released`` through the count, the hold, ``go`` and the
+queues' pops into 14 entries of 59 bits in each of 16 merge queues::
+
+    Startpoint u_merge.u_rank.released[2]   ->   u_merge.g_queue[3].u_queue.g_entry[11].stored[22]   slack -258.9
+
+The hold now follows a release ranked 16 or later (``released`` and bit 4 of
+the registered ``rank``), an AND and a 32-input OR in place of the count
+(commit b991135).
+
+T53b added the reset bounds of 688 ps to every first stage, split 438 ps for
+the top's wire to each partition pin and 250 ps inside the partition. The
+partition routed at +26.7 ps with 79,046 cells at 65.0%. The top's placement
+put both stages of ``u_reset.u_core_sync`` beside the west reset pin (x = 35
+and 59 um), 700 um from the east data lanes that its second stage resets, and
+ended at -133.5 ps; the tree stage's repair ended at -176.1 ps on the same
+path::
+
+    u_reset.u_core_sync.sync_n  ->  g_data_lane[15].u_out.pin_valid   -133.5 (place)  -176.1 (tree)
+
+The tree stage then failed in detailed placement after hold repair (5,399
+buffers): DPL-0036, 188 sites short. The placement stage now moves the top's
+core synchronizer to the die centre after global placement (commit 7ca81ee).
+
+T53c placed the synchronizer at (393.2, 196.6) um and (380.3, 206.6) um, and
+the placement ended at -101.8 ps on a single path, the reset's wire to
+partition 3's pin::
+
+    core_rst_n -> u_part3/core_rst_n   24 repeaters, 853 um   arrival 711.1 ps   required 609.3 ps (438 + 171.3 view arc)
+
+Its tree stage failed again in detailed placement, 196 sites short after
+5,510 hold buffers. A diagnostic copy of the stage wrote the database before
+legalizing: 414 cells stood outside rows, 301 hold buffers and 113 cells of
+the setup repair, in stacks at x = 458.7 um next to the staging memory at
+459.8 um and the like, at y = 344 to 356 um. Every pin of the 256x128 memory
+is on its west edge, and the chains of hold buffers on its inputs had no
+room in channels that the data lanes' repeaters had filled at placement.
+Legalizing with a displacement of up to 800 by 400 um, or with every cell's
+padding taken off, failed the same way.
+
+T53
+---
+
+T53 takes the reset split by wire length, 538 ps for the top and 150 ps for
+the partition, whose own path took 126 ps, and a 3 um soft blockage beside
+each staging memory's pin edge (commit f46d8ee). Its partition, R12, is
+built with the 150 ps bound.
+
+R12 routed with 0 violations at 65.0% utilization (74,053 logic cells, SLVT
+7.7%), setup +12.1 ps and hold +6.0 ps in the flow, and its ninth whole
+sign-off run passes (runs/part-signoff.rst): setup +36.9 ps, hold +1.2 ps.
+Its reset path from the pin to the first stage meets the 150 ps bound with
+36.9 ps in hand at SS.
+
+T53 routed with 0 violations and passed every stage, but setup stays open::
+
+    stage         WNS (ps)   TNS (ps)    hold (ps)
+    place          -19.2        -58.7    not timed    core_rst_n -> u_part3/core_rst_n (placement estimate)
+    clock tree     -59.6    -12,954.5        +0.7     order_pc -> u_merge.u_rank.rank[149]
+    global route  -103.9    -21,758.0        -9.2
+    route          -95.8    -19,564.8        -2.5     u_merge.u_crossbar.offset[5] -> g_lane[1].entry[21], 281 um of wire
+    setup ECO      -95.8                     +4.8     4,380 cells added, WNS unchanged
+    port clock     -95.8                     +4.8     port registers -15.1 to +31.6 ps at SS
+    shift hold                               +6.2
+
+The failing paths are the merge's crossbar selects, from ``offset``,
+``rank`` and ``second_half`` into the sixteen lanes' entry registers, over
+230 to 360 um of wire, and the rank compare. The routing stage's repair on
+extracted wires undid every round: the router judged the wires crowded, and
+each round either lost more than it won or left its new repeaters unrouted
+(``RCX-0936``, ``RCX-0953``). T50's routing stage had started from -211.4 ps
+and its repair ended at +6.0 ps. The trial route of T53's placement counts 12
+gcell edges short of tracks, where T50's counted none, and the hot spots lie
+in the staging memories' band (y = 322 to 377 um), among the data lanes'
+wires. Each merge queue holds two entries more than T50's (1,888 flops and
+their muxes in all, 252,815 logic cells at the top against 243,427), and the
+soft strips beside the memories take about a tenth of each channel from
+placement. Which of the two crowds the band more has not been measured.
+
+The core reset meets its bounds on the routed top: the wire to partition 3
+arrives at 588.6 ps, 124.3 ps inside the 538 ps bound with the view's arc,
+and the top's own synchronizer takes 334.7 ps in hand. Flat timing of the
+whole path has not been run, because it reads the extraction of a top
+sign-off run and T53 has none.
+
+T53 has no whole sign-off run: with setup 95.8 ps short it does not look
+closed. A run of the function checks on it (``--only
+lock,design,bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings``)
+is recorded in runs/top-signoff.rst.
