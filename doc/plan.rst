@@ -65,12 +65,12 @@ the trace outputs, control and clocking.
    * - tra_part
      - lane output (``lane_out``)
      - 4
-     - 128-entry order queue, output register with skid
+     - 132-entry order queue, output register with skid
    * - tra_top
      - timestamp merge (``ts_merge`` with ``merge_queue``, ``merge_base``,
        ``merge_compare``, ``merge_rank``, ``merge_crossbar``)
      - 1
-     - 16 queues of 12 records
+     - 16 queues of 14 records
    * - tra_top
      - record staging (``rec_stage``)
      - 16
@@ -199,7 +199,7 @@ cannot stall. Reads use the free cycles and fill a two-entry prefetch per PC.
 A burst is written in cycle 1, can be read in cycle 2, and is in the prefetch
 at the end of cycle 3. ``lane_out`` takes it in cycle 4 and drives
 ``lane_valid`` in cycle 5. ``lane_out`` follows a per-channel order queue of
-128 entries, into which channel ordering pushes the PC of each record that
+132 entries, into which channel ordering pushes the PC of each record that
 carries a burst, so data lane c carries the bursts of channel c in the order
 of its records. ``lane_ready`` selects the D inputs of the lane output flops
 (one AOI22 kit cell per bit, the word held inverted) rather than enabling a
