@@ -916,6 +916,26 @@ record in this folder, named in the last column by its title.
      - not run
      - 31,422 (place)
      - Repairs laid out at both levels
+   * - T53d
+     - tra_top
+     - place (no strips)
+     - -57.8
+     - -4,340.5
+     - not timed
+     - 2
+     - not run
+     - 31,505 (place)
+     - Repairs laid out at both levels
+   * - T53e
+     - tra_top
+     - clock tree (1 um strips, stopped in routing)
+     - -110.5 (clock tree)
+     - -45,608.0
+     - +0.8
+     - 1
+     - not run
+     - 33,627 (clock tree)
+     - Repairs laid out at both levels
    * - T53
      - tra_top
      - grid ECO (GDS)
@@ -1192,6 +1212,6 @@ run, so the sign-off figures in the README stay T50's. Its final DEF is
 R12 and T53 lay out the repaired RTL of commits 112fb77 and b991135 with the
 core reset bounds of commit f46d8ee, the partition with the DC clock gates
 free and the top with them barred, as the flow of commit f46d8ee builds them.
-T53a to T53c are the trials before T53. Their record is *Repairs laid out at
-both levels*.
+T53a to T53c are the trials before T53, and T53d and T53e variants of its
+soft strips. Their record is *Repairs laid out at both levels*.
 

@@ -6,7 +6,8 @@ the RTL (design review W-18 to W-23), and three in the constraints and flow:
 the core reset bounds (W-9), the technology set-up's bar on the DC clock
 gates, and the hand-off views. Both levels were laid out again from
 synthesis. The partition's new layout is R12 and the top's T53. T53a to T53c
-are the trials that led to T53, each stopped at the stage that failed.
+are the trials that led to T53, each stopped at the stage that failed, and
+T53d and T53e try T53 with other soft strips.
 
 Trials
 ------
@@ -98,6 +99,16 @@ arrives at 588.6 ps, 124.3 ps inside the 538 ps bound with the view's arc,
 and the top's own synchronizer takes 334.7 ps in hand. Flat timing of the
 whole path has not been run, because it reads the extraction of a top
 sign-off run and T53 has none.
+
+Two placements in a scratch build checked the soft strips against the
+trial route's count. Without them (T53d, placement only) the count fell to 2
+gcell edges short of tracks, and placement ended at -57.8 ps (the reset wire
+to partition 3) with the merge base's paths to the queues' ``mature``
+registers at -47.7 ps; the tree stage had failed to legalize without them in
+T53c. With 1 um strips (T53e) the count was 1 edge, placement ended at -59.5
+ps on the same merge base paths over 257 to 531 um of wire, and the tree
+stage at -110.5 ps on the rank compare (T53: -59.6 ps), so it was stopped in
+routing. Neither is better than T53.
 
 T53 has no whole sign-off run: with setup 95.8 ps short it does not look
 closed. A run of the function checks on it (``--only
