@@ -102,6 +102,9 @@ def main():
     say("reference findings: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
 
     # Write the job
+    # The RTL's unknowns may match any value, as synthesis takes them: a slot table read at an index
+    # beyond its depth, which the pointers reach only from a power-up state, is unknown in the RTL
+    # and reaches the beat buffer's memory controls through pairing.
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constants))
     job = [
         "input_paths:",
@@ -111,7 +114,7 @@ def main():
         f"verilog_design2_top: '{args.design}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
         "mode: replace",
-        "golden_x: free",
+        "golden_x: dont_care",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clocks) + "]",
         f"constants: {{{constants}}}",
