@@ -490,13 +490,12 @@ Weaknesses found since
      - Both levels' SDCs read by the timer on the synthesized netlists;
        the layouts of R12 and T53, with ``make flat-timing`` on the whole
        path
-     - Met in each level's own timing: inside R12 the path to the first
-       stage has 36.9 ps in hand at sign-off, and on T53 the wire to
-       partition 3 arrives at 588.6 ps, 124.3 ps inside the 538 ps bound
-       read through the view, and the top's own first stage has 334.7 ps
-       in hand (flow timing). Flat timing of the whole path has not been
-       run on T53. The testbenches and ``tests/xprop`` simulate the RTL
-       without wire delay.
+     - Met. Inside R12 the path to the first stage has 36.9 ps in hand at
+       sign-off. Flat timing of T53 with R12 at SS brings the reset to the
+       six first stages between 190.0 ps (``u_counter_sync``) and 618.4 ps
+       (partition 3), 49.5 ps inside the 688 ps bound, so they lie 428 ps
+       apart. The testbenches and ``tests/xprop`` simulate the RTL without
+       wire delay.
    * - W-10
      - serious
      - A trace ready input has 400 ps outside the block, and its budget
@@ -706,6 +705,8 @@ Weaknesses found since
      - Open. Only ``make flat-timing`` judges the whole path, in which the
        top's wire may take at most about 610 ps, because the partition's
        own path takes 78 ps. The top's own check does not hold it there.
+       On T53 with R12 the whole path to partition 3 takes 618.4 ps at SS
+       against 667.9 ps required.
    * - W-25
      - minor
      - Sign-off's mutants check at the partition leaves mutant 91 alive:

@@ -94,11 +94,28 @@ their muxes in all, 252,815 logic cells at the top against 243,427), and the
 soft strips beside the memories take about a tenth of each channel from
 placement. Which of the two crowds the band more has not been measured.
 
-The core reset meets its bounds on the routed top: the wire to partition 3
-arrives at 588.6 ps, 124.3 ps inside the 538 ps bound with the view's arc,
-and the top's own synchronizer takes 334.7 ps in hand. Flat timing of the
-whole path has not been run, because it reads the extraction of a top
-sign-off run and T53 has none.
+The core reset meets its bounds on the routed top: in the flow the wire to
+partition 3 arrives at 588.6 ps, 124.3 ps inside the 538 ps bound with the
+view's arc, and flat timing of T53 with R12 (``make flat-timing`` on the
+extraction of the timing run below) brings it to the six first stages
+within 190.0 and 618.4 ps at SS, against 688 ps less each flop's setup::
+
+    u_part3/u_reset.meta_n          667.89 required  618.41 arrival   49.48 slack
+    u_part2/u_reset.meta_n          667.89           463.19          204.69
+    u_part1/u_reset.meta_n          667.87           409.24          258.64
+    u_reset.u_core_sync.meta_n      674.33           339.39          334.94
+    u_part0/u_reset.meta_n          667.78           235.87          431.91
+    u_counter_sync.meta_n           652.21           189.98          462.22
+
+A sign-off run of the timing checks alone on T53 (``--only
+parasitics,slack,electrical,corners --out build/signoff/tra_top.t53t -j 6``,
+76 minutes) reads setup -82.9 ps at SS on 713 of 82,378 endpoints (TNS
+-13.68 ns), on the crossbar path above, and hold +5.0 ps at FF; parasitics,
+electrical and corners pass. Flat timing on its extraction reads setup
+-82.8 ps, hold +18.0 ps at SS and +5.0 ps at FF, tap hold at least +51.0 ps
+at SS, trace setup -5.9 ps at SS, and the trace registers -10.6 to +40.3 ps
+about the common mean at SS (limit 30 ps); the top's own port registers lie
+-18.8 to +32.1 ps about its mean at SS and -51.9 to +21.2 ps at FF.
 
 Two placements in a scratch build checked the soft strips against the
 trial route's count. Without them (T53d, placement only) the count fell to 2
@@ -110,7 +127,6 @@ ps on the same merge base paths over 257 to 531 um of wire, and the tree
 stage at -110.5 ps on the rank compare (T53: -59.6 ps), so it was stopped in
 routing. Neither is better than T53.
 
-T53 has no whole sign-off run: with setup 95.8 ps short it does not look
-closed. A run of the function checks on it (``--only
-lock,design,bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings``)
-is recorded in runs/top-signoff.rst.
+T53 has no whole sign-off run: with setup over 80 ps short it does not look
+closed. The runs of its function checks and of its timing checks are
+recorded in runs/top-signoff.rst.

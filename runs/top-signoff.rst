@@ -574,3 +574,23 @@ held entry's load enable in ``chan_order`` (design review W-16). Survivor 100
 holds bit 6 of the new start-up window count at 0, which depth 12 never sets,
 since the count starts at 24 (W-26). The slack, electrical, IR, DRC, LVS,
 power and levels checks did not read T53.
+
+Timing checks on T53
+--------------------
+
+A second run on T53 read its timing alone (``--only
+parasitics,slack,electrical,corners --out build/signoff/tra_top.t53t -j 6``,
+76 minutes), beside other work::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        35 of 36 items passed
+      fail setup/func/SS -0.082911 ns (at least 0), u_merge.u_crossbar.offset[5]$_DFFE_PP_/QN to
+           u_merge.u_crossbar.g_lane[1].entry[21]$_DFF_P_/D; 713 of 82378 endpoints miss, by 13.68 ns in all
+    PASS  corners      11 of 11 items passed
+
+Hold is +5.0 ps at FF in both modes, and the output check to the trace ports
+passes at +50.7 ps at SS. The slack item is open, listed as tra_top:slack in
+signoff/pending. Flat timing on this run's extraction is in
+runs/repairs.rst.
+
