@@ -127,6 +127,17 @@ ps on the same merge base paths over 257 to 531 um of wire, and the tree
 stage at -110.5 ps on the rank compare (T53: -59.6 ps), so it was stopped in
 routing. Neither is better than T53.
 
+On T53's routed database the sixteen lanes' entry registers of the
+crossbar lie across x = 337 to 538 um (lane means 365 to 467 um) at y = 259
+to 325 um, under the staging memories, while all 64 ``offset`` registers lie
+in one column at x = 336 to 345 um and the 160 ``rank`` registers at x =
+338 to 382 um. The lanes 8 to 15 therefore take their selects 100 to 200 um
+from their own offsets. Each lane's offset holds while ``hold`` is set, and
+``hold`` now comes from the registered releases and ranks through an AND and
+a 32-input OR (commit b991135) rather than from a flop, so placement may have
+drawn the offsets to the rank registers. That is not yet tested; a copy of
+``hold`` for each lane's offset, or a registered form of it, would show it.
+
 T53 has no whole sign-off run: with setup over 80 ps short it does not look
 closed. The runs of its function checks and of its timing checks are
 recorded in runs/top-signoff.rst.
