@@ -2255,28 +2255,67 @@ module tra_top_tb;
     $display("FIGURE max_latency %0d", max_latency);
   endtask
 
-  task automatic test_lane_stall();
+  // Bus clock of each PC's burst in its slot, for the lane stall loads
+  localparam int PHASE_RANDOM = 0;
+  localparam int PHASE_SPLIT = 1;
+  localparam int PHASE_SPLIT_REVERSE = 2;
+  localparam int PHASE_EVEN = 3;
+  localparam int PHASE_ODD = 4;
+  localparam int PHASE_SLOT_ALTERNATE = 5;
+  localparam int PHASES = 6;
+  localparam int STALL_SLOTS_MAX = 1024;
+
+  bit phase_draw [PCS][STALL_SLOTS_MAX];
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      PHASE_RANDOM: return "random";
+      PHASE_SPLIT: return "split";
+      PHASE_SPLIT_REVERSE: return "split_reverse";
+      PHASE_EVEN: return "even";
+      PHASE_ODD: return "odd";
+      default: return "slot_alternate";
+    endcase
+  endfunction
+
+  function automatic string phase_text(int phase);
+    case (phase)
+      PHASE_RANDOM: return "random clock per PC and slot";
+      PHASE_SPLIT: return "PC p in clock 2j + p mod 2";
+      PHASE_SPLIT_REVERSE: return "PC p in clock 2j + 1 - p mod 2";
+      PHASE_EVEN: return "every PC in clock 2j";
+      PHASE_ODD: return "every PC in clock 2j + 1";
+      default: return "every PC in clock 2j + 1 in even slots and 2j in odd slots";
+    endcase
+  endfunction
+
+  function automatic bit phase_odd(int phase, int pc, int j);
+    case (phase)
+      PHASE_RANDOM: return phase_draw[pc][j];
+      PHASE_SPLIT: return 1'(pc % 2);
+      PHASE_SPLIT_REVERSE: return 1'(1 - pc % 2);
+      PHASE_EVEN: return 1'b0;
+      PHASE_ODD: return 1'b1;
+      default: return 1'(1 - j % 2);
+    endcase
+  endfunction
+
+  // One load of the lane stall test, from its own power-on
+  task automatic lane_stall_load(int phase, int stall, int slots, int lane, output int lost);
     bit [31:0] first;
     bit [31:0] value;
-    int        stall;
-    int        lane;
-    int        slots;
-    int        lost;
-    stall = 128;
-    lane = 5;
-    slots = 220;
-    void'($value$plusargs("stall=%d", stall));
-    power_on(32'h1700_0000);
+    power_on(32'h1700_0000 + 32'(phase) * 32'h0001_0000);
     configure(20, 16, 12);
     enable_capture();
     after_startup(first);
     latency_check = 0;
 
-    // Place one burst a slot on every PC, even PCs in even clocks
+    // Place one burst without command per PC and slot
     for (int j = 0; j < slots; j++)
       for (int pc = 0; pc < PCS; pc++)
-        place_burst(pc, first + 32'(2 * j + pc % 2));
-    note($sformatf("%0d slots of bursts without command on every PC from %h, PC p in clock 2j + p mod 2", slots, first));
+        place_burst(pc, first + 32'(2 * j + phase_odd(phase, pc, j)));
+    note($sformatf("load %s: %0d slots of bursts without command on every PC from %h, %s",
+                   phase_name(phase), slots, first, phase_text(phase)));
 
     // Stall one data lane after 100 cycles of load
     while (earlier(tap_now, first + 32'd100)) wait_cycles(1);
@@ -2286,15 +2325,62 @@ module tra_top_tb;
     data_stall[lane] = 0;
     wait_cycles(2);
     note($sformatf("trace_data_ready[%0d] held low for %0d cycles", lane, data_ready_low[lane]));
-    if (data_ready_low[lane] != stall) fail($sformatf("data lane %0d stalled %0d cycles, planned %0d", lane, data_ready_low[lane], stall));
+    if (data_ready_low[lane] != stall)
+      fail($sformatf("data lane %0d stalled %0d cycles, planned %0d", lane, data_ready_low[lane], stall));
+
+    // Keep the load on to its end, since the backlog of the stall lasts as long as the load
+    while (earlier(tap_now, first + 32'(2 * slots))) wait_cycles(1);
     drain();
     finish_epoch(1);
+
+    // Report the load
     read_counter(COUNT_LOSS, lane, value);
     lost = total_lost();
-    note($sformatf("%0d transactions lost at full load with data lane %0d stalled %0d cycles, LOSS[%0d] = %0d",
-                   lost, lane, stall, lane, value));
-    if (lost != 0) fail($sformatf("%0d transactions lost behind a data lane stall of %0d cycles", lost, stall));
-    $display("FIGURE lost %0d", lost);
+    for (int c = 0; c < CHANNELS; c++)
+      if (audit_lost[c] != 0) note($sformatf("channel %0d lost %0d", c, audit_lost[c]));
+    note($sformatf("load %s: %0d of %0d transactions lost with data lane %0d stalled %0d cycles, LOSS[%0d] = %0d",
+                   phase_name(phase), lost, slots * PCS, lane, stall, lane, value));
+    if (lost != 0)
+      fail($sformatf("load %s: %0d transactions lost behind a data lane stall of %0d cycles", phase_name(phase), lost, stall));
+    $display("FIGURE lost_%s %0d", phase_name(phase), lost);
+  endtask
+
+  // A stall of one data lane at full load, in six patterns of burst phases, each load from its own power-on
+  task automatic test_lane_stall();
+    bit [31:0] word;
+    int        stall;
+    int        slots;
+    int        lane;
+    int        lost;
+    int        total;
+    int        failed;
+    stall = 128;
+    slots = 400;
+    lane = 5;
+    void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("slots=%d", slots));
+    if (2 * slots <= 100 + stall || slots > STALL_SLOTS_MAX) begin
+      fail($sformatf("+slots=%0d does not cover the stall or exceeds %0d", slots, STALL_SLOTS_MAX));
+      return;
+    end
+
+    // Draw the random phases before any traffic, whose data would otherwise shift the draw
+    for (int pc = 0; pc < PCS; pc++)
+      for (int j = 0; j < slots; j++) begin
+        word = random_word();
+        phase_draw[pc][j] = word[8];
+      end
+
+    // Run every load
+    total = 0;
+    failed = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      lane_stall_load(phase, stall, slots, lane, lost);
+      total += lost;
+      if (lost != 0) failed++;
+    end
+    note($sformatf("%0d of %0d loads lost transactions behind a %0d-cycle stall, %0d in all", failed, PHASES, stall, total));
+    $display("FIGURE lost %0d", total);
   endtask
 
   task automatic test_second_burst();
