@@ -12,21 +12,28 @@ module beat_buffer (
   output logic [255:0] head_data
 );
 
+  // Four prefetch words
+  // At full load the memory can read only in the one cycle of each slot
+  // without a write, while the lane takes the two PCs' words in record order.
+  // Four words absorb that jitter, so a buffer with a backlog never skips a
+  // read, which it could not make up while the load lasts.
+  localparam int PREFETCH = 4;
+
   logic [5:0]   write_addr;
   logic [5:0]   read_addr;
   logic [6:0]   stored;
   logic         in_flight;
   logic [255:0] read_data;
-  logic [255:0] prefetch [2];
-  logic [1:0]   prefetch_count;
-  logic         prefetch_write;
-  logic         prefetch_read;
-  logic [1:0]   prefetch_load;
+  logic [255:0] prefetch [PREFETCH];
+  logic [2:0]   prefetch_count;
+  logic [1:0]   prefetch_write;
+  logic [1:0]   prefetch_read;
+  logic [3:0]   prefetch_load;
 
   // Read in cycles that no burst can claim
   // A paired burst, not the grant, blocks the read, to keep the credit check
   // off the address path. A burst that is then lost costs one read slot.
-  assign read = ~burst_pending & (stored != 7'd0) & (({1'b0, prefetch_count} + {2'b00, in_flight} < 3'd2) | pop);
+  assign read = ~burst_pending & (stored != 7'd0) & ((prefetch_count + {2'b00, in_flight} < 3'(PREFETCH)) | pop);
 
   sram_sp64x256 u_memory (
     .clk        (clk),
@@ -56,21 +63,20 @@ module beat_buffer (
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count <= '0;
-      prefetch_write <= 1'b0;
-      prefetch_read <= 1'b0;
+      prefetch_write <= '0;
+      prefetch_read <= '0;
     end else begin
-      prefetch_count <= prefetch_count + {1'b0, in_flight} - {1'b0, pop};
-      prefetch_write <= prefetch_write ^ in_flight;
-      prefetch_read <= prefetch_read ^ pop;
+      prefetch_count <= prefetch_count + {2'b00, in_flight} - {2'b00, pop};
+      prefetch_write <= prefetch_write + {1'b0, in_flight};
+      prefetch_read <= prefetch_read + {1'b0, pop};
     end
   end
 
-  assign prefetch_load[0] = in_flight & ~prefetch_write;
-  assign prefetch_load[1] = in_flight & prefetch_write;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  for (genvar entry = 0; entry < PREFETCH; entry++) begin : g_entry
     logic         entry_clk;
     logic [255:0] entry_data;
+
+    assign prefetch_load[entry] = in_flight & (prefetch_write == 2'(entry));
 
     clock_gate u_gate (
       .clk     (clk),
@@ -86,7 +92,7 @@ module beat_buffer (
     assign prefetch[entry] = entry_data;
   end
 
-  assign head_valid = prefetch_count != 2'd0;
+  assign head_valid = prefetch_count != 3'd0;
   assign head_data = prefetch[prefetch_read];
 
 endmodule

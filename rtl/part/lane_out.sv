@@ -13,7 +13,7 @@ module lane_out (
   output logic [255:0] lane_data
 );
 
-  localparam int ORDER_DEPTH = 132;
+  localparam int ORDER_DEPTH = 136;
 
   logic [ORDER_DEPTH-1:0] order_q;
   logic [7:0]   order_write;
@@ -50,7 +50,7 @@ module lane_out (
   endfunction
 
   // Queue the PC of every record with a burst
-  // The queue holds a channel's burst credits and its two prefetches.
+  // The queue holds a channel's burst credits and its two PCs' prefetches.
   assign push_count = {1'b0, order_push[0]} + {1'b0, order_push[1]};
   assign first_pc = ~order_push[0];
   assign order_second = order_step(order_write, 2'd1);
