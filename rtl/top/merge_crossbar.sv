@@ -12,6 +12,7 @@ module merge_crossbar #(
   input  logic [CHANNELS-1:0][1:0]            released,
   input  logic [CHANNELS-1:0][1:0][4:0]       rank,
   input  logic                                hold,
+  input  logic [3:0]                          release_count,
   input  logic                                second_half,
   input  logic                                marker,
   input  logic [21:0]                         marker_time,
@@ -35,7 +36,6 @@ module merge_crossbar #(
   logic [46:0]                       marker_record;
   logic [3:0]                        advance;
   logic [CHANNELS-1:0][3:0]          offset;
-  logic [3:0]                        release_count;
   logic                              base_near_top;
   logic [6:0]                        base_gap;
   logic [SOURCES-1:0]                crosses;
@@ -84,14 +84,6 @@ module merge_crossbar #(
       decision_base <= key_base;
       base_near_top <= &key_base[19:6];
       base_gap <= 7'd64 - 7'(key_base[5:0]);
-    end
-  end
-
-  // Count the decision's releases, four bits are enough for the lanes
-  always_comb begin
-    release_count = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      release_count = release_count + 4'(source_released[s]);
     end
   end
 

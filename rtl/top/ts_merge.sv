@@ -38,6 +38,7 @@ module ts_merge #(
   logic [CHANNELS-1:0][1:0]                released;
   logic [CHANNELS-1:0][1:0][4:0]           rank;
   logic                                    hold;
+  logic [3:0]                              release_count;
   logic                                    second_half;
   logic                                    marker;
   logic [21:0]                             marker_time;
@@ -136,22 +137,23 @@ module ts_merge #(
   merge_rank #(
     .CHANNELS (CHANNELS)
   ) u_rank (
-    .clk         (clk),
-    .rst         (rst),
-    .mature      (mature),
-    .releasable  (releasable),
-    .order       (order),
-    .horizon     (horizon),
-    .stall       (stall),
-    .last_update (last_update),
-    .last_top    (last_top),
-    .release_now (release_now),
-    .released    (released),
-    .rank        (rank),
-    .hold        (hold),
-    .second_half (second_half),
-    .marker      (marker),
-    .marker_time (marker_time)
+    .clk           (clk),
+    .rst           (rst),
+    .mature        (mature),
+    .releasable    (releasable),
+    .order         (order),
+    .horizon       (horizon),
+    .stall         (stall),
+    .last_update   (last_update),
+    .last_top      (last_top),
+    .release_now   (release_now),
+    .released      (released),
+    .rank          (rank),
+    .hold          (hold),
+    .release_count (release_count),
+    .second_half   (second_half),
+    .marker        (marker),
+    .marker_time   (marker_time)
   );
 
   // Return one credit per release
@@ -179,6 +181,7 @@ module ts_merge #(
     .released       (released),
     .rank           (rank),
     .hold           (hold),
+    .release_count  (release_count),
     .second_half    (second_half),
     .marker         (marker),
     .marker_time    (marker_time),
