@@ -18,9 +18,10 @@ module ts_merge #(
 );
 
   logic [21:0]                             base;
-  logic [21:KEY_BITS]                      base_step;
+  logic [CHANNELS-1:0][21:0]               queue_base;
+  logic [CHANNELS-1:0][21:KEY_BITS]        queue_base_step;
+  logic [CHANNELS-1:0][KEY_BITS-1:0]       queue_horizon_distance;
   logic [21:0]                             horizon;
-  logic [KEY_BITS-1:0]                     horizon_distance;
   logic [CHANNELS-1:0][1:0][58:0]          front_record;
   logic [CHANNELS-1:0][1:0][36:0]          front_fields;
   logic [CHANNELS-1:0][1:0][KEY_BITS-1:0]  front_distance;
@@ -57,9 +58,9 @@ module ts_merge #(
       .push             (rec_valid[c]),
       .push_record      (rec_data[c]),
       .pop              (release_now[c]),
-      .base             (base),
-      .base_step        (base_step),
-      .horizon_distance (horizon_distance),
+      .base             (queue_base[c]),
+      .base_step        (queue_base_step[c]),
+      .horizon_distance (queue_horizon_distance[c]),
       .front_record     (front_record[c]),
       .head_time        (head_time[c]),
       .head_valid       (head_valid[c]),
@@ -100,15 +101,16 @@ module ts_merge #(
     .KEY_BITS      (KEY_BITS),
     .HORIZON_DELAY (HORIZON_DELAY)
   ) u_base (
-    .clk              (clk),
-    .rst              (rst),
-    .tap_time         (tap_time),
-    .head_time        (head_time),
-    .head_valid       (head_valid),
-    .base_next        (base),
-    .base_step        (base_step),
-    .horizon          (horizon),
-    .horizon_distance (horizon_distance)
+    .clk                    (clk),
+    .rst                    (rst),
+    .tap_time               (tap_time),
+    .head_time              (head_time),
+    .head_valid             (head_valid),
+    .base_next              (base),
+    .queue_base             (queue_base),
+    .queue_base_step        (queue_base_step),
+    .queue_horizon_distance (queue_horizon_distance),
+    .horizon                (horizon)
   );
 
   // Compare the front entries
