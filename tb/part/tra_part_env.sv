@@ -532,7 +532,7 @@ module tra_part_env (
 
   // Stimulus: count[p] reads with bursts on PC p, one a slot from slot j + late[p], with a pause of
   // pause[p] slots from slot j + 8, into stalled lanes; lost[p] gives how many must be lost
-  // Each PC keeps 64 bursts on credit and 2 in its prefetch, and one more for each of its bursts among
+  // Each PC keeps 64 bursts on credit and 4 in its prefetch, and one more for each of its bursts among
   // the first two of its channel, which the lane's output register and skid take.
   function automatic void plan_credit_round(longint j, int count [8], int pause [8], int late [8],
                                             output int lost [8]);
@@ -542,7 +542,7 @@ module tra_part_env (
     longint slot;
     for (int p = 0; p < 8; p++) begin
       sent[p] = 0;
-      kept[p] = 66;
+      kept[p] = 68;
       lost[p] = 0;
     end
     for (int c = 0; c < 4; c++)
@@ -1716,7 +1716,7 @@ module tra_part_env (
           end
         join
 
-        // Lane 2 still holds the backlog of its stall, up to 136 bursts, when the traffic ends
+        // Lane 2 still holds the backlog of its stall, up to 138 bursts, when the traffic ends
         finish_run(2*traffic_to + 4*PENDING_DEPTH + 180);
         require(COV_PRIORITY, "PC 0 takes the last credit");
       end
@@ -2004,13 +2004,13 @@ module tra_part_env (
         end
         $display("cycle %0d: every lane stalled, 70 bursts a PC from time %0d", cycle, 2*traffic_from);
 
-        // Each PC keeps 64 bursts on credit, 2 in its prefetch and one more in the lane's output
-        // register or skid, whose credits came back when they left the buffer, so the last 3 of each
+        // Each PC keeps 64 bursts on credit, 4 in its prefetch and one more in the lane's output
+        // register or skid, whose credits came back when they left the buffer, so the last one of each
         // PC's 70 must be lost
         wait_time(2*quiet_from + 60);
         for (int c = 0; c < 4; c++)
-          if (d_loss[c] != 6)
-            bench_error($sformatf("channel %0d: %0d transactions lost with the lane stalled, expected 6", c,
+          if (d_loss[c] != 2)
+            bench_error($sformatf("channel %0d: %0d transactions lost with the lane stalled, expected 2", c,
                                   d_loss[c]));
         lane_mode = '{0, 0, 0, 0};
         for (int c = 0; c < 4; c++)
@@ -2019,8 +2019,8 @@ module tra_part_env (
 
         finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
         for (int c = 0; c < 4; c++)
-          if (skipped[c] != 6)
-            bench_error($sformatf("channel %0d: %0d records missing, expected 6", c, skipped[c]));
+          if (skipped[c] != 2)
+            bench_error($sformatf("channel %0d: %0d records missing, expected 2", c, skipped[c]));
       end
 
       "burst_credits": begin
@@ -2034,13 +2034,13 @@ module tra_part_env (
         for (int p = 0; p < 8; p++)
           lose[p] = 0;
 
-        // Exhaust every PC twice with the lanes stalled: PC p sends 66 + p reads, then 73 - p. One PC of each
+        // Exhaust every PC twice with the lanes stalled. PC p sends 68 + p reads, then 75 - p. One PC of each
         // channel pauses, PC 1 in the first round and PC 0 in the second, and in the second PC 1 starts a
         // slot late, so that the lane holds two bursts of PC 0.
         tx = 1200;
         for (int round = 1; round <= 2; round++) begin
           for (int p = 0; p < 8; p++) begin
-            sent[p] = (round == 1) ? 66 + p : 73 - p;
+            sent[p] = (round == 1) ? 68 + p : 75 - p;
             pause[p] = (p % 2 == round % 2) ? 3 + p / 2 : 0;
             late[p] = (round == 2 && p % 2 == 1) ? 1 : 0;
           end
@@ -2116,7 +2116,7 @@ module tra_part_env (
         if (ready_low[1] != stall)
           bench_error($sformatf("lane 1 stalled %0d cycles, planned %0d", ready_low[1], stall));
 
-        // The lane drains the backlog of its stall, up to 136 bursts, only once the traffic ends
+        // The lane drains the backlog of its stall, up to 138 bursts, only once the traffic ends
         finish_run(2*traffic_to + 4*PENDING_DEPTH + 180);
         $display("%0d transactions lost at full load with lane 1 stalled %0d cycles", lost_total, stall);
         if (lost_total != 0)
