@@ -2140,6 +2140,7 @@ module tra_top_tb;
     // Credit loss, one channel at a time
     // Its data lane is stalled, so the 64 burst credits of each PC run out once its prefetch is full,
     // and later transactions are lost. A transaction whose record never comes is a lost one.
+    // The stall lasts until the last burst has paired, so that no credit comes back before then.
     note("LOSS: full load on one channel at a time with its data lane stalled");
     pattern_aligned();
     latency_check = 0;
@@ -2151,6 +2152,7 @@ module tra_top_tb;
       start_traffic();
       wait_cycles(240);
       traffic_on = 0;
+      wait_cycles(4 * PENDING_DEPTH);
       data_stall[c] = 0;
       drain();
 
@@ -2164,10 +2166,16 @@ module tra_top_tb;
         if (!entry.received) lost[key[31]]++;
       end
       total = lost[0] + lost[1];
+
+      // Each PC keeps 64 bursts on credit and 4 in its prefetch. The partition's output register and
+      // skid and the top's two-entry slice hold the channel's first four bursts, of either PC.
       for (int p = 0; p < 2; p++)
-        if (lost[p] == 0 || lost[p] > issued[p] - 66)
-          fail($sformatf("channel %0d PC %0d lost %0d of %0d transactions with 64 burst credits and a prefetch of 2",
-                         c, p, lost[p], issued[p]));
+        if (lost[p] > issued[p] - 68 || lost[p] < issued[p] - 72)
+          fail($sformatf("channel %0d PC %0d lost %0d of %0d transactions, expected %0d to %0d", c, p, lost[p],
+                         issued[p], issued[p] - 72, issued[p] - 68));
+      if (total != issued[0] + issued[1] - 140)
+        fail($sformatf("channel %0d lost %0d of %0d transactions, expected %0d", c, total, issued[0] + issued[1],
+                       issued[0] + issued[1] - 140));
       check_counter(COUNT_LOSS, c, total, total, "LOSS");
       note($sformatf("LOSS[%0d] counted %0d lost of %0d transactions", c, total, issued[0] + issued[1]));
     end
