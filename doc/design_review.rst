@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-26 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-27 are weaknesses found by reasoning, by the runs and by the
 tests since, each with its state in the last column.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -643,12 +643,13 @@ Weaknesses found since
        so the bursts between pairing and the lane held credits when the
        stall began.
      - A burst credit returns when the burst moves from the beat buffer's
-       memory to its prefetch, and the lane's order queue holds 132
-       entries.
+       memory to its prefetch, and the lane's order queue holds one entry
+       for each burst in the memories and prefetches.
      - ``tra_top_tb +test=lane_stall`` (run ``loss,lane_stall,second_burst``),
        ``tra_part_tb +test=lane_stall`` (``make test-part``)
-     - Failed before the fix (4 lost), passes after it. One cycle more
-       loses 2 at the top, two more at the partition.
+     - Failed before the fix (4 lost), passes after it. With the four-entry
+       prefetch of W-27 this pattern loses nothing up to 132 cycles and 2
+       transactions at 134, at both levels.
    * - W-20
      - serious
      - A second burst in a slot, and a burst taken while capture was off or
@@ -728,3 +729,21 @@ Weaknesses found since
      - The top's sign-off mutants check on T53 (runs/top-signoff.rst)
      - Closed by reasoning. The check passes with 18 of 20 control
        mutants.
+   * - W-27
+     - serious
+     - A data lane stalled for 128 cycles at full load lost 4 to 8
+       transactions when the PCs' bursts fell in either bus clock of their
+       slots at random, 4 when the bursts took the first and second bus
+       clock in alternate slots, and 1 when both PCs of a channel took the
+       same bus clock. The loss grew with the length of the load after the
+       stall (34 in 1,200 slots), because a two-entry prefetch could not
+       follow the lane's takes in record order, and a memory with a
+       backlog then skipped read cycles that it could never make up.
+     - Four prefetch entries per PC, and 136 entries in the lane's order
+       queue.
+     - ``tra_top_tb +test=lane_stall`` (run ``loss,lane_stall,second_burst``),
+       six phase patterns, each from its own power-on
+     - Failed before the fix (random phases 4, 8, 6 and 4 at seeds 1 to 4,
+       slot-alternating 4, same bus clock 1), passes after it at seeds 1
+       to 4. At 129 cycles the random and slot-alternating patterns lose 2
+       and 1.

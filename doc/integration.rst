@@ -100,8 +100,9 @@ brief:
 Without backpressure a record leaves at most 16 core cycles after its burst
 was at the tap pins (14 measured by the top testbench's workload run). Each
 record lane holds at least 512 records before the stream stalls, and each
-data lane absorbs 128 cycles of stall at full load. After that the block
-loses whole transactions at pairing and counts them in ``LOSS``.
+data lane absorbs 128 cycles of stall at full load, whatever the bus clocks
+of the bursts within their slots. After that the block loses whole
+transactions at pairing and counts them in ``LOSS``.
 
 Scan and test mode
 ------------------
@@ -208,7 +209,9 @@ Known limits
 * The stream order is exact only while records wait less than 2^21 bus
   clocks, which a record lane held stalled for 1.5 ms can break.
 * The record credit loop has two spare cycles at full load, and a data lane
-  absorbs exactly 128 cycles of stall, with none to spare.
+  absorbs exactly 128 cycles of stall, with none to spare when the bursts of
+  a channel's two PCs fall in the same bus clock or change bus clock from
+  slot to slot.
 * Every figure that rests on the SRAM views is an estimate, because the kit
   gives them at the typical corner only.
 * The open weaknesses of the design review apply until they are closed.

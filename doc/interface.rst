@@ -300,7 +300,7 @@ Loss
 Loss is decided once, at pairing, for a record and its burst together. Each
 channel holds 14 record credits and each PC 64 burst credits, one for each
 word of its beat buffer. A burst credit returns when the burst moves on from
-the buffer to its two-entry prefetch. A record takes
+the buffer to its four-entry prefetch. A record takes
 one record credit, and a record with a burst (kinds 0, 1 and 4) also takes one
 burst credit of its PC. When either is missing, the whole transaction is lost
 and counted in ``LOSS``. When both PCs of a channel pair in one core cycle and
@@ -636,7 +636,7 @@ Where requests meet
        command of the same or a later cycle.
    * - A beat-buffer write and read in one cycle
      - The write goes first, since taps cannot wait. The read takes the next
-       free cycle, and the lane is fed from a two-entry prefetch meanwhile.
+       free cycle, and the lane is fed from a four-entry prefetch meanwhile.
    * - Both PCs of a channel finishing in one cycle
      - Both records leave in (time, PC) order, PC 0 first, one cycle apart.
        With one record credit left, PC 0 takes it and PC 1's transaction is

@@ -61,11 +61,11 @@ the trace outputs, control and clocking.
    * - tra_part
      - beat buffer (``beat_buffer``)
      - 8
-     - one ``fakeram7_64x256``, two-entry prefetch
+     - one ``fakeram7_64x256``, four-entry prefetch
    * - tra_part
      - lane output (``lane_out``)
      - 4
-     - 132-entry order queue, output register with skid
+     - 136-entry order queue, output register with skid
    * - tra_top
      - timestamp merge (``ts_merge`` with ``merge_queue``, ``merge_base``,
        ``merge_compare``, ``merge_rank``, ``merge_crossbar``)
@@ -195,11 +195,11 @@ same or a later cycle. Auto-precharge closes the bank after the command's own
 lookup and before a row command of the same edge.
 
 The beat buffer writes each paired burst with absolute priority, because taps
-cannot stall. Reads use the free cycles and fill a two-entry prefetch per PC.
+cannot stall. Reads use the free cycles and fill a four-entry prefetch per PC.
 A burst is written in cycle 1, can be read in cycle 2, and is in the prefetch
 at the end of cycle 3. ``lane_out`` takes it in cycle 4 and drives
 ``lane_valid`` in cycle 5. ``lane_out`` follows a per-channel order queue of
-132 entries, into which channel ordering pushes the PC of each record that
+136 entries, into which channel ordering pushes the PC of each record that
 carries a burst, so data lane c carries the bursts of channel c in the order
 of its records. ``lane_ready`` selects the D inputs of the lane output flops
 (one AOI22 kit cell per bit, the word held inverted) rather than enabling a
@@ -237,7 +237,8 @@ in channel ordering.
    * - 9
      - decision: compare, release, rank, pop, credit return
    * - 10
-     - crossbar to the record lanes, time rebuilt from the base and the key
+     - crossbar to the record lanes, with the key added to the base at the
+       crossbar's sources
    * - 11
      - transport register of the record lane
    * - 12
@@ -309,7 +310,10 @@ before its time. It was seen to fail with ``HORIZON_DELAY`` set to 8.
 
 Keys are not the 22-bit times. Each entry carries its 6-bit distance above a
 base, which is a lower bound of all live times, taken from a pipelined tree
-over the queue heads and the horizon. A distance of 63 or more reads as far:
+over the queue heads and the horizon. Each queue has its own registered copy
+of the base, of its upper bits plus one and of the horizon's distance above
+it, because the queues span about 300 um of the strip. A distance of 63 or
+more reads as far:
 such an entry neither releases nor blocks until the base catches up. The
 order is exact while live times are less than 2^21 bus clocks apart.
 
@@ -320,9 +324,10 @@ releasable set is the longest such prefix of the order, up to two records per
 channel. Released record k goes to record lane (rotation + k) mod 16, and the
 rotation restarts at 0 at a core reset. When a decision releases more than
 16 records, all of them are popped, the crossbar places them over two cycles,
-and the next decision waits one cycle. The releases are counted from the
-decision's register in the cycle after it, which keeps the count off the
-compare. The merge releases nothing while any record
+and the next decision waits one cycle. The releases are counted in the
+decision and the count is registered with it, so that the wait and the
+rotation in the next cycle come from a few flops rather than from the 32
+released and rank registers. The merge releases nothing while any record
 lane lacks room, and it returns one record credit per released record, up to
 two per channel per cycle.
 
@@ -371,15 +376,33 @@ nothing at seeds 1 to 8, with a largest latency of 15 or 16 cycles, and with
 
 Burst credits (64 per PC) equal the words of the beat buffer's memory. A
 credit returns when the burst moves on from the memory to the buffer's
-two-entry prefetch, so the memory never overflows. The order queue of a
-channel holds 132 entries, one for each burst in the two memories and
-prefetches. When a data lane stalls at full load, the channel's bursts fill
-the two memories and prefetches (132), ``lane_out``'s output register and skid
-(2) and the top's two-entry slice (2), 136 bursts in all. About 8 of them are
+four-entry prefetch, so the memory never overflows. The order queue of a
+channel holds 136 entries, one for each burst in the two memories and
+prefetches.
+
+At full load each memory is busy in every cycle: it reads only in the one
+cycle of each slot without a write, while ``lane_out`` takes the two PCs'
+words in record order. When the PCs' bursts fall in either bus clock of
+their slots, the takes of one PC come one to three cycles apart and so do
+its read cycles, and the prefetch must cover that jitter. With a backlog in
+the memory, a read cycle that finds the prefetch full is lost for good,
+since every later cycle without a write is needed for the next burst. A
+two-entry prefetch missed such reads after a data lane stall, and the
+channel then lost transactions for as long as the full load lasted (34 in
+1,200 slots with random phases). Four entries miss none.
+
+When a data lane stalls at full load, the channel's bursts fill the two
+memories and prefetches (136), ``lane_out``'s output register and skid (2)
+and the top's two-entry slice (2), 140 bursts in all. Up to 12 of them are
 already in flight when the stall begins, so the lane absorbs 128 cycles of
-stall before loss starts, with no cycle to spare. The top testbench's
-``lane_stall`` run loses nothing at 128 cycles and 2 transactions at 129, and
-the partition's loses nothing at 128 and 2 at 130.
+stall before loss starts, with no cycle to spare for the worst burst phases.
+The top testbench's ``lane_stall`` run stalls one data lane with six phase
+patterns (random per PC and slot, the two PCs of a channel in different bus
+clocks either way round, both in the first, both in the second, and the
+first and second bus clock in alternate slots). At 128 cycles none loses
+anything. At 129 cycles the random and the slot-alternating patterns lose 2
+and 1 transactions, and the patterns with the two PCs in different bus
+clocks lose nothing up to 132 cycles.
 
 Each record lane stages its records in a 256x128 SRAM, two records a word,
 and counts up to 513 records in its SRAM and pair register, with up to two
