@@ -27,7 +27,6 @@ module merge_crossbar #(
   logic [SOURCES-1:0][5:0]           candidate_distance;
   logic [SOURCES-1:0][47:0]          record;
   logic [SOURCES-1:0]                placed;
-  logic [SOURCES-1:0][4:0]           source_rank;
   logic [SOURCES-1:0]                source_released;
   logic [21:0]                       decision_base;
   logic [21:0]                       lane_base;
@@ -35,7 +34,8 @@ module merge_crossbar #(
   logic [21:6]                       lane_base_step;
   logic [47:0]                       marker_record;
   logic [3:0]                        advance;
-  logic [CHANNELS-1:0][3:0]          offset;
+  logic [3:0]                        rotation;
+  logic [SOURCES-1:0][3:0]           source_lane;
   logic                              base_near_top;
   logic [6:0]                        base_gap;
   logic [SOURCES-1:0]                crosses;
@@ -71,9 +71,9 @@ module merge_crossbar #(
       assign candidate_distance[S] = held[42:37];
       assign time_low = {1'b0, decision_base[5:0]} + {1'b0, held[42:37]};
       assign record[S] = {time_low, 4'(c), held[36:0]};
-      assign source_rank[S] = rank[c][i];
       assign source_released[S] = released[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
+      assign source_lane[S] = rank[c][i][3:0] + rotation;
     end
   end
 
@@ -92,16 +92,15 @@ module merge_crossbar #(
   // Markers and releases never share a cycle
   assign advance = marker ? 4'd1 : release_count;
 
-  // Keep each lane's offset from the stream rotation, so that placing needs
-  // only a compare. Every offset moves back by the decision's releases once
-  // the whole decision is placed.
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_offset
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        offset[k] <= 4'(k);
-      end else if (!hold) begin
-        offset[k] <= offset[k] - advance;
-      end
+  // Move the stream rotation on by the decision's releases once the whole
+  // decision is placed
+  // Each source works out its own lane from its rank, so that no lane waits
+  // for a register of its own that placement would put among the ranks.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotation <= '0;
+    end else if (!hold) begin
+      rotation <= rotation + advance;
     end
   end
 
@@ -111,10 +110,10 @@ module merge_crossbar #(
     logic [47:0] entry;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
-      assign select[k][s] = placed[s] && (source_rank[s][3:0] == offset[k]);
+      assign select[k][s] = placed[s] && (source_lane[s] == 4'(k));
     end
 
-    assign marker_select[k] = marker && (offset[k] == 4'd0);
+    assign marker_select[k] = marker && (rotation == 4'(k));
     assign lane_valid_next[k] = (|select[k]) || marker_select[k];
 
     always_comb begin
