@@ -24,7 +24,7 @@ module merge_crossbar #(
 
   localparam int SOURCES = 2 * CHANNELS;
 
-  logic [SOURCES-1:0][5:0]           candidate_distance;
+  logic [SOURCES-1:0]                carry;
   logic [SOURCES-1:0][47:0]          record;
   logic [SOURCES-1:0]                placed;
   logic [SOURCES-1:0]                source_released;
@@ -37,7 +37,6 @@ module merge_crossbar #(
   logic [3:0]                        rotation;
   logic [SOURCES-1:0][3:0]           source_lane;
   logic                              base_near_top;
-  logic [6:0]                        base_gap;
   logic [SOURCES-1:0]                crosses;
   logic [CHANNELS-1:0][SOURCES-1:0]  select;
   logic [CHANNELS-1:0]               marker_select;
@@ -46,16 +45,15 @@ module merge_crossbar #(
 
   // Hold the released front entries; the queues have moved on by the next cycle.
   // A released record is never FAR, so its time is the decision's base plus
-  // its key. Only the low six bits of that sum and its carry cross the
-  // crossbar, and the add is made at the source, beside the selects, so that
-  // the lane's output path carries only the carry's select.
+  // its key. The low six bits of that sum and its carry are added as the
+  // entry is held, and only they cross the crossbar, so that neither the
+  // crossbar nor the lanes' output path waits for an adder.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     for (genvar i = 0; i < 2; i++) begin : g_entry
       localparam int S = 2 * c + i;
 
       logic        held_clk;
-      logic [42:0] held;
-      logic [6:0]  time_low;
+      logic [43:0] held;
 
       clock_gate u_gate (
         .clk     (clk),
@@ -65,12 +63,11 @@ module merge_crossbar #(
       );
 
       always_ff @(posedge held_clk) begin
-        held <= {front_distance[c][i], front_fields[c][i]};
+        held <= {{1'b0, key_base[5:0]} + {1'b0, front_distance[c][i]}, front_fields[c][i]};
       end
 
-      assign candidate_distance[S] = held[42:37];
-      assign time_low = {1'b0, decision_base[5:0]} + {1'b0, held[42:37]};
-      assign record[S] = {time_low, 4'(c), held[36:0]};
+      assign carry[S] = held[43];
+      assign record[S] = {held[43:37], 4'(c), held[36:0]};
       assign source_released[S] = released[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
       assign source_lane[S] = rank[c][i][3:0] + rotation;
@@ -85,7 +82,6 @@ module merge_crossbar #(
     if (!hold) begin
       decision_base <= key_base;
       base_near_top <= &key_base[19:6];
-      base_gap <= 7'd64 - 7'(key_base[5:0]);
     end
   end
 
@@ -158,7 +154,7 @@ module merge_crossbar #(
   assign last_update = (|released) && !second_half;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_cross
-    assign crosses[source] = source_released[source] && ({1'b0, candidate_distance[source]} >= base_gap);
+    assign crosses[source] = source_released[source] && carry[source];
   end
 
   assign last_top = decision_base[21:20] + 2'(base_near_top && (|crosses));
