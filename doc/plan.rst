@@ -235,10 +235,10 @@ in channel ordering.
    * - 7 to 9
      - waits until the horizon reaches its time
    * - 9
-     - decision: compare, release, rank, pop, credit return
+     - decision: compare, release, rank, pop, credit return, and the key of
+       each release added to the base
    * - 10
-     - crossbar to the record lanes, with the key added to the base at the
-       crossbar's sources
+     - crossbar to the record lanes
    * - 11
      - transport register of the record lane
    * - 12
@@ -310,10 +310,7 @@ before its time. It was seen to fail with ``HORIZON_DELAY`` set to 8.
 
 Keys are not the 22-bit times. Each entry carries its 6-bit distance above a
 base, which is a lower bound of all live times, taken from a pipelined tree
-over the queue heads and the horizon. Each queue has its own registered copy
-of the base, of its upper bits plus one and of the horizon's distance above
-it, because the queues span about 300 um of the strip. A distance of 63 or
-more reads as far:
+over the queue heads and the horizon. A distance of 63 or more reads as far:
 such an entry neither releases nor blocks until the base catches up. The
 order is exact while live times are less than 2^21 bus clocks apart.
 
@@ -324,10 +321,9 @@ releasable set is the longest such prefix of the order, up to two records per
 channel. Released record k goes to record lane (rotation + k) mod 16, and the
 rotation restarts at 0 at a core reset. When a decision releases more than
 16 records, all of them are popped, the crossbar places them over two cycles,
-and the next decision waits one cycle. The releases are counted in the
-decision and the count is registered with it, so that the wait and the
-rotation in the next cycle come from a few flops rather than from the 32
-released and rank registers. The merge releases nothing while any record
+and the next decision waits one cycle. The releases are counted from the
+decision's register in the cycle after it, which keeps the count off the
+compare. The merge releases nothing while any record
 lane lacks room, and it returns one record credit per released record, up to
 two per channel per cycle.
 
@@ -386,10 +382,10 @@ words in record order. When the PCs' bursts fall in either bus clock of
 their slots, the takes of one PC come one to three cycles apart and so do
 its read cycles, and the prefetch must cover that jitter. With a backlog in
 the memory, a read cycle that finds the prefetch full is lost for good,
-since every later cycle without a write is needed for the next burst. A
-two-entry prefetch missed such reads after a data lane stall, and the
-channel then lost transactions for as long as the full load lasted (34 in
-1,200 slots with random phases). Four entries miss none.
+since every later cycle without a write is needed for the next burst. Two
+entries are too few: after a data lane stall such reads are missed, and the
+channel then loses transactions for as long as the full load lasts. Four
+entries miss none.
 
 When a data lane stalls at full load, the channel's bursts fill the two
 memories and prefetches (136), ``lane_out``'s output register and skid (2)

@@ -224,12 +224,11 @@ for {set c 0} {$c < $lanes} {incr c} {
 # Merge base at the merge
 # Its time line is a chain of registers that only delays the time, and the placer strung it through
 # a channel between partitions towards the time pins, 670 um from the queues that read its end. The
-# first two stages stay free to carry the time from the pins, and so do the queues' own copies of the
-# base, which belong beside their queues.
+# first two stages stay free to carry the time from the pins.
 set base_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[string match "u_merge.u_base.*" $name] && ![regexp {^u_merge\.u_base\.(time_line\[[01]\]|queue_|g_copy)} $name]} {
+    if {[string match "u_merge.u_base.*" $name] && ![regexp {^u_merge\.u_base\.time_line\[[01]\]} $name]} {
         lappend base_insts $inst
     }
 }

@@ -4,27 +4,26 @@ module merge_base #(
   parameter int KEY_BITS = 6,
   parameter int HORIZON_DELAY = 10
 ) (
-  input  logic                              clk,
-  input  logic                              rst,
-  input  logic [21:0]                       tap_time,
-  input  logic [CHANNELS-1:0][21:0]         head_time,
-  input  logic [CHANNELS-1:0]               head_valid,
-  output logic [21:0]                       base_next,
-  output logic [CHANNELS-1:0][21:0]         queue_base,
-  output logic [CHANNELS-1:0][21:KEY_BITS]  queue_base_step,
-  output logic [CHANNELS-1:0][KEY_BITS-1:0] queue_horizon_distance,
-  output logic [21:0]                       horizon
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [21:0]                tap_time,
+  input  logic [CHANNELS-1:0][21:0]  head_time,
+  input  logic [CHANNELS-1:0]        head_valid,
+  output logic [21:0]                base_next,
+  output logic [21:KEY_BITS]         base_step,
+  output logic [21:0]                horizon,
+  output logic [KEY_BITS-1:0]        horizon_distance
 );
 
   localparam int LEVELS = $clog2(CHANNELS);
   localparam logic [KEY_BITS-1:0] FAR = '1;
 
   logic [21:0] time_line [HORIZON_DELAY];
+  logic [21:0] horizon_next;
   logic [21:0] horizon_line [LEVELS];
   logic [21:0] base;
   logic [21:0] base_new;
   logic [21:0] horizon_gap;
-  logic [KEY_BITS-1:0] horizon_distance_new;
 
   // Earlier of two modular times
   function automatic logic [21:0] earlier(input logic [21:0] first, input logic [21:0] second);
@@ -39,6 +38,7 @@ module merge_base #(
     end
   end
 
+  assign horizon_next = time_line[HORIZON_DELAY - 2];
   assign horizon = time_line[HORIZON_DELAY - 1];
 
   // Carry the horizon beside the tree
@@ -97,28 +97,17 @@ module merge_base #(
     end
   end
 
+  // Keep the upper base bits plus one for the queues' distance check
   always_ff @(posedge clk) begin
     base <= base_new;
+    base_step <= base_new[21:KEY_BITS] + 1'b1;
   end
 
   assign base_next = base;
 
-  // Measure the horizon for the next compare a cycle ahead
+  // Measure the horizon for the next compare
   // The queues register their maturity against it together with their keys.
-  // The horizon of the next cycle is one stage further down the time line.
-  assign horizon_gap = time_line[HORIZON_DELAY - 3] - base_new;
-  assign horizon_distance_new = (|horizon_gap[21:KEY_BITS]) ? FAR : horizon_gap[KEY_BITS-1:0];
-
-  // Give each queue its own copy of the base, the upper base bits plus one
-  // and the horizon distance
-  // The queues span about 300 um of the strip, and one register for all of
-  // them left the broadcast wire inside the queues' maturity check.
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_copy
-    always_ff @(posedge clk) begin
-      queue_base[c] <= base_new;
-      queue_base_step[c] <= base_new[21:KEY_BITS] + 1'b1;
-      queue_horizon_distance[c] <= horizon_distance_new;
-    end
-  end
+  assign horizon_gap = horizon_next - base;
+  assign horizon_distance = (|horizon_gap[21:KEY_BITS]) ? FAR : horizon_gap[KEY_BITS-1:0];
 
 endmodule

@@ -12,7 +12,6 @@ module merge_crossbar #(
   input  logic [CHANNELS-1:0][1:0]            released,
   input  logic [CHANNELS-1:0][1:0][4:0]       rank,
   input  logic                                hold,
-  input  logic [3:0]                          release_count,
   input  logic                                second_half,
   input  logic                                marker,
   input  logic [21:0]                         marker_time,
@@ -27,6 +26,7 @@ module merge_crossbar #(
   logic [SOURCES-1:0]                carry;
   logic [SOURCES-1:0][47:0]          record;
   logic [SOURCES-1:0]                placed;
+  logic [SOURCES-1:0][4:0]           source_rank;
   logic [SOURCES-1:0]                source_released;
   logic [21:0]                       decision_base;
   logic [21:0]                       lane_base;
@@ -34,8 +34,8 @@ module merge_crossbar #(
   logic [21:6]                       lane_base_step;
   logic [47:0]                       marker_record;
   logic [3:0]                        advance;
-  logic [3:0]                        rotation;
-  logic [SOURCES-1:0][3:0]           source_lane;
+  logic [CHANNELS-1:0][3:0]          offset;
+  logic [3:0]                        release_count;
   logic                              base_near_top;
   logic [SOURCES-1:0]                crosses;
   logic [CHANNELS-1:0][SOURCES-1:0]  select;
@@ -68,9 +68,9 @@ module merge_crossbar #(
 
       assign carry[S] = held[43];
       assign record[S] = {held[43:37], 4'(c), held[36:0]};
+      assign source_rank[S] = rank[c][i];
       assign source_released[S] = released[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
-      assign source_lane[S] = rank[c][i][3:0] + rotation;
     end
   end
 
@@ -85,18 +85,27 @@ module merge_crossbar #(
     end
   end
 
+  // Count the decision's releases, four bits are enough for the lanes
+  always_comb begin
+    release_count = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      release_count = release_count + 4'(source_released[s]);
+    end
+  end
+
   // Markers and releases never share a cycle
   assign advance = marker ? 4'd1 : release_count;
 
-  // Move the stream rotation on by the decision's releases once the whole
-  // decision is placed
-  // Each source works out its own lane from its rank, so that no lane waits
-  // for a register of its own that placement would put among the ranks.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rotation <= '0;
-    end else if (!hold) begin
-      rotation <= rotation + advance;
+  // Keep each lane's offset from the stream rotation, so that placing needs
+  // only a compare. Every offset moves back by the decision's releases once
+  // the whole decision is placed.
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_offset
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        offset[k] <= 4'(k);
+      end else if (!hold) begin
+        offset[k] <= offset[k] - advance;
+      end
     end
   end
 
@@ -106,10 +115,10 @@ module merge_crossbar #(
     logic [47:0] entry;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
-      assign select[k][s] = placed[s] && (source_lane[s] == 4'(k));
+      assign select[k][s] = placed[s] && (source_rank[s][3:0] == offset[k]);
     end
 
-    assign marker_select[k] = marker && (rotation == 4'(k));
+    assign marker_select[k] = marker && (offset[k] == 4'd0);
     assign lane_valid_next[k] = (|select[k]) || marker_select[k];
 
     always_comb begin

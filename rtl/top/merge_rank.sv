@@ -15,16 +15,13 @@ module merge_rank #(
   output logic [CHANNELS-1:0][1:0]                released,
   output logic [CHANNELS-1:0][1:0][4:0]           rank,
   output logic                                    hold,
-  output logic [3:0]                              release_count,
   output logic                                    second_half,
   output logic                                    marker,
   output logic [21:0]                             marker_time
 );
 
   logic                              go;
-  logic [5:0]                        releasable_total;
-  logic [5:0]                        release_total;
-  logic [5:0]                        decision_count;
+  logic [CHANNELS-1:0][1:0]          beyond_lanes;
   logic [CHANNELS-1:0][1:0][4:0]     rank_now;
   logic                              marker_now;
   logic [1:0]                        stream_top;
@@ -44,22 +41,16 @@ module merge_rank #(
     assign head_mature[c] = mature[c][0];
   end
 
-  // Count the releases of the decision
-  always_comb begin
-    releasable_total = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      releasable_total = releasable_total + 6'(releasable[c][0]) + 6'(releasable[c][1]);
-    end
+  // Hold a decision of more than 16 releases for its second crossbar cycle
+  // A release ranked 16 or later marks such a decision. It is found from the
+  // decision's registers in the cycle after it, which keeps it off the
+  // channel compare.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_beyond
+    assign beyond_lanes[c][0] = released[c][0] && rank[c][0][4];
+    assign beyond_lanes[c][1] = released[c][1] && rank[c][1][4];
   end
 
-  assign release_total = go ? releasable_total : 6'd0;
-
-  // Hold a decision of more than 16 releases for its second crossbar cycle
-  // The count is registered with the decision, so that the hold and the
-  // lanes' rotation come from flops in the cycle after it rather than from
-  // the 32 released and rank registers.
-  assign hold = (decision_count > 6'd16) && !second_half;
-  assign release_count = decision_count[3:0];
+  assign hold = (|beyond_lanes) && !second_half;
 
   // Rank each candidate by the candidates before it
   for (genvar c = 0; c < CHANNELS; c++) begin : g_rank
@@ -104,7 +95,6 @@ module merge_rank #(
   always_ff @(posedge clk) begin
     if (rst) begin
       released <= '0;
-      decision_count <= '0;
       second_half <= 1'b0;
       marker <= 1'b0;
     end else begin
@@ -112,7 +102,6 @@ module merge_rank #(
       marker <= marker_now;
       if (!hold) begin
         released <= release_now;
-        decision_count <= release_total;
       end
     end
   end

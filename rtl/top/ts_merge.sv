@@ -18,10 +18,9 @@ module ts_merge #(
 );
 
   logic [21:0]                             base;
-  logic [CHANNELS-1:0][21:0]               queue_base;
-  logic [CHANNELS-1:0][21:KEY_BITS]        queue_base_step;
-  logic [CHANNELS-1:0][KEY_BITS-1:0]       queue_horizon_distance;
+  logic [21:KEY_BITS]                      base_step;
   logic [21:0]                             horizon;
+  logic [KEY_BITS-1:0]                     horizon_distance;
   logic [CHANNELS-1:0][1:0][58:0]          front_record;
   logic [CHANNELS-1:0][1:0][36:0]          front_fields;
   logic [CHANNELS-1:0][1:0][KEY_BITS-1:0]  front_distance;
@@ -39,7 +38,6 @@ module ts_merge #(
   logic [CHANNELS-1:0][1:0]                released;
   logic [CHANNELS-1:0][1:0][4:0]           rank;
   logic                                    hold;
-  logic [3:0]                              release_count;
   logic                                    second_half;
   logic                                    marker;
   logic [21:0]                             marker_time;
@@ -58,9 +56,9 @@ module ts_merge #(
       .push             (rec_valid[c]),
       .push_record      (rec_data[c]),
       .pop              (release_now[c]),
-      .base             (queue_base[c]),
-      .base_step        (queue_base_step[c]),
-      .horizon_distance (queue_horizon_distance[c]),
+      .base             (base),
+      .base_step        (base_step),
+      .horizon_distance (horizon_distance),
       .front_record     (front_record[c]),
       .head_time        (head_time[c]),
       .head_valid       (head_valid[c]),
@@ -101,16 +99,15 @@ module ts_merge #(
     .KEY_BITS      (KEY_BITS),
     .HORIZON_DELAY (HORIZON_DELAY)
   ) u_base (
-    .clk                    (clk),
-    .rst                    (rst),
-    .tap_time               (tap_time),
-    .head_time              (head_time),
-    .head_valid             (head_valid),
-    .base_next              (base),
-    .queue_base             (queue_base),
-    .queue_base_step        (queue_base_step),
-    .queue_horizon_distance (queue_horizon_distance),
-    .horizon                (horizon)
+    .clk              (clk),
+    .rst              (rst),
+    .tap_time         (tap_time),
+    .head_time        (head_time),
+    .head_valid       (head_valid),
+    .base_next        (base),
+    .base_step        (base_step),
+    .horizon          (horizon),
+    .horizon_distance (horizon_distance)
   );
 
   // Compare the front entries
@@ -139,23 +136,22 @@ module ts_merge #(
   merge_rank #(
     .CHANNELS (CHANNELS)
   ) u_rank (
-    .clk           (clk),
-    .rst           (rst),
-    .mature        (mature),
-    .releasable    (releasable),
-    .order         (order),
-    .horizon       (horizon),
-    .stall         (stall),
-    .last_update   (last_update),
-    .last_top      (last_top),
-    .release_now   (release_now),
-    .released      (released),
-    .rank          (rank),
-    .hold          (hold),
-    .release_count (release_count),
-    .second_half   (second_half),
-    .marker        (marker),
-    .marker_time   (marker_time)
+    .clk         (clk),
+    .rst         (rst),
+    .mature      (mature),
+    .releasable  (releasable),
+    .order       (order),
+    .horizon     (horizon),
+    .stall       (stall),
+    .last_update (last_update),
+    .last_top    (last_top),
+    .release_now (release_now),
+    .released    (released),
+    .rank        (rank),
+    .hold        (hold),
+    .second_half (second_half),
+    .marker      (marker),
+    .marker_time (marker_time)
   );
 
   // Return one credit per release
@@ -183,7 +179,6 @@ module ts_merge #(
     .released       (released),
     .rank           (rank),
     .hold           (hold),
-    .release_count  (release_count),
     .second_half    (second_half),
     .marker         (marker),
     .marker_time    (marker_time),
