@@ -235,10 +235,9 @@ in channel ordering.
    * - 7 to 9
      - waits until the horizon reaches its time
    * - 9
-     - decision: compare, release, rank, pop, credit return, and the key of
-       each release added to the base
+     - decision: compare, release, rank, pop, credit return
    * - 10
-     - crossbar to the record lanes
+     - crossbar to the record lanes, time rebuilt from the base and the key
    * - 11
      - transport register of the record lane
    * - 12

@@ -23,8 +23,8 @@ module merge_crossbar #(
 
   localparam int SOURCES = 2 * CHANNELS;
 
-  logic [SOURCES-1:0]                carry;
-  logic [SOURCES-1:0][47:0]          record;
+  logic [SOURCES-1:0][5:0]           candidate_distance;
+  logic [SOURCES-1:0][46:0]          record;
   logic [SOURCES-1:0]                placed;
   logic [SOURCES-1:0][4:0]           source_rank;
   logic [SOURCES-1:0]                source_released;
@@ -32,28 +32,29 @@ module merge_crossbar #(
   logic [21:0]                       lane_base;
   logic [21:0]                       lane_base_next;
   logic [21:6]                       lane_base_step;
-  logic [47:0]                       marker_record;
+  logic [46:0]                       marker_record;
   logic [3:0]                        advance;
   logic [CHANNELS-1:0][3:0]          offset;
   logic [3:0]                        release_count;
   logic                              base_near_top;
+  logic [6:0]                        base_gap;
   logic [SOURCES-1:0]                crosses;
   logic [CHANNELS-1:0][SOURCES-1:0]  select;
   logic [CHANNELS-1:0]               marker_select;
   logic [CHANNELS-1:0]               lane_valid_next;
-  logic [CHANNELS-1:0][47:0]         lane_entry_next;
+  logic [CHANNELS-1:0][46:0]         lane_entry_next;
+  logic [CHANNELS-1:0]               lane_clk;
+  logic                              place_any;
 
   // Hold the released front entries; the queues have moved on by the next cycle.
   // A released record is never FAR, so its time is the decision's base plus
-  // its key. The low six bits of that sum and its carry are added as the
-  // entry is held, and only they cross the crossbar, so that neither the
-  // crossbar nor the lanes' output path waits for an adder.
+  // its key, and only the key crosses the crossbar.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     for (genvar i = 0; i < 2; i++) begin : g_entry
       localparam int S = 2 * c + i;
 
       logic        held_clk;
-      logic [43:0] held;
+      logic [42:0] held;
 
       clock_gate u_gate (
         .clk     (clk),
@@ -63,11 +64,11 @@ module merge_crossbar #(
       );
 
       always_ff @(posedge held_clk) begin
-        held <= {{1'b0, key_base[5:0]} + {1'b0, front_distance[c][i]}, front_fields[c][i]};
+        held <= {front_distance[c][i], front_fields[c][i]};
       end
 
-      assign carry[S] = held[43];
-      assign record[S] = {held[43:37], 4'(c), held[36:0]};
+      assign candidate_distance[S] = held[42:37];
+      assign record[S] = {held[42:37], 4'(c), held[36:0]};
       assign source_rank[S] = rank[c][i];
       assign source_released[S] = released[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
@@ -75,13 +76,14 @@ module merge_crossbar #(
   end
 
   // A marker carries its whole time in the base, with distance 0
-  assign marker_record = {1'b0, marker_time[5:0], 4'd0, 1'b0, 3'd7, 33'd0};
+  assign marker_record = {6'd0, 4'd0, 1'b0, 3'd7, 33'd0};
 
   // Keep the base of the decision's keys
   always_ff @(posedge clk) begin
     if (!hold) begin
       decision_base <= key_base;
       base_near_top <= &key_base[19:6];
+      base_gap <= 7'd64 - 7'(key_base[5:0]);
     end
   end
 
@@ -110,9 +112,10 @@ module merge_crossbar #(
   end
 
   // Place release k on lane rotation + k, the first 16 in the first cycle
+  assign place_any = (|placed) || marker;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_lane
-    logic [47:0] entry;
+    logic [46:0] entry;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
       assign select[k][s] = placed[s] && (source_rank[s][3:0] == offset[k]);
@@ -122,22 +125,30 @@ module merge_crossbar #(
     assign lane_valid_next[k] = (|select[k]) || marker_select[k];
 
     always_comb begin
-      lane_entry_next[k] = marker_select[k] ? marker_record : 48'd0;
+      lane_entry_next[k] = marker_select[k] ? marker_record : 47'd0;
       for (int s = 0; s < SOURCES; s++) begin
-        lane_entry_next[k] = lane_entry_next[k] | (select[k][s] ? record[s] : 48'd0);
+        lane_entry_next[k] = lane_entry_next[k] | (select[k][s] ? record[s] : 47'd0);
       end
     end
 
-    // Load every lane register in every cycle, lanes left empty with zero
-    // The registers hang on the free-running tree with the decision's
-    // registers that launch into them. Behind a clock gate of their own they
-    // were clocked up to 80 ps ahead of those on the routed top.
-    always_ff @(posedge clk) begin
+    // Clock every lane register when anything is placed, so that the gate
+    // enable does not wait for the lane select. Lanes left empty load zero.
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (place_any),
+      .scan_en (scan_en),
+      .gclk    (lane_clk[k])
+    );
+
+    always_ff @(posedge lane_clk[k]) begin
       entry <= lane_entry_next[k];
     end
 
     // Rebuild the time from the base of the cycle that loaded the lane
-    assign lane_data[k] = {entry[47] ? lane_base_step : lane_base[21:6], entry[46:41], entry[40:0]};
+    logic [6:0] time_low;
+
+    assign time_low = {1'b0, lane_base[5:0]} + {1'b0, entry[46:41]};
+    assign lane_data[k] = {time_low[6] ? lane_base_step : lane_base[21:6], time_low[5:0], entry[40:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -163,7 +174,7 @@ module merge_crossbar #(
   assign last_update = (|released) && !second_half;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_cross
-    assign crosses[source] = source_released[source] && carry[source];
+    assign crosses[source] = source_released[source] && ({1'b0, candidate_distance[source]} >= base_gap);
   end
 
   assign last_top = decision_base[21:20] + 2'(base_near_top && (|crosses));
