@@ -714,11 +714,12 @@ Weaknesses found since
        the reload of channel 1's burst credit counter held on, so that its
        burst credits never run out. The partition bench exhausts burst
        credits on channel 2 only, and the partition's ``lane_stall`` run
-       stalls channel 1 for exactly the 128 cycles that its credits cover.
+       stalls channel 1 for 128 cycles, within what its credits and
+       prefetches cover.
      - None yet. A run that stalls each channel's data lane past its
        credits would catch it.
      - The partition's sign-off mutants check (runs/part-signoff.rst,
-       ninth run)
+       ninth and eleventh runs)
      - Open. The check passes with 17 of 20 control mutants.
    * - W-26
      - minor

@@ -946,6 +946,76 @@ record in this folder, named in the last column by its title.
      - 0
      - 33,783 (route)
      - Repairs laid out at both levels
+   * - R13
+     - tra_part
+     - final (GDS)
+     - +12.1 (route)
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 13,655
+     - Stall room and the merge's timing
+   * - T54
+     - tra_top
+     - grid ECO (GDS)
+     - -126.6 (port clock)
+     - -35,450.6 (route)
+     - +1.9 (+6.1 shift)
+     - 0
+     - 0
+     - 34,281 (route)
+     - Stall room and the merge's timing
+   * - T55
+     - tra_top
+     - place (stopped in the clock tree)
+     - -98.9
+     - -14,525.3
+     - not timed
+     - 0
+     - not run
+     - 31,643 (place)
+     - Stall room and the merge's timing
+   * - T56
+     - tra_top
+     - clock tree (stopped)
+     - -324.3 (clock tree)
+     - -346,133.0
+     - +1.1
+     - 0
+     - not run
+     - 33,338 (clock tree)
+     - Stall room and the merge's timing
+   * - T57
+     - tra_top
+     - clock tree
+     - -179.7 (clock tree)
+     - -161,645.1
+     - +0.9
+     - 0
+     - not run
+     - 33,421 (clock tree)
+     - Stall room and the merge's timing
+   * - T58
+     - tra_top
+     - clock tree (stopped in routing)
+     - -114.3 (clock tree)
+     - -82,666.7
+     - +1.2
+     - 0
+     - not run
+     - 34,327 (clock tree)
+     - Stall room and the merge's timing
+   * - T59
+     - tra_top
+     - global route (stopped in detailed routing)
+     - -212.8 (global route)
+     - -109,571.8
+     - -12.3
+     - 0
+     - not run
+     - 33,789 (global route)
+     - Stall room and the merge's timing
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1215,3 +1285,8 @@ free and the top with them barred, as the flow of commit f46d8ee builds them.
 T53a to T53c are the trials before T53, and T53d and T53e variants of its
 soft strips. Their record is *Repairs laid out at both levels*.
 
+
+R13 is the partition with the four-entry prefetch. T54 is the top of T53's
+RTL and flow on R13, built from the committed files; T55 to T59 try changes
+to the merge on the same partition, and T55 and T57 ran at 4 threads in a
+scratch build. Their record is *Stall room and the merge's timing*.

@@ -278,3 +278,56 @@ credits on channel 2 only, in the credit run, and the partition's
 cycles that its credits cover, so no run shows the difference (design review
 W-25). Mutants 103 (a held entry's load enable in ``chan_order``) and 104
 (the register file model's read enable) were not examined in this session.
+
+Tenth and eleventh whole runs
+-----------------------------
+
+R13 is the partition with four prefetch words per PC and a 136-entry lane
+order queue (commit 28050bb, design review W-27). Synthesis grew from 50,204
+to 56,360 cells, and the floorplan, which takes the core height from the
+cell area, grew the core from 171.18 to 188.73 um at the same width. R13
+routed with 0 violations at 65.4% utilization, setup +12.1 ps and hold +6.3
+ps in the flow.
+
+The tenth run (``signoff run signoff/tra_part.toml --record -j 6``, beside
+the top's layout runs) failed coverage and mutants: the extra bench run
+``bursts`` still expected the losses of a two-entry prefetch::
+
+    ERROR coverage  run test=bursts of tra_part_tb does not pass: ... channel 0: 2 transactions lost with the lane stalled, expected 6
+
+The bench's ``bursts`` and ``burst_credits`` runs and the top bench's credit
+loss check now expect the losses of the four-entry prefetch (commits 0d34587
+and 3093a3d), and each was seen to fail on the RTL before the change. The
+eleventh run (``-j 4``, 67 minutes, beside the top's layout runs) read the
+same layout with those benches::
+
+    SIGNOFF PASS tra_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R12 (ninth run)
+     - R13 (eleventh run)
+   * - Setup at SS
+     - +36.9 ps
+     - +19.0 ps, ``scan_in[9]`` to a prefetch register's scan input
+   * - Hold at FF
+     - +1.2 ps
+     - +4.6 ps, between two prefetch registers' data and scan inputs
+   * - IR drop, VDD and VSS
+     - 0.843% and 0.848%
+     - 0.997% and 0.906% (limit 1%)
+   * - Power at TT (estimate)
+     - 169.8 mW
+     - 173.0 mW
+   * - Synthesized cells
+     - 50,204
+     - 56,344 (sign-off's count)
+   * - Control mutants caught
+     - 17 of 20
+     - 17 of 20
+
+The VDD drop of 0.997% leaves 0.003% to the level's share of the limit; it
+sits at a leaf clock buffer of the south-west corner. Mutant 91 still
+survives (W-25), with 104 and 105 among the control mutants.

@@ -2,19 +2,19 @@ name,figure,value
 tra_part,bench_cycles,3929
 tra_part,bench_max_latency,6
 tra_part,bench_pairs_per_cycle,4
-tra_part,cell_area_um2,11331.4
-tra_part,core_area_um2,31937.1
-tra_part,die_area_um2,32324.6
+tra_part,cell_area_um2,13517.3
+tra_part,core_area_um2,35211.4
+tra_part,die_area_um2,35617.8
 tra_part,excepted_endpoints,4
 tra_part,exceptions,8
-tra_part,hold_slack_ns,0.001188
+tra_part,hold_slack_ns,0.004585
 tra_part,max_delays_ns,0.15
 tra_part,period_ns,0.74
-tra_part,power_mw,169.829
-tra_part,setup_slack_ns,0.036877
-tra_part,synth_cells,50204
-tra_part,timed_endpoints,78924
-tra_part,wire_length_um,761931
+tra_part,power_mw,173.046
+tra_part,setup_slack_ns,0.018999
+tra_part,synth_cells,56344
+tra_part,timed_endpoints,95500
+tra_part,wire_length_um,862840
 tra_top,bench_max_latency,14
 tra_top,bench_pairs_per_cycle,16
 tra_top,cell_area_um2,32055.9
