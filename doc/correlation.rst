@@ -271,10 +271,9 @@ stages as follows:
 With the fitted table the global route stage now reads within 6 ps of
 sign-off. Placement still read 39.9 ps better than sign-off on R11.
 
-Layout R12, the partition built from the repaired RTL with the core reset
-bounded at 150 ps inside it, read +36.9 ps in its ninth sign-off run. The
-worst path is now that reset's wire to its synchronizer's first stage, which
-the stages time alike, and every stage meets its margin with the same
+Layout R13, the partition with the core reset bounded at 150 ps inside it
+and the four-entry prefetch, read +19.0 ps in its eleventh sign-off run
+(``make tra_part-margins``), and every stage meets its margin with the same
 settings:
 
 .. list-table::
@@ -285,28 +284,28 @@ settings:
      - Margin (ps)
      - Less margin, against sign-off
    * - Placement
-     - +43.1
+     - +46.0
      - 35
-     - 28.8 ps below
+     - 8.0 ps below
    * - Clock tree
-     - +20.4
+     - +16.2
      - 10
-     - 26.5 ps below
+     - 12.8 ps below
    * - Global route
-     - +21.9
+     - +9.5
      - 5
-     - 20.0 ps below
+     - 14.5 ps below
    * - Route
      - +12.1
      - 5
-     - 29.8 ps below
+     - 11.9 ps below
 
 On R11 the fitted table gives -13.7% of the extracted wire capacitance in
 the placement estimate and +10.6% in the global route estimate, with 2,368
 and 2,705 of 8,962 nets over 20 um within 10% of their extracted delay
-(``make tra_part-rc-fit``, on the sixth sign-off run's extraction). On R12
-it gives -13.7% and +10.7%, with 2,320 and 2,637 of 8,874 nets within 10%
-(ninth run's extraction).
+(``make tra_part-rc-fit``, on the sixth sign-off run's extraction). On R13
+it gives -13.0% and +10.0%, with 2,232 and 2,746 of 8,761 nets within 10%
+(eleventh run's extraction).
 
 The top was first judged on T49, and again on T50, whose tenth sign-off
 run read +4.8 ps at SS (``make tra_top-margins``):
@@ -352,8 +351,8 @@ and hold repair then cost over 100 ps of setup, so the stage ended at
 -102.8 ps. Setup repair alone took the stage from -83.2 to +3.5 ps with 63
 cells more, which would read 6.3 ps below T50's sign-off.
 
-T53, the top built from the repaired RTL, has no sign-off run, so its stages
-are not judged against one. Its stages read -19.2 ps at placement, -59.6 ps
-after the tree, -103.9 ps at global route and -95.8 ps after routing. Unlike
-T50's, its routing stage's repair on extracted wires gained nothing, because
-the router found the wires too crowded for its rounds (runs/repairs.rst).
+T54, the top built on R13, has no whole sign-off run, so its stages are not
+judged against one. Its stages read -57.3 ps at placement, -104.0 ps after
+the tree, -131.8 ps at global route and -126.6 ps after routing. Unlike
+T50's, its routing stage's repair on extracted wires gained little
+(runs/stall-room.rst).
