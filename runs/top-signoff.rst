@@ -594,3 +594,45 @@ passes at +50.7 ps at SS. The slack item is open, listed as tra_top:slack in
 signoff/pending. Flat timing on this run's extraction is in
 runs/repairs.rst.
 
+
+Function and timing checks on T54
+---------------------------------
+
+T54 is T53's top RTL and flow on the partition R13 (runs/stall-room.rst),
+built by the files of commit bc9e17a. It misses setup by 126.6 ps in the
+flow's timing, so it had no whole run. Its timing run (``signoff run
+signoff/tra_top.toml --only parasitics,slack,electrical,corners --out
+build/signoff/tra_top.t54t -j 6``, 54 minutes) read::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        35 of 36 items passed
+      fail setup/func/SS -0.11321 ns (at least 0), u_merge.u_rank.rank[22]$_DFFE_PP_/QN to
+           u_merge.u_crossbar.g_lane[10].entry[32]$_DFF_P_/D; 826 of 82378 endpoints miss, by 25.96 ns in all
+    PASS  corners      11 of 11 items passed
+
+Hold is +1.4 ps at FF, on the merge base's time line, and the output check
+to the trace ports passes at +64.4 ps at SS. Flat timing on this run's
+extraction with the partition's eleventh run (``make flat-timing
+SIGNOFF_OUT_tra_top=build/signoff/tra_top.t54t``) reads setup -113.3 ps at SS
+on 822 endpoints, hold +16.4 ps at SS and +1.4 ps at FF, tap hold at least
++5.3 ps at FF, trace setup +14.5 ps, and the trace registers -37.5 to +24.6
+ps about the common mean at SS. ``make sdc-check`` on the same extraction
+passes in both modes.
+
+A function run started beside it was killed by the kernel for want of
+memory after its crossings check, because a third run, of the SDC audit
+(tra_top:sdc), shared the machine. That run was stopped, and the function
+run was made again alone beside the timing run (``--only
+lock,design,bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings
+--out build/signoff/tra_top.t54g -j 6``, 15 minutes)::
+
+    PASS  lock, design, structure, equiv, bench, coverage, crossings, gatesim,
+          mutants, rtl
+    SIGNOFF PARTIAL tra_top (not signed off): 10 passed
+
+Coverage is 793 of 793 lines and 333 of 333 branches, the bench's figures
+include nothing lost in each of the six stall patterns, and the mutants
+check caught 30 of 30 mutants and 18 of 20 in control logic, with the
+survivors 97 (W-16) and 100 (W-26) as on T53. The IR, DRC, LVS, power,
+grid, routing and levels checks did not read T54.
