@@ -494,8 +494,10 @@ Weaknesses found since
        sign-off. Flat timing of T53 with R12 at SS brings the reset to the
        six first stages between 190.0 ps (``u_counter_sync``) and 618.4 ps
        (partition 3), 49.5 ps inside the 688 ps bound, so they lie 428 ps
-       apart. The testbenches and ``tests/xprop`` simulate the RTL without
-       wire delay.
+       apart. On T54 sign-off's timing run meets the top's 538 ps bounds with
+       106.2 ps in hand at partition 3 and 103.2 ps at the top's own first
+       stage, and the whole paths have not been read by flat timing. The
+       testbenches and ``tests/xprop`` simulate the RTL without wire delay.
    * - W-10
      - serious
      - A trace ready input has 400 ps outside the block, and its budget
@@ -707,7 +709,7 @@ Weaknesses found since
        top's wire may take at most about 610 ps, because the partition's
        own path takes 78 ps. The top's own check does not hold it there.
        On T53 with R12 the whole path to partition 3 takes 618.4 ps at SS
-       against 667.9 ps required.
+       against 667.9 ps required. It was not read on T54 with R13.
    * - W-25
      - minor
      - Sign-off's mutants check at the partition leaves mutant 91 alive:
