@@ -25,6 +25,8 @@ def main():
         if case in placed:
             command = [sys.executable, str(ROOT / "scripts/check_placed.py"), "--metrics", str(case / "metrics.json"),
                        "--pending", str(case / "pending")]
+            if (case / "route.log").exists():
+                command += ["--route-log", str(case / "route.log")]
         else:
             design = (case / "design.txt").read_text().strip() if (case / "design.txt").exists() else "tra_part"
             command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--design", design,

@@ -75,11 +75,13 @@ def main():
     if violations is not None:
         print(f"placed: {violations} router violations after repair")
         if violations > 0:
-            key = listed(keys, design, "routing")
+            # A level whose later stages route again may list what the routing stage leaves as its own row
+            key = listed(keys, design, "routing") or (f"routed.{design}" if f"routed.{design}" in keys else None)
             if key:
                 print(f"placed: the router violations are listed as {key} in {args.pending}")
             else:
-                print(f"placed: FAIL {violations} router violations, and {args.pending} lists no {design}:routing row")
+                print(f"placed: FAIL {violations} router violations, and {args.pending} lists no {design}:routing "
+                      f"or routed.{design} row")
                 failures += 1
     print(f"placed: {design} {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
