@@ -23,7 +23,7 @@ module ts_merge #(
   logic [KEY_BITS-1:0]                     horizon_distance;
   logic [CHANNELS-1:0][1:0][58:0]          front_record;
   logic [CHANNELS-1:0][1:0][36:0]          front_fields;
-  logic [CHANNELS-1:0][1:0][KEY_BITS-1:0]  front_distance;
+  logic [CHANNELS-1:0][1:0][6:0]           front_time_low;
   logic [21:0]                             key_base;
   logic [CHANNELS-1:0][21:0]               head_time;
   logic [CHANNELS-1:0]                     head_valid;
@@ -70,7 +70,7 @@ module ts_merge #(
 
     for (genvar i = 0; i < 2; i++) begin : g_front
       assign front_fields[c][i] = front_record[c][i][36:0];
-      assign front_distance[c][i] = key_distance[c][i];
+      assign front_time_low[c][i] = front_record[c][i][43:37];
     end
   end
 
@@ -173,7 +173,7 @@ module ts_merge #(
     .rst            (rst),
     .scan_en        (scan_en),
     .front_fields   (front_fields),
-    .front_distance (front_distance),
+    .front_time_low (front_time_low),
     .key_base       (key_base),
     .release_now    (release_now),
     .released       (released),
