@@ -10,6 +10,7 @@ module merge_crossbar #(
   input  logic [21:0]                         key_base,
   input  logic [CHANNELS-1:0][1:0]            release_now,
   input  logic [CHANNELS-1:0][1:0]            released,
+  input  logic [CHANNELS-1:0][1:0]            counted,
   input  logic [CHANNELS-1:0][1:0][4:0]       rank,
   input  logic                                hold,
   input  logic                                second_half,
@@ -28,6 +29,8 @@ module merge_crossbar #(
   logic [SOURCES-1:0]                placed;
   logic [SOURCES-1:0][4:0]           source_rank;
   logic [SOURCES-1:0]                source_released;
+  logic [SOURCES-1:0]                source_counted;
+  logic [CHANNELS-1:0]               lane_half;
   logic [21:0]                       decision_base;
   logic [21:0]                       lane_base;
   logic [21:0]                       lane_base_next;
@@ -71,6 +74,7 @@ module merge_crossbar #(
       assign record[S] = {held[43:37], 4'(c), held[36:0]};
       assign source_rank[S] = rank[c][i];
       assign source_released[S] = released[c][i];
+      assign source_counted[S] = counted[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
     end
   end
@@ -90,7 +94,7 @@ module merge_crossbar #(
   always_comb begin
     release_count = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      release_count = release_count + 4'(source_released[s]);
+      release_count = release_count + 4'(source_counted[s]);
     end
   end
 
@@ -99,13 +103,18 @@ module merge_crossbar #(
 
   // Keep each lane's offset from the stream rotation, so that placing needs
   // only a compare. Every offset moves back by the decision's releases once
-  // the whole decision is placed.
+  // the whole decision is placed. Each lane keeps its own copy of the
+  // decision's half too, so that the lane compares the whole rank.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_offset
     always_ff @(posedge clk) begin
       if (rst) begin
         offset[k] <= 4'(k);
-      end else if (!hold) begin
-        offset[k] <= offset[k] - advance;
+        lane_half[k] <= 1'b0;
+      end else begin
+        lane_half[k] <= hold;
+        if (!hold) begin
+          offset[k] <= offset[k] - advance;
+        end
       end
     end
   end
@@ -117,7 +126,7 @@ module merge_crossbar #(
     logic [47:0] entry;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
-      assign select[k][s] = placed[s] && (source_rank[s][3:0] == offset[k]);
+      assign select[k][s] = source_released[s] && (source_rank[s] == {lane_half[k], offset[k]});
     end
 
     assign marker_select[k] = marker && (offset[k] == 4'd0);

@@ -29,13 +29,14 @@ module ts_merge #(
   logic [CHANNELS-1:0]                     head_valid;
   logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance;
   logic [CHANNELS-1:0][2:0]                key_pc;
-  logic [CHANNELS-1:0][1:0][KEY_BITS:0]    order_key;
+  logic [CHANNELS-1:0][1:0][1:0][KEY_BITS:0] order_key;
   logic [CHANNELS-1:0][1:0]                mature;
   logic [CHANNELS-1:0][1:0]                releasable;
   logic [CHANNELS*(CHANNELS-1)/2-1:0][3:0] order;
   logic                                    stall;
   logic [CHANNELS-1:0][1:0]                release_now;
   logic [CHANNELS-1:0][1:0]                released;
+  logic [CHANNELS-1:0][1:0]                counted;
   logic [CHANNELS-1:0][1:0][4:0]           rank;
   logic                                    hold;
   logic                                    second_half;
@@ -147,6 +148,7 @@ module ts_merge #(
     .last_top    (last_top),
     .release_now (release_now),
     .released    (released),
+    .counted     (counted),
     .rank        (rank),
     .hold        (hold),
     .second_half (second_half),
@@ -177,6 +179,7 @@ module ts_merge #(
     .key_base       (key_base),
     .release_now    (release_now),
     .released       (released),
+    .counted        (counted),
     .rank           (rank),
     .hold           (hold),
     .second_half    (second_half),
