@@ -41,13 +41,8 @@ set control_net [[[sta::sta_to_db_inst $control_root] findITerm Y] getNet]
 
 # Lay the trunk, the H-tree and the strip taps
 set regions [strip_regions [partition_pins $root $partition_master] $strip_rows]
-set group_pattern [expr {[info exists clock_group_pattern] ? $clock_group_pattern : ""}]
 set tree [build_htree $clock_port $partition_master $regions [dict create trunk_buffer $trunk_buffer \
-    tap_buffer $tap_buffer trunk_span $trunk_span group_pattern $group_pattern]]
-set taps [dict get $tree tap]
-if {[dict exists $tree group_tap]} {
-    dict set taps group [dict get $tree group_tap]
-}
+    tap_buffer $tap_buffer trunk_span $trunk_span]]
 
 # Build the trees behind the clock gates and on the control clock first
 # The tree builder balances the trees below the taps against what it finds behind the gates, but
@@ -62,7 +57,7 @@ lappend gated_nets [$control_net getName]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets {*}$tree_options
 
 # Build the local trees below the taps
-set tap_nets [lmap net [dict values $taps] {$net getName}]
+set tap_nets [lmap net [dict values [dict get $tree tap]] {$net getName}]
 puts "clock: [llength $gated_nets] gated and control nets, [llength $tap_nets] tap nets"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tap_nets {*}$tree_options
 
@@ -111,7 +106,7 @@ foreach corner $::corners {
 
 # Delay the early strip regions to the latest
 # The tree builder balances each tap's tree on its own, and the regions came out up to 80 ps apart.
-set region_delays [even_regions $taps $delay_buffer [lindex $::corners 0] [expr {$clock_skew_limit / 3.0}]]
+set region_delays [even_regions [dict get $tree tap] $delay_buffer [lindex $::corners 0] [expr {$clock_skew_limit / 3.0}]]
 puts "clock: region delay buffers [join [lmap {region count} $region_delays {format "%s %d" $region $count}] {, }]"
 
 # Bring late and early leaves to the mean
@@ -121,19 +116,6 @@ even_leaves $core_registers [lindex $::corners 0] [expr {$clock_skew_limit / 3.0
 # Behind its tree of one to four buffers a trace slice's gate sat about 90 ps ahead of its registers,
 # and the ready inputs that reach its enable lost that much (design review W-10).
 late_gates $gate_direct_fanout $gate_direct_cell $delay_buffer [lindex $::corners 0] [expr {$clock_skew_limit / 3.0}]
-
-# Clock the named registers later, where the paths out of them have the slack that the paths into
-# them lack
-set skew_list {}
-if {[info exists skew_gate_pattern]} {
-    lappend skew_list {*}[gate_skew_groups $skew_gate_pattern]
-}
-if {[info exists skew_register_pattern]} {
-    lappend skew_list {*}[register_skew_groups $skew_register_pattern]
-}
-if {[llength $skew_list] > 0} {
-    skew_groups $skew_list $delay_buffer [lindex $::corners 0] [expr {$clock_skew_limit / 3.0}]
-}
 
 # Balance the partitions against the strip registers
 # The partition pins must lead the strip's registers by the partition's own insertion delay. Buffers
@@ -150,9 +132,6 @@ if {$worst > $clock_skew_limit / 3.0} {
     if {[tcl::mathop::+ {*}[dict values $error]] > 0} {
         set branches [lmap column [lsort -integer [dict keys [dict get $tree riser]]] {
             list [dict get $tree riser $column] {} clock_strip_delay_$column}]
-        if {[dict exists $tree group_tap]} {
-            lappend branches [list [dict get $tree group_tap] {} clock_strip_delay_group]
-        }
     } else {
         set branches [lmap pin $partition_pins {list NULL [get_pins $pin] clock_partition_delay_[incr delayed]}]
         set delayed 0

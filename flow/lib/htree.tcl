@@ -196,41 +196,11 @@ proc build_htree {port partition_master regions settings} {
         }
     }
 
-    # Give the sinks of the named group a tap of their own, fed from the H-tree's centre
-    set grouped [dict create]
-    if {$group_pattern ne ""} {
-        set xs {}
-        set ys {}
-        foreach iterm $sinks {
-            set inst [$iterm getInst]
-            if {$iterm ni $partitions && ![[$inst getMaster] isBlock]
-                && [string match $group_pattern [string map {\\ ""} [$inst getName]]]} {
-                dict set grouped $iterm 1
-                lassign [pin_centre $iterm] x y
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {[dict size $grouped] == 0} {
-            error "clock: no clock sink matches $group_pattern"
-        }
-        set group_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set group_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set group_tap [buffer_run clock_tap_group $tap_buffer $centre [list $centre_x $centre_y] \
-            [list $group_x $group_y] $trunk_span]
-        dict set result group_tap $group_tap
-        foreach iterm [dict keys $grouped] {
-            $iterm connect $group_tap
-        }
-        puts [format "clock: %d sinks of %s on a tap of their own at %.1f %.1f um" [dict size $grouped] \
-            $group_pattern $group_x $group_y]
-    }
-
     # Hang every other sink on the tap of its region, and hand back the macros' clock pins
     set moved 0
     set loose {}
     foreach iterm $sinks {
-        if {$iterm in $partitions || [dict exists $grouped $iterm]} {
+        if {$iterm in $partitions} {
             continue
         }
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -405,11 +375,8 @@ proc registers_below {net} {
     return $pins
 }
 
-# Delay the regions whose registers come early to the region that came latest before any delay, with
-# buffers after their taps: one buffer first where the gap is wide, then as many as one gained. The
-# target stays fixed, because a region that one buffer took past it would otherwise move it, and the
-# other regions would follow it later round by round (37 ps later on average in a trial of T54's
-# placement with the merge on a tap of its own).
+# Delay the regions whose registers come early to the latest region, with buffers after their taps:
+# one buffer first, then as many as that one gained
 proc even_regions {taps master corner tolerance} {
     set members [dict create]
     dict for {region net} $taps {
@@ -431,9 +398,7 @@ proc even_regions {taps master corner tolerance} {
             }
         }
         puts "clock: $corner region means [join [lmap {region mean} $means {format "%s %.1f" $region $mean}] {, }]"
-        if {$round == 0} {
-            set latest [tcl::mathfunc::max {*}[dict values $means]]
-        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
         set changed 0
         set last [dict create]
         dict for {region mean} $means {
@@ -441,12 +406,9 @@ proc even_regions {taps master corner tolerance} {
             if {$gap <= $tolerance} {
                 continue
             }
-            if {[dict exists $gains $region]} {
+            set count 1
+            if {[dict exists $gains $region] && [dict get $gains $region] > 1} {
                 set count [expr {round($gap / [dict get $gains $region])}]
-            } elseif {[dict size $gains] > 0} {
-                set count [expr {round($gap / [mean_of [dict values $gains]])}]
-            } else {
-                set count [expr {$gap > 2 * $tolerance ? 1 : 0}]
             }
             if {$count > 0} {
                 set index [expr {[dict exists $added $region] ? [dict get $added $region] : 0}]
@@ -677,105 +639,4 @@ proc late_gates {fanout cell master corner tolerance} {
     set offsets [lmap entry $gates {expr {[gate_arrival [dict get $entry pins] $corner] - [dict get $entry target]}}]
     puts [format "clock: %d small gates drive their registers directly, %d buffers moved ahead of them as %d pads, registers %.1f to %.1f ps from before" \
         [llength $gates] $removed $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-}
-
-# Worst setup slack of the paths into and out of a set of registers, by instance name
-proc group_slacks {names} {
-    set cells [get_cells $names]
-    set into [lindex [find_timing_paths -to $cells -path_delay max -group_path_count 1] 0]
-    set out [lindex [find_timing_paths -from $cells -path_delay max -group_path_count 1] 0]
-    if {$into eq "" || $out eq ""} {
-        error "clock: no timed path into or out of [lindex $names 0]"
-    }
-    return [list [get_property $into slack] [get_property $out slack]]
-}
-
-# Clock groups of registers later, until the paths into them and out of them have about the same
-# slack. Each group is {name, clock pins to delay, its registers}. Buffers go ahead of the clock pins:
-# one on each group whose gap is wide, to learn a buffer's delay, then what the rest asks for.
-proc skew_groups {groups master corner tolerance} {
-    set entries {}
-    foreach group $groups {
-        lassign $group name pins names
-        lassign [group_slacks $names] into out
-        lappend entries [dict create name $name pins $pins names $names wanted [expr {($out - $into) / 2}] added 0]
-    }
-    set step 0.0
-    foreach round {0 1} {
-        set index 0
-        foreach entry $entries {
-            set wanted [dict get $entry wanted]
-            set count 0
-            if {$round == 0} {
-                set count [expr {$wanted > $tolerance ? 1 : 0}]
-            } elseif {$step > 1.0} {
-                set count [expr {max(0, int(floor(($wanted - $step) / $step + 0.5)))}]
-            }
-            if {$count > 0} {
-                if {$round == 0} {
-                    dict set entry before [clock_arrival "[lindex [dict get $entry names] 0]/CLK" $corner]
-                }
-                insert_delay NULL $master $count clock_skew_${round}_[dict get $entry name] [get_pins [dict get $entry pins]]
-                dict incr entry added $count
-            }
-            lset entries $index $entry
-            incr index
-        }
-        estimate_parasitics -placement
-        if {$round == 0} {
-            set gains {}
-            foreach entry $entries {
-                if {[dict get $entry added] > 0} {
-                    lappend gains [expr {[clock_arrival "[lindex [dict get $entry names] 0]/CLK" $corner] - [dict get $entry before]}]
-                }
-            }
-            if {[llength $gains] == 0} {
-                break
-            }
-            set step [mean_of $gains]
-        }
-    }
-    foreach entry $entries {
-        lassign [group_slacks [dict get $entry names]] into out
-        puts [format "clock: %s %d skew buffers, %d registers, slack in %.1f ps and out %.1f ps" \
-            [dict get $entry name] [dict get $entry added] [llength [dict get $entry names]] $into $out]
-    }
-}
-
-# Skew groups of the registers behind each matching clock gate, delayed ahead of the gate
-proc gate_skew_groups {pattern} {
-    set groups {}
-    set index 0
-    foreach cell [get_cells $pattern] {
-        set gate [sta::sta_to_db_inst $cell]
-        lassign [gate_subtree $gate] registers
-        set names [lsort -unique [lmap iterm $registers {[$iterm getInst] getName}]]
-        lappend groups [list gate[incr index] [list "[$gate getName]/CLK"] $names]
-    }
-    if {[llength $groups] == 0} {
-        error "clock: no clock gate matches $pattern"
-    }
-    return $groups
-}
-
-# Skew groups of the matching registers, one for each clock net that they share
-proc register_skew_groups {pattern} {
-    set by_net [dict create]
-    foreach cell [get_cells $pattern] {
-        set inst [sta::sta_to_db_inst $cell]
-        set pin [$inst findITerm CLK]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-            error "clock: [$inst getName] has no clock net"
-        }
-        dict lappend by_net [[$pin getNet] getName] [$inst getName]
-    }
-    if {[dict size $by_net] == 0} {
-        error "clock: no register matches $pattern"
-    }
-    set groups {}
-    set index 0
-    dict for {net names} $by_net {
-        lappend groups [list leaf[incr index] [lmap name $names {format %s/CLK $name}] $names]
-    }
-    return $groups
 }

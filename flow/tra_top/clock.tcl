@@ -37,13 +37,6 @@ set trunk_span 100.0
 # Strip regions: one column over each partition, cut into two rows, each with its own local tree
 set strip_rows 2
 
-# Clock the crossbar's lane registers late
-# The selects into them take most of a cycle, while the next stage to the record lanes only carries
-# the record across the strip, and their gated branches came about 70 ps ahead of the selects'
-# registers on the layout of the crossbar's low time bits (-147.4 ps after routing).
-set skew_gate_pattern {u_merge.u_crossbar.g_lane*.u_gate.u_icg}
-set skew_register_pattern {u_merge.u_crossbar.lane_valid*}
-
 # Insertion delay of the partition from its clock pin to the mean arrival of its registers, by corner,
 # as its views' sessions measured it on the routed partition
 set partition_latency {}

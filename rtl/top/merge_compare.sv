@@ -5,7 +5,7 @@ module merge_compare #(
 ) (
   input  logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance,
   input  logic [CHANNELS-1:0][2:0]                key_pc,
-  input  logic [CHANNELS-1:0][1:0][1:0][KEY_BITS:0] order_key,
+  input  logic [CHANNELS-1:0][1:0][KEY_BITS:0]    order_key,
   input  logic [CHANNELS-1:0][1:0]                mature,
   output logic [CHANNELS-1:0][1:0]                releasable,
   output logic [CHANNELS*(CHANNELS-1)/2-1:0][3:0] order
@@ -44,16 +44,13 @@ module merge_compare #(
   end
 
   // Order the candidates of every channel pair for the ranks
-  // Each channel's key copy is picked by the half of the other channel.
   for (genvar lower = 0; lower < CHANNELS; lower++) begin : g_lower
     for (genvar upper = lower + 1; upper < CHANNELS; upper++) begin : g_upper
       localparam int PAIR = pair_index(lower, upper);
-      localparam int LOWER_COPY = (2 * upper >= CHANNELS) ? 1 : 0;
-      localparam int UPPER_COPY = (2 * lower >= CHANNELS) ? 1 : 0;
 
       for (genvar i = 0; i < 2; i++) begin : g_lower_entry
         for (genvar k = 0; k < 2; k++) begin : g_upper_entry
-          assign order[PAIR][2*i + k] = (order_key[lower][LOWER_COPY][i] <= order_key[upper][UPPER_COPY][k]);
+          assign order[PAIR][2*i + k] = (order_key[lower][i] <= order_key[upper][k]);
         end
       end
     end

@@ -6,11 +6,10 @@ module merge_crossbar #(
   input  logic                                rst,
   input  logic                                scan_en,
   input  logic [CHANNELS-1:0][1:0][36:0]      front_fields,
-  input  logic [CHANNELS-1:0][1:0][6:0]       front_time_low,
+  input  logic [CHANNELS-1:0][1:0][5:0]       front_distance,
   input  logic [21:0]                         key_base,
   input  logic [CHANNELS-1:0][1:0]            release_now,
   input  logic [CHANNELS-1:0][1:0]            released,
-  input  logic [CHANNELS-1:0][1:0]            counted,
   input  logic [CHANNELS-1:0][1:0][4:0]       rank,
   input  logic                                hold,
   input  logic                                second_half,
@@ -24,40 +23,38 @@ module merge_crossbar #(
 
   localparam int SOURCES = 2 * CHANNELS;
 
-  logic [SOURCES-1:0]                candidate_step;
-  logic [SOURCES-1:0][47:0]          record;
+  logic [SOURCES-1:0][5:0]           candidate_distance;
+  logic [SOURCES-1:0][46:0]          record;
   logic [SOURCES-1:0]                placed;
   logic [SOURCES-1:0][4:0]           source_rank;
   logic [SOURCES-1:0]                source_released;
-  logic [SOURCES-1:0]                source_counted;
-  logic [CHANNELS-1:0]               lane_half;
   logic [21:0]                       decision_base;
   logic [21:0]                       lane_base;
   logic [21:0]                       lane_base_next;
   logic [21:6]                       lane_base_step;
-  logic [47:0]                       marker_record;
+  logic [46:0]                       marker_record;
   logic [3:0]                        advance;
   logic [CHANNELS-1:0][3:0]          offset;
   logic [3:0]                        release_count;
   logic                              base_near_top;
+  logic [6:0]                        base_gap;
   logic [SOURCES-1:0]                crosses;
   logic [CHANNELS-1:0][SOURCES-1:0]  select;
   logic [CHANNELS-1:0]               marker_select;
   logic [CHANNELS-1:0]               lane_valid_next;
-  logic [CHANNELS-1:0][47:0]         lane_entry_next;
+  logic [CHANNELS-1:0][46:0]         lane_entry_next;
   logic [CHANNELS-1:0]               lane_clk;
   logic                              place_any;
 
   // Hold the released front entries; the queues have moved on by the next cycle.
-  // A released record is never FAR, so its time lies within 63 above the
-  // decision's base. Its upper bits are then the base's or the base's plus
-  // one, told apart by bit 6, so only the low seven bits cross the crossbar.
+  // A released record is never FAR, so its time is the decision's base plus
+  // its key, and only the key crosses the crossbar.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     for (genvar i = 0; i < 2; i++) begin : g_entry
       localparam int S = 2 * c + i;
 
       logic        held_clk;
-      logic [43:0] held;
+      logic [42:0] held;
 
       clock_gate u_gate (
         .clk     (clk),
@@ -67,26 +64,26 @@ module merge_crossbar #(
       );
 
       always_ff @(posedge held_clk) begin
-        held <= {front_time_low[c][i], front_fields[c][i]};
+        held <= {front_distance[c][i], front_fields[c][i]};
       end
 
-      assign candidate_step[S] = held[43] ^ decision_base[6];
-      assign record[S] = {held[43:37], 4'(c), held[36:0]};
+      assign candidate_distance[S] = held[42:37];
+      assign record[S] = {held[42:37], 4'(c), held[36:0]};
       assign source_rank[S] = rank[c][i];
       assign source_released[S] = released[c][i];
-      assign source_counted[S] = counted[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
     end
   end
 
-  // A marker carries its whole time in the base
-  assign marker_record = {marker_time[6:0], 4'd0, 1'b0, 3'd7, 33'd0};
+  // A marker carries its whole time in the base, with distance 0
+  assign marker_record = {6'd0, 4'd0, 1'b0, 3'd7, 33'd0};
 
   // Keep the base of the decision's keys
   always_ff @(posedge clk) begin
     if (!hold) begin
       decision_base <= key_base;
       base_near_top <= &key_base[19:6];
+      base_gap <= 7'd64 - 7'(key_base[5:0]);
     end
   end
 
@@ -94,7 +91,7 @@ module merge_crossbar #(
   always_comb begin
     release_count = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      release_count = release_count + 4'(source_counted[s]);
+      release_count = release_count + 4'(source_released[s]);
     end
   end
 
@@ -103,18 +100,13 @@ module merge_crossbar #(
 
   // Keep each lane's offset from the stream rotation, so that placing needs
   // only a compare. Every offset moves back by the decision's releases once
-  // the whole decision is placed. Each lane keeps its own copy of the
-  // decision's half too, so that the lane compares the whole rank.
+  // the whole decision is placed.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_offset
     always_ff @(posedge clk) begin
       if (rst) begin
         offset[k] <= 4'(k);
-        lane_half[k] <= 1'b0;
-      end else begin
-        lane_half[k] <= hold;
-        if (!hold) begin
-          offset[k] <= offset[k] - advance;
-        end
+      end else if (!hold) begin
+        offset[k] <= offset[k] - advance;
       end
     end
   end
@@ -123,19 +115,19 @@ module merge_crossbar #(
   assign place_any = (|placed) || marker;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_lane
-    logic [47:0] entry;
+    logic [46:0] entry;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
-      assign select[k][s] = source_released[s] && (source_rank[s] == {lane_half[k], offset[k]});
+      assign select[k][s] = placed[s] && (source_rank[s][3:0] == offset[k]);
     end
 
     assign marker_select[k] = marker && (offset[k] == 4'd0);
     assign lane_valid_next[k] = (|select[k]) || marker_select[k];
 
     always_comb begin
-      lane_entry_next[k] = marker_select[k] ? marker_record : 48'd0;
+      lane_entry_next[k] = marker_select[k] ? marker_record : 47'd0;
       for (int s = 0; s < SOURCES; s++) begin
-        lane_entry_next[k] = lane_entry_next[k] | (select[k][s] ? record[s] : 48'd0);
+        lane_entry_next[k] = lane_entry_next[k] | (select[k][s] ? record[s] : 47'd0);
       end
     end
 
@@ -153,10 +145,10 @@ module merge_crossbar #(
     end
 
     // Rebuild the time from the base of the cycle that loaded the lane
-    logic step;
+    logic [6:0] time_low;
 
-    assign step = entry[47] ^ lane_base[6];
-    assign lane_data[k] = {step ? lane_base_step : lane_base[21:6], entry[46:0]};
+    assign time_low = {1'b0, lane_base[5:0]} + {1'b0, entry[46:41]};
+    assign lane_data[k] = {time_low[6] ? lane_base_step : lane_base[21:6], time_low[5:0], entry[40:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -168,8 +160,7 @@ module merge_crossbar #(
   end
 
   // Markers and releases never share a cycle, so one base serves every lane
-  // The upper base bits plus one are kept ready for a time above the next
-  // multiple of 64
+  // The upper base bits plus one are kept ready for a carry out of the key
   assign lane_base_next = marker ? marker_time : decision_base;
 
   always_ff @(posedge clk) begin
@@ -183,7 +174,7 @@ module merge_crossbar #(
   assign last_update = (|released) && !second_half;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_cross
-    assign crosses[source] = source_released[source] && candidate_step[source];
+    assign crosses[source] = source_released[source] && ({1'b0, candidate_distance[source]} >= base_gap);
   end
 
   assign last_top = decision_base[21:20] + 2'(base_near_top && (|crosses));

@@ -17,7 +17,7 @@ module merge_queue #(
   output logic                     head_valid,
   output logic [2:0][KEY_BITS-1:0] key_distance,
   output logic [2:0]               key_pc,
-  output logic [1:0][1:0][KEY_BITS:0] order_key,
+  output logic [1:0][KEY_BITS:0]   order_key,
   output logic [1:0]               mature
 );
 
@@ -167,33 +167,29 @@ module merge_queue #(
     end
   end
 
-  // Keep two more copies of the candidate keys for the order compare, one for
-  // the compares with channels 0 to 7 and one for channels 8 to 15. That
-  // splits the fan-out of the key registers between the release path and
-  // the two halves of the rank path.
-  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    for (genvar j = 0; j < 2; j++) begin : g_order
-      logic [KEY_BITS-1:0] order_distance;
-      logic                order_pc;
+  // Keep a copy of the candidate keys for the order compare, which splits the
+  // fan-out of the key registers between the release and the rank paths
+  for (genvar j = 0; j < 2; j++) begin : g_order
+    logic [KEY_BITS-1:0] order_distance;
+    logic                order_pc;
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          order_distance <= FAR;
-          order_pc <= 1'b0;
-        end else if (pop[1]) begin
-          order_distance <= key_after[2][j];
-          order_pc <= pc_after[2][j];
-        end else if (pop[0]) begin
-          order_distance <= key_after[1][j];
-          order_pc <= pc_after[1][j];
-        end else begin
-          order_distance <= key_after[0][j];
-          order_pc <= pc_after[0][j];
-        end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        order_distance <= FAR;
+        order_pc <= 1'b0;
+      end else if (pop[1]) begin
+        order_distance <= key_after[2][j];
+        order_pc <= pc_after[2][j];
+      end else if (pop[0]) begin
+        order_distance <= key_after[1][j];
+        order_pc <= pc_after[1][j];
+      end else begin
+        order_distance <= key_after[0][j];
+        order_pc <= pc_after[0][j];
       end
-
-      assign order_key[copy][j] = {order_distance, order_pc};
     end
+
+    assign order_key[j] = {order_distance, order_pc};
   end
 
   // Register maturity with the candidate keys

@@ -13,7 +13,6 @@ module merge_rank #(
   input  logic [1:0]                              last_top,
   output logic [CHANNELS-1:0][1:0]                release_now,
   output logic [CHANNELS-1:0][1:0]                released,
-  output logic [CHANNELS-1:0][1:0]                counted,
   output logic [CHANNELS-1:0][1:0][4:0]           rank,
   output logic                                    hold,
   output logic                                    second_half,
@@ -93,12 +92,9 @@ module merge_rank #(
   end
 
   // Register the decision, and keep it while its second half is placed
-  // A copy of the releases feeds only the crossbar's release count, apart
-  // from the fan-out of the releases to the crossbar's selects.
   always_ff @(posedge clk) begin
     if (rst) begin
       released <= '0;
-      counted <= '0;
       second_half <= 1'b0;
       marker <= 1'b0;
     end else begin
@@ -106,7 +102,6 @@ module merge_rank #(
       marker <= marker_now;
       if (!hold) begin
         released <= release_now;
-        counted <= release_now;
       end
     end
   end

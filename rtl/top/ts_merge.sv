@@ -23,20 +23,19 @@ module ts_merge #(
   logic [KEY_BITS-1:0]                     horizon_distance;
   logic [CHANNELS-1:0][1:0][58:0]          front_record;
   logic [CHANNELS-1:0][1:0][36:0]          front_fields;
-  logic [CHANNELS-1:0][1:0][6:0]           front_time_low;
+  logic [CHANNELS-1:0][1:0][KEY_BITS-1:0]  front_distance;
   logic [21:0]                             key_base;
   logic [CHANNELS-1:0][21:0]               head_time;
   logic [CHANNELS-1:0]                     head_valid;
   logic [CHANNELS-1:0][2:0][KEY_BITS-1:0]  key_distance;
   logic [CHANNELS-1:0][2:0]                key_pc;
-  logic [CHANNELS-1:0][1:0][1:0][KEY_BITS:0] order_key;
+  logic [CHANNELS-1:0][1:0][KEY_BITS:0]    order_key;
   logic [CHANNELS-1:0][1:0]                mature;
   logic [CHANNELS-1:0][1:0]                releasable;
   logic [CHANNELS*(CHANNELS-1)/2-1:0][3:0] order;
   logic                                    stall;
   logic [CHANNELS-1:0][1:0]                release_now;
   logic [CHANNELS-1:0][1:0]                released;
-  logic [CHANNELS-1:0][1:0]                counted;
   logic [CHANNELS-1:0][1:0][4:0]           rank;
   logic                                    hold;
   logic                                    second_half;
@@ -71,7 +70,7 @@ module ts_merge #(
 
     for (genvar i = 0; i < 2; i++) begin : g_front
       assign front_fields[c][i] = front_record[c][i][36:0];
-      assign front_time_low[c][i] = front_record[c][i][43:37];
+      assign front_distance[c][i] = key_distance[c][i];
     end
   end
 
@@ -148,7 +147,6 @@ module ts_merge #(
     .last_top    (last_top),
     .release_now (release_now),
     .released    (released),
-    .counted     (counted),
     .rank        (rank),
     .hold        (hold),
     .second_half (second_half),
@@ -175,11 +173,10 @@ module ts_merge #(
     .rst            (rst),
     .scan_en        (scan_en),
     .front_fields   (front_fields),
-    .front_time_low (front_time_low),
+    .front_distance (front_distance),
     .key_base       (key_base),
     .release_now    (release_now),
     .released       (released),
-    .counted        (counted),
     .rank           (rank),
     .hold           (hold),
     .second_half    (second_half),
