@@ -1016,6 +1016,66 @@ record in this folder, named in the last column by its title.
      - not run
      - 33,789 (global route)
      - Stall room and the merge's timing
+   * - T60
+     - tra_top
+     - route
+     - -221.2
+     - -52,900.7
+     - +2.6
+     - 0
+     - 0
+     - 34,891 (route)
+     - The merge's timing on R13
+   * - T61
+     - tra_top
+     - route
+     - -147.4
+     - -33,616.8
+     - -3.8
+     - 0
+     - 2
+     - 34,992 (route)
+     - The merge's timing on R13
+   * - T62
+     - tra_top
+     - clock tree (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not timed
+     - The merge's timing on R13
+   * - T63
+     - tra_top
+     - route
+     - -241.1
+     - -52,015.3
+     - +4.5
+     - 0
+     - 1
+     - 33,281 (route)
+     - The merge's timing on R13
+   * - T64
+     - tra_top
+     - place (stopped)
+     - -238.2
+     - -252,973.6
+     - not timed
+     - 0
+     - not run
+     - 31,046 (place)
+     - The merge's timing on R13
+   * - T65
+     - tra_top
+     - route
+     - -184.0
+     - -34,521.1
+     - -0.8
+     - 0
+     - 1
+     - 34,943 (route)
+     - The merge's timing on R13
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1290,3 +1350,10 @@ R13 is the partition with the four-entry prefetch. T54 is the top of T53's
 RTL and flow on R13, built from the committed files; T55 to T59 try changes
 to the merge on the same partition, and T55 and T57 ran at 4 threads in a
 scratch build. Their record is *Stall room and the merge's timing*.
+
+T60 to T65 are further trials on the top's merge with the partition R13, each
+in a scratch build of its own; T61's clock tree and routing ran at 6
+threads. Their code is in commits a74d945 and be7e33e, taken back in commit
+2df7967: T61 and T65 take the RTL of commit a74d945 with the flow of commit
+c6f67e3, T65 with the clock tree stage's setup_margin at 60 in
+flow/tra_top/clock.tcl. Their record is *The merge's timing on R13*.
