@@ -351,8 +351,13 @@ and hold repair then cost over 100 ps of setup, so the stage ended at
 -102.8 ps. Setup repair alone took the stage from -83.2 to +3.5 ps with 63
 cells more, which would read 6.3 ps below T50's sign-off.
 
-T54, the top built on R13, has no whole sign-off run, so its stages are not
-judged against one. Its stages read -57.3 ps at placement, -104.0 ps after
-the tree, -131.8 ps at global route and -126.6 ps after routing. Unlike
-T50's, its routing stage's repair on extracted wires gained little
-(runs/stall-room.rst).
+T54, the top built on R13, was judged by hand against its sign-off timing
+run, which reads -113.2 ps at SS, since its stage reports were not kept.
+Its stages read -57.3 ps at placement, -104.0 ps after the tree, -131.8 ps
+at global route and -126.6 ps after routing, all with their margins. So
+placement reads 55.9 ps and the tree 9.2 ps better than sign-off, which no
+stage may, and global route and routing 18.6 and 13.4 ps worse, within the
+37 ps allowed. Unlike T50's, its routing stage's repair on extracted wires
+gained little (runs/stall-room.rst). The trials T60 to T65 read the
+crossbar 100 to 280 ps better before routing than after it
+(runs/merge-timing.rst).

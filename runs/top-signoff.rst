@@ -636,3 +636,30 @@ include nothing lost in each of the six stall patterns, and the mutants
 check caught 30 of 30 mutants and 18 of 20 in control logic, with the
 survivors 97 (W-16) and 100 (W-26) as on T53. The IR, DRC, LVS, power,
 grid, routing and levels checks did not read T54.
+
+
+Layout checks on T54
+--------------------
+
+The checks that neither run above had read were run on T54 alone on the
+machine (``signoff run signoff/tra_top.toml --only
+size,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,rebuilt,levels,goals,faults
+--out build/signoff/tra_top.t54l -j 12``, 79 minutes)::
+
+    PASS  size, grid, lvs, power, macros, placement, drc, ir, routing, levels
+    ERROR goals        0 of 1 items passed
+      error bench_pairs_per_cycle: this run measured no figure bench_pairs_per_cycle
+    N/A   rebuilt, frozen, antenna, faults
+    SIGNOFF FAIL tra_top (not signed off): 10 passed; failed: goals
+
+Static IR drop is 0.723% on VDD and 0.877% on VSS (at most 1% at this level),
+both at clock tree leaves of the strip's north row, and power is 928.1 mW at
+TT on the workload run, of which 778.0 mW is the partitions and the staging
+memories (an estimate, since the SRAM views are typical only). DRC passes
+on 632 of the die's 3,160 windows, routing with 0 router violations, and
+LVS traces the GDS's metal and vias to the cells' pins, as the kit has no
+LVS deck. The goals check failed only because its goal, the bench's pairs
+per cycle, is measured by the bench check, which the function run on T54
+ran (16.000). With the timing and function runs, every check but the SDC
+audit (sdc, constrained, exceptions and clocks) has now read T54, and only
+slack and goals, in these split runs, did not pass.
