@@ -1,4 +1,4 @@
-The merge's timing on R13 (T60 to T65)
+The merge's timing on R13 (T60 to T66)
 ======================================
 
 T54, the top carried forward, misses setup at SS in the timing run of
@@ -86,6 +86,12 @@ Trials
      - -63.3 (-3.3 without the margin)
      - -217.7
      - -184.0, -34.5
+   * - T66
+     - T54 with routability-driven global placement
+     - -57.3
+     - -104.0, stopped
+     - not run
+     - not run
 
 All ran at 8 threads except T61's clock tree and routing (6 threads). T61 to
 T63 and T65 reuse T60's synthesis and placement, and T64 was synthesized anew
@@ -129,6 +135,24 @@ see whether repair on the estimate before routing carries through. The
 stage then read -3.3 ps without its margin (T61: -40.8 ps), but routing read
 -184.0 ps, again worse than T61.
 
+On T65's routed database the five worst paths into the lane registers each
+had one to three nets that the router had taken three to five times their
+pins' span, while the other nets of those paths ran within about 20% of it::
+
+    net        pins' span (um)   routed (um)
+    net66160        38.4            190.7
+    net60505        25.4            159.9
+    _109359_        34.0            135.6
+    net62245        25.6            129.0
+    net66204        35.3            124.9
+
+The estimate before routing takes each net at about its span, so these
+detours round the crossbar's congestion are what it misses. T66 asked the
+placer to spread where global routing finds congestion. Its overflow stayed
+below the placer's target, the congestion mode never started, and placement
+and the clock tree came out as T54's (-57.3 and -104.0 ps, TNS -27.6 ns),
+so the run was stopped there.
+
 Outcome
 -------
 
@@ -138,5 +162,7 @@ estimate before routing, which the clock tree stage's repair and the late
 registers were judged on, reads the crossbar's selects 100 to 280 ps better
 than the extraction after routing does, and that more repair against that
 estimate does not help after routing. Changes to the merge must be judged
-after routing. What is not known is why the ready inputs' gates fail
+after routing, and the crossbar's local congestion, which sends single
+nets of its selects and OR trees three to five times their span, is the
+next thing to mend. What is not known is why the ready inputs' gates fail
 after routing only in the trials with late registers or the merge's own tap.
