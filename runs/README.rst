@@ -1086,6 +1086,16 @@ record in this folder, named in the last column by its title.
      - not run
      - 34,109 (clock tree)
      - The merge's timing on R13
+   * - T67
+     - tra_top
+     - place (stopped)
+     - -233.8
+     - -219,854.5
+     - not timed
+     - 0
+     - not run
+     - 31,405 (place)
+     - The merge's timing on R13
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1361,10 +1371,11 @@ RTL and flow on R13, built from the committed files; T55 to T59 try changes
 to the merge on the same partition, and T55 and T57 ran at 4 threads in a
 scratch build. Their record is *Stall room and the merge's timing*.
 
-T60 to T66 are further trials on the top's merge with the partition R13, each
+T60 to T67 are further trials on the top's merge with the partition R13, each
 in a scratch build of its own; T61's clock tree and routing ran at 6
 threads. Their code is in commits a74d945 and be7e33e, taken back in commit
 2df7967: T61 and T65 take the RTL of commit a74d945 with the flow of commit
 c6f67e3, T65 with the clock tree stage's setup_margin at 60 in
 flow/tra_top/clock.tcl. T66 is T54 with ``-routability_driven`` added to
-global placement by a setting that was not kept. Their record is *The merge's timing on R13*.
+global placement by a setting that was not kept, and T67 is T54 with
+place_cone_padding at 5 sites in flow/tra_top/setup.tcl. Their record is *The merge's timing on R13*.

@@ -1,4 +1,4 @@
-The merge's timing on R13 (T60 to T66)
+The merge's timing on R13 (T60 to T67)
 ======================================
 
 T54, the top carried forward, misses setup at SS in the timing run of
@@ -92,6 +92,12 @@ Trials
      - -104.0, stopped
      - not run
      - not run
+   * - T67
+     - T54 with the crossbar's select cone padded by five sites, not three
+     - -233.8
+     - stopped
+     - not run
+     - not run
 
 All ran at 8 threads except T61's clock tree and routing (6 threads). T61 to
 T63 and T65 reuse T60's synthesis and placement, and T64 was synthesized anew
@@ -151,7 +157,13 @@ detours round the crossbar's congestion are what it misses. T66 asked the
 placer to spread where global routing finds congestion. Its overflow stayed
 below the placer's target, the congestion mode never started, and placement
 and the clock tree came out as T54's (-57.3 and -104.0 ps, TNS -27.6 ns),
-so the run was stopped there.
+so the run was stopped there. T67 padded the crossbar's select cone (18,058
+cells) by five sites on each side instead of three, to give its nets more
+room. Its placement read -233.8 ps (TNS -220 ns) across the whole strip,
+on the lane valid registers, the configuration stages, the offsets, the
+ranks and the core reset's fan-out, as T64's had, and it was stopped. Such
+placements, far worse everywhere than a small change explains, came twice in
+this set of runs and are not understood.
 
 Outcome
 -------
