@@ -663,3 +663,13 @@ per cycle, is measured by the bench check, which the function run on T54
 ran (16.000). With the timing and function runs, every check but the SDC
 audit (sdc, constrained, exceptions and clocks) has now read T54, and only
 slack and goals, in these split runs, did not pass.
+
+The SDC audit (tra_top:sdc, and with it constrained, exceptions and clocks)
+was tried again on T54 (``signoff run signoff/tra_top.toml --only
+sdc,constrained,exceptions,clocks --out build/signoff/tra_top.t54s -j 8``)
+once the layout checks had ended, beside one layout run. Timing of both
+modes at three corners took 51 minutes. The audit of the functional mode at
+SS then took the AXI4-Lite ports, the scan inputs and the first 134 bits of
+``tap_col_cmd``, 264 port bits in 39 minutes, and was stopped. At that rate
+the top's 17,104 port bits would take about 40 hours, so the four checks
+stay rows of the tool in signoff/pending.
