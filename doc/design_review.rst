@@ -718,11 +718,31 @@ Weaknesses found since
        credits on channel 2 only, and the partition's ``lane_stall`` run
        stalls channel 1 for 128 cycles, within what its credits and
        prefetches cover.
-     - None yet. A run that stalls each channel's data lane past its
-       credits would catch it.
-     - The partition's sign-off mutants check (runs/part-signoff.rst,
-       ninth and eleventh runs)
-     - Open. The check passes with 17 of 20 control mutants.
+     - The directed run ``credit_stall`` stalls each data lane in turn at
+       full load. The channel's own traffic pauses for 40 slots, so that
+       the lane is empty when it stalls, and then each of its PCs sends 80
+       reads, one a slot, into the stalled lane while the other three
+       channels keep their load and their lanes. From the credit rules of
+       Arklow-TRA interface, section Loss, the bench expects 11 lost
+       transactions on each PC. The run checks that the channel's ``LOSS`` rises by 22
+       before the lane drains, that each lost transaction is the one the
+       bench's model names, that every delivered record matches its burst
+       on the lane, and that no other channel loses anything.
+     - ``tra_part_tb +test=credit_stall`` (``make test-part``), and the
+       partition's sign-off mutants check (Partition sign-off runs, ninth
+       and eleventh whole runs)
+     - Open. ``credit_stall`` passes on the RTL in ``make test-part``'s
+       Verilator build, also at seeds 1 to 8, and ``lane_stall``,
+       ``second_burst``, ``startup_stop`` and ``burst_credits`` still pass.
+       On a hand-mutated copy whose channel 1 reloads both burst credit
+       counts with 64 in every cycle it fails with "channel 1: 0
+       transactions lost while lane 1 stalled, expected 22". That copy
+       fails ``bursts`` and ``burst_credits`` as well, which sign-off
+       already runs, so the mutant that survives is not this form.
+       Sign-off's own form holds the enable of the reset write at 1 (W-11),
+       and ``credit_stall`` passes on a copy of that form too. Sign-off's
+       mutants check has not been run with the new run. Before it, the
+       check passed with 17 of 20 control mutants.
    * - W-26
      - minor
      - Sign-off's mutants check at the top leaves mutant 100 alive: bit 6

@@ -132,4 +132,4 @@ reason = "records carry the low 22 bits of the bus-clock time, so the partition 
 [[extra_bench]]
 top = "tra_part_tb"
 files = ["tb/part/tra_part_env.sv", "tb/tra_part_tb.sv"]
-plusargs = ["+test=banks", "+test=bursts", "+test=burst_credits"]
+plusargs = ["+test=banks", "+test=bursts", "+test=burst_credits", "+test=credit_stall"]

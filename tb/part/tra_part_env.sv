@@ -1597,6 +1597,8 @@ module tra_part_env (
     string  line;
     int     stall;
     int     offset;
+    int     reads;
+    int     lead;
 
     set_defaults();
     clear_state();
@@ -2169,6 +2171,76 @@ module tra_part_env (
           bench_error("capture changed at unplanned times");
         finish_run(tx + 124 + 4*PENDING_DEPTH + 40);
         $display("channel 0: %0d records, start loss %0d, expected %0d", gotq[0].size(), d_start_loss[0], m_start_loss[0]);
+      end
+
+      "credit_stall": begin
+        max_cycles = 4000;
+        doomed_check = 1;
+        reads = 80;
+        lead = 40;
+        bring_up(1000, 1);
+        traffic_from = (1000 + 200) / 2;
+        traffic_to = traffic_from + 1200;
+        for (int p = 0; p < 8; p++)
+          lose[p] = 0;
+        $display("full load from time %0d", 2*traffic_from);
+
+        // Stall each lane in turn at full load. Its channel leaves 40 slots unplanned, so that the lane is
+        // empty when it stalls, and then takes 80 reads a PC, one a slot, which exhaust both PCs' burst
+        // credits, while the other three channels keep their load and lanes.
+        tx = 1600;
+        for (int c = 0; c < 4; c++) begin
+          // Hold the channel's own traffic until its lane has drained, set before planning reaches it
+          wait_time(tx - 2*lead - LOOKAHEAD - 8);
+          if (plan_upto >= tx / 2 - lead)
+            bench_error($sformatf("stimulus: slots of channel %0d planned before its hold", c));
+          hold_channel = c;
+          hold_from = tx / 2 - lead;
+          hold_to = tx / 2 + 200;
+
+          // Stall the empty lane and plan the reads
+          wait_time(tx - lead);
+          if (lane_valid[c] || lane_expq[c].size() != 0)
+            bench_error($sformatf("stimulus: lane %0d still busy before its stall", c));
+          for (int o = 0; o < 4; o++)
+            loss_base[o] = d_loss[o];
+          ready_low[c] = 0;
+          lane_mode[c] = 2;
+          loss_from[c] = cycle;
+          loss_to[c] = 64'd1 << 40;
+          for (int p = 0; p < 8; p++) begin
+            sent[p] = (p / 2 == c) ? reads : 0;
+            pause[p] = 0;
+            late[p] = 0;
+          end
+          plan_credit_round(tx / 2, sent, pause, late, lost);
+          lose[2*c] += lost[2*c];
+          lose[2*c + 1] += lost[2*c + 1];
+          $display("cycle %0d: lane %0d stalled, %0d reads a PC from time %0d, PC %0d to lose %0d and PC %0d %0d",
+                   cycle, c, reads, tx, 2*c, lost[2*c], 2*c + 1, lost[2*c + 1]);
+
+          // Compare every channel's LOSS with the model before the lane drains
+          wait_time(tx + 2*reads + 60);
+          for (int o = 0; o < 4; o++)
+            if (d_loss[o] - loss_base[o] != ((o == c) ? lost[2*c] + lost[2*c + 1] : 0))
+              bench_error($sformatf("channel %0d: %0d transactions lost while lane %0d stalled, expected %0d", o,
+                                    d_loss[o] - loss_base[o], c, (o == c) ? lost[2*c] + lost[2*c + 1] : 0));
+          lane_mode[c] = 0;
+          loss_to[c] = cycle;
+          $display("cycle %0d: lane %0d ready again after %0d cycles, channel losses %0d %0d %0d %0d", cycle, c,
+                   ready_low[c], d_loss[0] - loss_base[0], d_loss[1] - loss_base[1], d_loss[2] - loss_base[2],
+                   d_loss[3] - loss_base[3]);
+          tx += 500;
+        end
+
+        // Keep every channel at full load after the last drain, where nothing may be lost
+        $display("cycle %0d: every lane ready, full load until time %0d", cycle, 2*traffic_to);
+        finish_run(2*traffic_to + 4*PENDING_DEPTH + 40);
+        for (int p = 0; p < 8; p++) begin
+          $display("PC %0d: %0d transactions lost, expected %0d", p, lost_pc[p], lose[p]);
+          if (lost_pc[p] != lose[p] || doomed[p].size() != 0)
+            bench_error($sformatf("PC %0d: %0d transactions lost, expected %0d", p, lost_pc[p], lose[p]));
+        end
       end
 
       default: begin

@@ -1,8 +1,8 @@
-# Partition runs beyond the sign-off bench's twelve: a stalled data lane, second bursts and a disable in the start-up window
+# Partition runs beyond the sign-off bench's twelve: a stalled data lane, second bursts, a disable in the start-up window and each lane stalled past its burst credits
 
 ROOT     := $(abspath ../../..)
 BUILD    ?= $(ROOT)/build/sim/part
-TESTS    ?= lane_stall second_burst startup_stop
+TESTS    ?= lane_stall second_burst startup_stop credit_stall
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/tra_part.json'))['files']))")
 SOURCES  := $(addprefix $(ROOT)/,$(RTL)) $(ROOT)/tb/part/tra_part_env.sv $(ROOT)/tb/tra_part_tb.sv
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
