@@ -6,7 +6,7 @@ the requirements, and every fault that could be shown with a failing case was
 fixed in the plan. The first round, on the architecture, gave DR-01 to DR-13.
 A second round gave R2-1 to R2-6, and three open points (OP-1 to OP-3) came up
 while the plan's sizes were derived. The protocol models then gave M-1 to
-M-5, and W-1 to W-27 are weaknesses found by reasoning, by the runs and by the
+M-5, and W-1 to W-28 are weaknesses found by reasoning, by the runs and by the
 tests since, each with its state in the last column.
 
 Partition tests run as ``tra_part_tb +test=NAME`` and top tests as
@@ -712,37 +712,29 @@ Weaknesses found since
        against 667.9 ps required. It was not read on T54 with R13.
    * - W-25
      - minor
-     - Sign-off's mutants check at the partition leaves mutant 91 alive:
-       the reload of channel 1's burst credit counter held on, so that its
-       burst credits never run out. The partition bench exhausts burst
-       credits on channel 2 only, and the partition's ``lane_stall`` run
-       stalls channel 1 for 128 cycles, within what its credits and
-       prefetches cover.
+     - Sign-off's mutants check at the partition still leaves mutant 91
+       alive in the ninth and eleventh runs, and this table once took it
+       for a reload of channel 1's burst credit count in every cycle, which
+       no run would show because only channel 2's credits were thought to
+       run out. That form fails ``bursts`` and ``burst_credits``, which
+       exhaust every channel's credits. The surviving form is W-11's, the
+       reset write's enable held at 1, which the count write overrides.
      - The directed run ``credit_stall`` stalls each data lane in turn at
        full load. The channel's own traffic pauses for 40 slots, so that
        the lane is empty when it stalls, and then each of its PCs sends 80
        reads, one a slot, into the stalled lane while the other three
-       channels keep their load and their lanes. From the credit rules of
-       Arklow-TRA interface, section Loss, the bench expects 11 lost
-       transactions on each PC. The run checks that the channel's ``LOSS`` rises by 22
-       before the lane drains, that each lost transaction is the one the
-       bench's model names, that every delivered record matches its burst
-       on the lane, and that no other channel loses anything.
-     - ``tra_part_tb +test=credit_stall`` (``make test-part``), and the
-       partition's sign-off mutants check (Partition sign-off runs, ninth
-       and eleventh whole runs)
-     - Open. ``credit_stall`` passes on the RTL in ``make test-part``'s
-       Verilator build, also at seeds 1 to 8, and ``lane_stall``,
-       ``second_burst``, ``startup_stop`` and ``burst_credits`` still pass.
-       On a hand-mutated copy whose channel 1 reloads both burst credit
-       counts with 64 in every cycle it fails with "channel 1: 0
-       transactions lost while lane 1 stalled, expected 22". That copy
-       fails ``bursts`` and ``burst_credits`` as well, which sign-off
-       already runs, so the mutant that survives is not this form.
-       Sign-off's own form holds the enable of the reset write at 1 (W-11),
-       and ``credit_stall`` passes on a copy of that form too. Sign-off's
-       mutants check has not been run with the new run. Before it, the
-       check passed with 17 of 20 control mutants.
+       channels keep their load. From the credit rules of the interface
+       (Loss) the bench expects 11 lost transactions on each PC, checks
+       that the channel's ``LOSS`` rises by 22 before the lane drains and
+       that each lost transaction is the one its model names, and that no
+       other channel loses anything.
+     - ``tra_part_tb +test=credit_stall`` (``make test-part``)
+     - Closed by reasoning for mutant 91 (W-11). ``credit_stall`` passes
+       on the RTL, also at seeds 1 to 8, and fails on a copy whose channel
+       1 reloads both burst credit counts in every cycle ("channel 1: 0
+       transactions lost while lane 1 stalled, expected 22"). It passes on
+       a copy of W-11's form, as an equivalent mutant must. Sign-off's
+       mutants check has not been run with it.
    * - W-26
      - minor
      - Sign-off's mutants check at the top leaves mutant 100 alive: bit 6
@@ -770,3 +762,19 @@ Weaknesses found since
        slot-alternating 4, same bus clock 1), passes after it at seeds 1
        to 4. At 129 cycles the random and slot-alternating patterns lose 2
        and 1.
+   * - W-28
+     - minor
+     - Sign-off's mutants check at the partition leaves two more mutants
+       alive. Mutant 104 takes the load enable of channel 1's second held
+       record entry (``chan_order``) from its one-entry case where two
+       entries are held, so that the entry loads only when both PCs send.
+       It differs from the RTL only when two entries are held and exactly
+       one PC sends, which W-16's slot argument rules out. Mutant 105
+       reads PC 6's open-row register file in every cycle. The tracker
+       registers the read data only in the cycle after a read, whose data
+       the mutant does not change.
+     - None: both mutants are equivalent, 104 under the tap contract.
+     - The partition's sign-off mutants check (runs/part-signoff.rst,
+       eleventh run)
+     - Closed by reasoning, not by a proof. No assertion checks the
+       record order's invariant yet.
