@@ -10,6 +10,7 @@ module merge_crossbar #(
   input  logic [21:0]                         key_base,
   input  logic [CHANNELS-1:0][1:0]            release_now,
   input  logic [CHANNELS-1:0][1:0]            released,
+  input  logic [CHANNELS-1:0][1:0]            last,
   input  logic [CHANNELS-1:0][1:0][4:0]       rank,
   input  logic                                hold,
   input  logic                                second_half,
@@ -28,14 +29,16 @@ module merge_crossbar #(
   logic [SOURCES-1:0]                placed;
   logic [SOURCES-1:0][4:0]           source_rank;
   logic [SOURCES-1:0]                source_released;
+  logic [SOURCES-1:0]                source_last;
   logic [21:0]                       decision_base;
   logic [21:0]                       lane_base;
   logic [21:0]                       lane_base_next;
   logic [21:6]                       lane_base_step;
   logic [46:0]                       marker_record;
-  logic [3:0]                        advance;
+  logic [3:0]                        offset_step;
   logic [CHANNELS-1:0][3:0]          offset;
-  logic [3:0]                        release_count;
+  logic [3:0]                        last_rank;
+  logic                              any_released;
   logic                              base_near_top;
   logic [6:0]                        base_gap;
   logic [SOURCES-1:0]                crosses;
@@ -71,6 +74,7 @@ module merge_crossbar #(
       assign record[S] = {held[42:37], 4'(c), held[36:0]};
       assign source_rank[S] = rank[c][i];
       assign source_released[S] = released[c][i];
+      assign source_last[S] = last[c][i];
       assign placed[S] = released[c][i] && (rank[c][i][4] == second_half);
     end
   end
@@ -87,16 +91,27 @@ module merge_crossbar #(
     end
   end
 
-  // Count the decision's releases, four bits are enough for the lanes
+  // Take the rank of the decision's last release
   always_comb begin
-    release_count = '0;
+    last_rank = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      release_count = release_count + 4'(source_released[s]);
+      last_rank = last_rank | (source_last[s] ? source_rank[s][3:0] : 4'd0);
     end
   end
 
-  // Markers and releases never share a cycle
-  assign advance = marker ? 4'd1 : release_count;
+  assign any_released = |source_released;
+
+  // Step the offsets back by the decision's count, the last rank plus one
+  // In four bits, minus (last_rank + 1) is plus ~last_rank. Markers and
+  // releases never share a cycle.
+  always_comb begin
+    offset_step = 4'd0;
+    if (marker) begin
+      offset_step = 4'd15;
+    end else if (any_released) begin
+      offset_step = ~last_rank;
+    end
+  end
 
   // Keep each lane's offset from the stream rotation, so that placing needs
   // only a compare. Every offset moves back by the decision's releases once
@@ -106,7 +121,7 @@ module merge_crossbar #(
       if (rst) begin
         offset[k] <= 4'(k);
       end else if (!hold) begin
-        offset[k] <= offset[k] - advance;
+        offset[k] <= offset[k] + offset_step;
       end
     end
   end

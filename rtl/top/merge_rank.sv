@@ -13,6 +13,7 @@ module merge_rank #(
   input  logic [1:0]                              last_top,
   output logic [CHANNELS-1:0][1:0]                release_now,
   output logic [CHANNELS-1:0][1:0]                released,
+  output logic [CHANNELS-1:0][1:0]                last,
   output logic [CHANNELS-1:0][1:0][4:0]           rank,
   output logic                                    hold,
   output logic                                    second_half,
@@ -23,6 +24,7 @@ module merge_rank #(
   logic                              go;
   logic [CHANNELS-1:0][1:0]          beyond_lanes;
   logic [CHANNELS-1:0][1:0][4:0]     rank_now;
+  logic [CHANNELS-1:0][1:0]          last_now;
   logic                              marker_now;
   logic [1:0]                        stream_top;
   logic [CHANNELS-1:0]               head_mature;
@@ -75,6 +77,27 @@ module merge_rank #(
           rank_now[c][i] = rank_now[c][i] + 5'(earlier[n]);
         end
       end
+
+      // Mark the release that no other release follows
+      // The releases are a prefix of the order, so the last one's rank plus
+      // one is the decision's count. That spares the crossbar a count of
+      // the releases ahead of its rotation update.
+      logic [2*CHANNELS-3:0] later_release;
+
+      for (genvar d = 0; d < CHANNELS; d++) begin : g_later
+        localparam int SLOT = (d < c) ? d : d - 1;
+
+        if (d != c) begin : g_other
+          assign later_release[2*SLOT]     = !earlier[2*SLOT] && releasable[d][0];
+          assign later_release[2*SLOT + 1] = !earlier[2*SLOT + 1] && releasable[d][1];
+        end
+      end
+
+      if (i == 0) begin : g_first
+        assign last_now[c][i] = releasable[c][0] && !releasable[c][1] && !(|later_release);
+      end else begin : g_second
+        assign last_now[c][i] = releasable[c][1] && !(|later_release);
+      end
     end
   end
 
@@ -95,6 +118,7 @@ module merge_rank #(
   always_ff @(posedge clk) begin
     if (rst) begin
       released <= '0;
+      last <= '0;
       second_half <= 1'b0;
       marker <= 1'b0;
     end else begin
@@ -102,6 +126,7 @@ module merge_rank #(
       marker <= marker_now;
       if (!hold) begin
         released <= release_now;
+        last <= go ? last_now : '0;
       end
     end
   end

@@ -36,6 +36,7 @@ module ts_merge #(
   logic                                    stall;
   logic [CHANNELS-1:0][1:0]                release_now;
   logic [CHANNELS-1:0][1:0]                released;
+  logic [CHANNELS-1:0][1:0]                last;
   logic [CHANNELS-1:0][1:0][4:0]           rank;
   logic                                    hold;
   logic                                    second_half;
@@ -147,6 +148,7 @@ module ts_merge #(
     .last_top    (last_top),
     .release_now (release_now),
     .released    (released),
+    .last        (last),
     .rank        (rank),
     .hold        (hold),
     .second_half (second_half),
@@ -177,6 +179,7 @@ module ts_merge #(
     .key_base       (key_base),
     .release_now    (release_now),
     .released       (released),
+    .last           (last),
     .rank           (rank),
     .hold           (hold),
     .second_half    (second_half),
