@@ -19,6 +19,9 @@ define run_synth
 	grep -E "FLOW-040|error|Error" $(BUILD)/$(1)/synth.log || true
 endef
 
+# Hooks that a level's settings source, beside the flow's own files
+HOOK_FILES_tra_top := tools/hooks/settings.tcl
+
 # Layout step: $(1) design, $(2) threads, $(3) script, $(4) log name, $(5) corners
 define run_pnr
 	$(PNR_ENV) PNR_HOOKS=tools/hooks CORNERS="$(or $(5),SS)" DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
