@@ -123,7 +123,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(MACRO_LEFS_$(1))
 	@$(PYTHON) scripts/stamp.py $$@ $(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_LIB) flow/lib/floorplan.tcl \
-		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/guides.tcl) $(PLATFORM_FILES) $(MACRO_LEFS_$(1))
+		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/guides.tcl) $(PLATFORM_FILES) $(MACRO_LEFS_$(1)) \
+		$(HOOK_FILES_$(1))
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$(call run_pnr,$(1),$(THREADS),flow/lib/floorplan.tcl,floorplan)
 

@@ -19,12 +19,19 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-# A level may leave repair to the routed wires
-if {![info exists global_route_repair] || $global_route_repair} {
+# A level may repair setup alone here, or leave repair to the routed wires
+if {![info exists global_route_repair]} {
+    set global_route_repair all
+}
+if {$global_route_repair ne "none"} {
     global_route -start_incremental
-    repair_design
+    if {$global_route_repair eq "all"} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $global_route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    if {$global_route_repair eq "all"} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_incremental.rpt
 }

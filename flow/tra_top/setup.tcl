@@ -122,18 +122,29 @@ set setup_margin 35
 # Global routing: share of each layer's tracks kept back from the global router
 set route_adjustments {}
 
-# Leave repair to the routed wires
-# Against the global routes, whose estimate reads over 40% more wire capacitance than extraction,
-# repair put 240,703 buffers on 211,233 nets of the top and left setup at -353 ps, and the
-# incremental route then overflowed beside the staging memories (GRT-0232).
-set global_route_repair 0
+# Repair setup alone against the global routes
+# The global routes show the detours that the crossbar's nets take round its congestion, which
+# no estimate before routing sees (runs T61 to T65). The full repair there is not used: against
+# the global routes, whose estimate reads over 40% more wire capacitance than extraction, it put
+# 240,703 buffers on 211,233 nets and left setup at -353 ps, and the incremental route then
+# overflowed beside the staging memories (GRT-0232). Hold waits for the routed wires.
+set global_route_repair setup
 
 # Setup margin of global routing
-# With the repair above off, it only counts where the stage's WNS is held against sign-off's. The
-# partition's 5 ps is kept.
+# The partition's 5 ps is kept.
 set global_route_setup_margin 5
 
 # Setup margin of detailed routing
 # The stage's own extraction read T49 at +6.0 ps and sign-off at +3.6 ps, and the ECO stage repairs
 # to its wider margin afterwards, so the partition's 5 ps is kept.
 set route_setup_margin 5
+
+# Price of speed in repair, in percent of cell area for 1% of the period
+# The strip's cells fill under a quarter of it, so repair may buy speed with area. At the
+# default price the global route stage stopped at -62.5 ps (run T68, with the earlier offset
+# update); at 20 it reached -25.5 ps (run T72). Long late nets also keep the next tracks free.
+set repair_area_per_period 20
+set wide_late_nets 1
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/settings.tcl
+}
