@@ -113,7 +113,47 @@ foreach pin $port_pins {
     }
 }
 
-# Put one delay buffer ahead of each group
+# Find the slices' clock gates whose enables miss setup from the ready inputs
+# A slice's gate clocks its registers itself and comes about 60 ps ahead of them, while the ready
+# input's budget counts from the core registers' mean, so the gate's enable is the first to miss.
+# A delay buffer ahead of the gate moves it and its registers later together. Only gates whose
+# registers stay within the port window, and whose paths out have the slack, are moved.
+set late_gates {}
+if {[info exists port_gate_patterns]} {
+    set latest_offsets [dict create]
+    dict for {pin by_corner} $offsets {
+        dict set latest_offsets [string map {\\ {}} $pin] [tcl::mathfunc::max {*}[dict values $by_corner]]
+    }
+    foreach cell [get_cells -quiet $port_gate_patterns] {
+        set name [get_full_name $cell]
+        set into [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max] 0]
+        if {$into eq "" || [get_property $into slack] >= $port_gate_slack} {
+            continue
+        }
+        set pins [lmap iterm [lindex [gate_subtree [sta::sta_to_db_inst $cell]] 0] {
+            format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]
+        set registers [lmap pin $pins {file dirname $pin}]
+        set out [lindex [find_timing_paths -from [get_cells $registers] -path_delay max] 0]
+        set latest -1e9
+        foreach pin $pins {
+            set key [string map {\\ {}} $pin]
+            if {![dict exists $latest_offsets $key]} {
+                error "port_clock: $pin behind $name is no port register"
+            }
+            set latest [tcl::mathfunc::max $latest [dict get $latest_offsets $key]]
+        }
+        if {$out eq "" || [get_property $out slack] < $port_gate_delay + $port_gate_slack ||
+            $latest + $port_gate_delay > $port_window} {
+            puts [format "port_clock: %s kept, enable %.1f ps, registers up to %.1f ps from the mean" \
+                $name [get_property $into slack] $latest]
+            continue
+        }
+        lappend late_gates $name [get_property $into slack] $latest
+    }
+}
+
+# Put one delay buffer ahead of each group of early registers and of each late gate
 begin_edit
 set added 0
 dict for {net pins} $early {
@@ -121,9 +161,16 @@ dict for {net pins} $early {
     puts "port_clock: [llength $pins] port registers on $net behind clock_port_delay_${added}_1"
     incr added
 }
+set gates 0
+foreach {name slack latest} $late_gates {
+    insert_delay NULL $delay_buffer 1 clock_gate_late_$gates [get_pins $name/CLK]
+    puts [format "port_clock: %s behind clock_gate_late_%d_1, enable %.1f ps, registers up to %.1f ps from the mean" \
+        $name $gates $slack $latest]
+    incr gates
+}
 
 # Route the edit and repair what it moved
-puts "port_clock: [route_edit] violations after routing $added delay buffers"
+puts "port_clock: [route_edit] violations after routing [expr {$added + $gates}] delay buffers"
 time_extracted port_clock
 puts [format "port_clock: setup %.1f ps, hold %.1f ps after the edit" [sta::worst_slack -max] [sta::worst_slack -min]]
 repair_edit

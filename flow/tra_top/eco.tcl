@@ -23,3 +23,12 @@ set eco_setup_margin 12
 # A delay buffer adds 12 to 20 ps at SS, which takes the earliest registers of T49 (-31.8 ps) to about
 # half the 30 ps window and none of those it moves past the mean by more than that.
 set port_clock_tolerance 15
+
+# Delay the slices' clock gates whose enables from the ready inputs have under 12 ps of setup
+# The ECO stage's 12 ps margin is kept. A delay buffer moved a gate's registers by 20 to 23 ps at SS
+# on T72, and they must stay within 5% of the period (37 ps) of the mean, the specification's bound
+# on port registers, and keep that much slack on their paths out.
+set port_gate_patterns {g_data_lane*.u_out.g_group*.u_out_gate.u_icg g_record_lane*.u_out.g_group*.u_out_gate.u_icg}
+set port_gate_slack 12
+set port_gate_delay 23
+set port_window 37
