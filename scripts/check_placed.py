@@ -66,9 +66,15 @@ def main():
     for kind, value in slacks:
         if value >= 0:
             continue
-        key = listed(keys, design, "slack")
+        # A level whose later stages repair setup again may list a stage's setup miss as its own row
+        stage_key = f"stage_slack.{design}.{stage}"
+        key = listed(keys, design, "slack") or (stage_key if kind == "setup" and stage_key in keys else None)
         if key:
             print(f"placed: {kind} WNS {value:.1f} ps is listed as {key} in {args.pending}")
+        elif kind == "setup":
+            print(f"placed: FAIL {kind} WNS {value:.1f} ps, and {args.pending} lists no {design}:slack "
+                  f"or {stage_key} row")
+            failures += 1
         else:
             print(f"placed: FAIL {kind} WNS {value:.1f} ps, and {args.pending} lists no {design}:slack row")
             failures += 1
