@@ -32,3 +32,12 @@ set port_gate_patterns {g_data_lane*.u_out.g_group*.u_out_gate.u_icg g_record_la
 set port_gate_slack 12
 set port_gate_delay 23
 set port_window 37
+
+# Swap SLVT cells with 40 ps or more of setup slack to LVT, in batches of 2,000, down to 30% of the
+# logic cells, keeping the worst setup slack at what the stage found or 12 ps, whichever is less
+set vt_swap_from _ASAP7_75t_SL
+set vt_swap_to _ASAP7_75t_L
+set vt_swap_share 0.30
+set vt_swap_least_slack 40
+set vt_swap_batch 2000
+set vt_swap_setup_floor 12
