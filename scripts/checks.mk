@@ -7,6 +7,8 @@ space := $(empty) $(empty)
 SIGNOFF_OUT_tra_part ?= $(BUILD)/signoff/tra_part
 SIGNOFF_OUT_tra_top ?= $(BUILD)/signoff/tra_top
 ROUTED_STAGES ?= route final
+# The top's threshold swap stage sets its SLVT share after routing, so only its final layout is judged
+ROUTED_STAGES_tra_top ?= final
 # Layout that sign-off reads, where a stage follows the final one
 SIGNED_LAYOUT_tra_top := grid_eco
 CHECKS_WORK ?= $(BUILD)/checks
@@ -46,7 +48,7 @@ $(1)-margins:
 		--layout $(BUILD)/$(1)/$(or $(SIGNED_LAYOUT_$(1)),final).def --pending signoff/pending
 
 $(1)-routed:
-	$(foreach stage,$(ROUTED_STAGES),$(PYTHON) scripts/check_routed.py --design $(1) \
+	$(foreach stage,$(or $(ROUTED_STAGES_$(1)),$(ROUTED_STAGES)),$(PYTHON) scripts/check_routed.py --design $(1) \
 		--def $(BUILD)/$(1)/$(stage).def --lef $(LEF_LIST) $(MACRO_LEFS_$(1)) --pending signoff/pending &&) true
 endef
 $(foreach design,$(DESIGNS),$(eval $(call check_rules,$(design))))
