@@ -361,3 +361,38 @@ stage may, and global route and routing 18.6 and 13.4 ps worse, within the
 gained little (runs/stall-room.rst). The trials T60 to T65 read the
 crossbar 100 to 280 ps better before routing than after it
 (runs/merge-timing.rst).
+
+T74 is the top with setup repaired at global route (runs/top-route-repair.rst).
+Against its sign-off timing run, which meets setup at +5.5 ps at SS, ``make
+tra_top-margins`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Margin (ps)
+     - Less margin, against sign-off
+   * - Placement
+     - -4.3
+     - 35
+     - 44.8 ps below (miss)
+   * - Clock tree
+     - -51.0
+     - 10
+     - 66.5 ps below (miss)
+   * - Global route
+     - -25.5
+     - 5
+     - 36.0 ps below
+   * - Route
+     - -13.1
+     - 5
+     - 23.6 ps below
+
+Now the stages before global route read too far below sign-off. Their
+repair works on the estimate before routing, which the global route stage's
+repair then goes past, on the crossbar's global routes at a price of 20%
+of area for 1% of the period. The placement and clock tree stages' margins
+have not been changed for T74, because a change moves their repair and so
+the layout that was signed.

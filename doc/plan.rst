@@ -1058,8 +1058,21 @@ so that each level holds its port registers within 30 ps of its own mean
 arrival. It takes as port registers every register on a timed path from
 or to a trace port, since on T50, when it followed buffers only, it left a
 skid register that its ready input reaches through logic 34.9 ps early at
-SS (runs/README.rst, T52). The top's insertion delay to its registers is about 552 ps at SS and
-382 ps at FF (flat timing on T50).
+SS (runs/README.rst, T52). The same stage puts each trace slice's clock
+gate whose enable has under 12 ps of setup from its ready input behind a
+delay buffer of its own, where the gate's registers stay within 37 ps of
+the mean: a slice's gate drives its 16 registers itself and comes about 60
+ps ahead of them, while the ready input's budget counts from the mean (T72,
+record *Top setup closed by repair at global route*). The top's insertion
+delay to its registers is about 552 ps at SS and 382 ps at FF (flat timing
+on T50).
+
+The top's global route stage repairs setup alone, pricing 1% of the period
+at 20% of cell area, since the strip is under a quarter full. That takes
+SLVT to about 35% of the logic cells, mostly on paths that already met, so
+a stage after the port clock stage swaps SLVT cells with 40 ps of setup
+slack or more back to their LVT twins, which have the same footprint, until
+30% are left.
 
 Power
 -----
@@ -1195,7 +1208,6 @@ Stage margins
 ~~~~~~~~~~~~~
 
 Each stage from placement to route keeps its own setup margin, with its
-reason, so that its WNS with the margin included is no better than sign-off
-WNS and within 37 ps of it. No margin has been measured, because neither level
-has been routed. Both levels set the placement margin to 0 until the first
-full pass compares each stage's WNS with sign-off WNS.
+reason in the level's settings, so that its WNS with the margin included is
+no better than sign-off WNS and within 37 ps of it. The margins and how each
+stage's WNS compares with sign-off's are in doc/correlation.rst.

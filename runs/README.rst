@@ -1096,6 +1096,56 @@ record in this folder, named in the last column by its title.
      - not run
      - 31,405 (place)
      - The merge's timing on R13
+   * - T68
+     - tra_top
+     - global route repair (stopped in routed repair)
+     - -62.5 (global route)
+     - -12,547.3
+     - -20.3 (global route)
+     - 613 (after repair)
+     - 51
+     - 34,240 (global route)
+     - Top setup closed by repair at global route
+   * - T69
+     - tra_top
+     - route (did not close)
+     - -64.5 (global route)
+     - -1,453.7
+     - -27.6 (global route)
+     - 5,166 (after repair)
+     - 1,599
+     - 35,249 (global route)
+     - Top setup closed by repair at global route
+   * - T72
+     - tra_top
+     - final (scratch)
+     - +5.0 (port clock)
+     - 0.0
+     - +6.1 (+6.1 shift)
+     - 231 (after repair)
+     - 0
+     - 34,728 (route)
+     - Top setup closed by repair at global route
+   * - T73
+     - tra_top
+     - grid ECO (GDS)
+     - +5.0 (port clock)
+     - 0.0
+     - +6.1 (+6.1 shift)
+     - 231 (after repair)
+     - 0
+     - 34,728 (route)
+     - Top setup closed by repair at global route
+   * - T74
+     - tra_top
+     - grid ECO (GDS)
+     - +5.6 (threshold swap)
+     - 0.0
+     - +4.4 (+6.2 shift)
+     - 231 (after repair)
+     - 0
+     - 34,728 (route)
+     - Top setup closed by repair at global route
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1379,3 +1429,14 @@ c6f67e3, T65 with the clock tree stage's setup_margin at 60 in
 flow/tra_top/clock.tcl. T66 is T54 with ``-routability_driven`` added to
 global placement by a setting that was not kept, and T67 is T54 with
 place_cone_padding at 5 sites in flow/tra_top/setup.tcl. Their record is *The merge's timing on R13*.
+
+T68 to T73 repair the top's setup against its global routes. T68 is T54's
+netlist with setup repair at global route, T69 is T61's RTL with the same,
+and T72 is the RTL of commit 94c72eb with that repair priced at 20% of area
+for 1% of the period and long late nets kept apart, in scratch builds at 6
+threads (floorplan at 4); T72's port clock stage was run seven times while
+the late slice gates were set up. T73 is T72 built from the committed files
+of commit 5c2fe1f by ``make``, at 8 threads; its stages read as T72's to the
+tenth of a picosecond. T74 is T73 with the threshold swap stage, built from
+the files of commit 59e8653. Their record is *Top setup closed by repair at
+global route*.
