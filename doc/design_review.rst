@@ -734,7 +734,8 @@ Weaknesses found since
        1 reloads both burst credit counts in every cycle ("channel 1: 0
        transactions lost while lane 1 stalled, expected 22"). It passes on
        a copy of W-11's form, as an equivalent mutant must. Sign-off's
-       mutants check has not been run with it.
+       mutants check with it still leaves 91, 104 and 105 and passes (30 of
+       30, and 17 of 20 in control logic).
    * - W-26
      - minor
      - Sign-off's mutants check at the top leaves mutant 100 alive: bit 6

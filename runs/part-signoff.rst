@@ -331,3 +331,23 @@ same layout with those benches::
 The VDD drop of 0.997% leaves 0.003% to the level's share of the limit; it
 sits at a leaf clock buffer of the south-west corner. Mutant 91 still
 survives (W-25), with 104 and 105 among the control mutants.
+
+Function checks with credit_stall
+---------------------------------
+
+The bench run ``credit_stall`` (design review W-25) joined the partition's
+sign-off configuration after the eleventh run, which stays the partition's
+whole run on R13. A run of the function checks with it (``--only
+lock,design,bench,coverage,mutants --out build/signoff/tra_part.s16f -j
+3``) passed lock, design, bench (15 of 15) and coverage, and was stopped in
+its mutants check to free the machine for the top. The mutants check then
+ran alone beside the top's layout run (``--only mutants --out
+build/signoff/tra_part.s16m -j 3``)::
+
+    PASS  mutants      2 of 2 items passed, 599 s
+      survivor 91 (control): rtl/part/credit_ctrl.sv:55: 'bursts[pc] <= 7'd64' stuck at 1
+      survivor 104 (control): rtl/part/chan_order.sv:60: the case match for '2'd1: begin' stuck at 1
+      survivor 105 (control): rtl/macro/fakeregfile_64x64.sv:19: ... ren_in stuck at 1
+
+It caught 30 of 30 mutants and 17 of 20 in control logic. The survivors are
+the equivalent mutants of W-11 and W-28.
