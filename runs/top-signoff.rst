@@ -673,3 +673,65 @@ SS then took the AXI4-Lite ports, the scan inputs and the first 134 bits of
 ``tap_col_cmd``, 264 port bits in 39 minutes, and was stopped. At that rate
 the top's 17,104 port bits would take about 40 hours, so the four checks
 stay rows of the tool in signoff/pending.
+
+Checks on T73 and T74
+---------------------
+
+T73 is the top with its setup repaired at global route and its late slice
+gates (runs/top-route-repair.rst), built by the files of commit 5c2fe1f. A
+run of every check but the SDC audit (``--record --out
+build/signoff/tra_top.t73 -j 12``) passed lock, size, design, structure,
+bench, coverage, equiv, gatesim, mutants and rtl, and was stopped when the
+routed check read its SLVT share at 35.3%::
+
+    PASS  mutants      2 of 2 items passed, 689 s
+      survivor 96 (control): rtl/part/chan_order.sv:69: '|in_valid' inverted, in the logic of
+        u_part2.g_channel[1].u_order.g_held[1].u_gate.enable
+      survivor 99 (control): rtl/part/capture_ctrl.sv:128: u_part2.u_capture.startup_now[6] stuck at 0
+
+These are W-16's and W-26's mutants under new numbers. T74 is T73 with the
+threshold swap stage, built by the files of commit 59e8653; its RTL is
+T73's. Its whole run at 12 jobs was killed by the kernel for want of memory
+twice after its equiv check, the first time beside a partition run and the
+second time alone: the signoff process held 18 to 22 GB and eleven
+synthesis jobs 2.5 GB each. Before that it had passed lock, size, design,
+structure, bench, placement, coverage and equiv. T74 was then read in three
+runs. The timing run (``--only parasitics,slack,electrical,corners,power,ir
+--out build/signoff/tra_top.t74t -j 8``) read::
+
+    PASS  power        3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        36 of 37 items passed
+      fail pending/*: nothing fails under the pending row tra_top:slack: remove the row
+    PASS  corners      11 of 11 items passed
+
+Setup is met at +5.5 ps at SS in the functional mode and hold at +0.1 ps at
+FF, on the ready input of record lane 4 into its valid register, and at
++0.2 ps in shift mode. The slack check's only failure is the pending row of
+T54's miss, which was removed. A second run read crossings, gate-level
+simulation and RTL match at 3 jobs beside it (``--only gatesim,rtl,crossings
+--out build/signoff/tra_top.t74g -j 3``), and all three passed. The mutants
+check did not read T74, whose RTL is T73's.
+
+The same run's power check read 238.0 mW at TT on the workload run, of
+which 85.8 mW is macro power, the staging memories alone: unlike T54's
+layout run (928.1 mW, with 778.0 mW of partitions and memories), which also
+ran the levels check, it did not count the partitions. Its IR check, which
+drew the same 0.238 W, therefore leaves out the partitions' current, and
+with it no drop could be lower. It read::
+
+    FAIL  ir           1 of 2 items passed
+      fail drop/VSS: 1.0997 % (at most 1), 7.7 mV at clkbuf_leaf_28_clock_tap_2_1_1_clk (556.47, 377.46)
+
+VDD drops 0.761% at the same clock tree leaf, in the strip's north row over
+partition 2, where T54 read 0.723% and 0.877% with the partitions' current.
+The leaf lies 26 um from the nearest VSS feed point and 2 um from a VDD one. The miss stands in
+signoff/pending as tra_top:ir:drop/VSS and has not been analysed. Flat
+timing on this run's extraction with the partition's eleventh run (``make
+flat-timing SIGNOFF_OUT_tra_top=build/signoff/tra_top.t74t``) passes: setup
++7.1 ps at SS, hold +0.2 ps at FF (tap hold of partition 0), trace setup
++15.1 ps, and the tap and trace registers within -23.4 and +29.4 ps of
+their common mean at SS and -20.5 and +17.7 ps at FF. It prints the top's
+own port registers at -14.3 to +30.3 ps about its mean at SS and -39.1 to
++19.9 ps at FF.
