@@ -735,3 +735,19 @@ flat-timing SIGNOFF_OUT_tra_top=build/signoff/tra_top.t74t``) passes: setup
 their common mean at SS and -20.5 and +17.7 ps at FF. It prints the top's
 own port registers at -14.3 to +30.3 ps about its mean at SS and -39.1 to
 +19.9 ps at FF.
+
+The layout run on T74 (``--only bench,size,frozen,placement,macros,grid,routing,antenna,drc,lvs,rebuilt,levels,goals,faults
+--out build/signoff/tra_top.t74l -j 8``, 78 minutes, beside the timing run
+for its first half) read::
+
+    PASS  size, bench, placement, grid, lvs, macros, routing, drc, goals
+    FAIL  levels       0 of 1 items passed
+      fail tra_part: no run of its own has judged this GDS; see 'signoff help levels'
+    N/A   frozen, antenna, rebuilt, faults
+
+DRC passes on 632 of the die's 3,160 windows. The partition's GDS was
+merged again by ``make`` at the start of this work, from the same final
+DEF as R13's, when its routing stage ran again and gave the same database.
+The new file is not the one that the partition's eleventh run judged, so
+the levels check, and with it the partitions' power at the top, wait for a
+partition run on it.
