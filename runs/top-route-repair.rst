@@ -52,13 +52,12 @@ Late slice gates
 The ready input's 400 ps budget counts from the core registers' mean
 arrival. A slice's gate drives its 16 registers itself, so its clock pin
 comes about 60 ps ahead of them (in T72, on late arrivals, the gate of lane
-15's group 6 at 530 ps against its registers at 592 ps), and its
-enable also needs 39 ps of setup. The ECO stages could not mend it: the
-setup ECO stage stopped at -15.4 ps, judging further steps not worth their
-area. The port clock stage now also puts one
-delay buffer ahead of each slice gate whose enable has under 12 ps of
-setup, where the gate's registers stay within 37 ps of the mean. On T72 it
-moved 111 gates::
+15's group 6 at 530 ps against its registers at 592 ps), and its enable also
+needs 39 ps of setup. The ECO stages could not mend it: the setup ECO stage
+stopped at -15.4 ps, judging further steps not worth their area. The port
+clock stage now also puts one delay buffer ahead of each slice gate whose
+enable has under 12 ps of setup, where the gate's registers stay within 37
+ps of the mean. On T72 it moved 111 gates::
 
     port clock stage      setup (ps)   hold (ps)   port registers at SS (ps)   at FF (ps)
     without late gates       -15.4        +6.1          -16.1 to +23.7          -14.9 to +15.6
