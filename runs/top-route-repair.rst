@@ -125,7 +125,8 @@ Before and after::
     IR drop on VSS, sign-off              0.877%        1.0997%
 
 The IR drop on VSS now misses the 1% allowed at a clock tree leaf in the
-strip's north row, and has not been analysed. The placement and clock tree
+strip's north row, where five large clock tree buffers stand in one row
+within 10 um; no fix has been tried. The placement and clock tree
 stages read over 37 ps below sign-off (doc/correlation.rst).
 
 Not checked

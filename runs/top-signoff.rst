@@ -726,7 +726,9 @@ with it no drop could be lower. It read::
 
 VDD drops 0.761% at the same clock tree leaf, in the strip's north row over
 partition 2, where T54 read 0.723% and 0.877% with the partitions' current.
-The leaf lies 26 um from the nearest VSS feed point and 2 um from a VDD one. The miss stands in
+The leaf lies 26 um from the nearest VSS feed point and 2 um from a VDD one.
+In T74's final DEF five clock tree buffers of x8 to x12f drive stand in its
+row within 10 um, and 126 BUFx12f cells within 12 um of it. The miss stands in
 signoff/pending as tra_top:ir:drop/VSS and has not been analysed. Flat
 timing on this run's extraction with the partition's eleventh run (``make
 flat-timing SIGNOFF_OUT_tra_top=build/signoff/tra_top.t74t``) passes: setup
