@@ -351,3 +351,21 @@ build/signoff/tra_part.s16m -j 3``)::
 
 It caught 30 of 30 mutants and 17 of 20 in control logic. The survivors are
 the equivalent mutants of W-11 and W-28.
+
+Twelfth whole run
+-----------------
+
+``make`` merged R13's GDS again when the partition's routing stage ran
+again for a change of the shared routing script and gave the same database,
+and the top's levels check then found no partition run that had judged the
+new file. The twelfth whole run (``signoff run signoff/tra_part.toml
+--record -j 10``, 54 minutes, alone but for the top's last layout checks at
+its start) read R13 with the sign-off configuration that includes
+``credit_stall``::
+
+    SIGNOFF PASS tra_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.018999 hold_slack_ns=0.004585 power_mw=173.05
+
+IR drop is 0.997% on VDD and 0.906% on VSS, and the mutants check caught 30
+of 30 mutants and 17 of 20 in control logic, as in the eleventh run. Its
+figures in runs/signoff.csv are the eleventh run's to the last digit.
