@@ -29,7 +29,7 @@ define run_pnr
 	MACRO_LIBS_TT="$(MACRO_LIBS_TT_$(1))" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))" \
 	$(PNR_TOOL) -exit -no_splash -threads $(2) -log $(BUILD)/$(1)/$(4).log $(3) > /dev/null 2>&1 \
 	|| { tail -30 $(BUILD)/$(1)/$(4).log; exit 1; }
-	grep -E "^(floorplan|scan|place|timing|route|clock|fast_hold|test_clock|setup_eco|port_clock|vt_swap|shift_hold|grid_eco|setup):|^Total |GRT-9012|GRT-0096" $(BUILD)/$(1)/$(4).log || true
+	grep -E "^(floorplan|scan|place|timing|route|clock|fast_hold|test_clock|setup_eco|port_clock|vt_swap|clock_spread|shift_hold|grid_eco|setup):|^Total |GRT-9012|GRT-0096" $(BUILD)/$(1)/$(4).log || true
 endef
 
 # Timing view of a placed level at one corner, in a session of its own: $(1) design, $(2) corner
