@@ -186,10 +186,10 @@ $(foreach design,$(DESIGNS),$(eval $(call level_rules,$(design))))
 # Clock tree and routing of each level, timed at the slow and fast corners
 # The top's routed database first gets hold repair across its clock crossings at the fast corner alone,
 # then its clock mux's test input moved onto the divider's branch, its setup repaired again to the
-# ECO margin, its early port registers and late slice gates clocked behind delay buffers, and its
-# SLVT cells with setup slack to spare swapped back to LVT.
+# ECO margin, its early port registers and late slice gates clocked behind delay buffers, its SLVT
+# cells with setup slack to spare swapped back to LVT, and its strongest clock buffers moved apart.
 SHIFT_FROM_tra_part := route
-SHIFT_FROM_tra_top := vt_swap
+SHIFT_FROM_tra_top := clock_spread
 # Slew margin (%) of the top's scan nets in the shift-hold repair: sign-off read 373.6 ps against
 # 320 ps on the scan net into u_part0/scan_in[5] of run T44, where the flow read 313 ps
 SHIFT_SLEW_MARGIN_tra_top := 25
@@ -265,6 +265,14 @@ $(BUILD)/tra_top/vt_swap.stamp: FORCE $(BUILD)/tra_top/port_clock.odb
 		flow/tra_top/setup.tcl flow/tra_top/eco.tcl $(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
 $(BUILD)/tra_top/vt_swap.odb: $(BUILD)/tra_top/vt_swap.stamp
 	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/vt_swap.tcl,vt_swap,SS FF)
+
+# Strong clock buffers moved apart and off the rows' ends on the routed top
+$(BUILD)/tra_top/clock_spread.stamp: FORCE $(BUILD)/tra_top/vt_swap.odb
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/tra_top/vt_swap.odb $(SDC_tra_top) $(FLOW_LIB) flow/lib/clock_spread.tcl \
+		flow/tra_top/clock.tcl flow/tra_top/setup.tcl flow/tra_top/eco.tcl tools/hooks/clock_spread.tcl \
+		$(PLATFORM_FILES) $(CTS_VIEWS_tra_top)
+$(BUILD)/tra_top/clock_spread.odb: $(BUILD)/tra_top/clock_spread.stamp
+	$(call run_pnr,tra_top,$(BIG_THREADS),flow/lib/clock_spread.tcl,clock_spread,SS FF)
 
 # Top floorplan needs the partition's final views
 $(BUILD)/tra_top/floorplan.stamp: $(ABSTRACT_VIEWS)

@@ -41,3 +41,12 @@ set vt_swap_share 0.30
 set vt_swap_least_slack 40
 set vt_swap_batch 2000
 set vt_swap_setup_floor 12
+
+# Keep the clock buffers that draw 10 uW or more at SS, about the strongest tenth, one M5 strap pitch
+# (2.7 um) apart in their own and the neighbouring rows, and between the outermost M5 straps of their
+# row, moving each up to 6 rows and 8 um
+set clock_spread_power 10
+set clock_spread_layer M5
+set clock_spread_pitch 2.7
+set clock_spread_rows 6
+set clock_spread_reach 8.0
