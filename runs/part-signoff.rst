@@ -369,3 +369,21 @@ its start) read R13 with the sign-off configuration that includes
 IR drop is 0.997% on VDD and 0.906% on VSS, and the mutants check caught 30
 of 30 mutants and 17 of 20 in control logic, as in the eleventh run. Its
 figures in runs/signoff.csv are the eleventh run's to the last digit.
+
+Thirteenth whole run
+--------------------
+
+The build folder was lost with the machine, and ``make`` built R13 again
+from the committed files of commit 68335c9: the partition's stages read as
+before (routing WNS 12.1 ps, hold 6.3 ps, 0 router violations, 65.4%
+utilization), and its GDS was merged anew. The thirteenth whole run
+(``signoff run signoff/tra_part.toml -j 6``, 85 minutes, beside the top's
+layout flow and one run of the top's power and IR checks) read::
+
+    SIGNOFF PASS tra_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.018999 hold_slack_ns=0.004585 power_mw=173.05
+
+Its record check passed against runs/signoff.csv, so every recorded figure
+is the twelfth run's. IR drop is 0.997% on VDD and 0.906% on VSS, and the
+mutants check caught 30 of 30 mutants and 17 of 20 in control logic, with
+the same three survivors.
