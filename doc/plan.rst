@@ -1104,7 +1104,13 @@ finished layout, so that the routing is the one that was timed. M5 runs
 every 2.7 um and M7 every 10.8 um in the strip. Because the kit's M8 and M9
 are as thin as M7, the bump pitch is set by the drop at the north edge,
 where the trace band's clock and long-wire buffers sit beside the staging
-memories with bumps on one side only (runs/top-ir-trials.rst). The partition's abstract gives its M6
+memories with bumps on one side only (runs/top-ir-trials.rst). Where a
+row ends at a staging memory, its rails reach the M5 straps on one side
+only, and a few strong clock buffers there drop 0.2% within a micron of
+rail. A stage after routing therefore keeps every clock buffer that draws
+10 uW or more one M5 strap pitch (2.7 um) from the next in its own and the
+neighbouring rows, and between the outermost straps of its row
+(runs/top-clock-spread.rst). The partition's abstract gives its M6
 supply pins in 2.7 um pieces, so that the top's analysis draws its current
 over its area. Measured drops are in the README and runs/. The macro powers (2.5 mW per
 64x256, 0.8 mW per 64x64, 1.6 mW per 256x128) are estimates, and

@@ -753,3 +753,74 @@ DEF as R13's, when its routing stage ran again and gave the same database.
 The new file is not the one that the partition's eleventh run judged, so
 the levels check, and with it the partitions' power at the top, wait for a
 partition run on it.
+
+Checks on T75
+-------------
+
+The build folder was lost with the machine. ``make`` built T74 again from
+the files of commit 59e8653, and its stages read as before (placement
+-4.3 ps, clock tree -51.0 ps, threshold swap +5.6 ps with 29.6% SLVT).
+Sign-off's power and IR checks on it (``--only power,ir --out
+build/signoff/tra_top.t74i -j 4``) read 1.0997% on VSS again, which
+runs/top-clock-spread.rst traces to strong clock buffers at the rail ends
+of rows cut by the staging memories. T75 is T74 with the clock spread
+stage, built from the files of commit bde5498. It was read in three runs,
+after the partition's thirteenth whole run had passed on R13's new GDS.
+
+The timing run (``--only parasitics,slack,electrical,corners,power,ir,levels
+--out build/signoff/tra_top.t75t -j 8``, 123 minutes, beside the layout
+and function runs) read::
+
+    PASS  power        3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    FAIL  ir           2 of 3 items passed
+      fail pending/drop/VSS: nothing fails under the pending row tra_top:ir:drop/VSS: remove the row
+    FAIL  levels       1 of 2 items passed
+      fail pending/tra_part: nothing fails under the pending row tra_top:levels:tra_part: remove the row
+    figures: power_mw=930.18 period_ns=0.74 setup_slack_ns=0.007811 hold_slack_ns=0.00206
+
+Both failures are pending rows that nothing fails under any more, and both
+rows were removed. Setup is met at +7.8 ps at SS (T74: +5.5 ps), on
+the ready input of data lane 15 into a slice's clock gate, and hold at +2.5
+ps at FF in the functional mode and +2.1 ps in shift mode (T74: +0.1 and
++0.2 ps), now on tap inputs into partition 0. The IR check, with the
+partitions' current from their own run (930.2 mW in all, 778.0 mW of it in
+the partitions and memories), reads 0.710% on VDD and 0.750% on VSS, at
+``clkbuf_5_0__f_clock_tap_0_1_1_clk`` (2.7, 377.73) and ``rebuffer112146``
+(674.57, 376.92). The levels check found the partition's run PASS on the
+same GDS and RTL.
+
+The layout run (``--only
+bench,size,frozen,placement,macros,grid,routing,antenna,drc,lvs,rebuilt,goals,faults
+--out build/signoff/tra_top.t75l -j 6``, 113 minutes) passed size, bench,
+grid, placement, LVS, macros, routing, DRC and goals, with frozen, antenna,
+rebuilt and faults not applicable. The function run (``--only
+gatesim,rtl,crossings,equiv --out build/signoff/tra_top.t75g -j 3``) passed
+all four. The checks that read only the RTL (lock, design, structure,
+coverage, mutants) were not run again: the RTL is T73's, whose runs passed
+them, with mutants 96 and 99 surviving.
+
+Flat timing on this run's extraction with the partition's thirteenth run
+(``make flat-timing SIGNOFF_OUT_tra_top=build/signoff/tra_top.t75t``) meets
+setup at +7.3 ps at SS, and misses hold by 0.1 ps at FF, from
+``tap_dq_data[1040]`` to ``u_part0/g_pc[4].u_tap.data[16]`` (T74: +0.2
+ps). The tap inputs' budget counts from the clock of the top's reference
+register ``g_record_lane[7].u_stage.pair_data[5]``, whose tree the clock
+spread stage changed: it moved three buffers of the H-tree
+(``clock_h_1_1``, ``clock_h_2_1`` and ``clock_trunk_3``) and 12 of that
+region's buffers by up to 1.1 um. Sign-off's timing of the top, which reads
+the partition through its Liberty, holds the same inputs with +2.5 ps. The
+miss stands in signoff/pending as flat_timing_hold. The tap and trace
+registers lie within -23.5 and +29.1 ps of their common mean at SS and
+-20.4 and +18.2 ps at FF, and the top's own port registers at -14.3 to
++29.9 ps about its mean at SS and -40.0 to +20.3 ps at FF.
+
+The SDC audit was tried again with signoff 1.6d. On T74 (``--only
+sdc,constrained,exceptions,clocks --out build/signoff/tra_top.t74s -j 4``,
+beside the layout flow and the partition's whole run) it was still timing
+the shift mode at FF after 70 minutes, before the audit began, and was
+stopped when the machine's memory ran low with T75's timing and layout
+runs started.
