@@ -193,8 +193,8 @@ top's constraints from ``core_rst_n`` to the ``u_part*/core_rst_n`` pins then
 names no endpoint, and the timer warns of it, while the bound from
 ``core_rst_n`` holds the whole path to each partition's synchronizer.
 
-The block's registers see the clock a mean of 538.4 ps after ``core_clk``
-at SS, 435.6 ps at TT and 381.3 ps at FF (the view sessions of T74, which
+The block's registers see the clock a mean of 539.5 ps after ``core_clk``
+at SS, 436.7 ps at TT and 382.3 ps at FF (the view sessions of T75, which
 is not signed off), and the
 Liberty views carry that insertion delay in their arcs. The SRAMs' timing
 views are typical only, so every figure that rests on them in these views is
