@@ -396,3 +396,10 @@ repair then goes past, on the crossbar's global routes at a price of 20%
 of area for 1% of the period. The placement and clock tree stages' margins
 have not been changed for T74, because a change moves their repair and so
 the layout that was signed.
+
+T75 is T74 with the clock spread stage after routing
+(runs/top-clock-spread.rst), and its stages up to routing are T74's. Its
+sign-off timing run meets setup at +7.8 ps at SS, 2.3 ps better than T74's,
+so every stage now reads 2.3 ps further below: placement 47.1 ps, the
+clock tree 68.8 ps and global route 38.3 ps (each a miss), and routing 25.9
+ps.
