@@ -121,3 +121,12 @@ Flat timing of T75 misses hold by 0.1 ps on a tap input of partition 0,
 whose budget counts from a register on one of the changed branches. No
 layout that keeps the H-tree in place has been built, so whether that
 would keep the flat hold has not been seen.
+
+A trial build, T76, kept the trunk and H-tree buffers (``clock_trunk_*``,
+``clock_h_*``, ``clock_riser_*``, ``clock_tap_*`` and
+``clock_region_delay_*``) in place, in a scratch copy of the stage that is
+not committed. The stage then moved 130 buffers and left those four, and
+flat timing on sign-off's extraction of T76 (``--only parasitics``) read
+hold 0.0 ps at FF on the same tap input and setup +5.8 ps at SS. That
+takes back only 0.1 ps, so the H-tree moves are not the whole of the
+change, and T76 had no other sign-off check.

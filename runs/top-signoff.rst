@@ -823,4 +823,8 @@ sdc,constrained,exceptions,clocks --out build/signoff/tra_top.t74s -j 4``,
 beside the layout flow and the partition's whole run) it was still timing
 the shift mode at FF after 70 minutes, before the audit began, and was
 stopped when the machine's memory ran low with T75's timing and layout
-runs started.
+runs started. On T75 (``--only sdc,constrained,exceptions,clocks --out
+build/signoff/tra_top.t75s -j 4``, beside T75's timing run and later a
+scratch flow) the timing of both modes took 70 minutes, and the audit of
+the functional mode at SS, which began at 12:50, had not ended 42 minutes
+later, when it was stopped. The rows of the tool stand.
