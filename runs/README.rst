@@ -1156,6 +1156,16 @@ record in this folder, named in the last column by its title.
      - 0
      - 34,728 (route)
      - Top VSS drop at the trace band's clock buffers
+   * - T76
+     - tra_top
+     - grid ECO (scratch)
+     - +5.6 (clock spread)
+     - 0.0
+     - +6.2 (+6.1 shift)
+     - 231 (after repair)
+     - 0
+     - 34,728 (route)
+     - Top VSS drop at the trace band's clock buffers
 
 P6 repeats P4 after the chain ordering code was rewritten to the same rule.
 Cells that tie in x now take another order within a band, and the chains
@@ -1451,4 +1461,5 @@ tenth of a picosecond. T74 is T73 with the threshold swap stage, built from
 the files of commit 59e8653. Their record is *Top setup closed by repair at
 global route*. T75 is T74 with the clock spread stage after the threshold
 swap, built from the files of commit bde5498; every stage before it reads
-as T74's.
+as T74's. T76 is T75 with the trunk and H-tree buffers left in place by
+the clock spread stage, in a scratch build whose change is not kept.
